@@ -1,0 +1,45 @@
+{
+  "top": "delaware_tsc",
+  "files": [
+    "rtl/tsc_mult.v",
+    "rtl/tsc_trim.v",
+    "rtl/tsc_window.v",
+    "rtl/tsc_fir.v",
+    "rtl/tsc_corrector.v",
+    "rtl/tsc_estimator.v",
+    "rtl/tsc_stats.v",
+    "rtl/tsc_coef.v",
+    "rtl/tsc_snapshot.v",
+    "rtl/tsc_bridge.v",
+    "rtl/tsc_axi.v",
+    "rtl/tsc_reset_sync.v",
+    "rtl/tsc_clock_mux.v",
+    "rtl/tsc_clock_gate.v",
+    "rtl/tsc_sram_256x64.v",
+    "rtl/tsc_sram_256x48.v",
+    "rtl/delaware_tsc.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 7.5, "target_ns": 7.5},
+    {"port": "clk_cfg", "period_ns": 15.0, "target_ns": 15.0},
+    {"port": "clk_scan", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "tsc_tb",
+    "files": ["tb/tsc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/tsc_tb.sv",
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "goal": {"figure": "bench_msps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,411 @@
+Delaware-TSC interface
+======================
+
+Delaware-TSC takes four 12-bit samples per clk_core cycle on its west edge and
+returns four corrected 14-bit samples on its east edge, exactly 13 cycles later.
+Software reaches the settings, the coefficient banks, the statistics and the
+snapshot buffers over a 32-bit AXI4-Lite port on clk_cfg. This note gives what
+is seen at the ports and registers. Number formats, the datapath arithmetic and
+the estimator are in the plan (doc/plan.rst), which this note does not repeat.
+
+Ports
+-----
+
+All ports are single-edge, sampled or launched on the rising edge of the clock
+named in the table. Reset inputs are active low and asynchronous in assertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - west
+     - clk_core
+     - in
+     - 1
+     -
+     - Sample clock, 133.3 MHz
+   * - west
+     - rst_core_n
+     - in
+     - 1
+     -
+     - Reset of the clk_core domain
+   * - west
+     - adc_valid
+     - in
+     - 1
+     - clk_core
+     - The four samples on adc_data are valid in this cycle
+   * - west
+     - adc_data
+     - in
+     - 48
+     - clk_core
+     - Lane k in bits 12k+11:12k, two's complement
+   * - east
+     - cor_valid
+     - out
+     - 1
+     - clk_core
+     - The four samples on cor_data are valid in this cycle
+   * - east
+     - cor_data
+     - out
+     - 56
+     - clk_core
+     - Lane k in bits 14k+13:14k, two's complement; all zero while cor_valid is low
+   * - north
+     - clk_cfg
+     - in
+     - 1
+     -
+     - clk_core divided by two outside the block, rising edges aligned
+   * - north
+     - rst_cfg_n
+     - in
+     - 1
+     -
+     - Reset of the clk_cfg domain
+   * - north
+     - s_axi_awaddr, s_axi_awprot, s_axi_awvalid, s_axi_awready
+     - in, in, in, out
+     - 16, 3, 1, 1
+     - clk_cfg
+     - Write address channel; awprot is ignored
+   * - north
+     - s_axi_wdata, s_axi_wstrb, s_axi_wvalid, s_axi_wready
+     - in, in, in, out
+     - 32, 4, 1, 1
+     - clk_cfg
+     - Write data channel; wstrb is ignored
+   * - north
+     - s_axi_bresp, s_axi_bvalid, s_axi_bready
+     - out, out, in
+     - 2, 1, 1
+     - clk_cfg
+     - Write response channel
+   * - north
+     - s_axi_araddr, s_axi_arprot, s_axi_arvalid, s_axi_arready
+     - in, in, in, out
+     - 16, 3, 1, 1
+     - clk_cfg
+     - Read address channel; arprot is ignored
+   * - north
+     - s_axi_rdata, s_axi_rresp, s_axi_rvalid, s_axi_rready
+     - out, out, out, in
+     - 32, 2, 1, 1
+     - clk_cfg
+     - Read data channel
+   * - north
+     - temp_bin
+     - in
+     - 4
+     - clk_cfg
+     - Temperature bin from the chip's sensor logic
+   * - south
+     - clk_scan
+     - in
+     - 1
+     -
+     - Scan shift clock, 25 MHz
+   * - south
+     - scan_mode
+     - in
+     - 1
+     - static
+     - 1 selects clk_scan in both trees and bypasses the reset synchronizers
+   * - south
+     - scan_en
+     - in
+     - 1
+     - clk_scan
+     - Shift enable of the eight chains and test enable of the clock gates
+   * - south
+     - scan_in
+     - in
+     - 8
+     - clk_scan
+     - Chain inputs
+   * - south
+     - scan_out
+     - out
+     - 8
+     - clk_scan
+     - Chain outputs; 0 in functional mode
+
+The AXI port has 120 pins. In functional mode scan_mode and scan_en are held
+at 0; scan_out then reads 0.
+
+Sample port
+-----------
+
+A cycle in which adc_valid is 1 is a valid input cycle. The block never stalls
+the sample stream. An input cycle sampled at rising edge *t* appears on
+cor_valid and cor_data after rising edge *t* + 12, where the next stage samples
+it at edge *t* + 13: the latency is 13 cycles for every lane, every coefficient
+set and every gap pattern. cor_valid is adc_valid delayed by 13 cycles.
+
+- adc_data is ignored in a cycle with adc_valid at 0. The datapath treats such
+  a cycle as four zero samples after trim, so the corrected outputs of its
+  valid neighbours are computed with zeros in its place.
+- cor_data is zero in every cycle in which cor_valid is 0.
+- While rst_core_n is low, and until the core is ready after its release
+  (STATUS.core_ready, at most 32 clk_core cycles), adc_valid is ignored and
+  cor_valid stays 0.
+
+Register map
+------------
+
+Addresses are byte offsets on s_axi_awaddr and s_axi_araddr. Accesses are
+32-bit; address bits 1:0 are ignored. An access to an address that the map does
+not list returns SLVERR, reads zero and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0x545343nn
+     - 31:8 0x545343, 7:0 TAPS
+   * - 0x0004
+     - CTRL
+     - RW
+     - 0
+     - 1:0 zone, 2 bank, 3 lms_en, 8:4 lms_shift
+   * - 0x0008
+     - TAP_A
+     - RW
+     - 0
+     - 15:0 h1, 31:16 h2
+   * - 0x000C
+     - TAP_B
+     - RW
+     - 0
+     - 15:0 h3, 31:16 h4
+   * - 0x0010
+     - APPLY
+     - WO
+     -
+     - Any write copies CTRL, TAP_A and TAP_B into the applied settings; reads 0
+   * - 0x0014
+     - SNAP
+     - RW
+     - 0
+     - Write bit 0 = 1 requests a capture; read 0 busy, 1 done
+   * - 0x0018
+     - STATUS
+     - RO, W1C
+     - 0
+     - see below
+   * - 0x001C
+     - BLOCKS
+     - RO
+     - 0
+     - 15:0 statistics words written since the core reset (wraps)
+   * - 0x0800
+     - COEF_A
+     - RW
+     - undefined
+     - Coefficient bank A, 256 words of 64 bits
+   * - 0x1000
+     - COEF_B
+     - RW
+     - undefined
+     - Coefficient bank B
+   * - 0x1800, 0x2000, 0x2800, 0x3000
+     - STAT0 to STAT3
+     - RO
+     - undefined
+     - Statistics of channels 0 to 3
+   * - 0x3800
+     - SNAP_RAW
+     - RO
+     - undefined
+     - Raw snapshot, 256 words of 48 bits
+   * - 0x4000
+     - SNAP_COR
+     - RO
+     - undefined
+     - Corrected snapshot, 256 words of 56 bits
+
+CTRL.zone is the Nyquist zone in use, counted from 0 (zone 0 is 0 to fs/2).
+CTRL.bank selects the active coefficient bank (0 is A). CTRL.lms_en enables the
+LMS update, and CTRL.lms_shift is its step as a right shift. Taps h3 and h4 are
+stored at every TAPS; the FIR uses h1 to h\ :sub:`J` with J = (TAPS - 1) / 2.
+
+CTRL, TAP_A and TAP_B are staging registers. They take effect only through
+APPLY, which copies all three at once into the applied settings held in the
+clk_cfg domain, and raises the apply event to the core. The core keeps its own
+copy, taken on every apply event and at the end of a core reset. Both copies
+read back through CTRL, TAP_A and TAP_B only in their staged form.
+
+STATUS fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - core_ready
+     - The core is out of reset and has committed its first set
+   * - 1
+     - core_reset
+     - The synchronized core reset is asserted
+   * - 2
+     - pending
+     - A change is loaded or loading and waits for a boundary
+   * - 4:3
+     - zone
+     - Committed zone
+   * - 5
+     - bank
+     - Committed bank
+   * - 9:6
+     - temp
+     - Committed temperature bin
+   * - 10
+     - stat_sat
+     - Sticky: a statistics field was saturated. Write 1 to clear
+   * - 11
+     - snap_done
+     - The last capture has finished (same as SNAP bit 1)
+
+Memory windows
+--------------
+
+Each macro is a 2 KB window of 256 words of 64 bits. Word *w* of a window at
+base *B* has its low half at B + 8w and its high half at B + 8w + 4. Every
+half-word access is one macro access through the bridge into clk_core. A read
+returns the addressed half of the word as stored at the time of the access.
+The two halves of one word are read by two accesses and can come from different
+versions of a word that the core writes in between.
+
+Writes go to the coefficient windows only. A write of a low half stores the
+data in a holding register in the clk_cfg domain and changes no macro. A write
+of a high half writes the whole word, the data as its high half and the holding
+register as its low half. Every macro write is a whole word.
+
+A coefficient word is laid out as {sigma, tau, offset, gain}, 16 bits each,
+with gain in bits 15:0. Its address is {zone[1:0], temp_bin[3:0], channel[1:0]}.
+
+A statistics word of channel c, at address (block number mod 256):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - excluded: the block held a sample with an incomplete window, and made no LMS step
+   * - 62
+     - saturated: one of the two fields below was saturated
+   * - 61:32
+     - sum of y_c * y_(c+1) over the block, shifted right by 4, saturated to 30 bits
+   * - 31:0
+     - sum of y_c * d_c over the block, shifted right by 6, saturated to 32 bits
+
+A raw snapshot word is adc_data of one captured input cycle. A corrected
+snapshot word holds cor_data of the same input cycle in bits 55:0 and zero in
+bits 63:56. Both captures start at the first block boundary after the request
+reaches the core and take 256 consecutive valid input cycles, word 0 first.
+Invalid cycles in between are skipped.
+
+Memory window responses
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Response
+   * - Read of any window
+     - OKAY with the half-word, when the core is out of reset
+   * - Write of a low half in a coefficient window
+     - OKAY; holding register only
+   * - Write of a high half to the shadow bank
+     - OKAY after the word is written
+   * - Write of a high half to the active bank, or to the bank that a pending change is loading from
+     - SLVERR, nothing written
+   * - Write to a statistics or snapshot window
+     - SLVERR, nothing written
+   * - Any window access while the core is in reset, or outstanding when the core reset rises
+     - SLVERR, reads zero, nothing written
+
+The shadow bank is the bank that is neither committed nor the target of a
+pending change.
+
+Requests that meet
+------------------
+
+Each macro serves one access per clk_core cycle. When several requests want one
+macro in one cycle, the order is fixed: the loader's reads, then the estimator's
+or the capture's writes, then the LMS write-back, then AXI. AXI never blocks
+the datapath or the estimator; it waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - Loader read and AXI write to one coefficient bank
+     - Cannot happen: AXI writes only the shadow bank, which the loader never reads
+   * - Loader read of a set and a pending LMS write-back to the same set
+     - The loader waits until the write-back has landed, then reads the new word
+   * - LMS write-back and AXI write to the same bank after a bank swap
+     - The AXI write waits until every pending write-back to that bank has landed; the AXI word is written last and stays
+   * - LMS write-back read-modify-write
+     - Its read and write are back to back on the macro with nothing between them; only tau and sigma change
+   * - Statistics write and AXI read of the same word
+     - The write goes first; the read returns the new word
+   * - Capture write and AXI read of a snapshot word
+     - The write goes first; a read during a capture waits up to 256 cycles and returns what is stored at its turn
+   * - AXI write and AXI read presented in the same clk_cfg cycle
+     - The write is served first, then the read
+   * - Apply event and temperature bin change in one cycle
+     - Both enter the same target selection; one change is loaded
+   * - Bank swap, zone or temperature change, and an LMS update ready at the same boundary
+     - The selection change commits; the LMS update is dropped from the datapath, and stays written back to its own word
+   * - A second change while a change is loading
+     - The loader restarts on the newest target; only the newest commits
+   * - AXI access while rst_cfg_n is low
+     - Not accepted: every ready and valid output of the port is 0
+   * - Bridge request waiting when the synchronized cfg reset rises
+     - Cancelled in the core, nothing written; a response that arrives is discarded
+   * - AXI access in the first cycle after rst_cfg_n rises
+     - Held (awready, wready and arready low) until the reset synchronizer releases and the bridge is empty, then served normally
+
+Resets
+------
+
+Each domain's reset is asserted asynchronously and released through a
+two-flop synchronizer. The macro address, data and enable registers take the
+core reset synchronously, so a macro pin never changes between clock edges.
+The clocks must run while a reset is low, for at least four cycles of the
+domain's clock.
+
+- rst_core_n alone: the datapath, the estimator and the coefficient controller
+  restart. An outstanding memory-window request ends with SLVERR and new ones
+  are answered SLVERR until the core reset flag falls. After release the core
+  takes the applied settings (reset values if clk_cfg is in reset at that
+  time), loads the selected set from the active bank and commits it, then
+  sets core_ready and accepts samples, within 32 clk_core cycles. Register
+  accesses are served throughout. The block counter restarts at 0.
+- rst_cfg_n alone: the AXI port accepts nothing, the staging and applied
+  registers return to their reset values, and the core ignores apply events
+  and temp_bin while the synchronized cfg reset is set. The datapath goes on
+  with its committed set, and the estimator goes on with its LMS updates.
+  Waiting bridge requests are cancelled. The AXI port accepts transfers again
+  once the bridge is empty.

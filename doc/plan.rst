@@ -1,0 +1,461 @@
+Delaware-TSC plan
+=================
+
+Delaware-TSC corrects the gain, offset and sampling-time skew of a four-way
+interleaved 12-bit ADC. Four samples arrive on the west edge in every clk_core
+cycle (133.3 MHz, 7.5 ns), so the block carries 533 MS/s, and four corrected
+14-bit samples leave on the east edge exactly 13 cycles later. A background
+estimator measures the remaining skew of each channel from the corrected output
+and adjusts the skew coefficients once per block of 1,024 input cycles. The
+block is built on IHP SG13G2, hardened once and placed four times on the
+digitizer die, one per scope input, so it is signed off as one flat level with
+its own abstract and timing views.
+
+The correction follows the Taylor model of a time-interleaved converter: a
+channel that samples tau sample periods late sees x(t + tau Ts), and
+x - tau x' + (tau^2 / 2) x'' restores the on-time value to second order. The
+mismatch model follows "FPGA high-speed sampling system based on 4 channel
+time-interleaved" (Li et al., Application of Electronic Technique, 2018,
+section 1). The adjacent-channel correlation, the zone sign and the Taylor
+compensation follow the timing mismatch calibration algorithm for wideband
+input by Zhang et al. (Hefei University of Technology), sections on error
+extraction and error compensation. The neural-network stage of "Hardware
+real-time correction of TIADC wideband signals based on FPGA" is not used.
+
+Ports, registers and memory windows are in doc/interface.rst.
+
+Sample numbering
+----------------
+
+Sample *m* of the interleaved stream is lane *k* of input cycle *n*, with
+m = 4n + k. Lane k carries sub-converter k, so lane, channel and sub-converter
+are the same index. Cycles are counted in clk_core cycles, valid or not.
+
+Number formats
+--------------
+
+All values are two's complement. "sat_N" clamps to the N-bit signed range, and
+a right shift ">>" is arithmetic, so it rounds towards minus infinity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Symbol
+     - Bits
+     - Unit
+   * - Raw sample
+     - r
+     - 12
+     - 1 LSB of the converter
+   * - Offset
+     - o
+     - 16
+     - 1/8 LSB
+   * - Gain
+     - g
+     - 16
+     - 2^-14 (16384 is 1.0)
+   * - Trimmed sample
+     - x
+     - 16
+     - 1/8 LSB
+   * - FIR tap
+     - h_j
+     - 16
+     - 2^-14
+   * - Slope
+     - d
+     - 18
+     - 1/8 LSB per sample period
+   * - Second difference
+     - e
+     - 18
+     - 1/8 LSB per sample period squared
+   * - Skew
+     - tau
+     - 16
+     - 2^-16 sample period
+   * - Second-order term
+     - sigma
+     - 16
+     - 2^-16 sample period squared
+   * - Corrected sample
+     - y
+     - 14
+     - 1/4 LSB
+
+Datapath arithmetic
+-------------------
+
+For sample m in lane k of cycle n, with the coefficient set S(n) that is
+committed for cycle n:
+
+- Trim, lanes 1 to 3: u = 8 r - o (17 bits, exact), then
+  x = sat_16((u * g + 8192) >> 14).
+- Trim, lane 0: x = 8 r. Gain and offset are trimmed against channel 0, so
+  lane 0 passes the trim stages as delay only, and channel 0's gain and offset
+  words are stored but not used.
+- A cycle with adc_valid at 0 gives x = 0 in all four lanes.
+- Slope: with J = (TAPS - 1) / 2 and a_j = x[m + j] - x[m - j],
+  d = sat_18((sum over j = 1..J of a_j * h_j + 8192) >> 14).
+- Second difference: e = x[m + 1] - 2 x[m] + x[m - 1] (18 bits, exact).
+- Correction: tau_eff = tau in an even zone (CTRL.zone 0 or 2) and
+  sat_16(-tau) in an odd zone; v = 65536 x[m] - tau_eff * d + sigma * e;
+  y = sat_14((v + 65536) >> 17).
+- Output: cor_data lane k is y when cor_valid is 1, else 0.
+
+The taps are those of an antisymmetric differentiator, h_j for the pair
+x[m + j] - x[m - j]. An ideal differentiator has h_j = (-1)^(j+1) / j, windowed
+to J taps. tau is held with the sign of the physical skew in every zone. In an
+odd zone the sampled tone is mirrored, so the same physical skew appears with
+the opposite sign in the digital slope, and both the correction and the LMS step
+take the opposite sign.
+
+Pipeline and latency
+--------------------
+
+One register stage per row. The pipeline advances in every cycle. valid, the
+boundary bit and the block-end bit travel beside the data, so latency is 13
+cycles for every lane, every coefficient set and every gap pattern; the
+specification allows 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+     - Unit
+   * - 1
+     - Port registers on adc_valid and adc_data
+     - tsc_trim
+   * - 2
+     - Offset subtract, lanes 1 to 3
+     - tsc_trim
+   * - 3, 4
+     - Gain multiply, two stages; invalid cycles forced to zero
+     - tsc_trim
+   * - 5
+     - Tap window: stage 4 holds cycle n + 1, the window cycles n and n - 1
+     - tsc_window
+   * - 6
+     - Pre-add a_j and second difference e
+     - tsc_fir
+   * - 7, 8
+     - Tap multiply, two stages
+     - tsc_fir
+   * - 9
+     - Tap sum, rounding and saturation, giving d
+     - tsc_fir
+   * - 10, 11
+     - tau_eff * d and sigma * e, two stages
+     - tsc_corrector
+   * - 12
+     - Sum, rounding and saturation, giving y
+     - tsc_corrector
+   * - 13
+     - Port registers on cor_valid and cor_data
+     - tsc_corrector
+
+Every multiplier is one module, tsc_mult, signed, with two register stages. At
+TAPS = 7 the block has 3 trim, 12 tap, 8 corrector and 2 estimator multipliers.
+
+Blocks, boundaries and commits
+------------------------------
+
+A block is 1,024 valid input cycles, counted at stage 1 from the first valid
+cycle after the core is ready. Its cycles have positions p = 0 to 1023; invalid
+cycles between them belong to no position. A boundary is the first valid cycle
+of a block (p = 0), or an inserted idle boundary (below).
+
+A boundary bit travels down the pipeline beside valid. Each stage's coefficient
+registers take the committed set when the boundary bit passes that stage, so a
+cycle sees the old set in every stage and the next cycle the new set in every
+stage. The set for cycle n, S(n), is the one committed at the last boundary at
+or before n. What a boundary commits, in order of precedence:
+
+#. a selection change: a new {bank, zone, temperature bin} whose four
+   coefficient words have been read into the pending set, together with the
+   taps and the rest of the applied settings;
+#. otherwise the applied taps and settings, and an LMS update whose tag equals
+   the committed selection.
+
+The core keeps its own copy of the settings (zone, bank, taps, lms_en,
+lms_shift), taken at each apply event and after its own reset, and its own
+temperature bin, sampled from temp_bin. Whenever the target selection
+{bank, zone, bin} differs from the committed one, the coefficient controller
+reads the four words of the target into the pending set. A newer target
+restarts the load. The pending set is frozen from the boundary that commits it
+until that boundary bit has left the pipeline.
+
+Commit timing, which the testbench relies on:
+
+- A change whose AXI write response (for APPLY) or whose temp_bin edge comes at
+  least 64 clk_core cycles before a boundary cycle is sampled at stage 1
+  commits at that boundary. A later one commits there or at the next boundary,
+  in all four lanes together.
+- An LMS update commits at the first boundary after its write-back has landed.
+  In a continuous stream the update measured on block B commits at the
+  boundary that starts block B + 2.
+- Idle boundary: when a complete change is pending and no valid cycle has been
+  sampled for 16 cycles (cycles in core reset count as invalid), a boundary is
+  inserted with an invalid cycle. It commits the change, and the next valid
+  cycle starts a new block at p = 0. A partly counted block is discarded: no
+  statistics word, no LMS step, and the block number is unchanged. Without this,
+  a set programmed while the converter is stopped would wait for 1,024 valid
+  cycles and the first block of the next capture would run on stale
+  coefficients.
+- After a core reset the selected set is loaded and committed by an idle
+  boundary, then STATUS.core_ready is set and adc_valid is accepted, within 32
+  cycles of the release of rst_core_n.
+
+Estimator
+---------
+
+The estimator reads y and d of one channel per valid cycle, after stage 12.
+
+- Channel order: inside each group of four positions (j = p mod 4) the channel
+  is c = ((L[2] ? 3 - j : j) + L[1:0]) mod 4, where L is a 16-bit LFSR. L is
+  0xACE1 after a core reset and advances at each valid cycle with j = 3 as
+  L <- {L[14:0], L[15] ^ L[13] ^ L[12] ^ L[10]}. Each channel gets 256 samples
+  in a block, at positions that vary from group to group, so the sums are not
+  blind at multiples of fs/32 as a fixed order would be.
+- Neighbour: y_(c+1) is lane c + 1 of the same cycle for c < 3, and lane 0 of
+  cycle n + 1 for c = 3.
+- Complete window: the sample of cycle n counts only if cycles n - 1, n, n + 1
+  and n + 2 were all valid. Otherwise it is left out of the sums and the block
+  is marked excluded.
+- Sums: A_yy[c] = sum of y_c * y_(c+1) and A_yd[c] = sum of y_c * d_c, full
+  width (40 and 44 bits), cleared at the start of each block.
+- Block end: after position 1023, channel c's statistics word is written to bank
+  c at address (block number mod 256), and the block number advances.
+- LMS: when the block is not excluded and lms_en was set, for each channel
+  G_c = A_yy[c] - A_yy[(c + 3) mod 4] and step_c = sat_16(G_c >> lms_shift).
+  The write-back reads the tagged word, takes its tau, and writes
+  tau' = sat_16(tau + step_c) in an even zone or sat_16(tau - step_c) in an
+  odd zone, with sigma' = (tau' * tau') >> 17, leaving gain and offset as read.
+  The four channels are written back, then commit together.
+
+G_c compares the correlation of channel c with its right neighbour against its
+correlation with its left neighbour. For a tone at digital frequency w,
+E[y_c y_(c+1)] is proportional to cos(w (1 + t_(c+1) - t_c)) for residual skews
+t, so G_c is proportional to sin(w) (2 t_c - t_(c+1) - t_(c-1)), positive for a
+channel that is late against its neighbours anywhere inside a zone. The sum of
+G_c over c is zero, so the update cannot drift the common delay of the four
+channels. The LMS works on corrected samples only.
+
+The sums of y_c * d_c use the slope of the trimmed but uncorrected samples.
+They are stored for software and do not steer the LMS, because their mean is
+biased by the raw skews of the neighbouring lanes (first order in the raw skew).
+
+Each LMS update carries the {bank, zone, bin} of the set its block ran on. It
+is written back to that address with a read-modify-write that nothing else can
+interrupt, and reaches the datapath only if that selection is still committed.
+The loader reads a set only after any write-back to it has landed.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Mode
+     - Drives
+   * - clk_core
+     - west
+     - 7.5 ns
+     - func
+     - Datapath, estimator, coefficient controller, bridge core side, all eight macros
+   * - clk_cfg
+     - north
+     - 15.0 ns
+     - func
+     - tsc_axi and the bridge's clk_cfg side
+   * - clk_scan
+     - south
+     - 40.0 ns
+     - shift
+     - Both trees, through tsc_clock_mux
+
+clk_cfg is clk_core divided by two outside the block with aligned rising edges,
+so every path between the domains is timed for one clk_core period in both
+directions, with no multicycle path and no synchronizer. Signals that cross are
+the settings and apply toggle (clk_cfg to clk_core), the bridge request and
+response, the status fields, and the two reset flags. The core learns the
+clk_cfg phase from a toggle register in the clk_cfg domain that it samples.
+
+Resets
+------
+
+rst_core_n and rst_cfg_n are asserted asynchronously and released through
+tsc_reset_sync. Each domain's synchronized reset state also enters the other
+domain through a two-flop synchronizer; these two are the only synchronizers in
+the block. Flip-flops whose outputs cross between the domains take their reset
+synchronously, so a reset of one domain never changes a crossing signal between
+clock edges. The flip-flops that drive macro address, data and enable pins also
+take the core reset synchronously, from a copy of rst_core_n that is
+synchronized in assertion as well as release, so a reset never moves a macro
+pin inside its hold window. interface.rst states what each reset alone does.
+
+Scan and clock gating
+---------------------
+
+Full scan with mux-D flip-flops in eight chains, chains 0 to 5 on clk_core and
+6 and 7 on clk_cfg, each inside one tree and ordered by location. The first
+stages of the two reset-state synchronizers stay off the chains, and no chain
+ends on one. scan_mode selects clk_scan at both tree roots (tsc_clock_mux),
+bypasses the reset synchronizers and holds every macro's A_MEN low. clk_scan
+splits once near the south pin into two branches of matched delay to the two
+muxes. Clock gates are tsc_clock_gate around sg13g2_slgcp_1 with scan_en as test
+enable; they gate the estimator accumulators (each enabled one cycle in four),
+the coefficient registers, the register file and the snapshot counters.
+
+Memories
+--------
+
+All eight macros are single-port kit macros on clk_core behind tsc_sram_256x64
+and tsc_sram_256x48, which tie the BIST pins off, tie A_DLY to 1 and A_BM high.
+Every macro output goes straight into a register placed at its pins, because
+the slow-corner clock-to-output is 5.15 to 5.29 ns of the 7.5 ns period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instance
+     - Contents
+     - Writers
+     - Readers
+   * - 256x64
+     - u_coef_a, u_coef_b
+     - {sigma, tau, offset, gain}
+     - AXI (shadow bank), LMS write-back (tagged bank)
+     - Loader, write-back, AXI
+   * - 256x64
+     - u_stat0 to u_stat3
+     - Statistics of channels 0 to 3
+     - Estimator, once per block
+     - AXI
+   * - 256x48
+     - u_snap_raw
+     - 1,024 raw samples
+     - Capture
+     - AXI
+   * - 256x64
+     - u_snap_cor
+     - 1,024 corrected samples
+     - Capture
+     - AXI
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Function
+   * - delaware_tsc
+     - both
+     - Top: units, macros, clock muxes, reset synchronizers
+   * - tsc_trim, tsc_window, tsc_fir, tsc_corrector, tsc_mult
+     - clk_core
+     - Datapath stages 1 to 13
+   * - tsc_estimator
+     - clk_core
+     - Channel order, sums, block end, LMS and sigma
+   * - tsc_stats
+     - clk_core
+     - Statistics words and the four statistics macros
+   * - tsc_coef
+     - clk_core
+     - Settings copy, target selection, loader, commit, write-back, coefficient macros
+   * - tsc_snapshot
+     - clk_core
+     - Capture into the two snapshot macros
+   * - tsc_bridge
+     - both
+     - Memory-window requests into clk_core and responses back
+   * - tsc_axi
+     - clk_cfg
+     - AXI4-Lite slave and register file
+   * - tsc_reset_sync, tsc_clock_mux, tsc_clock_gate
+     - both
+     - Reset synchronizer, scan clock mux, clock gate wrappers
+   * - tsc_sram_256x64, tsc_sram_256x48
+     - clk_core
+     - Macro wrappers
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle, long west to east. Its core is sized from the first
+synthesis so that standard cells after scan insertion plus the macros fill 53%
+of it.
+
+.. code-block:: text
+
+    north: AXI, temp_bin, clk_cfg, rst_cfg_n (between u_stat2 and u_stat3)
+    +------------------------------------------------------------------+
+    |[u_stat2 R0]                                        [u_stat3 R0]  |  pins face south
+    |   control band: tsc_axi, tsc_bridge, statistics ports            |
+    |            [u_stat0 MX      ][u_stat1 MX      ]                   |  pins face north
+    |            [u_coef_a R0     ][u_coef_b R0     ]                   |  pins face south
+    W   datapath band: trim -> window -> FIR -> corrector -> output    E
+    |   tsc_coef under the spine, tsc_estimator in the east half       |
+    |[u_snap_raw MX]           scan pins               [u_snap_cor MX] |  pins face north
+    +------------------------------------------------------------------+
+    south: clk_scan, scan_*
+
+- Macro pins all lie on one long edge, and every pin edge faces an open band.
+  The spine pair (statistics 0 and 1 over coefficient A and B) stands back to
+  back with no pins between them.
+- Metal5 is the only free signal layer over a macro and runs west to east, so
+  north-south traffic uses the gaps at the ends of the spine. Every signal that
+  crosses there is registered on both sides.
+- Pins: adc_* and clk_core on the west edge level with the datapath band,
+  cor_* on the east edge likewise, AXI, temp_bin, clk_cfg and rst_cfg_n in the
+  north gap, scan pins and clk_scan in the south gap.
+- Signals route on Metal1 to Metal5. The grid is Metal1 rails, TopMetal1
+  vertical and TopMetal2 horizontal straps, and Metal5 straps across each
+  macro's Metal4 supply pins. The supply pins are the TopMetal2 straps.
+
+Macro area is 7 x 784.48 x 118.78 um plus 596.48 x 118.78 um, 0.723 mm2.
+
+Budgets
+-------
+
+Setup is timed at slow (1.08 V, 125 C) with 5% OCV, hold at slow, typical and
+fast.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Register to register, clk_core
+     - 7.5 ns less 0.22 ns uncertainty; about 6.0 ns of logic at synthesis, leaving room for wires, the scan mux (about 0.18 ns) and derates
+   * - Macro read
+     - Clock-to-output up to 5.55 ns with derate, leaving about 1.5 ns for wire, setup and adverse skew
+   * - Macro write
+     - A_DIN hold up to 1.1 ns at slow, A_ADDR 0.89 ns. Macro clock pins lead their input registers by about 0.25 ns, and each written bit needs about one delay cell
+   * - adc_*
+     - 3.0 ns outside, 4.28 ns inside to the port register; 0.5 ns minimum
+   * - cor_*
+     - 3.4 ns outside, 3.88 ns inside from the port register; 0.3 ns hold, about 0.15 ns of delay at fast
+   * - s_axi_*, temp_bin
+     - 7.5 ns of the 15 ns each way; 1.0 ns minimum, so outputs need about 0.86 ns of hold delay at fast
+   * - clk_cfg to clk_core and back
+     - 7.5 ns each way; skew at crossing flops at most 0.6 ns, planned 0.25 ns
+   * - Scan ports
+     - 20 ns of the 40 ns clk_scan each way
+
+- Clock trees: insertion at most 2.7 ns and skew at most 0.6 ns in each domain,
+  macro clock pins included, at every corner and in both modes.
+- Hold-fix cells: under 8% of standard-cell area.
+- Static IR drop: the specification's limit is 3% on each rail. The block is
+  designed for 1.5%, so that the chip grid above it keeps the rest.
