@@ -1,0 +1,16 @@
+// Latch-based clock gate built on the kit's integrated gating cell.
+module tsc_clock_gate (
+    input  clk,
+    input  enable,
+    input  test_enable,
+    output gated_clk
+);
+
+    sg13g2_slgcp_1 u_gate (
+        .GCLK (gated_clk),
+        .GATE (enable),
+        .CLK  (clk),
+        .SCE  (test_enable)
+    );
+
+endmodule
