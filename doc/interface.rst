@@ -162,8 +162,12 @@ Register map
 ------------
 
 Addresses are byte offsets on s_axi_awaddr and s_axi_araddr. Accesses are
-32-bit; address bits 1:0 are ignored. An access to an address that the map does
-not list returns SLVERR, reads zero and changes nothing.
+32-bit, and address bits 1:0 are ignored. An access to an address that the map
+does not list returns SLVERR, reads zero and changes nothing. A write to a
+read-only register (ID, BLOCKS) returns OKAY and changes nothing. The port
+serves one transfer at a time. A write is taken when AW and W are both
+presented, and a read presented alone is taken even while only AW is waiting
+for its W.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +216,7 @@ not list returns SLVERR, reads zero and changes nothing.
      - BLOCKS
      - RO
      - 0
-     - 15:0 statistics words written since the core reset (wraps)
+     - 15:0 blocks whose statistics words have been written since the core reset (wraps)
    * - 0x0800
      - COEF_A
      - RW
@@ -301,7 +305,10 @@ register as its low half. Every macro write is a whole word.
 A coefficient word is laid out as {sigma, tau, offset, gain}, 16 bits each,
 with gain in bits 15:0. Its address is {zone[1:0], temp_bin[3:0], channel[1:0]}.
 
-A statistics word of channel c, at address (block number mod 256):
+A statistics word of channel c, at address (block number mod 256). Block k
+is the k-th block counted from 0 after the core reset, so BLOCKS reads k + 1
+once its four words are written. STATUS.stat_sat is set when a block's words
+carry the saturated flag in any channel.
 
 .. list-table::
    :header-rows: 1
@@ -319,9 +326,10 @@ A statistics word of channel c, at address (block number mod 256):
 
 A raw snapshot word is adc_data of one captured input cycle. A corrected
 snapshot word holds cor_data of the same input cycle in bits 55:0 and zero in
-bits 63:56. Both captures start at the first block boundary after the request
-reaches the core and take 256 consecutive valid input cycles, word 0 first.
-Invalid cycles in between are skipped.
+bits 63:56. Both captures start at the first boundary (a block start or an
+idle boundary) after the request reaches the core and take the next 256 valid
+input cycles, word 0 first. Invalid cycles in between are skipped. A request
+made while a capture is busy is ignored.
 
 Memory window responses
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -342,7 +350,9 @@ Memory window responses
    * - Write to a statistics or snapshot window
      - SLVERR, nothing written
    * - Any window access while the core is in reset, or outstanding when the core reset rises
-     - SLVERR, reads zero, nothing written
+     - SLVERR, reads zero, nothing written (a low-half write leaves the holding register unchanged)
+   * - A response from the core in the same clk_cfg cycle as the core reset flag rises
+     - The response is returned as it is
 
 The shadow bank is the bank that is neither committed nor the target of a
 pending change.

@@ -157,8 +157,11 @@ specification allows 14.
      - Port registers on cor_valid and cor_data
      - tsc_corrector
 
-Every multiplier is one module, tsc_mult, signed, with two register stages. At
-TAPS = 7 the block has 3 trim, 12 tap, 8 corrector and 2 estimator multipliers.
+Every multiplier is one module, tsc_mult, signed, with two register stages. The
+block is built with TAPS = 5 (J = 2), so it has 3 trim, 8 tap, 8 corrector and
+2 estimator multipliers. TAPS was set from the first synthesis, where 5 taps
+came nearest the planned 32,000 cells (runs/taps.rst). The RTL also builds with
+7 and 9 taps.
 
 Blocks, boundaries and commits
 ------------------------------
@@ -179,6 +182,11 @@ or before n. What a boundary commits, in order of precedence:
    taps and the rest of the applied settings;
 #. otherwise the applied taps and settings, and an LMS update whose tag equals
    the committed selection.
+
+A difference between the applied taps, lms_en or lms_shift and the committed
+ones is a pending change too, so it can start an idle boundary. Two commits
+are at least 16 cycles apart, so a commit that falls less than 16 cycles after
+the previous one waits for the next boundary.
 
 The core keeps its own copy of the settings (zone, bank, taps, lms_en,
 lms_shift), taken at each apply event and after its own reset, and its own
@@ -228,8 +236,11 @@ The estimator reads y and d of one channel per valid cycle, after stage 12.
 - Sums: A_yy[c] = sum of y_c * y_(c+1) and A_yd[c] = sum of y_c * d_c, full
   width (40 and 44 bits), cleared at the start of each block.
 - Block end: after position 1023, channel c's statistics word is written to bank
-  c at address (block number mod 256), and the block number advances.
-- LMS: when the block is not excluded and lms_en was set, for each channel
+  c at address (block number mod 256), and the block number advances. A block
+  whose last cycles are followed by a gap is excluded, because the window rule
+  reads cycles n + 1 and n + 2 whether or not they belong to the next block.
+- LMS: when the block is not excluded and lms_en was set in the settings
+  committed for the block (lms_en and lms_shift are read at its first cycle), for each channel
   G_c = A_yy[c] - A_yy[(c + 3) mod 4] and step_c = sat_16(G_c >> lms_shift).
   The write-back reads the tagged word, takes its tau, and writes
   tau' = sat_16(tau + step_c) in an even zone or sat_16(tau - step_c) in an

@@ -1,6 +1,6 @@
 // Top level of the four-way interleaved ADC gain, offset and skew corrector.
 module delaware_tsc #(
-    parameter TAPS = 7
+    parameter TAPS = 5
 ) (
     // WEST
     input         clk_core,

@@ -1,6 +1,6 @@
 // AXI4-Lite slave and register file on clk_cfg.
 module tsc_axi #(
-    parameter TAPS = 7
+    parameter TAPS = 5
 ) (
     input             clk_cfg,
     input             cfg_rst_n,

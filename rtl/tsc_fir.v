@@ -1,6 +1,6 @@
 // Antisymmetric slope filter and second difference on the sample window.
 module tsc_fir #(
-    parameter TAPS = 7
+    parameter TAPS = 5
 ) (
     input                          clk,
     input                          core_rst_n,

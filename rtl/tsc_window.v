@@ -1,6 +1,6 @@
 // Sample window over three cycles for the slope and second difference.
 module tsc_window #(
-    parameter TAPS = 7
+    parameter TAPS = 5
 ) (
     input                          clk,
     input                          core_rst_n,

@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements before RTL: once on
+ordinary operation, limits and budgets (DR-1 to DR-12), and once more by
+working concrete cases through it (R2-1 to R2-6). Each row gives the failing
+case, its severity, the fix now in the plan, and the bench run or flow run that
+shows it. Bench runs are named by their plusargs (for example test=workload).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - DR-1
+     - With channel = cycle mod 4, channel c only sees samples 16q + 5c, so a tone at a multiple of fs/32 (100 MHz is 3/16 fs) gives the same wrong correlation in every block and drives the skews to their limits
+     - high
+     - An LFSR permutes the channel order inside each group of four cycles; each channel keeps 256 samples a block
+     - test=tone316
+   * - DR-2
+     - A temperature change one cycle before a boundary lets the trim stages take the new bin and the skew stages the old one, and an LMS step measured on the old bin lands on the new one
+     - high
+     - Selection and set commit together at one boundary; the pending set is frozen while its boundary is in the pipeline; LMS steps are tagged, written back to their own word and applied only if their selection is still committed
+     - test=commit
+   * - DR-3
+     - A core reset just before the clk_cfg edge that captures a bridge response clears the response between edges, so tsc_axi can return a half-cleared word with OKAY or hang
+     - high
+     - Crossing flip-flops take their reset synchronously; each reset state enters the other domain through a two-flop synchronizer; an outstanding request ends with SLVERR
+     - test=core_reset, test=cfg_reset, crossings check
+   * - DR-4
+     - A reset of one domain cleared settings that the other domain went on using, or left the datapath on reset coefficients
+     - high
+     - The core keeps its own settings copy and commits a loaded set before it accepts samples; the first block after reset makes no LMS step
+     - test=core_reset, test=cfg_reset
+   * - DR-5
+     - One invalid input cycle corrupts six slopes and two second differences, and one such product biases a block sum by about the whole residual
+     - high
+     - A window-valid rule excludes samples whose cycles n - 1 to n + 2 were not all valid; such a block makes no LMS step and is marked
+     - test=gaps
+   * - DR-6
+     - Macro write hold at slow needs two delay cells a bit, about 2,230 cells (6.8%), and 9.7% with byte masks driven
+     - high
+     - Whole-word writes with A_BM tied high; macro clock pins tapped ahead of their input registers
+     - First routed run, hold-fix share by group (not run yet)
+   * - DR-7
+     - 32-bit statistics sums wrap above -6 dBFS and step the skew the wrong way
+     - medium
+     - Full-width sums feed the LMS; the stored fields are saturated slices with a flag
+     - test=fullscale
+   * - DR-8
+     - Taps written over several registers commit half written when a boundary falls between the writes
+     - medium
+     - One APPLY register; the core copies every setting at once and commits at a boundary
+     - test=commit
+   * - DR-9
+     - sigma stays at zero while tau converges, leaving about 23 LSB at 0.4 fs
+     - medium
+     - The write-back recomputes sigma = tau^2 / 2 for each channel
+     - test=workload
+   * - DR-10
+     - The macro rows were wider than the core, and the cell area left 7 um2 for each non-flop cell
+     - medium
+     - Core sized from the measured cell area at 53%; gaps derived from the core width
+     - First floorplan run (runs/)
+   * - DR-11
+     - clk_scan reached the two tree muxes through branches 945 um apart, adding 0.17 to 0.40 ns of skew in shift
+     - medium
+     - One split near the south pin into two matched branches; the cfg balancing delay after its mux
+     - Clock tree run in shift mode (not run yet)
+   * - DR-12
+     - A block that spends the whole 3% IR-drop limit leaves nothing for the chip grid
+     - medium
+     - Designed for 1.5%; the integration notes state the measured drop, the strap pitch and the feed assumption
+     - Sign-off ir figure (not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - R2-1
+     - An estimator that correlates y with the slope of uncorrected samples settles where its mean is zero, which near fs/4 pulls a correct lane towards the raw skew of its neighbours
+     - high
+     - The LMS is driven by adjacent-channel products of corrected samples only; the y * d sums are stored for software and do not steer it
+     - test=workload, test=tone316
+   * - R2-2
+     - A late LMS write-back of a whole word after a selection change copies the new bin's gain and offset into the old bin, and after a swap overwrites a fresh AXI write
+     - high
+     - The write-back is an uninterrupted read-modify-write that changes only tau and sigma; AXI writes to a bank wait for its pending write-backs
+     - test=axi, test=commit
+   * - R2-3
+     - Asynchronous assertion of rst_core_n moves a macro's address or data inside its hold window and can corrupt a stored word
+     - high
+     - Registers that drive macro pins take a copy of the core reset that is synchronized in assertion too, as a synchronous reset
+     - test=core_reset (bank contents after reset)
+   * - R2-4
+     - Settings applied while the converter is stopped never commit, because a boundary needs 1,024 valid cycles
+     - medium
+     - An idle boundary commits a complete pending change after 16 idle cycles and discards the partial block
+     - test=idle
+   * - R2-5
+     - A memory request waiting behind a capture outlives rst_cfg_n and answers the next AXI access
+     - high
+     - The core cancels waiting requests while the cfg reset is seen; tsc_axi accepts nothing after release until the bridge is empty
+     - test=cfg_reset
+   * - R2-6
+     - A core reset in the middle of programming commits half-written settings, and the applied values are lost
+     - medium
+     - tsc_axi keeps an applied copy that only APPLY updates; the core takes it on apply and after its reset
+     - test=core_reset
