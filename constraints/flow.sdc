@@ -1,0 +1,28 @@
+source constraints/func.sdc
+
+# SCAN CONTROLS
+# Layout leaves scan_mode and scan_en free, so the shift paths along the chains
+# are timed and get hold repair beside the functional paths. The sign-off modes
+# hold both by case analysis.
+unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]
+
+# SCAN CLOCK
+create_clock -name clk_scan -period 40.0 [get_ports clk_scan]
+set_clock_uncertainty -setup 0.22 [get_clocks clk_scan]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
+
+# clk_scan and the functional clocks pass the same two clock muxes and never
+# run together, so no path between them is timed.
+set_clock_groups -physically_exclusive -group [get_clocks clk_scan] -group [get_clocks {clk_core clk_cfg}]
+
+# SCAN PORTS
+set scan_edge [at_mean_arrival clk_scan]
+# scan_mode is set before a test and held through it, so it gets no delay and
+# its paths are left to the electrical repairs.
+set_input_delay {*}$scan_edge -max 20.0 [get_ports scan_en]
+set_input_delay {*}$scan_edge -min 0.0 [get_ports scan_en]
+set_input_delay {*}$scan_edge -max 20.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_edge -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_edge -max 20.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_edge -min 0.0 [get_ports {scan_out[*]}]

@@ -1,0 +1,4 @@
+foreach library $slow_libs {
+    read_liberty $library
+}
+set_thread_count $thread_count

@@ -1,0 +1,73 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set stdcell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+# The memories' Liberty states the A_DOUT load limit as 6.4e-14 in a library
+# counted in pF, so repairs would buffer every read bit. The flow reads copies
+# in the build folder with the limit at 0.064 pF, the end of the delay tables.
+set macro_view_dir [expr {[info exists ::env(MACRO_VIEW_DIR)] ? $::env(MACRO_VIEW_DIR) : "build/views"}]
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $macro_masters {
+    lappend slow_libs $macro_view_dir/${master}_slow_1p08V_125C.lib
+}
+set rc_script $platform_dir/setRC.tcl
+set site CoreSite
+set design_top delaware_tsc
+set flow_sdc constraints/flow.sdc
+set thread_count 8
+
+# A clock gate without a test enable would stop the chains behind it in shift.
+# The bus keeper and the larger plain flop stay barred as in the kit's own flow.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# FLOORPLAN
+set target_utilization 0.53
+set die_aspect 2.0
+# Margins are whole numbers of site widths and track pitches in x and of rows
+# in y, so that rows and tracks start in step at the core corner.
+set core_margin_x 16.8
+set core_margin_y 18.9
+set macro_halo 20.0
+set control_band 135.0
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set routing_top_layer Metal5
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# PINS
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_edge_clearance 10.0
+
+# SCAN
+# The first stage of each reset-state synchronizer stays a plain flop and off
+# the chains, and no chain ends on the first stage of any synchronizer, so that
+# no scan path starts or ends on an input that can go metastable.
+set scan_exclude {_state_sync\.stages\\?\[0\\?\]}
+set scan_no_end {_sync\.stages\\?\[0\\?\]}
+set scan_swap {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_core_chains {0 1 2 3 4 5}
+set scan_cfg_chains {6 7}
+
+# POWER GRID
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set macro_strap_width 1.8
+set macro_strap_pitch 9.0
+
+# PLACEMENT
+set place_density 0.62
+set place_seed 1
+
+# REPORTS
+set report_path_count 20

@@ -1,0 +1,333 @@
+source flow/settings.tcl
+read_lef $tech_lef
+read_lef $stdcell_lef
+foreach master $macro_masters {
+    read_lef $platform_dir/lef/$master.lef
+}
+read_def $::env(DEF)
+set block [ord::get_db_block]
+set failures {}
+
+proc fail {text} {
+    lappend ::failures $text
+}
+
+proc microns {value} {
+    ord::dbu_to_microns $value
+}
+
+# FLOW SETTINGS
+if {$target_utilization != 0.53} {
+    fail "target utilization is $target_utilization, not 0.53"
+}
+if {$die_aspect != 2.0} {
+    fail "die aspect is $die_aspect, not 2"
+}
+foreach layers [list $signal_layers $clock_layers] {
+    if {![regexp {^Metal[1-5]-Metal5$} $layers]} {
+        fail "routing layers $layers do not end at Metal5 within Metal1 to Metal5"
+    }
+}
+if {$routing_top_layer ne "Metal5"} {
+    fail "top routing layer is $routing_top_layer"
+}
+
+# DIE AND UTILIZATION
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+if {abs($aspect - 2.0) > 0.01} {
+    fail [format "die is %.1f x %.1f um, not 2:1 west to east" [microns [$die dx]] [microns [$die dy]]]
+}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+puts [format "Die %.2f x %.2f um, core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+    [microns [$die dx]] [microns [$die dy]] [microns [$core dx]] [microns [$core dy]] $cell_area $macro_area [expr {100 * $utilization}]]
+# Repair and port buffers add a few points to the starting figure.
+if {$utilization < $target_utilization - 0.02 || $utilization > $target_utilization + 0.07} {
+    fail [format "utilization %.1f%% is not near %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+}
+
+# TRACKS
+foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set tracks [$block findTrackGrid $layer]
+    if {$tracks eq "NULL"} {
+        fail "no tracks on $layer_name"
+        continue
+    }
+    set pitch_x [microns [lindex [$tracks getGridPatternX 0] 2]]
+    set pitch_y [microns [lindex [$tracks getGridPatternY 0] 2]]
+    if {abs($pitch_x - $track_pitch_x) > 1e-6 || abs($pitch_y - $track_pitch_y) > 1e-6} {
+        fail "tracks on $layer_name are $pitch_x x $pitch_y um"
+    }
+}
+
+# MACROS
+set macros [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach role {u_stat0 u_stat1 u_stat2 u_stat3 u_coef_a u_coef_b u_snap_raw u_snap_cor} {
+        if {[regexp "(^|\[./\])${role}(\[./\]|\$)" [$inst getName]]} {
+            dict set macros $role $inst
+        }
+    }
+}
+if {[dict size $macros] != 8} {
+    fail "found macros [dict keys $macros], not all eight"
+}
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+
+proc near {a b tolerance} {
+    expr {abs([microns $a] - [microns $b]) <= $tolerance}
+}
+
+# Role, orientation, and the corner or neighbour it must touch.
+set arrangement {
+    u_stat2    R0 {xMin core xMin  yMax core yMax}
+    u_stat3    R0 {xMax core xMax  yMax core yMax}
+    u_stat0    MX {}
+    u_stat1    MX {xMin u_stat0 xMax  yMin u_stat0 yMin}
+    u_coef_a   R0 {xMin u_stat0 xMin  yMax u_stat0 yMin}
+    u_coef_b   R0 {xMin u_stat1 xMin  yMax u_stat1 yMin}
+    u_snap_raw MX {xMin core xMin  yMin core yMin}
+    u_snap_cor MX {xMax core xMax  yMin core yMin}
+}
+foreach {role orientation touches} $arrangement {
+    if {![dict exists $macros $role]} continue
+    set inst [dict get $macros $role]
+    if {[$inst getOrient] ne $orientation} {
+        fail "$role is [$inst getOrient], not $orientation"
+    }
+    foreach {side other other_side} $touches {
+        set reference [expr {$other eq "core" ? $core : [[dict get $macros $other] getBBox]}]
+        if {![near [[$inst getBBox] $side] [$reference $other_side] $row_height]} {
+            fail "$role $side is not at $other $other_side"
+        }
+    }
+}
+if {[dict exists $macros u_stat0] && [dict exists $macros u_stat1]} {
+    set spine_west [expr {[microns [[[dict get $macros u_stat0] getBBox] xMin]] - [microns [$core xMin]]}]
+    set spine_east [expr {[microns [$core xMax]] - [microns [[[dict get $macros u_stat1] getBBox] xMax]]}]
+    if {abs($spine_west - $spine_east) > 2 * $site_width} {
+        fail [format "spine is off centre: %.2f um west, %.2f um east" $spine_west $spine_east]
+    }
+}
+
+# KEEP-OUTS
+set halo [ord::microns_to_dbu $macro_halo]
+foreach role [dict keys $macros] {
+    set box [[dict get $macros $role] getBBox]
+    set x0 [expr {[$box xMin] - $halo + 1}]
+    set y0 [expr {[$box yMin] - $halo + 1}]
+    set x1 [expr {[$box xMax] + $halo - 1}]
+    set y1 [expr {[$box yMax] + $halo - 1}]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] < $x1 && $x0 < [$row_box xMax] && [$row_box yMin] < $y1 && $y0 < [$row_box yMax]} {
+            fail "row [$row getName] enters the keep-out of $role"
+            break
+        }
+    }
+}
+
+# PINS BY EDGE
+set edge_patterns {
+    west  {adc_* clk_core rst_core_n}
+    east  {cor_*}
+    north {s_axi_* temp_bin* clk_cfg rst_cfg_n}
+    south {scan_* clk_scan}
+}
+set band_low [expr {[[[dict get $macros u_snap_raw] getBBox] yMax] + $halo}]
+set band_high [expr {[[[dict get $macros u_coef_a] getBBox] yMin] - $halo}]
+set stretch [dict create \
+    west  [list y $band_low $band_high] \
+    east  [list y $band_low $band_high] \
+    north [list x [[[dict get $macros u_stat2] getBBox] xMax] [[[dict get $macros u_stat3] getBBox] xMin]] \
+    south [list x [[[dict get $macros u_snap_raw] getBBox] xMax] [[[dict get $macros u_snap_cor] getBBox] xMin]]]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set box [$bterm getBBox]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        foreach pin [$bterm getBPins] {
+            foreach shape [$pin getBoxes] {
+                if {[[$shape getTechLayer] getName] ne "TopMetal2"} {
+                    fail "supply pin $name has a shape on [[$shape getTechLayer] getName]"
+                }
+            }
+        }
+        continue
+    }
+    set side [expr {[$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east"
+        : [$box yMax] >= [$die yMax] ? "north" : [$box yMin] <= [$die yMin] ? "south" : "inside"}]
+    set expected ""
+    dict for {edge patterns} $edge_patterns {
+        foreach pattern $patterns {
+            if {$expected eq "" && [string match $pattern $name]} {
+                set expected $edge
+            }
+        }
+    }
+    if {$side ne $expected} {
+        fail "pin $name is on the $side edge, not $expected"
+        continue
+    }
+    lassign [dict get $stretch $side] axis low high
+    set position [expr {$axis eq "y" ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+    if {$position < $low || $position > $high} {
+        fail "pin $name lies outside its stretch of the $side edge"
+    }
+    foreach pin [$bterm getBPins] {
+        foreach shape [$pin getBoxes] {
+            if {![regexp {^Metal[1-5]$} [[$shape getTechLayer] getName]]} {
+                fail "pin $name is on [[$shape getTechLayer] getName]"
+            }
+        }
+    }
+}
+
+# SIGNAL WIRES
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    foreach layer [[$net getWire] getLayers] {
+        if {![regexp {^Metal[1-5]$} [$layer getName]]} {
+            fail "net [$net getName] is routed on [$layer getName]"
+        }
+    }
+}
+
+# SCAN CHAINS
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set next "NULL"
+        foreach pin {CLK A0 A} {
+            if {[[$driver getInst] findITerm $pin] ne "NULL"} {
+                set next [[[$driver getInst] findITerm $pin] getNet]
+                break
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# Scan inputs and output ports reached from a net through buffers, inverters,
+# delay cells and the chain-end gates.
+proc chain_sinks {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            set master [[$inst getMaster] getName]
+            if {$pin eq "SCD"} {
+                lappend found [list flop $inst]
+            } elseif {$pin eq "A" && ([regexp {^sg13g2_(buf|inv|dlygate)} $master] || [string match scan_out_gate_* [$inst getName]])} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set scan_masters [dict values $scan_swap]
+set on_chain [dict create]
+for {set index 0} {$index < 8} {incr index} {
+    set expected_root [expr {$index in $scan_core_chains ? "clk_core" : "clk_cfg"}]
+    set port [$block findBTerm "scan_in\[$index\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        fail "chain $index has no input"
+        continue
+    }
+    set net [$port getNet]
+    set length 0
+    set last ""
+    while {1} {
+        set sinks [chain_sinks $net]
+        if {[llength $sinks] != 1} {
+            set loads [lmap iterm [$net getITerms] {string cat [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]}]
+            fail "chain $index breaks after $length flops: [llength $sinks] successors of net [$net getName] ([join $loads {, }])"
+            break
+        }
+        lassign [lindex $sinks 0] kind target
+        if {$kind eq "port"} {
+            if {$target ne "scan_out\[$index\]"} {
+                fail "chain $index ends on $target"
+            }
+            break
+        }
+        set name [$target getName]
+        if {[dict exists $on_chain $name]} {
+            fail "flop $name is on chains [dict get $on_chain $name] and $index"
+            break
+        }
+        dict set on_chain $name $index
+        set root [clock_root $target]
+        if {$root ne $expected_root} {
+            fail "chain $index ($expected_root) holds $name clocked from '$root'"
+        }
+        incr length
+        set last $name
+        set net [[$target findITerm Q] getNet]
+    }
+    if {$last ne "" && [regexp $scan_no_end $last]} {
+        fail "chain $index ends on the synchronizer stage $last"
+    }
+    puts "Chain $index: $length flops on $expected_root"
+}
+set plain {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^sg13g2_s?df} [$master getName]]} continue
+    if {[$master getName] in $scan_masters} {
+        if {![dict exists $on_chain [$inst getName]]} {
+            fail "scan flop [$inst getName] is on no chain"
+        }
+    } else {
+        lappend plain [$inst getName]
+    }
+}
+if {[llength $plain] != 2 || [llength [lsearch -all -regexp $plain $scan_exclude]] != 2} {
+    fail "flops off the chains are [join $plain {, }], not the first stages of the two synchronizers"
+}
+
+# VERDICT
+foreach failure $failures {
+    puts "FAIL $failure"
+}
+if {[llength $failures]} {
+    puts "check_floorplan: [llength $failures] failures in $::env(DEF)"
+    exit 1
+}
+puts "check_floorplan: pass on $::env(DEF)"
