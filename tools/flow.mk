@@ -41,4 +41,17 @@ EQUIV_WALL := 3600
 # $(call equivalence,WORK_FOLDER,NETLIST,HINTS,RTL_FILES,LOG)
 equivalence = tclsh $(EQUIV_SCRIPT) $(1) $(2) $(3) $(DESIGN_TOP) $(STDCELL_LIB_SLOW) '$(MACRO_LIBS_SLOW)' $(EQUIV_WALL) $(4) 2>&1 | tee $(5)
 
+# GDS
+# KLayout's Python streams the final DEF with the layouts of the kit's cells
+# and memories.
+PYTHON_EXE ?= /opt/eda/bin/python3
+PDK_ROOT ?= /opt/pdk
+SRAM_GDS_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
+GDS_ENV := TECHNOLOGY=$(PLATFORM_DIR)/sg13g2.lyt LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map TOP=$(DESIGN_TOP) \
+    LEFS='$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)' \
+    CELL_GDS='$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach master,$(MACRO_MASTERS),$(SRAM_GDS_DIR)/$(master).gds)'
+
+# $(call stream_gds,DEF,GDS,LOG)
+stream_gds = env $(GDS_ENV) DEF=$(1) GDS=$(2) $(PYTHON_EXE) flow/merge_gds.py 2>&1 | tee $(3)
+
 FLOW_TOOL_INPUTS := tools/flow.mk $(SYNTH_SCRIPT) $(EQUIV_SCRIPT)
