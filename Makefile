@@ -12,22 +12,28 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 MACRO_VIEWS := $(BUILD)/views
+FINAL := $(BUILD)/final
 
 include tools/flow.mk
 
 SETTINGS := flow/settings.tcl flow/libraries.tcl
 MACRO_VIEW_COPIES := $(foreach master,$(MACRO_MASTERS),$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,\
     $(MACRO_VIEWS)/$(master)_$(corner).lib))
-STAGE_OPEN := $(SETTINGS) $(MACRO_VIEW_COPIES) flow/open_stage.tcl constraints/flow.sdc constraints/func.sdc
+STAGE_OPEN := $(SETTINGS) $(MACRO_VIEW_COPIES) tools/extraction.tcl flow/open_stage.tcl constraints/flow.sdc constraints/func.sdc
 NETLIST := $(SYNTH)/$(DESIGN_TOP).v
 
-.PHONY: synth floorplan place ci-flow eqcheck picture check-floorplan early clean FORCE
+.PHONY: synth floorplan place cts repair route eco final views ci-flow equivalence picture check-floorplan early clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(PNR)/3_pdn.def
 place: $(PNR)/6_place.def $(REPORTS)/place_summary.rpt
+cts: $(PNR)/7_cts.def
+repair: $(PNR)/8_repair.def
+route: $(PNR)/9_route.def
+eco: $(PNR)/11_eco_shift.def
+final: $(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).v $(FINAL)/$(DESIGN_TOP).gds
 ci-flow: $(BUILD)/ci/checks.pass
-eqcheck: $(BUILD)/equivalence/pass
+equivalence: $(BUILD)/equivalence/pass
 picture: $(BUILD)/picture/$(DESIGN_TOP).png
 check-floorplan: $(BUILD)/ci/floorplan.pass
 
@@ -99,6 +105,96 @@ $(PNR)/6_place.odb $(PNR)/6_place.def $(REPORTS)/place_summary.rpt &: $(STAMPS)/
 	IN_DB=$(PNR)/5_stitch.odb OUT_DB=$(PNR)/6_place.odb OUT_DEF=$(PNR)/6_place.def REPORT_DIR=$(REPORTS) \
 	    $(call layout,flow/detail_place.tcl,$(LOGS)/6_place.log)
 
+# CLOSURE STAGES
+# From the clock tree on, every stage loads the slow, typical and fast corners.
+CLOSURE_OPEN := $(STAGE_OPEN) flow/closure_settings.tcl flow/open_corners.tcl
+
+$(STAMPS)/cts: $(PNR)/6_place.def $(CLOSURE_OPEN) flow/cts.tcl FORCE
+	$(call stamp)
+$(PNR)/7_cts.odb $(PNR)/7_cts.def &: $(STAMPS)/cts | $(PNR)/6_place.odb
+	IN_DB=$(PNR)/6_place.odb OUT_DB=$(PNR)/7_cts.odb OUT_DEF=$(PNR)/7_cts.def REPORT_DIR=$(REPORTS) \
+	    $(call layout,flow/cts.tcl,$(LOGS)/7_cts.log)
+
+$(STAMPS)/repair: $(PNR)/7_cts.def $(CLOSURE_OPEN) flow/closure_procs.tcl flow/repair.tcl FORCE
+	$(call stamp)
+$(PNR)/8_repair.odb $(PNR)/8_repair.def &: $(STAMPS)/repair | $(PNR)/7_cts.odb
+	IN_DB=$(PNR)/7_cts.odb OUT_DB=$(PNR)/8_repair.odb OUT_DEF=$(PNR)/8_repair.def REPORT_DIR=$(REPORTS) CLOCK_TREE_BUILT=1 \
+	    $(call layout,flow/repair.tcl,$(LOGS)/8_repair.log)
+
+$(STAMPS)/route: $(PNR)/8_repair.def $(CLOSURE_OPEN) flow/closure_procs.tcl flow/route.tcl FORCE
+	$(call stamp)
+$(PNR)/9_route.odb $(PNR)/9_route.def &: $(STAMPS)/route | $(PNR)/8_repair.odb
+	IN_DB=$(PNR)/8_repair.odb OUT_DB=$(PNR)/9_route.odb OUT_DEF=$(PNR)/9_route.def REPORT_DIR=$(REPORTS) CLOCK_TREE_BUILT=1 \
+	    $(call layout,flow/route.tcl,$(LOGS)/9_route.log)
+
+# ECO ON THE ROUTED DATABASE
+# Hold is repaired on routed parasitics, first in the flow constraints, then
+# in the shift constraints, whose port hold the flow constraints do not time.
+ECO_INPUTS := $(CLOSURE_OPEN) flow/closure_procs.tcl flow/eco.tcl
+
+$(STAMPS)/eco_func: $(PNR)/9_route.def $(ECO_INPUTS) FORCE
+	$(call stamp)
+$(PNR)/10_eco_func.odb $(PNR)/10_eco_func.def &: $(STAMPS)/eco_func | $(PNR)/9_route.odb
+	IN_DB=$(PNR)/9_route.odb OUT_DB=$(PNR)/10_eco_func.odb OUT_DEF=$(PNR)/10_eco_func.def REPORT_DIR=$(REPORTS) \
+	SCRATCH_DIR=$(PNR)/eco STAGE=eco_func CLOCK_TREE_BUILT=1 \
+	    $(call layout,flow/eco.tcl,$(LOGS)/10_eco_func.log)
+
+$(STAMPS)/eco_shift: $(PNR)/10_eco_func.def $(ECO_INPUTS) constraints/shift.sdc FORCE
+	$(call stamp)
+$(PNR)/11_eco_shift.odb $(PNR)/11_eco_shift.def &: $(STAMPS)/eco_shift | $(PNR)/10_eco_func.odb
+	IN_DB=$(PNR)/10_eco_func.odb OUT_DB=$(PNR)/11_eco_shift.odb OUT_DEF=$(PNR)/11_eco_shift.def REPORT_DIR=$(REPORTS) \
+	SCRATCH_DIR=$(PNR)/eco STAGE=eco_shift STAGE_SDC=constraints/shift.sdc CLOCK_TREE_BUILT=1 \
+	    $(call layout,flow/eco.tcl,$(LOGS)/11_eco_shift.log)
+
+# FINAL DATABASE
+CORNERS := slow typ fast
+FINAL_SPEF := $(foreach corner,$(CORNERS),$(FINAL)/$(DESIGN_TOP)_$(corner).spef)
+
+$(STAMPS)/final: $(PNR)/11_eco_shift.def $(CLOSURE_OPEN) flow/closure_procs.tcl flow/finish.tcl FORCE
+	$(call stamp)
+$(FINAL)/$(DESIGN_TOP).odb $(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).v $(FINAL_SPEF) &: $(STAMPS)/final | $(PNR)/11_eco_shift.odb
+	IN_DB=$(PNR)/11_eco_shift.odb FINAL_DIR=$(FINAL) REPORT_DIR=$(REPORTS) CLOCK_TREE_BUILT=1 \
+	    $(call layout,flow/finish.tcl,$(LOGS)/12_final.log)
+
+$(STAMPS)/gds: $(FINAL)/$(DESIGN_TOP).def flow/merge_gds.py $(FLOW_TOOL_INPUTS) FORCE
+	$(call stamp)
+$(FINAL)/$(DESIGN_TOP).gds: $(STAMPS)/gds
+	$(call stream_gds,$(FINAL)/$(DESIGN_TOP).def,$@,$(LOGS)/gds.log)
+
+# HAND-OFF VIEWS
+# Each corner's timing model is written in a session of its own, from the
+# functional constraints without their driving cells.
+HANDOFF_VIEWS := $(foreach corner,$(CORNERS),$(MACRO_VIEWS)/$(DESIGN_TOP)_$(corner).lib $(MACRO_VIEWS)/$(DESIGN_TOP)_$(corner).spef) \
+    $(MACRO_VIEWS)/$(DESIGN_TOP).lef $(MACRO_VIEWS)/$(DESIGN_TOP).sdc $(MACRO_VIEWS)/$(DESIGN_TOP).v
+VIEW_SDC := $(MACRO_VIEWS)/$(DESIGN_TOP)_undriven.sdc
+views: $(HANDOFF_VIEWS)
+
+VIEW_INPUTS := $(FINAL)/$(DESIGN_TOP).def $(VIEW_SDC) $(SETTINGS) $(MACRO_VIEW_COPIES) flow/closure_settings.tcl flow/views.tcl
+
+$(VIEW_SDC): constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@.new
+	test $$(grep -c '^set_driving_cell' $<) -gt 0
+	mv $@.new $@
+
+# Stamps made by a pattern rule are kept, or make would delete them as
+# intermediate files and write the views again on every call.
+.PRECIOUS: $(STAMPS)/views_%
+$(STAMPS)/views_%: $(VIEW_INPUTS) $(FINAL)/$(DESIGN_TOP)_%.spef FORCE
+	$(call stamp)
+$(MACRO_VIEWS)/$(DESIGN_TOP)_%.lib: $(STAMPS)/views_% | $(FINAL)/$(DESIGN_TOP).odb
+	IN_DB=$(FINAL)/$(DESIGN_TOP).odb CORNER=$* SPEF=$(FINAL)/$(DESIGN_TOP)_$*.spef VIEW_SDC=$(VIEW_SDC) OUT_LIBERTY=$@ \
+	    $(call layout,flow/views.tcl,$(LOGS)/views_$*.log)
+$(MACRO_VIEWS)/$(DESIGN_TOP)_%.spef: $(FINAL)/$(DESIGN_TOP)_%.spef
+	cp $< $@
+
+$(MACRO_VIEWS)/$(DESIGN_TOP).lef $(MACRO_VIEWS)/$(DESIGN_TOP).sdc &: $(STAMPS)/views_slow | $(FINAL)/$(DESIGN_TOP).odb
+	IN_DB=$(FINAL)/$(DESIGN_TOP).odb CORNER=slow SPEF=$(FINAL)/$(DESIGN_TOP)_slow.spef VIEW_SDC=$(VIEW_SDC) \
+	OUT_LEF=$(MACRO_VIEWS)/$(DESIGN_TOP).lef OUT_SDC=$(MACRO_VIEWS)/$(DESIGN_TOP).sdc \
+	    $(call layout,flow/views.tcl,$(LOGS)/views_abstract.log)
+$(MACRO_VIEWS)/$(DESIGN_TOP).v: $(FINAL)/$(DESIGN_TOP).v
+	cp $< $@
+
 # CI FLOW
 # Both sign-off modes are read on the stitched layout, and the floorplan check
 # holds it to the plan.
@@ -147,6 +243,19 @@ $(BUILD)/picture/$(DESIGN_TOP).png: $(STAMPS)/picture
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports \
-	    $(BUILD)/ci $(BUILD)/equivalence $(BUILD)/picture $(MACRO_VIEWS)
+	    $(BUILD)/ci $(BUILD)/equivalence $(BUILD)/picture $(MACRO_VIEWS) $(FINAL)
 
 FORCE:
+
+# OWN CHECKS AND CI
+include tools/checks.mk
+include scripts/checks.mk
+include ci.mk
+
+# SIGN-OFF
+# One whole run of the sign-off command on the final layout, then the
+# project's own checks of what it does not measure.
+.PHONY: signoff
+signoff: final views
+	signoff run signoff/$(DESIGN_TOP).toml -j 8
+	$(MAKE) --no-print-directory checks

@@ -17,6 +17,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
 set_clock_groups -physically_exclusive -group [get_clocks clk_scan] -group [get_clocks {clk_core clk_cfg}]
 
 # SCAN PORTS
+# scan_in is free here, unlike in func.sdc, so that its shift paths get hold
+# repair.
+unset_case_analysis [get_ports {scan_in[*]}]
 set scan_edge [at_mean_arrival clk_scan]
 # scan_mode is set before a test and held through it, so it gets no delay and
 # its paths are left to the electrical repairs.
@@ -26,3 +29,16 @@ set_input_delay {*}$scan_edge -max 20.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$scan_edge -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$scan_edge -max 20.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_edge -min 0.0 [get_ports {scan_out[*]}]
+
+# FUNCTIONAL PORTS IN SHIFT
+# Shift times every data port against clk_scan as well, so these delays are
+# added beside the functional ones for hold repair to see both.
+set shift_inputs [get_ports {adc_valid adc_data[*] s_axi_awaddr[*] s_axi_awprot[*]
+    s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready
+    s_axi_araddr[*] s_axi_arprot[*] s_axi_arvalid s_axi_rready temp_bin[*]}]
+set shift_outputs [get_ports {cor_valid cor_data[*] s_axi_awready s_axi_wready s_axi_bresp[*]
+    s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
+set_input_delay {*}$scan_edge -max 20.0 -add_delay $shift_inputs
+set_input_delay {*}$scan_edge -min 0.0 -add_delay $shift_inputs
+set_output_delay {*}$scan_edge -max 20.0 -add_delay $shift_outputs
+set_output_delay {*}$scan_edge -min 0.0 -add_delay $shift_outputs

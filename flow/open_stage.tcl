@@ -3,7 +3,7 @@ source flow/libraries.tcl
 read_db $::env(IN_DB)
 read_sdc $flow_sdc
 source $rc_script
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+source tools/extraction.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 

@@ -1,0 +1,24 @@
+source flow/closure_settings.tcl
+
+# LIBRARIES BY CORNER
+define_corners {*}$corners
+foreach corner $corners {
+    read_liberty -corner $corner $platform_dir/lib/[dict get $corner_cells $corner].lib
+    foreach master $macro_masters {
+        read_liberty -corner $corner $macro_view_dir/${master}_[dict get $corner_macros $corner].lib
+    }
+}
+set_thread_count $thread_count
+
+read_db $::env(IN_DB)
+set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
+read_sdc [expr {[info exists ::env(STAGE_SDC)] ? $::env(STAGE_SDC) : $flow_sdc}]
+source $rc_script
+source tools/extraction.tcl
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+dict for {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}

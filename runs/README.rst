@@ -1,0 +1,37 @@
+Runs
+====
+
+Each row is one flow run that decided something. Figures are at the slow
+corner (1.08 V, 125 C) with 5% derates and the specification's uncertainty,
+unless the record says otherwise. Areas are standard cells without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Worst hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - taps
+     - Synthesis at TAPS 5, 7, 9
+     - +0.18 (estimate)
+     - 0
+     -
+     -
+     -
+     - 735,277 at TAPS 5
+     - taps.rst
+   * - place-1
+     - Detailed placement, ideal clocks
+     - +0.44
+     - 0.00
+     - -0.68 (before the tree)
+     -
+     -
+     - 879,480 (54.5%)
+     - place-1.rst

@@ -1,0 +1,148 @@
+CHECKS := $(BUILD)/checks
+CHECK_LOGS := $(CHECKS)/logs
+FINAL_NETLIST := $(BUILD)/final/$(DESIGN_TOP).v
+FINAL_DEF := $(BUILD)/final/$(DESIGN_TOP).def
+FINAL_SPEF := $(BUILD)/final/$(DESIGN_TOP).spef
+CHAINS := $(PNR)/5_chains.txt
+
+# KIT MODELS
+# Read in place from the kit; the memories' behavioural model needs FUNCTIONAL.
+PDK_ROOT ?= /opt/pdk
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+GATE_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(foreach master,$(MACRO_MASTERS),$(KIT_MODELS)/sg13g2_sram/verilog/$(master).v)
+
+# LIMITS
+# Insertion delay and skew within a domain and at the crossings, hold-fix share
+# of the standard-cell area, and the 2:1 outline, all from the specification.
+CLOCK_LIMITS := INSERTION_LIMIT_NS=2.7 SKEW_LIMIT_NS=0.6 CROSSING_SKEW_LIMIT_NS=0.6
+AREA_LIMITS := HOLD_SHARE_LIMIT_PCT=8 ASPECT_TOLERANCE=0.01
+
+CHECK_MODES := func shift
+CHECK_CORNERS := slow typ fast
+
+.PHONY: checks check-scan-stitch check-scan check-four-state check-clocks-cts check-clocks check-area check-bad-inputs
+
+checks: check-scan check-four-state check-clocks check-area
+check-scan-stitch: $(CHECKS)/scan_shift_stitch.pass
+check-scan: $(CHECKS)/scan_shift_final.pass
+check-four-state: $(CHECKS)/four_state.pass
+check-clocks-cts: $(CHECKS)/clocks_cts.pass
+check-clocks: $(CHECKS)/clocks_final.pass
+check-area: $(CHECKS)/area_final.pass
+check-bad-inputs: $(CHECKS)/bad/scan_shift.pass $(CHECKS)/bad/four_state.pass \
+    $(CHECKS)/bad/clocks.pass $(CHECKS)/bad/area.pass
+
+# SCAN SHIFT
+# Each chain is flushed with zeros, then carries its own pattern, which must
+# leave scan_out after exactly the number of flops in the chain record.
+define scan_shift
+	@mkdir -p $(@D) $(CHECK_LOGS)
+	rm -f $@
+	$(call simulate_netlist,$(1),scripts/scan_shift_tb.sv,scan_shift_tb,+chains=$(CHAINS),$(CHECK_LOGS)/$(2).log)
+	grep -q '^SCAN SHIFT PASS' $(CHECK_LOGS)/$(2).log
+	touch $@
+endef
+
+SCAN_CHECK_INPUTS := $(CHAINS) scripts/scan_shift_tb.sv $(CHECK_TOOL_INPUTS)
+
+$(CHECKS)/scan_shift_stitch.pass: $(PNR)/5_stitch.v $(SCAN_CHECK_INPUTS)
+	$(call scan_shift,$<,scan_shift_stitch)
+
+$(CHECKS)/scan_shift_final.pass: $(FINAL_NETLIST) $(SCAN_CHECK_INPUTS)
+	$(call scan_shift,$<,scan_shift_final)
+
+# FOUR-STATE RESET
+$(CHECKS)/four_state.pass: $(RTL_FILES) scripts/four_state_tb.sv $(CHECK_TOOL_INPUTS)
+	@mkdir -p $(@D) $(CHECK_LOGS)
+	rm -f $@
+	$(call simulate_rtl,$(RTL_FILES),scripts/four_state_tb.sv,four_state_tb,$(CHECK_LOGS)/four_state.log)
+	grep -q '^FOUR STATE PASS' $(CHECK_LOGS)/four_state.log
+	touch $@
+
+# CLOCK TREES
+# Every mode and corner runs, and the target fails afterwards on any miss.
+define check_clocks_all
+	@mkdir -p $(CHECKS)/$(1) $(CHECK_LOGS)
+	rm -f $@
+	status=0; \
+	for mode in $(CHECK_MODES); do \
+	    for corner in $(CHECK_CORNERS); do \
+	        MODE=$$mode CORNER=$$corner $(CLOCK_LIMITS) $(2) REPORT=$(CHECKS)/$(1)/$${mode}_$${corner}.rpt \
+	            $(call check_layout,scripts/check_clocks.tcl,$(CHECK_LOGS)/$(1)_$${mode}_$${corner}.log) || status=1; \
+	        grep -q "^Clock check $$mode $$corner .*: pass" $(CHECK_LOGS)/$(1)_$${mode}_$${corner}.log || status=1; \
+	    done; \
+	done; \
+	exit $$status
+	touch $@
+endef
+
+CLOCK_CHECK_INPUTS := $(CHECK_TOOL_INPUTS) scripts/check_clocks.tcl $(SETTINGS) $(MACRO_VIEW_COPIES) constraints/func.sdc constraints/shift.sdc
+
+$(CHECKS)/clocks_cts.pass: $(PNR)/7_cts.odb $(CLOCK_CHECK_INPUTS)
+	$(call check_clocks_all,clocks_cts,IN_DB=$(PNR)/7_cts.odb)
+
+$(CHECKS)/clocks_final.pass: $(FINAL_DEF) $(FINAL_SPEF) $(CLOCK_CHECK_INPUTS)
+	$(call check_clocks_all,clocks_final,DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF))
+
+# HOLD REPAIR SHARE, UTILIZATION AND OUTLINE
+$(CHECKS)/area_final.pass: $(FINAL_DEF) $(REPORTS)/floorplan.rpt scripts/check_area.tcl $(SETTINGS) flow/closure_settings.tcl
+	@mkdir -p $(@D) $(CHECK_LOGS)
+	rm -f $@
+	DEF=$(FINAL_DEF) FLOORPLAN_REPORT=$(REPORTS)/floorplan.rpt $(AREA_LIMITS) \
+	    $(call check_layout,scripts/check_area.tcl,$(CHECK_LOGS)/area_final.log)
+	grep -q '^Area check .*: pass' $(CHECK_LOGS)/area_final.log
+	touch $@
+
+# BAD INPUTS
+# Each check runs once on an input that it must reject, and passes here only
+# when it fails with its own failure message.
+$(CHECKS)/bad/scan_shift.pass: $(PNR)/5_stitch.v $(CHAINS) tests/cases/scan_chain_break.awk scripts/scan_shift_tb.sv $(CHECK_TOOL_INPUTS)
+	@mkdir -p $(@D) $(CHECK_LOGS)
+	rm -f $@
+	awk -f tests/cases/scan_chain_break.awk $< > $(@D)/scan_chain_break.v
+	if $(call simulate_netlist,$(@D)/scan_chain_break.v,scripts/scan_shift_tb.sv,scan_shift_tb,+chains=$(CHAINS),$(CHECK_LOGS)/bad_scan_shift.log); then \
+	    echo "scan shift passed a broken chain"; exit 1; \
+	fi
+	grep -q 'SCAN SHIFT FAIL' $(CHECK_LOGS)/bad_scan_shift.log
+	touch $@
+
+$(CHECKS)/bad/four_state.pass: $(RTL_FILES) tests/cases/four_state_no_bvalid_reset.patch scripts/four_state_tb.sv $(CHECK_TOOL_INPUTS)
+	@mkdir -p $(@D) $(CHECK_LOGS)
+	rm -f $@
+	rm -rf $(@D)/four_state_rtl
+	mkdir -p $(@D)/four_state_rtl
+	cp --parents $(RTL_FILES) $(@D)/four_state_rtl
+	patch -s -d $(@D)/four_state_rtl -p1 < tests/cases/four_state_no_bvalid_reset.patch
+	if $(call simulate_rtl,$(addprefix $(@D)/four_state_rtl/,$(RTL_FILES)),scripts/four_state_tb.sv,four_state_tb,$(CHECK_LOGS)/bad_four_state.log); then \
+	    echo "four-state run passed without the bvalid reset"; exit 1; \
+	fi
+	grep -q 'FOUR STATE FAIL' $(CHECK_LOGS)/bad_four_state.log
+	touch $@
+
+# Limits far below any tree: 0.1 ns of insertion and 10 ps of skew
+$(CHECKS)/bad/clocks.pass: $(PNR)/7_cts.odb $(CLOCK_CHECK_INPUTS)
+	@mkdir -p $(@D) $(CHECK_LOGS)
+	rm -f $@
+	if MODE=func CORNER=slow INSERTION_LIMIT_NS=0.1 SKEW_LIMIT_NS=0.01 CROSSING_SKEW_LIMIT_NS=0.01 \
+	    IN_DB=$(PNR)/7_cts.odb REPORT=$(@D)/clocks.rpt \
+	    $(call check_layout,scripts/check_clocks.tcl,$(CHECK_LOGS)/bad_clocks.log); then \
+	    echo "clock check passed limits below the tree"; exit 1; \
+	fi
+	grep -q 'FAIL clk_core insertion delay' $(CHECK_LOGS)/bad_clocks.log
+	grep -q 'FAIL clk_core skew' $(CHECK_LOGS)/bad_clocks.log
+	grep -q 'FAIL clk_cfg to clk_core skew' $(CHECK_LOGS)/bad_clocks.log
+	touch $@
+
+# A hold share limit of 0% fails on any layout
+$(CHECKS)/bad/area.pass: $(FINAL_DEF) $(REPORTS)/floorplan.rpt scripts/check_area.tcl $(SETTINGS) flow/closure_settings.tcl
+	@mkdir -p $(@D) $(CHECK_LOGS)
+	rm -f $@
+	if DEF=$(FINAL_DEF) FLOORPLAN_REPORT=$(REPORTS)/floorplan.rpt HOLD_SHARE_LIMIT_PCT=0 ASPECT_TOLERANCE=0.01 \
+	    $(call check_layout,scripts/check_area.tcl,$(CHECK_LOGS)/bad_area.log); then \
+	    echo "area check passed a hold share limit of 0%"; exit 1; \
+	fi
+	grep -q 'FAIL hold buffers take' $(CHECK_LOGS)/bad_area.log
+	touch $@
