@@ -55,3 +55,12 @@ GDS_ENV := TECHNOLOGY=$(PLATFORM_DIR)/sg13g2.lyt LAYER_MAP=$(PLATFORM_DIR)/sg13g
 stream_gds = env $(GDS_ENV) DEF=$(1) GDS=$(2) $(PYTHON_EXE) flow/merge_gds.py 2>&1 | tee $(3)
 
 FLOW_TOOL_INPUTS := tools/flow.mk $(SYNTH_SCRIPT) $(EQUIV_SCRIPT)
+
+# TOOLS PRESENT
+# CI fails at once when a tool of the flow is missing from the machine.
+REQUIRED_TOOLS := $(SYNTHESIS) $(LAYOUT) $(EQUIVALENCE) poppy verilator openroad klayout signoff
+.PHONY: tools-present
+tools-present:
+	@for tool in $(REQUIRED_TOOLS); do \
+	    command -v $$tool >/dev/null 2>&1 || { echo "missing tool: $$tool"; exit 1; }; \
+	done
