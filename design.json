@@ -29,11 +29,22 @@
   "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
   "bench": {
     "top": "tsc_tb",
-    "files": ["tb/tsc_tb.sv"],
+    "files": ["tb/tsc_ref_pkg.sv", "tb/tsc_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=sets",
+      "+test=axi",
+      "+test=fullscale",
+      "+test=tone316",
+      "+test=idle",
+      "+test=snapshot"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/tsc_tb.sv",

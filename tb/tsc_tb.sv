@@ -1,0 +1,2028 @@
+`timescale 1ns/1ps
+
+module tsc_tb;
+
+  import tsc_ref_pkg::*;
+
+  // PORTS
+  logic        clk_core = 1'b0;
+  logic        clk_cfg = 1'b0;
+  logic        clk_scan = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic        rst_cfg_n = 1'b0;
+  logic        adc_valid = 1'b0;
+  logic [47:0] adc_data = '0;
+  wire         cor_valid;
+  wire  [55:0] cor_data;
+  logic [15:0] s_axi_awaddr = '0;
+  logic [2:0]  s_axi_awprot = '0;
+  logic        s_axi_awvalid = 1'b0;
+  wire         s_axi_awready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0]  s_axi_wstrb = '0;
+  logic        s_axi_wvalid = 1'b0;
+  wire         s_axi_wready;
+  wire  [1:0]  s_axi_bresp;
+  wire         s_axi_bvalid;
+  logic        s_axi_bready = 1'b1;
+  logic [15:0] s_axi_araddr = '0;
+  logic [2:0]  s_axi_arprot = '0;
+  logic        s_axi_arvalid = 1'b0;
+  wire         s_axi_arready;
+  wire  [31:0] s_axi_rdata;
+  wire  [1:0]  s_axi_rresp;
+  wire         s_axi_rvalid;
+  logic        s_axi_rready = 1'b1;
+  logic [3:0]  temp_bin = '0;
+  logic        scan_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  wire  [7:0]  scan_out;
+
+  delaware_tsc dut (.*);
+
+  // REGISTER MAP
+  localparam logic [15:0] A_ID = 16'h0000;
+  localparam logic [15:0] A_CTRL = 16'h0004;
+  localparam logic [15:0] A_TAP_A = 16'h0008;
+  localparam logic [15:0] A_TAP_B = 16'h000C;
+  localparam logic [15:0] A_APPLY = 16'h0010;
+  localparam logic [15:0] A_SNAP = 16'h0014;
+  localparam logic [15:0] A_STATUS = 16'h0018;
+  localparam logic [15:0] A_BLOCKS = 16'h001C;
+  localparam int W_COEF_A = 1;
+  localparam int W_STAT0 = 3;
+  localparam int W_SNAP_RAW = 7;
+  localparam int W_SNAP_COR = 8;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam int CTL_LAG = 12;
+  localparam int DP_LAG = 13;
+  localparam int EST_LAG = 46;
+
+  localparam int EV_LOAD = 0;
+  localparam int EV_APPLY = 1;
+  localparam int EV_BIN = 2;
+  localparam int EV_SNAP = 3;
+
+  // RUN STATE
+  real   period_ns = 7.5;
+  string test_name = "workload";
+  int    cycle = 0;
+  int    errors = 0;
+  int    notes = 0;
+  int    checked_cycles = 0;
+  int    checked_valid = 0;
+  int    axi_checks = 0;
+  int    taps_n = 7;
+  int    taps_j = 3;
+
+  // CLOCKS
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      cycle = cycle + 1;
+      clk_core = 1'b1;
+      clk_cfg = ~clk_cfg;
+      #(period_ns / 2.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  initial forever #20 clk_scan = ~clk_scan;
+
+  // REPORTING
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 40) $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors == 40) $display("ERROR further errors are counted only");
+  endfunction
+
+  function automatic void setup_error(input string message);
+    fail({"bench arrangement: ", message});
+  endfunction
+
+  function automatic void note(input string message);
+    notes++;
+    if (notes <= 200) $display("NOTE cycle %0d: %s", cycle, message);
+  endfunction
+
+  // STIMULUS STATE
+  int          stim_mode = 0;           // 1 tones, 2 random, 3 fixed pattern
+  int          valid_mode = 0;          // 0 off, 1 continuous, 2 gaps, 3 bursts
+  int          stream_left = 0;         // valid cycles still to send, -1 without end
+  int          gen_count = 0;
+  int          gap_left = 0;
+  int          burst_on = 37;
+  int          burst_off = 23;
+  logic [47:0] fixed_data = '0;
+  real         tone_amp [2] = '{0.0, 0.0};
+  real         tone_freq [2] = '{0.0, 0.0};
+  real         tone_phase [2] = '{0.0, 0.0};
+  real         tone_clip = 2047.0;
+  real         signal_dc = 0.0;
+  real         lane_gain [4] = '{1.0, 1.0, 1.0, 1.0};
+  real         lane_off [4] = '{0.0, 0.0, 0.0, 0.0};
+  real         lane_skew [4] = '{0.0, 0.0, 0.0, 0.0};
+  logic [31:0] rng = 32'h1234_5678;
+
+  function automatic logic [31:0] random32();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 17);
+    rng = rng ^ (rng << 5);
+    return rng;
+  endfunction
+
+  function automatic logic stim_valid_next();
+    int block_index;
+    int position;
+    if (valid_mode == 0 || stream_left == 0) return 1'b0;
+    if (gap_left > 0) begin
+      gap_left--;
+      return 1'b0;
+    end
+    gen_count++;
+    if (stream_left > 0) stream_left--;
+    block_index = (gen_count - 1) / 1024;
+    position = (gen_count - 1) % 1024;
+    if (valid_mode == 2) begin
+      if (block_index % 4 == 1 && position < 1000 && random32() % 40 == 0) gap_left = 1 + random32() % 12;
+      if (block_index % 4 == 3 && position == 1023) gap_left = 2;
+    end
+    if (valid_mode == 3 && gen_count % burst_on == 0) gap_left = burst_off;
+    return 1'b1;
+  endfunction
+
+  function automatic logic [47:0] stim_data(input int n, input logic valid);
+    logic [47:0] data;
+    real value;
+    real position;
+    longint code;
+    if (!valid) return {random32(), random32()};
+    if (stim_mode == 3) return fixed_data;
+    if (stim_mode == 2) begin
+      data = {random32(), random32()};
+      if (random32() % 16 == 0) data[11:0] = 12'h7FF;
+      if (random32() % 16 == 0) data[35:24] = 12'h800;
+      return data;
+    end
+    for (int k = 0; k < 4; k++) begin
+      position = 4.0 * n + k + lane_skew[k];
+      value = signal_dc;
+      for (int t = 0; t < 2; t++) value += tone_amp[t] * $sin(6.283185307179586 * tone_freq[t] * position + tone_phase[t]);
+      if (value > tone_clip) value = tone_clip;
+      if (value < -tone_clip) value = -tone_clip;
+      value = lane_off[k] + lane_gain[k] * value;
+      code = longint'($rtoi($floor(value + 0.5)));
+      data[12 * k +: 12] = 12'(sat(code, 12));
+    end
+    return data;
+  endfunction
+
+  // MODEL STORAGE
+  logic        in_valid [RING];
+  logic [47:0] in_data [RING];
+  logic        rstlvl [RING];
+  logic        obs_valid [RING];
+  logic [55:0] obs_data [RING];
+  logic        flushed [RING];
+  logic        est_rst [RING];
+  logic        acc_r [RING];
+  int          pos_r [RING];
+  logic        disc_r [RING];
+  int          capw_r [RING];
+  coef_set_t   set_r [RING];
+  ctl_t        ctl_hist [RING];
+
+  ctl_t        ctl;
+  int          ctl_done = 0;
+  int          force_late_at = -1;
+  logic        alt_open = 1'b0;
+  int          alt_cycle = 0;
+  int          alt_late = 0;
+  int          alt_early = 0;
+
+  int          ev_count = 0;
+  int          ev_time [1024];
+  int          ev_kind [1024];
+  settings_t   ev_set [1024];
+  logic [3:0]  ev_temp [1024];
+
+  logic [63:0] bank_mem [2][256];
+  logic        bank_known [2][256];
+  logic        bank_unc [2][256];
+  logic [63:0] bank_alt [2][256];
+
+  logic [63:0] stat_mem [4][256];
+  logic        stat_known [4][256];
+  logic [47:0] snap_raw_mem [256];
+  logic [55:0] snap_cor_mem [256];
+  logic        snap_known [256];
+
+  int          upd_count = 0;
+  int          upd_last [512];
+  settings_t   upd_set [512];
+  logic [63:0] upd_new [512][4];
+  logic [63:0] upd_old [512][4];
+
+  int          dq_count = 0;
+  logic        dq_bank [64];
+  logic [7:0]  dq_addr [64];
+  logic [63:0] dq_word [64];
+
+  logic [15:0] lfsr = 16'hACE1;
+  longint      sum_yy [4];
+  longint      sum_yd [4];
+  logic        est_excl = 1'b0;
+  int          est_blocks = 0;
+  int          est_done = 0;
+  logic        stat_sat_model = 1'b0;
+  int          sat_words = 0;
+  int          lms_steps = 0;
+  int          last_reset_f = -100000;
+  int          prev_reset_f = -100000;
+
+  // DATAPATH MODEL
+  function automatic longint x_at(input int n, input int lane);
+    int i;
+    i = n & RMASK;
+    if (!acc_r[i]) return 0;
+    return trim(s12(in_data[i][12 * lane +: 12]), set_r[i].word[lane], lane);
+  endfunction
+
+  function automatic longint x_m(input int n, input int relative);
+    return x_at(n + (relative + 8) / 4 - 2, (relative + 8) % 4);
+  endfunction
+
+  function automatic void lane_out(input int n, input int k, output longint y, output longint d);
+    coef_set_t set;
+    longint sum;
+    longint xm;
+    longint e;
+    longint tau;
+    longint sigma;
+    longint tau_eff;
+    set = set_r[n & RMASK];
+    sum = 0;
+    for (int j = 1; j <= taps_j; j++) sum += (x_m(n, k + j) - x_m(n, k - j)) * s16(set.s.taps[16 * (j - 1) +: 16]);
+    d = sat((sum + 8192) >>> 14, 18);
+    xm = x_m(n, k);
+    e = x_m(n, k + 1) - 2 * xm + x_m(n, k - 1);
+    tau = s16(set.word[k][47:32]);
+    sigma = s16(set.word[k][63:48]);
+    tau_eff = set.s.zone[0] ? sat(-tau, 16) : tau;
+    y = sat((65536 * xm - tau_eff * d + sigma * e + 65536) >>> 17, 14);
+  endfunction
+
+  function automatic logic [55:0] expected_out(input int n);
+    logic [55:0] data;
+    longint y;
+    longint d;
+    data = '0;
+    for (int k = 0; k < 4; k++) begin
+      lane_out(n, k, y, d);
+      data[14 * k +: 14] = 14'(y);
+    end
+    return data;
+  endfunction
+
+  // COEFFICIENT BANK MODEL
+  function automatic void bank_set(input logic bank, input logic [7:0] addr, input logic [63:0] word);
+    bank_mem[bank][addr] = word;
+    bank_known[bank][addr] = 1'b1;
+    bank_unc[bank][addr] = 1'b0;
+  endfunction
+
+  function automatic void load_committed(input settings_t s);
+    logic [7:0] addr;
+    ctl.committed.s = s;
+    ctl.committed.known = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      addr = coef_addr(s.zone, s.temp, c);
+      ctl.committed.word[c] = bank_mem[s.bank][addr];
+      if (!bank_known[s.bank][addr] || bank_unc[s.bank][addr]) ctl.committed.known = 1'b0;
+    end
+  endfunction
+
+  function automatic void drain_writes();
+    if (dq_count == 0) return;
+    if (ctl.last_end_lms && est_done < ctl.last_end + 2) return;
+    for (int q = 0; q < dq_count; q++) bank_set(dq_bank[q], dq_addr[q], dq_word[q]);
+    dq_count = 0;
+  endfunction
+
+  // Bank words read back after a core reset that may have cut a write-back
+  function automatic void resolve_word(input logic bank, input logic [7:0] addr, input logic [63:0] word);
+    if (!bank_unc[bank][addr]) return;
+    bank_set(bank, addr, word);
+    if (!ctl.committed.known && ctl.committed.s.bank == bank) load_committed(ctl.committed.s);
+  endfunction
+
+  // CORE CONTROL MODEL
+  function automatic void push_event(input int kind, input int time_cycle, input settings_t s, input logic [3:0] temp);
+    ev_kind[ev_count] = kind;
+    ev_time[ev_count] = time_cycle;
+    ev_set[ev_count] = s;
+    ev_temp[ev_count] = temp;
+    ev_count++;
+  endfunction
+
+  function automatic void note_change(input int time_cycle, input settings_t s);
+    if (s == ctl.cur) return;
+    ctl.prev = ctl.cur;
+    ctl.t_change_prev = ctl.t_change;
+    ctl.t_change = time_cycle;
+    ctl.cur = s;
+  endfunction
+
+  function automatic void consume_events(input int n);
+    settings_t s;
+    int e;
+    while (ctl.next_event < ev_count && ev_time[ctl.next_event] <= n) begin
+      e = ctl.next_event;
+      s = ev_set[e];
+      case (ev_kind[e])
+        EV_LOAD: begin
+          s.temp = ev_temp[e];
+          ctl.cur = s;
+          ctl.prev = s;
+          ctl.t_change = -100000;
+          ctl.t_change_prev = -100000;
+        end
+        EV_APPLY: if (!ctl.in_reset) begin
+          s.temp = ctl.cur.temp;
+          note_change(ev_time[e], s);
+        end
+        EV_BIN: if (!ctl.in_reset) begin
+          s = ctl.cur;
+          s.temp = ev_temp[e];
+          note_change(ev_time[e], s);
+        end
+        EV_SNAP: if (!ctl.in_reset) begin
+          ctl.snap_armed = 1'b1;
+          ctl.snap_req_cycle = ev_time[e];
+        end
+        default: ;
+      endcase
+      ctl.next_event++;
+    end
+  endfunction
+
+  function automatic void commit(input int n, input settings_t s);
+    logic selection_change;
+    int u;
+    if (ctl.last_end_lms && n - ctl.last_end > 12 && n - ctl.last_end <= LAND_MAX)
+      setup_error($sformatf("boundary at %0d lies where the write-back of block end %0d may or may not have landed", n, ctl.last_end));
+    selection_change = {s.bank, s.zone, s.temp} != {ctl.committed.s.bank, ctl.committed.s.zone, ctl.committed.s.temp};
+    if (selection_change) begin
+      load_committed(s);
+    end else begin
+      ctl.committed.s = s;
+    end
+    while (ctl.next_update < upd_count && upd_last[ctl.next_update] + LAND_MAX < n) begin
+      u = ctl.next_update;
+      if (!selection_change && upd_last[u] >= ctl.min_update_cycle &&
+          {upd_set[u].bank, upd_set[u].zone, upd_set[u].temp} == {s.bank, s.zone, s.temp}) begin
+        for (int c = 0; c < 4; c++) ctl.committed.word[c][63:32] = upd_new[u][c][63:32];
+      end
+      ctl.next_update++;
+    end
+  endfunction
+
+  function automatic void do_boundary(input int n);
+    settings_t early;
+    settings_t late;
+    early = ctl.cur;
+    late = (ctl.t_change > n - CHANGE_WINDOW) ? ctl.prev : ctl.cur;
+    if (ctl.t_change > n - CHANGE_WINDOW && ctl.t_change_prev > n - CHANGE_WINDOW && ctl.t_change_prev != ctl.t_change)
+      setup_error($sformatf("two changes within %0d cycles of boundary %0d", CHANGE_WINDOW, n));
+    if (late != early && force_late_at != n) begin
+      if (alt_open) setup_error("two undecided boundaries at once");
+      alt_open = 1'b1;
+      alt_cycle = n;
+      commit(n, early);
+    end else if (late != early) begin
+      commit(n, late);
+    end else begin
+      commit(n, early);
+    end
+  endfunction
+
+  function automatic void ctl_step(input int n);
+    int i;
+    logic accepted;
+    i = n & RMASK;
+    ctl_hist[i] = ctl;
+    consume_events(n);
+    acc_r[i] = 1'b0;
+    pos_r[i] = -1;
+    disc_r[i] = 1'b0;
+    capw_r[i] = -1;
+    ctl_done = n;
+    if (!rstlvl[i]) begin
+      ctl.in_reset = 1'b1;
+      ctl.snap_armed = 1'b0;
+      ctl.snap_word = -1;
+      set_r[i] = ctl.committed;
+      return;
+    end
+    if (ctl.in_reset) begin
+      ctl.in_reset = 1'b0;
+      ctl.release_cycle = n;
+      ctl.ready_seen = 1'b0;
+      ctl.blk_active = 1'b0;
+      ctl.pos = 0;
+      ctl.idle = 0;
+      ctl.last_end = -100000;
+      ctl.last_end_lms = 1'b0;
+      ctl.min_update_cycle = n;
+      load_committed(ctl.cur);
+    end
+    accepted = 1'b0;
+    if (in_valid[i]) begin
+      if (ctl.ready_seen || n >= ctl.release_cycle + READY_MAX) accepted = 1'b1;
+      else if (obs_valid[i] === 1'b1) accepted = 1'b1;
+    end
+    if (accepted) begin
+      ctl.ready_seen = 1'b1;
+      if (ctl.blk_active && ctl.idle >= IDLE_MIN - 1 && ctl.cur != ctl.committed.s && n > ctl.t_change + 1)
+        setup_error($sformatf("stream resumes at %0d while an idle boundary may or may not have been inserted", n));
+      if (!ctl.blk_active) begin
+        do_boundary(n);
+        ctl.blk_active = 1'b1;
+        ctl.pos = 0;
+        ctl.last_bnd = n;
+        if (ctl.snap_armed && n > ctl.snap_req_cycle + CHANGE_WINDOW) begin
+          ctl.snap_armed = 1'b0;
+          ctl.snap_word = 0;
+        end else if (ctl.snap_armed && n > ctl.snap_req_cycle) begin
+          setup_error($sformatf("capture request at %0d too close to boundary %0d", ctl.snap_req_cycle, n));
+        end
+      end
+      pos_r[i] = ctl.pos;
+      if (ctl.snap_word >= 0) begin
+        capw_r[i] = ctl.snap_word;
+        ctl.snap_word++;
+        if (ctl.snap_word == 256) ctl.snap_word = -1;
+      end
+      ctl.pos++;
+      if (ctl.pos == 1024) begin
+        ctl.blk_active = 1'b0;
+        ctl.last_end = n;
+        ctl.last_end_lms = ctl.committed.s.lms_en;
+      end
+      ctl.idle = 0;
+    end else begin
+      ctl.idle++;
+      if (ctl.idle >= IDLE_MIN && ctl.cur != ctl.committed.s && n >= ctl.t_change + CHANGE_WINDOW) begin
+        do_boundary(n);
+        if (ctl.blk_active) disc_r[i] = 1'b1;
+        ctl.blk_active = 1'b0;
+        ctl.pos = 0;
+      end
+    end
+    acc_r[i] = accepted;
+    set_r[i] = ctl.committed;
+  endfunction
+
+  // A mismatch after an undecided boundary replays the control model with the later commit
+  function automatic void switch_alt();
+    int last;
+    last = ctl_done;
+    ctl = ctl_hist[alt_cycle & RMASK];
+    force_late_at = alt_cycle;
+    alt_open = 1'b0;
+    for (int m = alt_cycle; m <= last; m++) ctl_step(m);
+    alt_late++;
+    note($sformatf("change near boundary %0d committed at the following boundary", alt_cycle));
+  endfunction
+
+  int unknown_reports = 0;
+
+  function automatic void unknown_set(input int n);
+    settings_t s;
+    logic [7:0] addr;
+    s = set_r[n & RMASK].s;
+    unknown_reports++;
+    if (unknown_reports > 1) return;
+    for (int c = 0; c < 4; c++) begin
+      addr = coef_addr(s.zone, s.temp, c);
+      setup_error($sformatf("valid cycle %0d runs on bank %0d addr %h known %0b uncertain %0b", n, s.bank, addr,
+                            bank_known[s.bank][addr], bank_unc[s.bank][addr]));
+    end
+  endfunction
+
+  function automatic void dp_step(input int n);
+    int i;
+    logic exp_valid;
+    logic [55:0] exp_data;
+    i = n & RMASK;
+    exp_valid = acc_r[i] && !flushed[i];
+    if (exp_valid && !set_r[i].known) unknown_set(n);
+    exp_data = exp_valid ? expected_out(n) : '0;
+    if ((obs_valid[i] !== exp_valid || obs_data[i] !== exp_data) && alt_open && n >= alt_cycle - 1) begin
+      switch_alt();
+      exp_valid = acc_r[i] && !flushed[i];
+      exp_data = exp_valid ? expected_out(n) : '0;
+    end
+    if (obs_valid[i] !== exp_valid) begin
+      fail($sformatf("input cycle %0d cor_valid expected %0b actual %b", n, exp_valid, obs_valid[i]));
+    end else if (obs_data[i] !== exp_data) begin
+      for (int k = 0; k < 4; k++)
+        if (obs_data[i][14 * k +: 14] !== exp_data[14 * k +: 14])
+          fail($sformatf("input cycle %0d lane %0d cor_data expected %0d actual %0d", n, k,
+                         $signed(exp_data[14 * k +: 14]), $signed(obs_data[i][14 * k +: 14])));
+    end
+    if (alt_open && n >= alt_cycle + 24) begin
+      alt_open = 1'b0;
+      alt_early++;
+      note($sformatf("change near boundary %0d committed at that boundary", alt_cycle));
+    end
+    checked_cycles++;
+    if (exp_valid) checked_valid++;
+    if (exp_valid && capw_r[i] >= 0) begin
+      snap_raw_mem[capw_r[i]] = in_data[i];
+      snap_cor_mem[capw_r[i]] = exp_data;
+      snap_known[capw_r[i]] = 1'b1;
+    end
+  endfunction
+
+  // ESTIMATOR MODEL
+  function automatic logic reset_near(input int n, input int low, input int high);
+    return (last_reset_f > n + low && last_reset_f <= n + high) || (prev_reset_f > n + low && prev_reset_f <= n + high);
+  endfunction
+
+  function automatic void block_end(input int n);
+    coef_set_t set;
+    logic [7:0] addr;
+    longint field_yy;
+    longint field_yd;
+    logic saturated;
+    logic near;
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    longint step;
+    longint tau;
+    logic [15:0] tau_new;
+    set = set_r[n & RMASK];
+    near = reset_near(n, -2, 30);
+    addr = 8'(est_blocks);
+    for (int c = 0; c < 4; c++) begin
+      field_yy = sat(sum_yy[c] >>> 4, 30);
+      field_yd = sat(sum_yd[c] >>> 6, 32);
+      saturated = (field_yy != (sum_yy[c] >>> 4)) || (field_yd != (sum_yd[c] >>> 6));
+      stat_mem[c][addr] = {est_excl, saturated, 30'(field_yy), 32'(field_yd)};
+      stat_known[c][addr] = !near;
+      if (saturated && !near) begin
+        stat_sat_model = 1'b1;
+        sat_words++;
+      end
+    end
+    est_blocks++;
+    if (est_excl || !set.s.lms_en) return;
+    for (int c = 0; c < 4; c++) begin
+      addr = coef_addr(set.s.zone, set.s.temp, c);
+      old_word = bank_mem[set.s.bank][addr];
+      step = sat((sum_yy[c] - sum_yy[(c + 3) % 4]) >>> set.s.lms_shift, 16);
+      tau = s16(old_word[47:32]);
+      tau_new = 16'(sat(set.s.zone[0] ? tau - step : tau + step, 16));
+      new_word = {sigma_of(tau_new), tau_new, old_word[31:0]};
+      if (!bank_known[set.s.bank][addr]) setup_error("write-back to an unknown coefficient word");
+      if (near || reset_near(n, 30, LAND_MAX)) begin
+        bank_alt[set.s.bank][addr] = new_word;
+        bank_unc[set.s.bank][addr] = 1'b1;
+      end else begin
+        bank_set(set.s.bank, addr, new_word);
+      end
+      upd_new[upd_count][c] = new_word;
+      upd_old[upd_count][c] = old_word;
+    end
+    if (near) return;
+    upd_last[upd_count] = n;
+    upd_set[upd_count] = set.s;
+    upd_count++;
+    lms_steps++;
+  endfunction
+
+  function automatic void est_step(input int n);
+    int i;
+    int p;
+    int j;
+    int c;
+    longint y;
+    longint d;
+    longint y_next;
+    longint d_next;
+    i = n & RMASK;
+    est_done = n;
+    if (est_rst[i]) begin
+      lfsr = 16'hACE1;
+      est_blocks = 0;
+      est_excl = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        sum_yy[k] = 0;
+        sum_yd[k] = 0;
+      end
+    end
+    if (disc_r[i]) begin
+      est_excl = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        sum_yy[k] = 0;
+        sum_yd[k] = 0;
+      end
+    end
+    if (flushed[i] || pos_r[i] < 0) return;
+    p = pos_r[i];
+    j = p % 4;
+    if (p == 0) begin
+      est_excl = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        sum_yy[k] = 0;
+        sum_yd[k] = 0;
+      end
+    end
+    c = ((lfsr[2] ? 3 - j : j) + lfsr[1:0]) % 4;
+    if (acc_r[(n - 1) & RMASK] && acc_r[i] && acc_r[(n + 1) & RMASK] && acc_r[(n + 2) & RMASK]) begin
+      lane_out(n, c, y, d);
+      if (c < 3) lane_out(n, c + 1, y_next, d_next);
+      else lane_out(n + 1, 0, y_next, d_next);
+      sum_yy[c] += y * y_next;
+      sum_yd[c] += y * d;
+    end else begin
+      est_excl = 1'b1;
+    end
+    if (j == 3) lfsr = lfsr_next(lfsr);
+    if (p == 1023) block_end(n);
+  endfunction
+
+  // Every produced write-back whose landing a new core reset may have cut
+  function automatic void mark_cut_writebacks(input int first_flushed);
+    logic [7:0] addr;
+    for (int u = 0; u < upd_count; u++) begin
+      if (upd_last[u] + 30 < first_flushed && upd_last[u] + LAND_MAX >= first_flushed) begin
+        for (int c = 0; c < 4; c++) begin
+          addr = coef_addr(upd_set[u].zone, upd_set[u].temp, c);
+          if (bank_mem[upd_set[u].bank][addr] == upd_new[u][c] && !bank_unc[upd_set[u].bank][addr]) begin
+            bank_mem[upd_set[u].bank][addr] = upd_old[u][c];
+            bank_alt[upd_set[u].bank][addr] = upd_new[u][c];
+            bank_unc[upd_set[u].bank][addr] = 1'b1;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // CORE SIDE: OUTPUTS, STIMULUS, MODEL STEPS
+  logic        core_rst_req_n = 1'b0;
+  logic        core_rst_drive = 1'b0;
+  logic        cfg_rst_req_n = 1'b0;
+  logic [3:0]  temp_req = '0;
+  settings_t   applied = '0;
+  int          lat_input = -1;
+  int          lat_cycles [4] = '{-1, -1, -1, -1};
+  int          count_valid_out = 0;
+
+  // Outputs are sampled and inputs driven at the falling edge, well away from both rising edges
+  always @(negedge clk_core) begin : core_side
+    int n_next;
+    logic v;
+    logic [47:0] d;
+    if (cycle >= 12) begin
+      obs_valid[(cycle - 12) & RMASK] = cor_valid;
+      obs_data[(cycle - 12) & RMASK] = cor_data;
+      if (cor_valid === 1'b1) count_valid_out++;
+      if (lat_input >= 0 && cor_valid === 1'b1)
+        for (int k = 0; k < 4; k++)
+          if (lat_cycles[k] < 0 && cor_data[14 * k +: 14] != 0) lat_cycles[k] = cycle + 1 - lat_input;
+    end
+    if (cycle > 4 && scan_out !== 8'h00) fail($sformatf("scan_out %h in functional mode", scan_out));
+
+    n_next = cycle + 1;
+    flushed[n_next & RMASK] = 1'b0;
+    est_rst[n_next & RMASK] = 1'b0;
+    if (core_rst_req_n !== core_rst_drive) begin
+      if (!core_rst_req_n) begin
+        for (int m = n_next - 12; m < n_next; m++) flushed[m & RMASK] = 1'b1;
+        est_rst[(n_next - 12) & RMASK] = 1'b1;
+        prev_reset_f = last_reset_f;
+        last_reset_f = n_next - 12;
+        mark_cut_writebacks(n_next - 12);
+        if (ctl.snap_word >= 0 || ctl.snap_armed) begin
+          for (int w = 0; w < 256; w++) snap_known[w] = 1'b0;
+        end
+      end else begin
+        push_event(EV_LOAD, n_next, rst_cfg_n ? applied : settings_t'('0), temp_bin);
+      end
+      core_rst_drive = core_rst_req_n;
+    end
+    rst_core_n = core_rst_drive;
+    rstlvl[n_next & RMASK] = core_rst_drive;
+
+    v = stim_valid_next();
+    d = stim_data(n_next, v);
+    adc_valid = v;
+    adc_data = d;
+    in_valid[n_next & RMASK] = v;
+    in_data[n_next & RMASK] = d;
+
+    if (cycle > CTL_LAG) ctl_step(cycle - CTL_LAG);
+    if (cycle > DP_LAG) dp_step(cycle - DP_LAG);
+    if (cycle > EST_LAG) est_step(cycle - EST_LAG);
+    drain_writes();
+  end
+
+  // CONFIGURATION SIDE: RESET AND TEMPERATURE
+  int          axi_epoch = 0;
+
+  // The configuration side acts a quarter of a clk_cfg period after its rising edge
+  task automatic cfg_tick();
+    do @(negedge clk_core); while (clk_cfg !== 1'b1);
+  endtask
+
+  always @(negedge clk_core) begin : cfg_side
+    if (clk_cfg === 1'b1 && cfg_rst_req_n !== rst_cfg_n) begin
+      rst_cfg_n = cfg_rst_req_n;
+      if (!cfg_rst_req_n) begin
+        axi_epoch++;
+        cfg_model_reset();
+      end
+    end
+    if (clk_cfg === 1'b1 && temp_req !== temp_bin) begin
+      temp_bin = temp_req;
+      push_event(EV_BIN, cycle + 1, settings_t'('0), temp_req);
+    end
+  end
+
+  // AXI MONITOR
+  int b_seen = 0;
+  int b_taken = 0;
+  int r_seen = 0;
+  int r_taken = 0;
+  logic axi_jitter = 1'b0;
+  logic b_stalled = 1'b0;
+  logic r_stalled = 1'b0;
+  logic [1:0] b_held;
+  logic [33:0] r_held;
+
+  always @(negedge clk_core) if (clk_cfg === 1'b1) begin : axi_monitor
+    #0.01;
+    if (rst_cfg_n === 1'b0) begin
+      if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
+        fail($sformatf("AXI ready or valid high during rst_cfg_n: aw %b w %b ar %b b %b r %b", s_axi_awready,
+                       s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+    end else if (cycle > 60) begin
+      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
+        fail("AXI handshake output unknown");
+      if (b_stalled && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== b_held)) fail("write response changed while bready was low");
+      if (r_stalled && (s_axi_rvalid !== 1'b1 || {s_axi_rresp, s_axi_rdata} !== r_held))
+        fail("read response changed while rready was low");
+      b_stalled = s_axi_bvalid === 1'b1 && !s_axi_bready;
+      r_stalled = s_axi_rvalid === 1'b1 && !s_axi_rready;
+      b_held = s_axi_bresp;
+      r_held = {s_axi_rresp, s_axi_rdata};
+      if (s_axi_bvalid === 1'b1 && s_axi_bready) b_seen++;
+      if (s_axi_rvalid === 1'b1 && s_axi_rready) r_seen++;
+    end
+  end
+
+  // AXI MASTER
+  logic write_busy = 1'b0;
+  logic read_busy = 1'b0;
+  int   last_write_cycle = 0;
+
+  task automatic axi_write(input logic [15:0] addr, input logic [31:0] data, output logic [1:0] resp, output logic done);
+    logic aw_done;
+    logic w_done;
+    logic aw_take;
+    logic w_take;
+    int aw_delay;
+    int w_delay;
+    int epoch;
+    done = 1'b0;
+    resp = 2'bxx;
+    while (write_busy) cfg_tick();
+    write_busy = 1'b1;
+    cfg_tick();
+    epoch = axi_epoch;
+    aw_delay = axi_jitter ? random32() % 3 : 0;
+    w_delay = axi_jitter ? random32() % 3 : 0;
+    s_axi_awaddr = addr;
+    s_axi_awprot = 3'(random32());
+    s_axi_awvalid = aw_delay == 0;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'(random32());
+    s_axi_wvalid = w_delay == 0;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    while (!(aw_done && w_done) && epoch == axi_epoch) begin
+      #0.01;
+      aw_take = s_axi_awvalid && s_axi_awready === 1'b1;
+      w_take = s_axi_wvalid && s_axi_wready === 1'b1;
+      cfg_tick();
+      if (aw_take) begin
+        aw_done = 1'b1;
+        s_axi_awvalid = 1'b0;
+      end else if (!aw_done && !s_axi_awvalid) begin
+        aw_delay--;
+        s_axi_awvalid = aw_delay <= 0;
+      end
+      if (w_take) begin
+        w_done = 1'b1;
+        s_axi_wvalid = 1'b0;
+      end else if (!w_done && !s_axi_wvalid) begin
+        w_delay--;
+        s_axi_wvalid = w_delay <= 0;
+      end
+    end
+    while (!done && epoch == axi_epoch) begin
+      s_axi_bready = !axi_jitter || random32() % 3 != 0;
+      #0.01;
+      if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+        resp = s_axi_bresp;
+        b_taken++;
+        last_write_cycle = cycle + 1;
+        done = 1'b1;
+      end
+      cfg_tick();
+    end
+    if (!done) begin
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+    end
+    s_axi_bready = 1'b1;
+    write_busy = 1'b0;
+    @(posedge clk_core);
+  endtask
+
+  task automatic axi_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp, output logic done);
+    logic ar_done;
+    logic ar_take;
+    int epoch;
+    done = 1'b0;
+    resp = 2'bxx;
+    data = 'x;
+    while (read_busy) cfg_tick();
+    read_busy = 1'b1;
+    cfg_tick();
+    epoch = axi_epoch;
+    s_axi_araddr = addr;
+    s_axi_arprot = 3'(random32());
+    s_axi_arvalid = 1'b1;
+    ar_done = 1'b0;
+    while (!ar_done && epoch == axi_epoch) begin
+      #0.01;
+      ar_take = s_axi_arready === 1'b1;
+      cfg_tick();
+      if (ar_take) begin
+        ar_done = 1'b1;
+        s_axi_arvalid = 1'b0;
+      end
+    end
+    while (!done && epoch == axi_epoch) begin
+      s_axi_rready = !axi_jitter || random32() % 3 != 0;
+      #0.01;
+      if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
+        data = s_axi_rdata;
+        resp = s_axi_rresp;
+        r_taken++;
+        done = 1'b1;
+      end
+      cfg_tick();
+    end
+    if (!done) s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b1;
+    read_busy = 1'b0;
+    @(posedge clk_core);
+  endtask
+
+  // CONFIGURATION MODEL
+  logic [31:0] staged_ctrl = '0;
+  logic [31:0] staged_tap_a = '0;
+  logic [31:0] staged_tap_b = '0;
+  logic [31:0] holding = '0;
+  logic        holding_known = 1'b0;
+
+  function automatic void cfg_model_reset();
+    staged_ctrl = '0;
+    staged_tap_a = '0;
+    staged_tap_b = '0;
+    applied = '0;
+    holding_known = 1'b0;
+  endfunction
+
+  function automatic settings_t staged_settings();
+    settings_t s;
+    s = '0;
+    s.zone = staged_ctrl[1:0];
+    s.bank = staged_ctrl[2];
+    s.lms_en = staged_ctrl[3];
+    s.lms_shift = staged_ctrl[8:4];
+    s.taps = {staged_tap_b, staged_tap_a};
+    return s;
+  endfunction
+
+  function automatic void cfg_model_write(input logic [15:0] addr, input logic [31:0] data);
+    case (addr & 16'hFFFC)
+      A_CTRL: staged_ctrl = data & 32'h1FF;
+      A_TAP_A: staged_tap_a = data;
+      A_TAP_B: staged_tap_b = data;
+      A_APPLY: begin
+        applied = staged_settings();
+        push_event(EV_APPLY, last_write_cycle, applied, 4'h0);
+      end
+      A_SNAP: if (data[0]) push_event(EV_SNAP, last_write_cycle, settings_t'('0), 4'h0);
+      A_STATUS: if (data[10]) stat_sat_model = 1'b0;
+      default: ;
+    endcase
+  endfunction
+
+  // REGISTER ACCESS
+  task automatic wait_core(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
+    logic [1:0] resp;
+    logic done;
+    axi_write(addr, data, resp, done);
+    axi_checks++;
+    if (!done || resp !== OKAY) fail($sformatf("write %h <= %h response %b", addr, data, resp));
+    else cfg_model_write(addr, data);
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    logic done;
+    axi_read(addr, data, resp, done);
+    axi_checks++;
+    if (!done || resp !== OKAY) fail($sformatf("read %h response %b", addr, resp));
+  endtask
+
+  task automatic reg_expect(input logic [15:0] addr, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (expected & mask)) fail($sformatf("read %h expected %h actual %h (mask %h)", addr, expected, data, mask));
+  endtask
+
+  task automatic expect_slverr_read(input logic [15:0] addr);
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic done;
+    axi_read(addr, data, resp, done);
+    axi_checks++;
+    if (!done || resp !== SLVERR || data !== 32'h0) fail($sformatf("read %h expected SLVERR and 0, got %b %h", addr, resp, data));
+  endtask
+
+  task automatic expect_slverr_write(input logic [15:0] addr, input logic [31:0] data);
+    logic [1:0] resp;
+    logic done;
+    axi_write(addr, data, resp, done);
+    axi_checks++;
+    if (!done || resp !== SLVERR) fail($sformatf("write %h expected SLVERR, got %b", addr, resp));
+  endtask
+
+  function automatic logic [31:0] status_expected();
+    logic pending;
+    logic [31:0] value;
+    pending = ctl.cur != ctl.committed.s;
+    value = '0;
+    value[0] = !ctl.in_reset;
+    value[1] = ctl.in_reset;
+    value[2] = pending;
+    value[4:3] = ctl.committed.s.zone;
+    value[5] = ctl.committed.s.bank;
+    value[9:6] = ctl.committed.s.temp;
+    value[10] = stat_sat_model;
+    return value;
+  endfunction
+
+  task automatic check_status(input logic [31:0] mask);
+    reg_expect(A_STATUS, status_expected(), mask);
+  endtask
+
+  // MEMORY WINDOWS
+  function automatic logic [15:0] win_addr(input int window, input int word, input int half);
+    return 16'(window * 16'h0800 + word * 8 + half * 4);
+  endfunction
+
+  function automatic logic coef_write_allowed(input logic bank);
+    if (!core_rst_drive || ctl.in_reset) return 1'b0;
+    if (ctl.committed.s.bank == bank) return 1'b0;
+    if (ctl.cur.bank == bank) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic coef_write(input logic bank, input logic [7:0] addr, input logic [63:0] word);
+    logic [1:0] resp;
+    logic done;
+    logic allowed;
+    axi_write(win_addr(W_COEF_A + bank, addr, 0), word[31:0], resp, done);
+    axi_checks++;
+    if (!done || resp !== OKAY) fail($sformatf("coefficient low write bank %0d addr %h response %b", bank, addr, resp));
+    holding = word[31:0];
+    holding_known = 1'b1;
+    allowed = coef_write_allowed(bank);
+    axi_write(win_addr(W_COEF_A + bank, addr, 1), word[63:32], resp, done);
+    axi_checks++;
+    if (!done || resp !== (allowed ? OKAY : SLVERR))
+      fail($sformatf("coefficient high write bank %0d addr %h expected %b got %b", bank, addr, allowed ? OKAY : SLVERR, resp));
+    if (done && resp === OKAY && allowed) begin
+      dq_bank[dq_count] = bank;
+      dq_addr[dq_count] = addr;
+      dq_word[dq_count] = word;
+      dq_count++;
+    end
+  endtask
+
+  task automatic wait_model_quiet();
+    while (dq_count != 0) wait_core(1);
+    wait_core(EST_LAG + 4);
+  endtask
+
+  task automatic coef_check(input logic bank, input logic [7:0] addr, input logic resolve);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] word;
+    while (dq_count != 0) wait_core(1);
+    reg_read(win_addr(W_COEF_A + bank, addr, 0), low);
+    reg_read(win_addr(W_COEF_A + bank, addr, 1), high);
+    word = {high, low};
+    if (!bank_known[bank][addr]) return;
+    if (bank_unc[bank][addr]) begin
+      if (word !== bank_mem[bank][addr] && word !== bank_alt[bank][addr])
+        fail($sformatf("bank %0d addr %h is %h, neither the old %h nor the written-back %h", bank, addr, word,
+                       bank_mem[bank][addr], bank_alt[bank][addr]));
+      else if (resolve) begin
+        if (word === bank_alt[bank][addr]) note($sformatf("bank %0d addr %h after the reset holds the written-back word", bank, addr));
+        else note($sformatf("bank %0d addr %h after the reset holds the old word", bank, addr));
+        resolve_word(bank, addr, word);
+      end
+    end else if (word !== bank_mem[bank][addr]) begin
+      fail($sformatf("bank %0d addr %h expected %h actual %h", bank, addr, bank_mem[bank][addr], word));
+    end
+  endtask
+
+  task automatic check_set(input logic bank, input logic [1:0] zone, input logic [3:0] temp);
+    for (int c = 0; c < 4; c++) coef_check(bank, coef_addr(zone, temp, c), 1'b1);
+  endtask
+
+  task automatic stat_check(input int channel, input int addr);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_read(win_addr(W_STAT0 + channel, addr, 0), low);
+    reg_read(win_addr(W_STAT0 + channel, addr, 1), high);
+    if (stat_known[channel][addr] && {high, low} !== stat_mem[channel][addr])
+      fail($sformatf("statistics channel %0d word %0d expected %h actual %h", channel, addr, stat_mem[channel][addr], {high, low}));
+  endtask
+
+  task automatic stats_check_all(input int first, input int count);
+    for (int b = first; b < first + count; b++)
+      for (int c = 0; c < 4; c++) stat_check(c, b & 255);
+  endtask
+
+  task automatic snap_check(input int word);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] cor_low;
+    logic [31:0] cor_high;
+    reg_read(win_addr(W_SNAP_RAW, word, 0), low);
+    reg_read(win_addr(W_SNAP_RAW, word, 1), high);
+    reg_read(win_addr(W_SNAP_COR, word, 0), cor_low);
+    reg_read(win_addr(W_SNAP_COR, word, 1), cor_high);
+    if (!snap_known[word]) return;
+    if ({high, low} !== {16'h0, snap_raw_mem[word]})
+      fail($sformatf("raw snapshot word %0d expected %h actual %h", word, snap_raw_mem[word], {high, low}));
+    if ({cor_high, cor_low} !== {8'h0, snap_cor_mem[word]})
+      fail($sformatf("corrected snapshot word %0d expected %h actual %h", word, snap_cor_mem[word], {cor_high, cor_low}));
+  endtask
+
+  // SETTINGS
+  task automatic write_settings(input int zone, input int bank, input int lms_en, input int shift,
+                                input logic [63:0] taps);
+    reg_write(A_CTRL, 32'(zone) | (32'(bank) << 2) | (32'(lms_en) << 3) | (32'(shift) << 4));
+    reg_write(A_TAP_A, taps[31:0]);
+    reg_write(A_TAP_B, taps[63:32]);
+    reg_write(A_APPLY, 32'h1);
+  endtask
+
+  // Maximally flat differentiator taps for the window the design was built with
+  function automatic logic [63:0] flat_taps();
+    real h [4];
+    logic [63:0] taps;
+    case (taps_j)
+      2: h = '{2.0 / 3.0, -1.0 / 12.0, 0.0, 0.0};
+      3: h = '{0.75, -0.15, 1.0 / 60.0, 0.0};
+      default: h = '{0.8, -0.2, 4.0 / 105.0, -1.0 / 280.0};
+    endcase
+    for (int j = 0; j < 4; j++) taps[16 * j +: 16] = 16'($rtoi($floor(h[j] * 16384.0 + 0.5)));
+    return taps;
+  endfunction
+
+  function automatic real taps_response(input logic [63:0] taps, input real w);
+    real sum;
+    sum = 0.0;
+    for (int j = 1; j <= taps_j; j++) sum += 2.0 * s16(taps[16 * (j - 1) +: 16]) / 16384.0 * $sin(j * w);
+    return sum / w;
+  endfunction
+
+  function automatic logic [63:0] trim_word(input int lane, input int variant, input longint tau);
+    longint gain;
+    longint offset;
+    gain = longint'($rtoi($floor(16384.0 / lane_gain[lane] + 0.5))) + variant * (23 + 7 * lane);
+    offset = longint'($rtoi($floor(8.0 * lane_off[lane] + 0.5))) - variant * (5 + 3 * lane);
+    return coef_word(gain, offset, tau);
+  endfunction
+
+  task automatic program_set(input logic bank, input int zone, input int temp, input int variant,
+                             input longint tau0, input longint tau1, input longint tau2, input longint tau3);
+    longint taus [4];
+    taus = '{tau0, tau1, tau2, tau3};
+    for (int c = 0; c < 4; c++) coef_write(bank, coef_addr(2'(zone), 4'(temp), c), trim_word(c, variant, taus[c]));
+  endtask
+
+  // RESETS
+  task automatic reset_all(input int temp);
+    core_rst_req_n = 1'b0;
+    cfg_rst_req_n = 1'b0;
+    temp_req = 4'(temp);
+    wait_core(12);
+    cfg_rst_req_n = 1'b1;
+    wait_core(6);
+    core_rst_req_n = 1'b1;
+    wait_core(45);
+  endtask
+
+  task automatic read_id();
+    logic [31:0] id;
+    reg_read(A_ID, id);
+    if (id[31:8] !== 24'h545343) fail($sformatf("ID %h", id));
+    taps_n = id[7:0];
+    if (taps_n != 5 && taps_n != 7 && taps_n != 9) begin
+      fail($sformatf("ID reports %0d taps", taps_n));
+      taps_n = 7;
+    end
+    taps_j = (taps_n - 1) / 2;
+    $display("INFO TAPS %0d", taps_n);
+  endtask
+
+  // STREAM CONTROL
+  function automatic int block_pos_now();
+    int pos;
+    pos = ctl.pos;
+    for (int m = ctl_done + 1; m <= cycle; m++) if (in_valid[m & RMASK]) pos++;
+    return pos % 1024;
+  endfunction
+
+  task automatic stream_start(input int mode);
+    gen_count = 0;
+    gap_left = 0;
+    stream_left = -1;
+    valid_mode = mode;
+  endtask
+
+  task automatic stream_stop();
+    valid_mode = 0;
+  endtask
+
+  // Stop a continuous stream so that the last valid cycle is position 1023
+  task automatic stream_stop_at_block_end();
+    wait_core(CTL_LAG + 2);
+    stream_left = 1024 - block_pos_now();
+    while (stream_left != 0) wait_core(1);
+    valid_mode = 0;
+  endtask
+
+  // Cycle of the next p = 0 boundary of a running continuous stream
+  function automatic int next_boundary();
+    int b;
+    b = ctl.last_bnd;
+    while (b <= cycle) b += 1024;
+    return b;
+  endfunction
+
+  task automatic wait_until(input int target);
+    while (cycle < target) @(posedge clk_core);
+  endtask
+
+  task automatic tone_setup(input real amp0, input real freq0, input real amp1, input real freq1);
+    stim_mode = 1;
+    tone_amp = '{amp0, amp1};
+    tone_freq = '{freq0, freq1};
+    tone_phase = '{0.3, 1.1};
+    lane_gain = '{1.0, 1.021, 0.984, 1.013};
+    lane_off = '{0.0, 3.25, -2.5, 1.75};
+  endtask
+
+  task automatic print_taus(input string label);
+    $display("TAU %s block %0d: %0d %0d %0d %0d", label, est_blocks, s16(ctl.committed.word[0][47:32]),
+             s16(ctl.committed.word[1][47:32]), s16(ctl.committed.word[2][47:32]), s16(ctl.committed.word[3][47:32]));
+  endtask
+
+  // FINISH
+  task automatic finish_run();
+    wait_core(80);
+    if (b_seen != b_taken) fail($sformatf("%0d write responses on the port, %0d expected", b_seen, b_taken));
+    if (r_seen != r_taken) fail($sformatf("%0d read responses on the port, %0d expected", r_seen, r_taken));
+    if (alt_open) note("an undecided boundary was still open at the end");
+    $display("SUMMARY test %s cycles %0d checked %0d valid %0d axi %0d blocks %0d lms_steps %0d errors %0d",
+             test_name, cycle, checked_cycles, checked_valid, axi_checks, est_blocks, lms_steps, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // TESTS
+  task automatic bring_up_set(input int temp, input int zone, input int lms_en, input int shift, input logic [63:0] taps,
+                              input longint tau0, input longint tau1, input longint tau2, input longint tau3);
+    program_set(1'b1, zone, temp, 0, tau0, tau1, tau2, tau3);
+    write_settings(zone, 1, lms_en, shift, taps);
+    wait_core(140);
+    check_status(32'h3FF);
+    program_set(1'b0, zone, temp, 0, tau0, tau1, tau2, tau3);
+  endtask
+
+  task automatic stream_valid_cycles(input int mode, input int count, input logic show);
+    int seen;
+    gen_count = 0;
+    gap_left = 0;
+    stream_left = count;
+    valid_mode = mode;
+    seen = est_blocks;
+    while (stream_left != 0) begin
+      wait_core(1);
+      if (show && est_blocks != seen) begin
+        seen = est_blocks;
+        print_taus(test_name);
+      end
+    end
+    valid_mode = 0;
+    gap_left = 0;
+  endtask
+
+  task automatic coef_half(input logic bank, input logic [7:0] addr, input int half, input logic [31:0] data,
+                           input logic [1:0] expected);
+    logic [1:0] resp;
+    logic done;
+    axi_write(win_addr(W_COEF_A + bank, addr, half), data, resp, done);
+    axi_checks++;
+    if (!done || resp !== expected)
+      fail($sformatf("coefficient bank %0d addr %h half %0d expected %b got %b", bank, addr, half, expected, resp));
+    if (done && resp === OKAY) begin
+      if (half == 0) begin
+        holding = data;
+        holding_known = 1'b1;
+      end else begin
+        if (!holding_known) setup_error("high half written with an unknown holding register");
+        dq_bank[dq_count] = bank;
+        dq_addr[dq_count] = addr;
+        dq_word[dq_count] = {data, holding};
+        dq_count++;
+      end
+    end
+  endtask
+
+  task automatic check_convergence(input string label, input logic bank, input int zone, input int temp, input real w0,
+                                   input real weight0, input real w1, input real weight1, input real fraction,
+                                   input logic [63:0] taps);
+    real mean;
+    real gain;
+    real target;
+    real error;
+    real worst;
+    real largest;
+    real tolerance;
+    logic [63:0] word;
+    mean = (lane_skew[0] + lane_skew[1] + lane_skew[2] + lane_skew[3]) / 4.0;
+    gain = (weight0 * taps_response(taps, w0) + weight1 * taps_response(taps, w1)) / (weight0 + weight1);
+    largest = 0.0;
+    for (int c = 0; c < 4; c++) begin
+      target = (lane_skew[c] - mean) / gain * 65536.0;
+      if (target > largest) largest = target;
+      if (-target > largest) largest = -target;
+    end
+    tolerance = fraction * largest;
+    worst = 0.0;
+    for (int c = 0; c < 4; c++) begin
+      word = bank_mem[bank][coef_addr(2'(zone), 4'(temp), c)];
+      target = (lane_skew[c] - mean) / gain * 65536.0;
+      error = s16(word[47:32]) - target;
+      if (error < 0.0) error = -error;
+      if (error > worst) worst = error;
+      $display("CONVERGE %s channel %0d tau %0d target %0d sigma %0d", label, c, s16(word[47:32]), $rtoi(target),
+               s16(word[63:48]));
+    end
+    $display("CONVERGE %s worst error %0d, limit %0d", label, $rtoi(worst), $rtoi(tolerance));
+    if (worst > tolerance) fail($sformatf("%s: tau is %0d off its target, more than %0d", label, $rtoi(worst), $rtoi(tolerance)));
+  endtask
+
+  task automatic measure_latency();
+    stim_mode = 3;
+    fixed_data = {12'h2BC, 12'hC7C, 12'h44C, 12'hDA8};
+    lat_input = cycle + 1;
+    gen_count = 0;
+    stream_left = 1;
+    valid_mode = 1;
+    wait_core(40);
+    valid_mode = 0;
+    for (int k = 0; k < 4; k++) begin
+      $display("LATENCY lane %0d cycles %0d", k, lat_cycles[k]);
+      if (lat_cycles[k] != 13) fail($sformatf("lane %0d latency %0d cycles", k, lat_cycles[k]));
+    end
+    lat_input = -1;
+  endtask
+
+  // RUN 1: SUSTAINED TWO-TONE WORKLOAD
+  task automatic test_workload();
+    logic [63:0] taps;
+    int start_count;
+    real start_time;
+    real rate;
+    real w0;
+    real w1;
+    int blocks;
+    int shown;
+    real freq0;
+    real freq1;
+    // Each tone and their sum and difference advance by close to a whole turn in one cycle, so the random
+    // channel order adds little noise to the correlation sums
+    freq0 = 0.2515;
+    freq1 = 0.0035;
+    reset_all(5);
+    read_id();
+    taps = flat_taps();
+    lane_skew = '{0.012, -0.020, 0.018, -0.010};
+    tone_setup(1200.0, freq0, 600.0, freq1);
+    bring_up_set(5, 0, 1, 20, taps, 0, 0, 0, 0);
+    measure_latency();
+    stim_mode = 1;
+    blocks = 32;
+    gen_count = 0;
+    stream_left = 1024 * blocks - 1;
+    valid_mode = 1;
+    shown = 0;
+    wait_core(4 * 1024);
+    start_count = count_valid_out;
+    start_time = $realtime;
+    wait_core((blocks - 8) * 1024);
+    rate = (count_valid_out - start_count) * 4.0 / (($realtime - start_time) / 1000.0);
+    $display("FIGURE msps %0d", $rtoi(rate));
+    if (rate < 0.999 * 4000.0 / period_ns) fail($sformatf("%0.1f corrected samples per us in steady state", rate));
+    while (stream_left != 0) begin
+      wait_core(1);
+      if (est_blocks != shown) begin
+        shown = est_blocks;
+        print_taus(test_name);
+      end
+    end
+    valid_mode = 0;
+    wait_core(LAND_MAX + 100);
+    check_set(1'b1, 0, 5);
+    w0 = 6.283185307179586 * freq0;
+    w1 = 6.283185307179586 * freq1;
+    check_convergence("workload", 1'b1, 0, 5, w0, 1200.0 * 1200.0 * w0 * $sin(w0), w1, 600.0 * 600.0 * w1 * $sin(w1),
+                      0.2, taps);
+    stats_check_all(0, est_blocks);
+    reg_expect(A_BLOCKS, 32'(est_blocks), 32'hFFFF);
+    check_status(32'h3FF);
+  endtask
+
+  // RUN 2: GAPS IN ADC_VALID
+  task automatic test_gaps();
+    logic [63:0] taps;
+    int excluded;
+    int clean;
+    reset_all(7);
+    read_id();
+    taps = flat_taps();
+    lane_skew = '{0.010, -0.014, 0.012, -0.008};
+    tone_setup(1500.0, 0.0713, 0.0, 0.0);
+    bring_up_set(7, 0, 0, 0, taps, 300, -200, 100, -200);
+
+    core_rst_req_n = 1'b0;
+    wait_core(10);
+    burst_on = 37;
+    burst_off = 23;
+    stream_start(3);
+    wait_core(6);
+    core_rst_req_n = 1'b1;
+    wait_core(3 * 1700);
+    stream_stop_at_block_end();
+    wait_core(200);
+
+    write_settings(0, 1, 1, 18, taps);
+    wait_core(150);
+    stream_valid_cycles(2, 8 * 1024, 1'b1);
+    wait_core(LAND_MAX + 100);
+    check_set(1'b1, 0, 7);
+    stats_check_all(0, est_blocks);
+    reg_expect(A_BLOCKS, 32'(est_blocks), 32'hFFFF);
+    excluded = 0;
+    clean = 0;
+    for (int b = 0; b < est_blocks; b++) begin
+      if (stat_mem[0][b][63]) excluded++;
+      else clean++;
+    end
+    $display("INFO blocks %0d excluded %0d clean %0d lms steps %0d", est_blocks, excluded, clean, lms_steps);
+    if (excluded == 0 || clean == 0 || lms_steps == 0) setup_error("gap pattern left no excluded or no clean block");
+  endtask
+
+  // RUN 3: CORE RESET ALONE IN MID-TRAFFIC
+  task automatic core_reset_case(input int offset, input logic with_capture);
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic done;
+    int b0;
+    int boundary;
+    logic [7:0] addr;
+    stream_start(1);
+    wait_core(CTL_LAG + 10);
+    b0 = ctl.last_bnd;
+    boundary = b0 + 3 * 1024;
+    if (with_capture) begin
+      wait_until(boundary - 300);
+      reg_write(A_SNAP, 32'h1);
+    end
+    wait_until(boundary + 20);
+    fork
+      if (with_capture) begin
+        axi_read(win_addr(W_SNAP_RAW, 200, 0), data, resp, done);
+        axi_checks++;
+        if (!done || resp !== SLVERR || data !== 32'h0)
+          fail($sformatf("read waiting behind the capture across the core reset: done %0b response %b data %h", done, resp, data));
+      end
+      begin
+        wait_until(boundary + offset);
+        core_rst_req_n = 1'b0;
+        wait_core(2);
+        stream_stop();
+      end
+    join
+    wait_core(10);
+    reg_expect(A_STATUS, 32'h2, 32'h3);
+    expect_slverr_read(win_addr(W_COEF_A, 5, 0));
+    expect_slverr_read(win_addr(W_STAT0, 0, 1));
+    expect_slverr_write(win_addr(W_COEF_A, 5, 0), 32'hDEAD_BEEF);
+    expect_slverr_write(win_addr(W_COEF_A, 5, 1), 32'hDEAD_BEEF);
+    wait_core(4);
+
+    core_rst_req_n = 1'b1;
+    addr = coef_addr(1, 2, 3);
+    axi_read(win_addr(W_COEF_A, addr, 1), data, resp, done);
+    axi_checks++;
+    if (!(done && ((resp === SLVERR && data === 32'h0) || (resp === OKAY && data === bank_mem[0][addr][63:32]))))
+      fail($sformatf("window read in the first cycle after the core reset: response %b data %h", resp, data));
+    else if (resp === OKAY) note("window read in the first cycle after the core reset answered OKAY");
+    else note("window read in the first cycle after the core reset answered SLVERR");
+    wait_core(50);
+    check_status(32'h3FF);
+    reg_expect(A_BLOCKS, 32'h0, 32'hFFFF);
+    check_set(1'b1, 1, 2);
+  endtask
+
+  task automatic test_core_reset();
+    logic [63:0] taps;
+    reset_all(2);
+    read_id();
+    taps = flat_taps();
+    lane_skew = '{0.010, -0.010, 0.015, -0.015};
+    tone_setup(1400.0, 0.0817, 500.0, 0.1519);
+    bring_up_set(2, 1, 1, 18, taps, 500, -300, 200, -400);
+    program_set(1'b0, 2, 2, 5, 100, 100, 100, 100);
+    reg_write(A_CTRL, 32'h2 | (32'h1 << 3) | (32'd18 << 4));
+    reg_write(A_TAP_A, 32'h1234_0567);
+    core_reset_case(40, 1'b1);
+    core_reset_case(22, 1'b0);
+    core_reset_case(70, 1'b0);
+    stream_valid_cycles(1, 3 * 1024, 1'b1);
+    wait_core(LAND_MAX + 100);
+    check_set(1'b1, 1, 2);
+    stats_check_all(0, est_blocks);
+    reg_expect(A_BLOCKS, 32'(est_blocks), 32'hFFFF);
+    reg_expect(A_CTRL, 32'h2 | (32'h1 << 3) | (32'd18 << 4), '1);
+  endtask
+
+  // RUN 4: CONFIGURATION RESET ALONE IN MID-TRAFFIC
+  task automatic test_cfg_reset();
+    logic [63:0] taps;
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic done;
+    int b1;
+    reset_all(9);
+    read_id();
+    taps = flat_taps();
+    lane_skew = '{-0.008, 0.011, -0.013, 0.010};
+    tone_setup(1300.0, 0.0887, 600.0, 0.1333);
+    bring_up_set(9, 2, 1, 18, taps, -200, 300, -100, 0);
+    stream_start(1);
+    wait_core(CTL_LAG + 10);
+    b1 = ctl.last_bnd + 1024;
+    wait_until(b1 - 300);
+    reg_write(A_SNAP, 32'h1);
+    wait_until(b1 + 20);
+    fork
+      axi_read(win_addr(W_SNAP_COR, 100, 0), data, resp, done);
+      begin
+        wait_until(b1 + 40);
+        cfg_rst_req_n = 1'b0;
+      end
+    join
+    if (done) fail($sformatf("read waiting behind the capture completed across rst_cfg_n: %b %h", resp, data));
+    wait_core(10);
+    cfg_rst_req_n = 1'b1;
+    fork
+      reg_write(A_TAP_A, 32'h0055_0066);
+      coef_check(1'b0, coef_addr(2, 9, 1), 1'b0);
+    join
+    reg_expect(A_CTRL, 32'h0, '1);
+    reg_expect(A_TAP_B, 32'h0, '1);
+    reg_expect(A_TAP_A, 32'h0055_0066, '1);
+    check_status(32'h3FF);
+    wait_until(b1 + 2 * 1024 + 100);
+    stream_stop_at_block_end();
+    wait_core(LAND_MAX + 100);
+    check_set(1'b1, 2, 9);
+    stats_check_all(0, est_blocks);
+    for (int w = 0; w < 256; w += 5) snap_check(w);
+
+    program_set(1'b0, 0, 9, 6, 50, -50, 50, -50);
+    cfg_rst_req_n = 1'b0;
+    wait_core(10);
+    core_rst_req_n = 1'b0;
+    wait_core(20);
+    core_rst_req_n = 1'b1;
+    wait_core(40);
+    cfg_rst_req_n = 1'b1;
+    wait_core(30);
+    check_status(32'h3FF);
+    stream_valid_cycles(1, 2 * 1024, 1'b0);
+    wait_core(100);
+    reg_expect(A_BLOCKS, 32'(est_blocks), 32'hFFFF);
+  endtask
+
+  // RUN 5: COEFFICIENT SET CHANGES
+  task automatic test_sets();
+    logic [63:0] taps;
+    logic [63:0] taps2;
+    logic [63:0] taps3;
+    int b;
+    int variant;
+    reset_all(4);
+    read_id();
+    taps = flat_taps();
+    taps2 = taps;
+    taps2[15:0] = taps[15:0] + 16'd900;
+    taps2[31:16] = taps[31:16] - 16'd700;
+    taps3 = taps;
+    taps3[15:0] = taps[15:0] - 16'd1500;
+    taps3[47:32] = taps[47:32] + 16'd400;
+    tone_setup(0.0, 0.0, 0.0, 0.0);
+    stim_mode = 2;
+    for (int z = 0; z < 4; z++)
+      for (int t = 0; t < 2; t++) begin
+        variant = 1 + z + 4 * t;
+        program_set(1'b1, z, t ? 9 : 4, variant, -150 * variant, 97 * variant, 210 - 31 * variant, 55 * variant - 300);
+      end
+    write_settings(0, 1, 0, 0, taps);
+    wait_core(140);
+    check_status(32'h3FF);
+    for (int z = 0; z < 4; z++)
+      for (int t = 0; t < 2; t++) begin
+        variant = 9 + z + 4 * t;
+        program_set(1'b0, z, t ? 9 : 4, variant, 120 * variant - 900, -60 * variant, 33 * variant, 400 - 44 * variant);
+      end
+
+    stream_start(1);
+    wait_core(CTL_LAG + 10);
+    b = ctl.last_bnd;
+
+    wait_until(b + 300);
+    write_settings(1, 1, 0, 0, taps);
+    wait_until(b + 700);
+    check_status(32'h3FF);
+    b += 1024;
+    wait_until(b + 200);
+    check_status(32'h3FF);
+
+    wait_until(b + 300);
+    temp_req = 4'd9;
+    b += 1024;
+    wait_until(b + 200);
+    check_status(32'h3FF);
+
+    wait_until(b + 300);
+    write_settings(1, 0, 0, 0, taps);
+    b += 1024;
+    wait_until(b + 200);
+    check_status(32'h3FF);
+
+    wait_until(b + 300);
+    write_settings(1, 0, 0, 0, taps2);
+    b += 1024;
+
+    wait_until(b + 300);
+    write_settings(3, 0, 0, 0, taps2);
+    temp_req = 4'd4;
+    b += 1024;
+    wait_until(b + 200);
+    check_status(32'h3FF);
+
+    wait_until(b + 300);
+    write_settings(2, 0, 0, 0, taps2);
+    write_settings(0, 0, 0, 0, taps2);
+    b += 1024;
+    wait_until(b + 200);
+    check_status(32'h3FF);
+
+    wait_until(b + 300);
+    reg_write(A_TAP_A, taps3[31:0]);
+    b += 1024;
+    wait_until(b + 100);
+    reg_write(A_TAP_B, taps3[63:32]);
+    wait_until(b + 300);
+    reg_write(A_APPLY, 32'h1);
+    b += 1024;
+
+    wait_until(b + 300);
+    write_settings(0, 0, 1, 22, taps3);
+    b += 2048;
+    wait_until(b - 3);
+    temp_req = 4'd9;
+    b += 1024;
+    wait_until(b + 200);
+    check_status(32'h3FF);
+    b += 1024;
+    wait_until(b + 100);
+    stream_stop_at_block_end();
+    wait_core(LAND_MAX + 100);
+    for (int bank = 0; bank < 2; bank++)
+      for (int z = 0; z < 4; z++) begin
+        check_set(1'(bank), 2'(z), 4'd4);
+        check_set(1'(bank), 2'(z), 4'd9);
+      end
+    $display("INFO boundaries decided early %0d late %0d", alt_early, alt_late);
+    if (alt_early + alt_late == 0) setup_error("the temperature change did not fall near a boundary");
+  endtask
+
+  // RUN 6: REGISTERS, WINDOWS AND RESPONSES
+  task automatic test_axi();
+    logic [63:0] taps;
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic done;
+    logic [15:0] unlisted [8];
+    logic [63:0] word;
+    int b;
+    int e;
+    reset_all(3);
+    read_id();
+    taps = flat_taps();
+    lane_skew = '{0.010, -0.010, 0.010, -0.010};
+    tone_setup(1200.0, 0.0777, 500.0, 0.1411);
+    axi_jitter = 1'b1;
+
+    reg_expect(A_CTRL, 32'h0, '1);
+    reg_expect(A_TAP_A, 32'h0, '1);
+    reg_expect(A_TAP_B, 32'h0, '1);
+    reg_expect(A_APPLY, 32'h0, '1);
+    reg_expect(A_SNAP, 32'h0, '1);
+    reg_expect(A_BLOCKS, 32'h0, '1);
+    check_status(32'hFFF);
+
+    reg_write(A_CTRL, 32'hFFFF_FFFF);
+    reg_expect(A_CTRL, 32'h1FF, '1);
+    reg_write(A_CTRL, 32'h0000_0FA5);
+    reg_expect(A_CTRL + 16'd2, 32'h1A5, '1);
+    reg_write(A_TAP_A + 16'd3, 32'hA5A5_5A5A);
+    reg_expect(A_TAP_A, 32'hA5A5_5A5A, '1);
+    reg_write(A_TAP_B + 16'd1, 32'h0123_FEDC);
+    reg_expect(A_TAP_B + 16'd2, 32'h0123_FEDC, '1);
+    reg_expect(A_APPLY, 32'h0, '1);
+
+    axi_write(A_ID, 32'hFFFF_FFFF, resp, done);
+    if (!done || (resp !== OKAY && resp !== SLVERR)) fail($sformatf("write to ID response %b", resp));
+    else if (resp === OKAY) note("write to ID answered OKAY");
+    else note("write to ID answered SLVERR");
+    read_id();
+    axi_write(A_BLOCKS, 32'h0000_1234, resp, done);
+    if (!done || (resp !== OKAY && resp !== SLVERR)) fail($sformatf("write to BLOCKS response %b", resp));
+    reg_expect(A_BLOCKS, 32'h0, '1);
+    reg_write(A_STATUS, 32'hFFFF_FBFF);
+    check_status(32'hFFF);
+
+    unlisted = '{16'h0020, 16'h0024, 16'h0400, 16'h07FC, 16'h4800, 16'h6000, 16'h8000, 16'hFFFC};
+    for (int i = 0; i < 8; i++) begin
+      expect_slverr_read(unlisted[i]);
+      expect_slverr_write(unlisted[i], 32'hFFFF_FFFF);
+    end
+    reg_expect(A_CTRL, 32'h1A5, '1);
+    reg_expect(A_TAP_A, 32'hA5A5_5A5A, '1);
+    reg_expect(A_TAP_B, 32'h0123_FEDC, '1);
+    check_status(32'hFFF);
+
+    for (int a = 0; a < 256; a++) begin
+      if (a[7:2] == 6'h03) word = trim_word(a % 4, 0, 64 * (a % 4) - 100);
+      else word = {random32(), random32()};
+      coef_write(1'b1, 8'(a), word);
+    end
+    write_settings(0, 1, 0, 0, taps);
+    wait_core(140);
+    check_status(32'h3FF);
+    for (int a = 0; a < 256; a++) coef_check(1'b1, 8'(a), 1'b0);
+    for (int a = 0; a < 256; a++) begin
+      if (a[7:2] == 6'h03) word = trim_word(a % 4, 2, 50 - 40 * (a % 4));
+      else word = {random32(), random32()};
+      coef_write(1'b0, 8'(a), word);
+    end
+    for (int a = 0; a < 256; a++) coef_check(1'b0, 8'(a), 1'b0);
+
+    coef_half(1'b0, 8'd10, 0, 32'h1111_2222, OKAY);
+    coef_half(1'b0, 8'd11, 0, 32'h3333_4444, OKAY);
+    coef_half(1'b0, 8'd10, 1, 32'h5555_6666, OKAY);
+    coef_half(1'b1, 8'd12, 1, 32'h7777_8888, SLVERR);
+    coef_half(1'b1, 8'd13, 0, 32'h9999_AAAA, OKAY);
+    coef_half(1'b0, 8'd12, 1, 32'hBBBB_CCCC, OKAY);
+    coef_check(1'b0, 8'd10, 1'b0);
+    coef_check(1'b0, 8'd11, 1'b0);
+    coef_check(1'b0, 8'd12, 1'b0);
+    coef_check(1'b1, 8'd12, 1'b0);
+    coef_check(1'b1, 8'd13, 1'b0);
+
+    axi_jitter = 1'b0;
+    fork
+      reg_write(A_TAP_B, 32'h0BAD_F00D);
+      reg_expect(A_TAP_B, 32'h0BAD_F00D, '1);
+    join
+    coef_half(1'b0, 8'd20, 0, 32'h0101_0202, OKAY);
+    fork
+      coef_half(1'b0, 8'd20, 1, 32'h0303_0404, OKAY);
+      begin
+        axi_read(win_addr(W_COEF_A, 20, 1), data, resp, done);
+        axi_checks++;
+        if (!done || resp !== OKAY || data !== 32'h0303_0404)
+          fail($sformatf("read presented with a write to the same word returned %b %h", resp, data));
+      end
+    join
+    axi_jitter = 1'b1;
+    reg_write(A_TAP_B, taps[63:32]);
+
+    stream_start(1);
+    wait_core(CTL_LAG + 10);
+    b = ctl.last_bnd;
+    wait_until(b + 1024 + 300);
+    reg_write(A_SNAP, 32'h1);
+    reg_expect(A_SNAP, 32'h1, 32'h3);
+    wait_until(b + 2048 + 400);
+    reg_expect(A_SNAP, 32'h2, 32'h3);
+    reg_expect(A_STATUS, 32'h800, 32'h800);
+    stream_stop_at_block_end();
+    wait_core(100);
+    stats_check_all(0, est_blocks);
+    for (int c = 0; c < 4; c++) begin
+      expect_slverr_write(win_addr(W_STAT0 + c, 1, 0), 32'h5A5A_5A5A);
+      expect_slverr_write(win_addr(W_STAT0 + c, 1, 1), 32'h5A5A_5A5A);
+    end
+    stats_check_all(1, 1);
+    for (int h = 0; h < 2; h++) begin
+      expect_slverr_write(win_addr(W_SNAP_RAW, 3, h), 32'h5A5A_5A5A);
+      expect_slverr_write(win_addr(W_SNAP_COR, 3, h), 32'h5A5A_5A5A);
+    end
+    snap_check(0);
+    snap_check(3);
+    snap_check(255);
+
+    write_settings(0, 1, 1, 18, taps);
+    wait_core(150);
+    stream_start(1);
+    wait_core(CTL_LAG + 10);
+    b = ctl.last_bnd;
+    wait_until(b + 2 * 1024 + 300);
+    write_settings(0, 0, 1, 18, taps);
+    wait_until(b + 2 * 1024 + 600);
+    coef_half(1'b0, 8'd40, 1, 32'h1357_9BDF, SLVERR);
+    coef_half(1'b1, 8'd40, 1, 32'h1357_9BDF, SLVERR);
+    e = b + 3 * 1024 - 1;
+    wait_until(e + 16);
+    coef_write(1'b1, coef_addr(0, 3, 2), 64'h0FED_0321_0444_3FF0);
+    wait_until(e + 1024 + 100);
+    stream_stop_at_block_end();
+    wait_core(LAND_MAX + 100);
+    check_set(1'b1, 0, 3);
+    check_set(1'b0, 0, 3);
+    check_status(32'h3FF);
+  endtask
+
+  // RUN 7: FULL-SCALE INPUT
+  task automatic test_fullscale();
+    logic [63:0] taps;
+    logic [63:0] word;
+    real mean;
+    real target;
+    longint tau;
+    reset_all(6);
+    read_id();
+    taps = flat_taps();
+    lane_skew = '{0.020, -0.020, 0.030, -0.030};
+    // A common level near full scale saturates the y*y fields but cancels in G, and a tone just above fs/4
+    // steers the LMS
+    tone_setup(500.0, 0.2515, 0.0, 0.0);
+    signal_dc = 1500.0;
+    bring_up_set(6, 0, 1, 20, taps, 0, 0, 0, 0);
+    stream_valid_cycles(1, 12 * 1024, 1'b1);
+    wait_core(LAND_MAX + 100);
+    check_set(1'b1, 0, 6);
+    stats_check_all(0, est_blocks);
+    $display("INFO saturated statistics words %0d", sat_words);
+    if (sat_words == 0) setup_error("full-scale input saturated no statistics field");
+    reg_expect(A_STATUS, 32'h400, 32'h400);
+    reg_write(A_STATUS, 32'h400);
+    reg_expect(A_STATUS, 32'h0, 32'h400);
+    mean = (lane_skew[0] + lane_skew[1] + lane_skew[2] + lane_skew[3]) / 4.0;
+    for (int c = 0; c < 4; c++) begin
+      word = bank_mem[1][coef_addr(0, 6, c)];
+      tau = s16(word[47:32]);
+      target = (lane_skew[c] - mean) * 65536.0;
+      $display("DIRECTION channel %0d tau %0d skew %0d", c, tau, $rtoi(target));
+      if (tau * target < 0.15 * target * target)
+        fail($sformatf("full-scale LMS did not move channel %0d towards its skew: tau %0d for skew %0d", c, tau, $rtoi(target)));
+    end
+  endtask
+
+  // RUN 8: TONE LOCKED TO 3/16 FS
+  task automatic test_tone316();
+    logic [63:0] taps;
+    real w;
+    reset_all(1);
+    read_id();
+    taps = flat_taps();
+    lane_skew = '{0.040, -0.030, 0.020, -0.030};
+    tone_setup(1500.0, 3.0 / 16.0, 0.0, 0.0);
+    bring_up_set(1, 0, 1, 21, taps, 0, 0, 0, 0);
+    stream_valid_cycles(1, 40 * 1024, 1'b1);
+    wait_core(LAND_MAX + 100);
+    check_set(1'b1, 0, 1);
+    w = 6.283185307179586 * 3.0 / 16.0;
+    check_convergence("tone316", 1'b1, 0, 1, w, 1.0, w, 0.0, 0.2, taps);
+  endtask
+
+  // RUN 9: COMMIT WHILE ADC_VALID IS LOW
+  task automatic test_idle();
+    logic [63:0] taps;
+    logic [63:0] taps2;
+    reset_all(11);
+    read_id();
+    taps = flat_taps();
+    taps2 = taps;
+    taps2[31:16] = taps[31:16] + 16'd1200;
+    lane_skew = '{0.0, 0.0, 0.0, 0.0};
+    tone_setup(1700.0, 0.1234, 250.0, 0.2101);
+    program_set(1'b1, 2, 11, 2, -600, 900, -300, 700);
+    bring_up_set(11, 0, 0, 0, taps, 800, -800, 400, -400);
+    program_set(1'b0, 2, 11, 3, 200, 200, -200, -200);
+
+    stream_valid_cycles(1, 1024 + 500, 1'b0);
+    wait_core(100);
+    check_status(32'h3FF);
+    stream_valid_cycles(1, 300, 1'b0);
+    wait_core(60);
+
+    write_settings(2, 1, 0, 0, taps2);
+    wait_core(150);
+    check_status(32'h3FF);
+    stream_valid_cycles(1, 2 * 1024, 1'b0);
+    wait_core(100);
+
+    write_settings(2, 0, 0, 0, taps);
+    wait_core(150);
+    check_status(32'h3FF);
+    stream_valid_cycles(1, 1024 + 100, 1'b0);
+    wait_core(100);
+    stats_check_all(0, est_blocks);
+    reg_expect(A_BLOCKS, 32'(est_blocks), 32'hFFFF);
+
+    core_rst_req_n = 1'b0;
+    wait_core(12);
+    core_rst_req_n = 1'b1;
+    wait_core(READY_MAX - 2);
+    stream_valid_cycles(1, 1024, 1'b0);
+    wait_core(100);
+    check_status(32'h3FF);
+    stats_check_all(0, est_blocks);
+  endtask
+
+  // RUN 10: SNAPSHOT CAPTURE AND READBACK
+  task automatic test_snapshot();
+    logic [63:0] taps;
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic done;
+    logic [47:0] old_raw;
+    int b;
+    reset_all(13);
+    read_id();
+    taps = flat_taps();
+    lane_skew = '{0.006, -0.004, 0.002, -0.004};
+    tone_setup(1000.0, 0.0555, 900.0, 0.2333);
+    bring_up_set(13, 0, 0, 0, taps, 150, -250, 350, -450);
+    reg_expect(A_SNAP, 32'h0, 32'h3);
+
+    stream_start(1);
+    wait_core(CTL_LAG + 10);
+    b = ctl.last_bnd + 1024;
+    wait_until(b - 400);
+    reg_write(A_SNAP, 32'h1);
+    reg_expect(A_SNAP, 32'h1, 32'h3);
+    wait_until(b + 50);
+    reg_read(win_addr(W_SNAP_RAW, 200, 0), data);
+    note($sformatf("raw snapshot read during the first capture returned at cycle %0d, capture ends near %0d", cycle, b + 255));
+    wait_until(b + 256 + 200);
+    reg_expect(A_SNAP, 32'h2, 32'h3);
+    reg_expect(A_STATUS, 32'h800, 32'h800);
+    stream_stop_at_block_end();
+    wait_core(100);
+    for (int w = 0; w < 256; w++) snap_check(w);
+
+    stream_start(2);
+    wait_core(CTL_LAG + 10);
+    b = ctl.last_bnd + 1024;
+    wait_until(b - 300);
+    reg_write(A_SNAP, 32'h1);
+    old_raw = snap_raw_mem[100];
+    wait_until(b + 30);
+    reg_read(win_addr(W_SNAP_RAW, 100, 0), data);
+    if (data !== old_raw[31:0] && data !== snap_raw_mem[100][31:0])
+      fail($sformatf("raw snapshot word 100 read during a capture returned %h, neither old %h nor new %h", data,
+                     old_raw[31:0], snap_raw_mem[100][31:0]));
+    wait_until(b + 2 * 1024);
+    reg_expect(A_SNAP, 32'h2, 32'h3);
+    stream_stop();
+    wait_core(100);
+    for (int w = 0; w < 256; w++) snap_check(w);
+  endtask
+
+  task automatic run_test();
+    $display("INFO test %s period %0.3f ns", test_name, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "gaps": test_gaps();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "sets": test_sets();
+      "axi": test_axi();
+      "fullscale": test_fullscale();
+      "tone316": test_tone316();
+      "idle": test_idle();
+      "snapshot": test_snapshot();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  endtask
+
+  initial begin
+    for (int i = 0; i < RING; i++) begin
+      in_valid[i] = 1'b0;
+      in_data[i] = '0;
+      rstlvl[i] = 1'b0;
+      obs_valid[i] = 1'b0;
+      obs_data[i] = '0;
+      flushed[i] = 1'b0;
+      est_rst[i] = 1'b0;
+      acc_r[i] = 1'b0;
+      pos_r[i] = -1;
+      disc_r[i] = 1'b0;
+      capw_r[i] = -1;
+      set_r[i] = '0;
+    end
+    for (int b = 0; b < 2; b++)
+      for (int a = 0; a < 256; a++) begin
+        bank_known[b][a] = 1'b0;
+        bank_unc[b][a] = 1'b0;
+      end
+    for (int c = 0; c < 4; c++) begin
+      sum_yy[c] = 0;
+      sum_yd[c] = 0;
+      for (int a = 0; a < 256; a++) stat_known[c][a] = 1'b0;
+    end
+    for (int w = 0; w < 256; w++) snap_known[w] = 1'b0;
+    ctl = '0;
+    ctl.in_reset = 1'b1;
+    ctl.last_end = -100000;
+    ctl.last_bnd = -100000;
+    ctl.t_change = -100000;
+    ctl.t_change_prev = -100000;
+    ctl.snap_word = -1;
+    void'($value$plusargs("test=%s", test_name));
+    run_test();
+  end
+
+  // WATCHDOG
+  initial begin
+    wait (cycle >= 400000);
+    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
