@@ -235,11 +235,15 @@ early: $(PNR)/5_stitch.def
 	signoff run signoff/$(DESIGN_TOP).toml --early $(PNR)/5_stitch.def
 
 # PICTURE
-$(STAMPS)/picture: $(PNR)/6_place.def flow/picture.tcl $(SETTINGS) FORCE
+# The routed layout; doc/layout.png is a smaller copy for the README.
+$(STAMPS)/picture: $(FINAL)/$(DESIGN_TOP).def flow/picture.tcl $(SETTINGS) FORCE
 	$(call stamp)
 $(BUILD)/picture/$(DESIGN_TOP).png: $(STAMPS)/picture
 	@mkdir -p $(@D) $(LOGS)
-	DEF=$(PNR)/6_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+	DEF=$(FINAL)/$(DESIGN_TOP).def IMAGE=$@ IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+
+doc/layout.png: $(STAMPS)/picture
+	DEF=$(FINAL)/$(DESIGN_TOP).def IMAGE=$@ IMAGE_WIDTH=720 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/picture_doc.log
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports \
@@ -248,6 +252,7 @@ clean:
 FORCE:
 
 # OWN CHECKS AND CI
+include tools/sim.mk
 include tools/checks.mk
 include scripts/checks.mk
 include ci.mk

@@ -3,7 +3,7 @@
 # stops the run is counted as failed.
 CI_STEPS := function flow equivalence early
 CI_OUT := $(BUILD)/signoff
-CI_FUNCTION_CHECKS := lock,design,bench
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-early
 

@@ -6,4 +6,4 @@ foreach master $macro_masters {
 }
 read_def $::env(DEF)
 
-save_image -width 1600 $::env(IMAGE)
+save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE)
