@@ -28,7 +28,7 @@ First review
      - A temperature change one cycle before a boundary lets the trim stages take the new bin and the skew stages the old one, and an LMS step measured on the old bin lands on the new one
      - high
      - Selection and set commit together at one boundary; the pending set is frozen while its boundary is in the pipeline; LMS steps are tagged, written back to their own word and applied only if their selection is still committed
-     - test=commit
+     - test=sets
    * - DR-3
      - A core reset just before the clk_cfg edge that captures a bridge response clears the response between edges, so tsc_axi can return a half-cleared word with OKAY or hang
      - high
@@ -58,7 +58,7 @@ First review
      - Taps written over several registers commit half written when a boundary falls between the writes
      - medium
      - One APPLY register; the core copies every setting at once and commits at a boundary
-     - test=commit
+     - test=sets
    * - DR-9
      - sigma stays at zero while tau converges, leaving about 23 LSB at 0.4 fs
      - medium
@@ -101,7 +101,7 @@ Second review
      - A late LMS write-back of a whole word after a selection change copies the new bin's gain and offset into the old bin, and after a swap overwrites a fresh AXI write
      - high
      - The write-back is an uninterrupted read-modify-write that changes only tau and sigma; AXI writes to a bank wait for its pending write-backs
-     - test=axi, test=commit
+     - test=axi, test=sets
    * - R2-3
      - Asynchronous assertion of rst_core_n moves a macro's address or data inside its hold window and can corrupt a stored word
      - high

@@ -35,3 +35,21 @@ unless the record says otherwise. Areas are standard cells without the macros.
      -
      - 879,480 (54.5%)
      - place-1.rst
+   * - route-1a to 1d
+     - GDS, four passes with ECOs
+     - +0.778 (1d)
+     - 0.00
+     - +0.100 at fast (1d)
+     - none short of tracks
+     - 0
+     - 920,168 (1d)
+     - route-1.rst
+   * - route-2
+     - GDS and views
+     - +0.923
+     - 0.00
+     - +0.102 at fast
+     - none short of tracks
+     - 0
+     - 919,202 (56%)
+     - route-2.rst
