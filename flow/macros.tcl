@@ -60,18 +60,18 @@ set north_gap [expr {$core_width - 2 * $stat_width}]
 # Statistics banks 0 and 1 face north over the control band, coefficient banks
 # A and B face south over the datapath band, back to back, centred in x.
 lassign [macro_size [dict get $macros u_coef_a]] coef_width coef_height
-set spine_width [expr {2 * $coef_width}]
+set spine_width [expr {2 * $coef_width + $macro_spacing}]
 set spine_gap [expr {($core_width - $spine_width) / 2}]
 set spine_x [expr {$core_llx + $spine_gap}]
 set spine_top [expr {$core_ury - $stat_height - 2 * $macro_halo - $control_band}]
 set stat_y [expr {$spine_top - $stat_height}]
 place_on_grid [dict get $macros u_stat0] $spine_x $stat_y MX
-set stat1_x [expr {$core_llx + ceil(([macro_edge [dict get $macros u_stat0] xMax] - $core_llx) / $site_width - 1e-6) * $site_width}]
+set stat1_x [expr {$core_llx + ceil(([macro_edge [dict get $macros u_stat0] xMax] + $macro_spacing - $core_llx) / $site_width - 1e-6) * $site_width}]
 place_on_grid [dict get $macros u_stat1] $stat1_x $stat_y MX
 
-# The coefficient banks abut the statistics banks exactly, off the row grid,
-# because the halo around them removes the rows there anyway.
-set coef_y [expr {[macro_edge [dict get $macros u_stat0] yMin] - $coef_height}]
+# The coefficient banks stand the spacing below the statistics banks, off the
+# row grid, because the halo around them removes the rows there anyway.
+set coef_y [expr {[macro_edge [dict get $macros u_stat0] yMin] - $macro_spacing - $coef_height}]
 foreach role {u_coef_a u_coef_b} partner {u_stat0 u_stat1} {
     set x [macro_edge [dict get $macros $partner] xMin]
     place_macro -macro_name [[dict get $macros $role] getName] -location [list $x $coef_y] -orientation R0 -exact
@@ -91,6 +91,25 @@ set datapath_band [expr {$coef_y - $core_lly - $raw_height - 2 * $macro_halo}]
 set macro_summary [format "north gap %.2f um, spine ends %.2f um, south gap %.2f um, datapath band %.2f um" \
     $north_gap $spine_gap $south_gap $datapath_band]
 puts "Macros: $macro_summary"
+
+# SPINE GAPS
+# The gaps between the spine memories only keep their wells and Metal2 apart.
+# They are closed to routing below Metal5, as the memories are, because a
+# 4.8 um channel through the spine draws north-south nets into it, and the
+# global router then detours them far around the spine ends.
+set tech [ord::get_db_tech]
+set stat0_box [[dict get $macros u_stat0] getBBox]
+set stat1_box [[dict get $macros u_stat1] getBBox]
+set coef_a_box [[dict get $macros u_coef_a] getBBox]
+set spine_gaps [list \
+    [list [$stat0_box xMax] [$coef_a_box yMin] [$stat1_box xMin] [$stat0_box yMax]] \
+    [list [$stat0_box xMin] [$coef_a_box yMax] [$stat1_box xMax] [$stat0_box yMin]]]
+foreach layer_name {Metal1 Metal2 Metal3 Metal4} {
+    set layer [$tech findLayer $layer_name]
+    foreach gap $spine_gaps {
+        odb::dbObstruction_create $block $layer {*}$gap
+    }
+}
 
 # KEEP-OUTS
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

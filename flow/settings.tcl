@@ -29,6 +29,9 @@ set die_aspect 2.0
 set core_margin_x 16.8
 set core_margin_y 18.9
 set macro_halo 20.0
+# The memories' wells and Metal2 reach within 0.05 um of their edges, so the
+# spine macros stand 4.8 um apart (ten sites) to meet NW.b1 and M2.b.
+set macro_spacing 4.8
 set control_band 135.0
 set track_pitch_x 0.48
 set track_pitch_y 0.42

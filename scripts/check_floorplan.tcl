@@ -112,9 +112,17 @@ foreach {role orientation touches} $arrangement {
         fail "$role is [$inst getOrient], not $orientation"
     }
     foreach {side other other_side} $touches {
-        set reference [expr {$other eq "core" ? $core : [[dict get $macros $other] getBBox]}]
-        if {![near [[$inst getBBox] $side] [$reference $other_side] $row_height]} {
-            fail "$role $side is not at $other $other_side"
+        # Spine neighbours stand macro_spacing apart, since abutting memories
+        # break the well and Metal2 spacing rules.
+        if {$other eq "core"} {
+            if {![near [[$inst getBBox] $side] [$core $other_side] $row_height]} {
+                fail "$role $side is not at core $other_side"
+            }
+            continue
+        }
+        set gap [expr {abs([microns [[$inst getBBox] $side]] - [microns [[[dict get $macros $other] getBBox] $other_side]])}]
+        if {$gap < $macro_spacing - 0.001 || $gap > $macro_spacing + $row_height} {
+            fail [format "%s %s stands %.2f um from %s %s, not %.2f um" $role $side $gap $other $other_side $macro_spacing]
         }
     }
 }
