@@ -121,8 +121,9 @@ foreach {role orientation touches} $arrangement {
             continue
         }
         set gap [expr {abs([microns [[$inst getBBox] $side]] - [microns [[[dict get $macros $other] getBBox] $other_side]])}]
-        if {$gap < $macro_spacing - 0.001 || $gap > $macro_spacing + $row_height} {
-            fail [format "%s %s stands %.2f um from %s %s, not %.2f um" $role $side $gap $other $other_side $macro_spacing]
+        set expected [expr {$side eq $other_side ? 0.0 : $macro_spacing}]
+        if {$gap < $expected - 0.001 || $gap > $expected + $row_height} {
+            fail [format "%s %s stands %.2f um from %s %s, not %.2f um" $role $side $gap $other $other_side $expected]
         }
     }
 }
