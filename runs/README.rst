@@ -53,3 +53,21 @@ unless the record says otherwise. Areas are standard cells without the macros.
      - 0
      - 919,202 (56%)
      - route-2.rst
+   * - route-3a
+     - Global route, stopped
+     - -3.279
+     - -96.7
+     - +0.100 at fast
+     - 337 hot spots
+     -
+     - 915,987
+     - route-3.rst
+   * - route-3b
+     - GDS and views
+     - +0.689
+     - 0.00
+     - +0.098 at fast
+     - none short of tracks
+     - 0
+     - 918,090 (56%)
+     - route-3.rst
