@@ -255,6 +255,15 @@ channel that is late against its neighbours anywhere inside a zone. The sum of
 G_c over c is zero, so the update cannot drift the common delay of the four
 channels. The LMS works on corrected samples only.
 
+Because each channel is sampled at positions that change from group to group,
+the 2w terms of the products no longer cancel exactly inside a block, and each
+block's G_c carries sampling noise of the order of the signal power times the
+square root of the sample count. The LMS therefore needs a large lms_shift and
+tens of blocks to settle. In the testbench's workload run, with two tones and
+lms_shift = 20, every channel ends within 73 units (2^-16 Ts) of its skew of
+about 1,549 units. With tones at 0.0931 and 0.1713 fs and a shift of 17 or 18,
+tau wandered by about 1,500 units from block to block.
+
 The sums of y_c * d_c use the slope of the trimmed but uncorrected samples.
 They are stored for software and do not steer the LMS, because their mean is
 biased by the raw skews of the neighbouring lanes (first order in the raw skew).
