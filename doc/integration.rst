@@ -57,8 +57,9 @@ Supplies
   and Metal5 straps (1.8 um at 9.0 um) cross each macro's Metal4 supply pins.
 - The specification's static IR-drop limit is 3% on each rail, shared between
   the chip grid and the block. The block is designed for 1.5%, fed at every
-  TopMetal2 strap as the chip grid would feed it. The measured drop per rail
-  is given with the sign-off run in runs/.
+  TopMetal2 strap as the chip grid would feed it. The sign-off run signoff-1
+  measured 1.36 mV (0.11%) on the worst rail at 59.2 mW on the workload, so
+  nearly the whole 3% is left to the chip grid.
 
 Clocks
 ------
@@ -68,10 +69,11 @@ Clocks
   period. There is no synchronizer on these paths.
 - clk_scan feeds both trees through the scan clock muxes when scan_mode is 1.
 - Insertion delay from each clock pin to the registers, final layout at slow,
-  typical and fast: clk_core 1.52 to 2.00, 0.96 to 1.31, 0.64 to 0.91 ns;
-  clk_cfg 1.69 to 1.75, 1.04 to 1.10, 0.68 to 0.73 ns. The clk_cfg tree is
-  balanced to the clk_core tree at the crossing flops, so the chip level must
-  deliver the two clocks to the block's pins with aligned edges.
+  typical and fast (route-3b): clk_core 1.86, 1.23 and 0.87 ns at the latest
+  register, clk_cfg 1.81, 1.14 and 0.77 ns, clk_scan 2.41, 1.59 and 1.12 ns.
+  The clk_cfg tree is balanced to the clk_core tree at the crossing flops
+  (at most 0.14 ns apart at slow), so the chip level must deliver the two
+  clocks to the block's pins with aligned edges.
 
 Port timing
 -----------

@@ -24,6 +24,18 @@ real-time correction of TIADC wideband signals based on FPGA" is not used.
 
 Ports, registers and memory windows are in doc/interface.rst.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 582e631, after the first whole sign-off (run
+signoff-1) passed on it. Standard-cell area is 918,204 um2 (58,246 placed
+cells) and the die is 2,479.68 x 1,239.84 um (3.074 mm2). From here on an RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit message.
+
+The block is flat, so its own timing is its flat timing: the sign-off's slack
+and clocks checks on the flat layout are the flat-timing check at this level.
+
 Sample numbering
 ----------------
 

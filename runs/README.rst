@@ -1,7 +1,9 @@
 Runs
 ====
 
-Each row is one flow run that decided something. Figures are at the slow
+Each row is one flow run that decided something. runs/signoff.csv holds the
+figures of the last whole sign-off run and is written by the sign-off command
+itself (--record). Figures are at the slow
 corner (1.08 V, 125 C) with 5% derates and the specification's uncertainty,
 unless the record says otherwise. Areas are standard cells without the macros.
 
@@ -71,3 +73,12 @@ unless the record says otherwise. Areas are standard cells without the macros.
      - 0
      - 918,090 (56%)
      - route-3.rst
+   * - signoff-1
+     - Whole sign-off on route-3b
+     - +0.768
+     - 0.00
+     - +0.056 at fast
+     - none short of tracks
+     - 0
+     - 918,204 (55.8%)
+     - signoff-1.rst

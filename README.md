@@ -12,28 +12,32 @@ IHP SG13G2 as one flat level, about 55,000 placed cells and eight macros on a
 
 ![Routed layout](doc/layout.png)
 
-The block is **not signed off yet**: the open items stand in
-`signoff/pending` and below.
+The block is signed off: one whole run of the sign-off command on the final
+layout gave SIGNOFF PASS (run signoff-1), and the project's own checks pass on
+the same layout. The RTL is frozen at commit 582e631.
 
 ## Targets and results
 
 Figures come from the run named in the last column (records in `runs/`).
+"make checks" names the project's own checks on that run's layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 533 MS/s | 533 MS/s | bench, test=workload |
-| Port-to-port latency | at most 14 cycles, equal in every lane | 13 cycles in all four lanes | bench, test=workload |
-| Setup, slow corner, func | slack at least 0 | +0.923 ns | route-2 |
-| Hold, slow / typ / fast | slack at least 0 | +0.234 / +0.153 / +0.102 ns | route-2 |
-| Sign-off slack, clocks, electrical, sdc | pass | pass | signoff-layout-1 |
-| Clock insertion | at most 2.7 ns | clk_core 2.00, clk_cfg 1.75, clk_scan 2.57 ns at slow | route-2 |
-| Clock skew in each domain | at most 0.6 ns | clk_core 0.47, clk_cfg 0.07 ns at slow | route-2 |
-| Hold-fix cells | under 8% of cell area | 2.30% (1,651 cells, 21,156 um2) | route-2 |
-| Outline | 2:1, long west to east | 2,479.68 x 1,239.84 um | route-2 |
-| Starting utilization | 53% | 52.9% | place-1 |
-| Routing layers | signals on Metal1 to Metal5 | pass | signoff-layout-1 |
-| DRC, LVS | clean | LVS pass; DRC see below | signoff-layout-1 |
-| Static IR drop | at most 3% per rail | not run yet | |
+| Throughput | at least 533 MS/s | 533 MS/s | signoff-1, bench test=workload |
+| Port-to-port latency | at most 14 cycles, equal in every lane | 13 cycles in all four lanes | bench test=workload |
+| Setup slack, func, slow / typ / fast | at least 0 | +0.768 / +2.518 / +3.066 ns | signoff-1 |
+| Hold slack, func, slow / typ / fast | at least 0 | +0.236 / +0.137 / +0.056 ns | signoff-1 |
+| Hold slack, shift, slow / typ / fast | at least 0 | +0.339 / +0.159 / +0.056 ns | signoff-1 |
+| Clock insertion, slow / typ / fast | at most 2.7 ns | clk_core 1.86 / 1.23 / 0.87, clk_cfg 1.81 / 1.14 / 0.77, clk_scan 2.41 / 1.59 / 1.12 ns | route-3b, make checks |
+| Clock skew in each domain, macro clock pins included, slow | at most 0.6 ns | clk_core 0.33, clk_cfg 0.05, clk_scan 0.33 ns | route-3b, make checks |
+| Skew at clk_core and clk_cfg crossings | at most 0.6 ns | at most 0.14 ns (490 register pairs) | route-3b, make checks |
+| Hold-fix cells | under 8% of cell area | 2.11% (1,568 cells, 19,387 um2) | route-3b, make checks |
+| Static IR drop | at most 3% per rail | 0.11% (1.36 mV) | signoff-1 |
+| Outline | 2:1, long west to east | 2,479.68 x 1,239.84 um | route-3b |
+| Starting utilization | 53% | 52.9% (55.8% final) | route-3b, signoff-1 |
+| Routing layers | signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | pass | signoff-1 |
+| DRC, LVS | clean, no waiver | 0 markers, LVS pass | signoff-1 |
+| Power on the workload | | 59.2 mW | signoff-1 |
 
 ## Layout of the repository
 
@@ -62,11 +66,20 @@ project's sign-off. `build/` must be a link to a folder under `/var/cache`.
 | `make final` | Clock tree, repair, routing, ECOs, final DEF, netlist, SPEF and GDS in `build/final/` |
 | `make views` | LEF abstract, Liberty at three corners, SPEF, netlist and SDC in `build/views/` |
 | `make signoff` | A whole sign-off run, then the own checks |
+| `make checks` | The own checks alone, on the final layout |
+| `make sim` | Every testbench run in the four-state simulator |
 | `make ci` | The test command: bench, lock and design checks, flow through stitching with its checks, equivalence, and the early sign-off |
 
 `.ci/run` installs what the checks use and runs `make ci`.
 
 ## Status
 
-See `signoff/pending` for each open item with its figure, and `runs/` for the
-history.
+Nothing stands in `signoff/pending`. What the runs leave unchecked:
+
+- The SRAM macros are black boxes in LVS and DRC (the kit's own layouts).
+- The rtl check proves the final netlist against the RTL except 975 compare
+  points in the coefficient write-back's serial multiplier, which rest on
+  20,000 random cycles.
+- The IR drop is fed at every TopMetal2 pin shape, as the chip grid feeds the
+  block, so it is the block's own share of the 3% limit.
+- Density rules were not run.
