@@ -83,3 +83,5 @@ Nothing stands in `signoff/pending`. What the runs leave unchecked:
 - The IR drop is fed at every TopMetal2 pin shape, as the chip grid feeds the
   block, so it is the block's own share of the 3% limit.
 - Density rules were not run.
+- Seven mutants survive inside the mutant bars and still need better tests;
+  runs/signoff-1.rst lists them.
