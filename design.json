@@ -43,7 +43,9 @@
       "+test=fullscale",
       "+test=tone316",
       "+test=idle",
-      "+test=snapshot"
+      "+test=snapshot",
+      "+test=meet",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",

@@ -79,13 +79,15 @@ module tsc_tb;
   int    taps_j = 3;
 
   // CLOCKS
+  logic functional_clocks_off = 1'b0;   // scan mode leaves clk_core and clk_cfg unused
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
       cycle = cycle + 1;
-      clk_core = 1'b1;
-      clk_cfg = ~clk_cfg;
+      clk_core = !functional_clocks_off;
+      clk_cfg = functional_clocks_off ? 1'b0 : ~clk_cfg;
       #(period_ns / 2.0);
       clk_core = 1'b0;
     end
@@ -198,6 +200,7 @@ module tsc_tb;
 
   ctl_t        ctl;
   int          ctl_done = 0;
+  int          snap_last_cycle = 1 << 30;
   int          force_late_at = -1;
   logic        alt_open = 1'b0;
   int          alt_cycle = 0;
@@ -241,6 +244,8 @@ module tsc_tb;
   logic        stat_sat_model = 1'b0;
   int          sat_words = 0;
   int          lms_steps = 0;
+  int          steps_up [4] = '{0, 0, 0, 0};
+  int          steps_down [4] = '{0, 0, 0, 0};
   int          last_reset_f = -100000;
   int          prev_reset_f = -100000;
 
@@ -306,9 +311,19 @@ module tsc_tb;
     end
   endfunction
 
+  // A block end with the LMS that the control model has not reached yet
+  function automatic logic lms_end_ahead();
+    int pos;
+    if (!ctl.blk_active || !ctl.committed.s.lms_en) return 1'b0;
+    pos = ctl.pos;
+    for (int m = ctl_done + 1; m <= cycle; m++) if (in_valid[m & RMASK]) pos++;
+    return pos >= 1024;
+  endfunction
+
   function automatic void drain_writes();
     if (dq_count == 0) return;
     if (ctl.last_end_lms && est_done < ctl.last_end + 2) return;
+    if (lms_end_ahead()) return;
     for (int q = 0; q < dq_count; q++) bank_set(dq_bank[q], dq_addr[q], dq_word[q]);
     dq_count = 0;
   endfunction
@@ -464,6 +479,7 @@ module tsc_tb;
       pos_r[i] = ctl.pos;
       if (ctl.snap_word >= 0) begin
         capw_r[i] = ctl.snap_word;
+        if (ctl.snap_word == 255) snap_last_cycle = n;
         ctl.snap_word++;
         if (ctl.snap_word == 256) ctl.snap_word = -1;
       end
@@ -586,6 +602,8 @@ module tsc_tb;
       addr = coef_addr(set.s.zone, set.s.temp, c);
       old_word = bank_mem[set.s.bank][addr];
       step = sat((sum_yy[c] - sum_yy[(c + 3) % 4]) >>> set.s.lms_shift, 16);
+      if (step == 32767) steps_up[c]++;
+      if (step == -32768) steps_down[c]++;
       tau = s16(old_word[47:32]);
       tau_new = 16'(sat(set.s.zone[0] ? tau - step : tau + step, 16));
       new_word = {sigma_of(tau_new), tau_new, old_word[31:0]};
@@ -697,7 +715,7 @@ module tsc_tb;
         for (int k = 0; k < 4; k++)
           if (lat_cycles[k] < 0 && cor_data[14 * k +: 14] != 0) lat_cycles[k] = cycle + 1 - lat_input;
     end
-    if (cycle > 4 && scan_out !== 8'h00) fail($sformatf("scan_out %h in functional mode", scan_out));
+    if (cycle > 4 && scan_mode === 1'b0 && scan_out !== 8'h00) fail($sformatf("scan_out %h in functional mode", scan_out));
 
     n_next = cycle + 1;
     flushed[n_next & RMASK] = 1'b0;
@@ -735,25 +753,36 @@ module tsc_tb;
 
   // CONFIGURATION SIDE: RESET AND TEMPERATURE
   int          axi_epoch = 0;
+  logic        scan_run = 1'b0;         // both trees on clk_scan
 
-  // The configuration side acts a quarter of a clk_cfg period after its rising edge
+  // The configuration side acts a quarter of a clk_cfg period after its rising edge, or half a clk_scan
+  // period after its rising edge in scan mode
   task automatic cfg_tick();
-    do @(negedge clk_core); while (clk_cfg !== 1'b1);
+    if (scan_run) @(negedge clk_scan);
+    else do @(negedge clk_core); while (clk_cfg !== 1'b1);
   endtask
 
-  always @(negedge clk_core) begin : cfg_side
-    if (clk_cfg === 1'b1 && cfg_rst_req_n !== rst_cfg_n) begin
+  task automatic port_edge();
+    if (scan_run) @(posedge clk_scan);
+    else @(posedge clk_core);
+  endtask
+
+  task automatic cfg_drive();
+    if (cfg_rst_req_n !== rst_cfg_n) begin
       rst_cfg_n = cfg_rst_req_n;
       if (!cfg_rst_req_n) begin
         axi_epoch++;
         cfg_model_reset();
       end
     end
-    if (clk_cfg === 1'b1 && temp_req !== temp_bin) begin
+    if (temp_req !== temp_bin) begin
       temp_bin = temp_req;
       push_event(EV_BIN, cycle + 1, settings_t'('0), temp_req);
     end
-  end
+  endtask
+
+  always @(negedge clk_core) if (clk_cfg === 1'b1 && !scan_run) cfg_drive();
+  always @(negedge clk_scan) if (scan_run) cfg_drive();
 
   // AXI MONITOR
   int b_seen = 0;
@@ -766,12 +795,17 @@ module tsc_tb;
   logic [1:0] b_held;
   logic [33:0] r_held;
 
-  always @(negedge clk_core) if (clk_cfg === 1'b1) begin : axi_monitor
+  always @(negedge clk_core) if (clk_cfg === 1'b1 && !scan_run) axi_sample();
+  always @(negedge clk_scan) if (scan_run) axi_sample();
+
+  task automatic axi_sample();
     #0.01;
     if (rst_cfg_n === 1'b0) begin
       if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
         fail($sformatf("AXI ready or valid high during rst_cfg_n: aw %b w %b ar %b b %b r %b", s_axi_awready,
                        s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+      b_stalled = 1'b0;
+      r_stalled = 1'b0;
     end else if (cycle > 60) begin
       if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
         fail("AXI handshake output unknown");
@@ -785,14 +819,15 @@ module tsc_tb;
       if (s_axi_bvalid === 1'b1 && s_axi_bready) b_seen++;
       if (s_axi_rvalid === 1'b1 && s_axi_rready) r_seen++;
     end
-  end
+  endtask
 
   // AXI MASTER
+  localparam int AXI_TICKS_MAX = 1000;  // longest legal wait is a read behind a capture, 256 cycles
   logic write_busy = 1'b0;
   logic read_busy = 1'b0;
   int   last_write_cycle = 0;
 
-  task automatic axi_write(input logic [15:0] addr, input logic [31:0] data, output logic [1:0] resp, output logic done);
+  task automatic write_transfer(input logic [15:0] addr, input logic [31:0] data, output logic [1:0] resp, output logic done);
     logic aw_done;
     logic w_done;
     logic aw_take;
@@ -800,6 +835,7 @@ module tsc_tb;
     int aw_delay;
     int w_delay;
     int epoch;
+    int ticks;
     done = 1'b0;
     resp = 2'bxx;
     while (write_busy) cfg_tick();
@@ -816,7 +852,9 @@ module tsc_tb;
     s_axi_wvalid = w_delay == 0;
     aw_done = 1'b0;
     w_done = 1'b0;
-    while (!(aw_done && w_done) && epoch == axi_epoch) begin
+    ticks = 0;
+    while (!(aw_done && w_done) && epoch == axi_epoch && ticks < AXI_TICKS_MAX) begin
+      ticks++;
       #0.01;
       aw_take = s_axi_awvalid && s_axi_awready === 1'b1;
       w_take = s_axi_wvalid && s_axi_wready === 1'b1;
@@ -836,7 +874,8 @@ module tsc_tb;
         s_axi_wvalid = w_delay <= 0;
       end
     end
-    while (!done && epoch == axi_epoch) begin
+    while (!done && epoch == axi_epoch && ticks < AXI_TICKS_MAX) begin
+      ticks++;
       s_axi_bready = !axi_jitter || random32() % 3 != 0;
       #0.01;
       if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
@@ -847,19 +886,21 @@ module tsc_tb;
       end
       cfg_tick();
     end
+    if (ticks >= AXI_TICKS_MAX) fail($sformatf("write %h got no response in %0d clock cycles of the port", addr, ticks));
     if (!done) begin
       s_axi_awvalid = 1'b0;
       s_axi_wvalid = 1'b0;
     end
     s_axi_bready = 1'b1;
     write_busy = 1'b0;
-    @(posedge clk_core);
+    port_edge();
   endtask
 
-  task automatic axi_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp, output logic done);
+  task automatic read_transfer(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp, output logic done);
     logic ar_done;
     logic ar_take;
     int epoch;
+    int ticks;
     done = 1'b0;
     resp = 2'bxx;
     data = 'x;
@@ -871,7 +912,9 @@ module tsc_tb;
     s_axi_arprot = 3'(random32());
     s_axi_arvalid = 1'b1;
     ar_done = 1'b0;
-    while (!ar_done && epoch == axi_epoch) begin
+    ticks = 0;
+    while (!ar_done && epoch == axi_epoch && ticks < AXI_TICKS_MAX) begin
+      ticks++;
       #0.01;
       ar_take = s_axi_arready === 1'b1;
       cfg_tick();
@@ -880,7 +923,8 @@ module tsc_tb;
         s_axi_arvalid = 1'b0;
       end
     end
-    while (!done && epoch == axi_epoch) begin
+    while (!done && epoch == axi_epoch && ticks < AXI_TICKS_MAX) begin
+      ticks++;
       s_axi_rready = !axi_jitter || random32() % 3 != 0;
       #0.01;
       if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
@@ -891,10 +935,88 @@ module tsc_tb;
       end
       cfg_tick();
     end
+    if (ticks >= AXI_TICKS_MAX) fail($sformatf("read %h got no response in %0d clock cycles of the port", addr, ticks));
     if (!done) s_axi_arvalid = 1'b0;
     s_axi_rready = 1'b1;
     read_busy = 1'b0;
-    @(posedge clk_core);
+    port_edge();
+  endtask
+
+  // One process drives each direction of the port, and the tests hand their transfers to it. The simulator
+  // copies a task into every place that calls it, so the transfer and its checks are kept out of the tests.
+  logic        write_request = 1'b0;
+  logic        write_check;             // expect OKAY and update the configuration model
+  logic [15:0] write_addr;
+  logic [31:0] write_data;
+  logic [1:0]  write_resp;
+  logic        write_done;
+  logic        read_request = 1'b0;
+  logic        read_check;              // expect OKAY and compare the masked data
+  logic [31:0] read_expected;
+  logic [31:0] read_mask;
+  logic [15:0] read_addr;
+  logic [31:0] read_data;
+  logic [1:0]  read_resp;
+  logic        read_done;
+
+  initial forever begin : write_server
+    while (write_request !== 1'b1) @(write_request);
+    write_transfer(write_addr, write_data, write_resp, write_done);
+    if (write_check) begin
+      axi_checks++;
+      if (!write_done || write_resp !== OKAY) fail($sformatf("write %h <= %h response %b", write_addr, write_data, write_resp));
+      else cfg_model_write(write_addr, write_data);
+    end
+    write_request = 1'b0;
+  end
+
+  initial forever begin : read_server
+    while (read_request !== 1'b1) @(read_request);
+    read_transfer(read_addr, read_data, read_resp, read_done);
+    // Out of reset without a committed set, the first set is loading
+    if ((read_addr & 16'hFFFC) == A_STATUS && read_done && read_resp === OKAY && read_data[2:0] === 3'b000)
+      fail("STATUS reads neither core_ready, core_reset nor pending");
+    if (read_check) begin
+      axi_checks++;
+      if (!read_done || read_resp !== OKAY) fail($sformatf("read %h response %b", read_addr, read_resp));
+      else if ((read_data & read_mask) !== (read_expected & read_mask))
+        fail($sformatf("read %h expected %h actual %h (mask %h)", read_addr, read_expected, read_data, read_mask));
+    end
+    read_request = 1'b0;
+  end
+
+  task automatic submit_write(input logic [15:0] addr, input logic [31:0] data, input logic check, output logic [1:0] resp,
+                              output logic done);
+    while (write_request !== 1'b0) @(write_request);
+    write_addr = addr;
+    write_data = data;
+    write_check = check;
+    write_request = 1'b1;
+    while (write_request !== 1'b0) @(write_request);
+    resp = write_resp;
+    done = write_done;
+  endtask
+
+  task automatic submit_read(input logic [15:0] addr, input logic check, input logic [31:0] expected, input logic [31:0] mask,
+                             output logic [31:0] data, output logic [1:0] resp, output logic done);
+    while (read_request !== 1'b0) @(read_request);
+    read_addr = addr;
+    read_check = check;
+    read_expected = expected;
+    read_mask = mask;
+    read_request = 1'b1;
+    while (read_request !== 1'b0) @(read_request);
+    data = read_data;
+    resp = read_resp;
+    done = read_done;
+  endtask
+
+  task automatic axi_write(input logic [15:0] addr, input logic [31:0] data, output logic [1:0] resp, output logic done);
+    submit_write(addr, data, 1'b0, resp, done);
+  endtask
+
+  task automatic axi_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp, output logic done);
+    submit_read(addr, 1'b0, '0, '0, data, resp, done);
   endtask
 
   // CONFIGURATION MODEL
@@ -946,24 +1068,20 @@ module tsc_tb;
   task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
     logic [1:0] resp;
     logic done;
-    axi_write(addr, data, resp, done);
-    axi_checks++;
-    if (!done || resp !== OKAY) fail($sformatf("write %h <= %h response %b", addr, data, resp));
-    else cfg_model_write(addr, data);
+    submit_write(addr, data, 1'b1, resp, done);
   endtask
 
   task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
     logic [1:0] resp;
     logic done;
-    axi_read(addr, data, resp, done);
-    axi_checks++;
-    if (!done || resp !== OKAY) fail($sformatf("read %h response %b", addr, resp));
+    submit_read(addr, 1'b1, '0, '0, data, resp, done);
   endtask
 
   task automatic reg_expect(input logic [15:0] addr, input logic [31:0] expected, input logic [31:0] mask);
     logic [31:0] data;
-    reg_read(addr, data);
-    if ((data & mask) !== (expected & mask)) fail($sformatf("read %h expected %h actual %h (mask %h)", addr, expected, data, mask));
+    logic [1:0] resp;
+    logic done;
+    submit_read(addr, 1'b1, expected, mask, data, resp, done);
   endtask
 
   task automatic expect_slverr_read(input logic [15:0] addr);
@@ -1222,7 +1340,8 @@ module tsc_tb;
 
   // FINISH
   task automatic finish_run();
-    wait_core(80);
+    if (functional_clocks_off) repeat (16) @(posedge clk_scan);
+    else wait_core(80);
     if (b_seen != b_taken) fail($sformatf("%0d write responses on the port, %0d expected", b_seen, b_taken));
     if (r_seen != r_taken) fail($sformatf("%0d read responses on the port, %0d expected", r_seen, r_taken));
     if (alt_open) note("an undecided boundary was still open at the end");
@@ -1239,7 +1358,7 @@ module tsc_tb;
     program_set(1'b1, zone, temp, 0, tau0, tau1, tau2, tau3);
     write_settings(zone, 1, lms_en, shift, taps);
     wait_core(140);
-    check_status(32'h3FF);
+    check_status(32'h7FF);
     program_set(1'b0, zone, temp, 0, tau0, tau1, tau2, tau3);
   endtask
 
@@ -1385,12 +1504,13 @@ module tsc_tb;
                       0.2, taps);
     stats_check_all(0, est_blocks);
     reg_expect(A_BLOCKS, 32'(est_blocks), 32'hFFFF);
-    check_status(32'h3FF);
+    check_status(32'h7FF);
   endtask
 
   // RUN 2: GAPS IN ADC_VALID
   task automatic test_gaps();
     logic [63:0] taps;
+    logic [63:0] taps2;
     int excluded;
     int clean;
     reset_all(7);
@@ -1426,6 +1546,24 @@ module tsc_tb;
     end
     $display("INFO blocks %0d excluded %0d clean %0d lms steps %0d", est_blocks, excluded, clean, lms_steps);
     if (excluded == 0 || clean == 0 || lms_steps == 0) setup_error("gap pattern left no excluded or no clean block");
+
+    // A change pending across gaps of 13 cycles waits for the next block, since no idle boundary is due
+    taps2 = taps;
+    taps2[15:0] = taps[15:0] + 16'd1100;
+    burst_on = 90;
+    burst_off = 13;
+    stream_start(3);
+    wait_core(400);
+    write_settings(0, 1, 0, 0, taps2);
+    wait_core(100);
+    check_status(32'h7FF);
+    wait_core(1400);
+    write_settings(0, 1, 0, 0, taps);
+    wait_core(1500);
+    stream_stop_at_block_end();
+    wait_core(200);
+    stats_check_all(0, est_blocks);
+    reg_expect(A_BLOCKS, 32'(est_blocks), 32'hFFFF);
   endtask
 
   // RUN 3: CORE RESET ALONE IN MID-TRAFFIC
@@ -1476,7 +1614,7 @@ module tsc_tb;
     else if (resp === OKAY) note("window read in the first cycle after the core reset answered OKAY");
     else note("window read in the first cycle after the core reset answered SLVERR");
     wait_core(50);
-    check_status(32'h3FF);
+    check_status(32'h7FF);
     reg_expect(A_BLOCKS, 32'h0, 32'hFFFF);
     check_set(1'b1, 1, 2);
   endtask
@@ -1501,6 +1639,32 @@ module tsc_tb;
     stats_check_all(0, est_blocks);
     reg_expect(A_BLOCKS, 32'(est_blocks), 32'hFFFF);
     reg_expect(A_CTRL, 32'h2 | (32'h1 << 3) | (32'd18 << 4), '1);
+
+    // A configuration reset inside a core reset leaves the reset settings applied, which select bank A, zone 0
+    // and bin 0, the reset values of the committed selection. The core must still load this set after its
+    // reset, with the stream running through the release, and an APPLY of the same settings changes nothing.
+    program_set(1'b0, 0, 0, 7, -700, 500, -300, 900);
+    core_rst_req_n = 1'b0;
+    wait_core(10);
+    cfg_rst_req_n = 1'b0;
+    wait_core(10);
+    cfg_rst_req_n = 1'b1;
+    temp_req = 4'd0;
+    wait_core(6);
+    stream_start(1);
+    wait_core(10);
+    core_rst_req_n = 1'b1;
+    wait_core(READY_MAX + 20);
+    check_status(32'h7FF);
+    reg_write(A_APPLY, 32'h1);
+    check_status(32'h7FF);
+    wait_core(200);
+    check_status(32'h7FF);
+    wait_core(2 * 1024);
+    stream_stop();
+    wait_core(EST_LAG + 20);
+    stats_check_all(0, est_blocks);
+    reg_expect(A_BLOCKS, 32'(est_blocks), 32'hFFFF);
   endtask
 
   // RUN 4: CONFIGURATION RESET ALONE IN MID-TRAFFIC
@@ -1539,7 +1703,7 @@ module tsc_tb;
     reg_expect(A_CTRL, 32'h0, '1);
     reg_expect(A_TAP_B, 32'h0, '1);
     reg_expect(A_TAP_A, 32'h0055_0066, '1);
-    check_status(32'h3FF);
+    check_status(32'h7FF);
     wait_until(b1 + 2 * 1024 + 100);
     stream_stop_at_block_end();
     wait_core(LAND_MAX + 100);
@@ -1556,7 +1720,7 @@ module tsc_tb;
     wait_core(40);
     cfg_rst_req_n = 1'b1;
     wait_core(30);
-    check_status(32'h3FF);
+    check_status(32'h7FF);
     stream_valid_cycles(1, 2 * 1024, 1'b0);
     wait_core(100);
     reg_expect(A_BLOCKS, 32'(est_blocks), 32'hFFFF);
@@ -1587,7 +1751,7 @@ module tsc_tb;
       end
     write_settings(0, 1, 0, 0, taps);
     wait_core(140);
-    check_status(32'h3FF);
+    check_status(32'h7FF);
     for (int z = 0; z < 4; z++)
       for (int t = 0; t < 2; t++) begin
         variant = 9 + z + 4 * t;
@@ -1601,22 +1765,22 @@ module tsc_tb;
     wait_until(b + 300);
     write_settings(1, 1, 0, 0, taps);
     wait_until(b + 700);
-    check_status(32'h3FF);
+    check_status(32'h7FF);
     b += 1024;
     wait_until(b + 200);
-    check_status(32'h3FF);
+    check_status(32'h7FF);
 
     wait_until(b + 300);
     temp_req = 4'd9;
     b += 1024;
     wait_until(b + 200);
-    check_status(32'h3FF);
+    check_status(32'h7FF);
 
     wait_until(b + 300);
     write_settings(1, 0, 0, 0, taps);
     b += 1024;
     wait_until(b + 200);
-    check_status(32'h3FF);
+    check_status(32'h7FF);
 
     wait_until(b + 300);
     write_settings(1, 0, 0, 0, taps2);
@@ -1627,14 +1791,14 @@ module tsc_tb;
     temp_req = 4'd4;
     b += 1024;
     wait_until(b + 200);
-    check_status(32'h3FF);
+    check_status(32'h7FF);
 
     wait_until(b + 300);
     write_settings(2, 0, 0, 0, taps2);
     write_settings(0, 0, 0, 0, taps2);
     b += 1024;
     wait_until(b + 200);
-    check_status(32'h3FF);
+    check_status(32'h7FF);
 
     wait_until(b + 300);
     reg_write(A_TAP_A, taps3[31:0]);
@@ -1652,7 +1816,7 @@ module tsc_tb;
     temp_req = 4'd9;
     b += 1024;
     wait_until(b + 200);
-    check_status(32'h3FF);
+    check_status(32'h7FF);
     b += 1024;
     wait_until(b + 100);
     stream_stop_at_block_end();
@@ -1664,6 +1828,27 @@ module tsc_tb;
       end
     $display("INFO boundaries decided early %0d late %0d", alt_early, alt_late);
     if (alt_early + alt_late == 0) setup_error("the temperature change did not fall near a boundary");
+
+    // Gains near 2 with offsets near full scale saturate the trim of lanes 1 to 3 in both directions. The
+    // largest taps saturate the slope, and a skew of -32768 in an odd zone saturates its negation.
+    taps3 = {16'h0000, 16'h0000, 16'h8000, 16'h7FFF};
+    coef_write(1'b1, coef_addr(1, 9, 0), coef_word(16384, 0, -32768));
+    coef_write(1'b1, coef_addr(1, 9, 1), coef_word(32767, -20480, 0));
+    coef_write(1'b1, coef_addr(1, 9, 2), coef_word(32767, 20480, 0));
+    coef_write(1'b1, coef_addr(1, 9, 3), coef_word(32767, -20480, 0));
+    coef_write(1'b1, coef_addr(2, 9, 0), coef_word(16384, 0, 0));
+    coef_write(1'b1, coef_addr(2, 9, 1), coef_word(-32768, -20480, 0));
+    coef_write(1'b1, coef_addr(2, 9, 2), coef_word(-32768, 20480, 0));
+    coef_write(1'b1, coef_addr(2, 9, 3), coef_word(32767, 20480, 0));
+    for (int z = 1; z <= 2; z++) begin
+      write_settings(z, 1, 0, 0, taps3);
+      wait_core(150);
+      check_status(32'h7FF);
+      stream_valid_cycles(1, 1024, 1'b0);
+      wait_core(60);
+    end
+    check_set(1'b1, 1, 9);
+    check_set(1'b1, 2, 9);
   endtask
 
   // RUN 6: REGISTERS, WINDOWS AND RESPONSES
@@ -1729,7 +1914,7 @@ module tsc_tb;
     end
     write_settings(0, 1, 0, 0, taps);
     wait_core(140);
-    check_status(32'h3FF);
+    check_status(32'h7FF);
     for (int a = 0; a < 256; a++) coef_check(1'b1, 8'(a), 1'b0);
     for (int a = 0; a < 256; a++) begin
       if (a[7:2] == 6'h03) word = trim_word(a % 4, 2, 50 - 40 * (a % 4));
@@ -1811,7 +1996,35 @@ module tsc_tb;
     wait_core(LAND_MAX + 100);
     check_set(1'b1, 0, 3);
     check_set(1'b0, 0, 3);
-    check_status(32'h3FF);
+    check_status(32'h7FF);
+  endtask
+
+  // Poll STATUS.stat_sat during a continuous stream and clear it whenever it reads 1. Reads and clears stay
+  // between positions 100 and 1000 of a block, away from the statistics write that follows each block end.
+  task automatic watch_stat_sat(output int reads, output int clears);
+    logic [31:0] data;
+    int position;
+    reads = 0;
+    clears = 0;
+    wait_core(20);
+    while (valid_mode != 0) begin
+      position = block_pos_now();
+      if (position < 100 || position > 1000) begin
+        wait_core(4);
+      end else begin
+        reg_read(A_STATUS, data);
+        if (block_pos_now() > position) begin
+          reads++;
+          if (data[10] !== stat_sat_model)
+            fail($sformatf("STATUS.stat_sat %b at block %0d position %0d, expected %b", data[10], est_blocks, position,
+                           stat_sat_model));
+          if (data[10] === 1'b1 && block_pos_now() < 1000) begin
+            reg_write(A_STATUS, 32'h400);
+            clears++;
+          end
+        end
+      end
+    end
   endtask
 
   // RUN 7: FULL-SCALE INPUT
@@ -1821,6 +2034,8 @@ module tsc_tb;
     real mean;
     real target;
     longint tau;
+    int reads;
+    int clears;
     reset_all(6);
     read_id();
     taps = flat_taps();
@@ -1830,7 +2045,12 @@ module tsc_tb;
     tone_setup(500.0, 0.2515, 0.0, 0.0);
     signal_dc = 1500.0;
     bring_up_set(6, 0, 1, 20, taps, 0, 0, 0, 0);
-    stream_valid_cycles(1, 12 * 1024, 1'b1);
+    fork
+      stream_valid_cycles(1, 12 * 1024, 1'b1);
+      watch_stat_sat(reads, clears);
+    join
+    $display("INFO STATUS.stat_sat read %0d times during the stream and cleared %0d times", reads, clears);
+    if (reads < 100 || clears < 6) setup_error("too few stat_sat reads or clears during the full-scale stream");
     wait_core(LAND_MAX + 100);
     check_set(1'b1, 0, 6);
     stats_check_all(0, est_blocks);
@@ -1884,19 +2104,19 @@ module tsc_tb;
 
     stream_valid_cycles(1, 1024 + 500, 1'b0);
     wait_core(100);
-    check_status(32'h3FF);
+    check_status(32'h7FF);
     stream_valid_cycles(1, 300, 1'b0);
     wait_core(60);
 
     write_settings(2, 1, 0, 0, taps2);
     wait_core(150);
-    check_status(32'h3FF);
+    check_status(32'h7FF);
     stream_valid_cycles(1, 2 * 1024, 1'b0);
     wait_core(100);
 
     write_settings(2, 0, 0, 0, taps);
     wait_core(150);
-    check_status(32'h3FF);
+    check_status(32'h7FF);
     stream_valid_cycles(1, 1024 + 100, 1'b0);
     wait_core(100);
     stats_check_all(0, est_blocks);
@@ -1908,11 +2128,30 @@ module tsc_tb;
     wait_core(READY_MAX - 2);
     stream_valid_cycles(1, 1024, 1'b0);
     wait_core(100);
-    check_status(32'h3FF);
+    check_status(32'h7FF);
     stats_check_all(0, est_blocks);
   endtask
 
   // RUN 10: SNAPSHOT CAPTURE AND READBACK
+  // Poll SNAP during a capture until it reads done. Done cannot come before the corrected output of the last
+  // captured cycle, which leaves the block 13 cycles after that cycle.
+  task automatic wait_snap_done(input int limit);
+    logic [31:0] data;
+    int answered;
+    data = '0;
+    while (data[1] !== 1'b1 && cycle < limit) begin
+      reg_read(A_SNAP, data);
+      answered = cycle;
+      if (data[1:0] === 2'b11) fail("SNAP reads busy and done together");
+      if (data[1:0] === 2'b00) fail("SNAP reads neither busy nor done during a capture");
+    end
+    if (data[1] !== 1'b1) fail("SNAP never read done");
+    wait_core(CTL_LAG + 10);
+    if (answered < snap_last_cycle + DP_LAG)
+      fail($sformatf("SNAP read done at cycle %0d, before the corrected output of captured cycle %0d", answered,
+                     snap_last_cycle));
+  endtask
+
   task automatic test_snapshot();
     logic [63:0] taps;
     logic [31:0] data;
@@ -1937,6 +2176,7 @@ module tsc_tb;
     wait_until(b + 50);
     reg_read(win_addr(W_SNAP_RAW, 200, 0), data);
     note($sformatf("raw snapshot read during the first capture returned at cycle %0d, capture ends near %0d", cycle, b + 255));
+    wait_snap_done(b + 256 + 200);
     wait_until(b + 256 + 200);
     reg_expect(A_SNAP, 32'h2, 32'h3);
     reg_expect(A_STATUS, 32'h800, 32'h800);
@@ -1955,11 +2195,400 @@ module tsc_tb;
     if (data !== old_raw[31:0] && data !== snap_raw_mem[100][31:0])
       fail($sformatf("raw snapshot word 100 read during a capture returned %h, neither old %h nor new %h", data,
                      old_raw[31:0], snap_raw_mem[100][31:0]));
+    wait_snap_done(b + 2 * 1024);
     wait_until(b + 2 * 1024);
     reg_expect(A_SNAP, 32'h2, 32'h3);
     stream_stop();
     wait_core(100);
     for (int w = 0; w < 256; w++) snap_check(w);
+  endtask
+
+  // RUN 11: REQUESTS THAT MEET ON THE COEFFICIENT BANKS
+  task automatic check_staged();
+    reg_expect(A_CTRL, staged_ctrl, '1);
+    reg_expect(A_TAP_A, staged_tap_a, '1);
+    reg_expect(A_TAP_B, staged_tap_b, '1);
+  endtask
+
+  task automatic apply_ctrl(input int bank, input int lms_en, input logic [63:0] taps, input int shift = 25);
+    reg_write(A_CTRL, (32'(bank) << 2) | (32'(lms_en) << 3) | (32'(shift) << 4));
+    reg_write(A_TAP_A, taps[31:0]);
+    reg_write(A_TAP_B, taps[63:32]);
+    reg_write(A_APPLY, 32'h1);
+  endtask
+
+  // Read one statistics word again and again across the block end that writes it
+  task automatic stats_read_across(input int channel, input int half, input int first_read);
+    logic [31:0] old_value;
+    logic [31:0] values [32];
+    logic [31:0] new_value;
+    logic seen_new;
+    int count;
+    int addr;
+    addr = est_blocks & 255;
+    reg_read(win_addr(W_STAT0 + channel, addr, half), old_value);
+    wait_until(first_read);
+    count = 0;
+    while (cycle < first_read + 104 && count < 32) begin
+      reg_read(win_addr(W_STAT0 + channel, addr, half), values[count]);
+      count++;
+    end
+    wait_core(EST_LAG + 10);
+    new_value = half ? stat_mem[channel][addr][63:32] : stat_mem[channel][addr][31:0];
+    seen_new = 1'b0;
+    for (int i = 0; i < count; i++) begin
+      if (values[i] === new_value) seen_new = 1'b1;
+      else if (seen_new || values[i] !== old_value)
+        fail($sformatf("statistics channel %0d word %0d read %0d of %0d across its write returned %h, old %h new %h",
+                       channel, addr, i, count, values[i], old_value, new_value));
+    end
+    if (!seen_new) fail($sformatf("statistics channel %0d word %0d never read back its new value", channel, addr));
+    for (int i = 0; i < count; i++)
+      if (values[i] === new_value) begin
+        $display("INFO statistics word %0d read %0d times across its write, new from read %0d", addr, count, i);
+        break;
+      end
+  endtask
+
+  task automatic test_meet();
+    logic [63:0] taps;
+    logic [63:0] taps2;
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic done;
+    int b;
+    int e;
+    int start;
+    int plain_write;
+    int held_write;
+    int delays [3];
+    int offsets [3];
+    int accepted;
+    logic left_bank;
+    logic [7:0] addr;
+    reset_all(8);
+    read_id();
+    taps = flat_taps();
+    taps2 = taps;
+    taps2[15:0] = taps[15:0] + 16'd700;
+    taps2[31:16] = taps[31:16] - 16'd500;
+    lane_skew = '{0.012, -0.009, 0.014, -0.011};
+    tone_setup(1300.0, 0.0911, 450.0, 0.1733);
+
+    // Bank A holds skews of 4096 and more, so that the write-back squares every digit of tau
+    program_set(1'b1, 0, 8, 1, 300, -250, 150, -200);
+    program_set(1'b1, 0, 10, 2, -350, 200, 100, -50);
+    write_settings(0, 1, 0, 0, taps);
+    wait_core(150);
+    check_status(32'h7FF);
+    program_set(1'b0, 0, 8, 3, 5000, -9000, 17000, -30000);
+    program_set(1'b0, 0, 10, 4, -4200, 8300, -12500, 26000);
+    coef_half(1'b0, coef_addr(0, 0, 0), 0, 32'h2468_ACE0, OKAY);
+    start = cycle;
+    coef_half(1'b0, coef_addr(0, 0, 0), 1, 32'h1357_9BDF, OKAY);
+    plain_write = cycle - start;
+
+    stream_start(1);
+    wait_core(CTL_LAG + 10);
+    b = ctl.last_bnd;
+
+    // A selection change taken back before its boundary leaves only the new taps to commit
+    wait_until(b + 300);
+    write_settings(0, 0, 0, 0, taps);
+    wait_until(b + 500);
+    check_status(32'h7FF);
+    write_settings(0, 1, 0, 0, taps2);
+    wait_until(b + 700);
+    check_status(32'h7FF);
+    check_staged();
+    b += 1024;
+    wait_until(b + 300);
+    write_settings(0, 0, 0, 0, taps2);
+    wait_until(b + 500);
+    write_settings(0, 1, 0, 0, taps2);
+    wait_until(b + 700);
+    check_status(32'h7FF);
+
+    // The banks take turns, one block each with the LMS on. Right after each block end the bank that has just
+    // been left is written. A write that reaches the core before the swap is refused, and one that comes
+    // after it must wait for the write-back of that block and then stay. With +early_writes the writes are
+    // issued from 4 cycles before the block end, where the design accepts them before the write-back holds
+    // the bank, and the write-back then changes tau and sigma of the written word.
+    b += 1024;
+    wait_until(b + 300);
+    apply_ctrl(1, 1, taps2, 20);
+    offsets = $test$plusargs("early_writes") ? '{-4, 0, 4} : '{14, 20, 26};
+    held_write = 0;
+    accepted = 0;
+    for (int trial = 0; trial < 6; trial++) begin
+      left_bank = trial % 2 == 0;
+      addr = coef_addr(0, 8, trial % 4);
+      b += 1024;
+      wait_until(b + 300);
+      apply_ctrl(!left_bank, 1, taps2, 20);
+      wait_until(b + 900);
+      coef_half(left_bank, addr, 0, 32'h0100_3F00 + 32'(trial), OKAY);
+      e = b + 1023;
+      wait_until(e + offsets[trial / 2]);
+      start = cycle;
+      axi_write(win_addr(W_COEF_A + left_bank, addr, 1), 32'h0A50_1190 + 32'(trial), resp, done);
+      axi_checks++;
+      if (!done || (resp !== OKAY && resp !== SLVERR)) begin
+        fail($sformatf("write of bank %0d addr %h just after its block end: response %b", left_bank, addr, resp));
+      end else if (resp === OKAY) begin
+        dq_bank[dq_count] = left_bank;
+        dq_addr[dq_count] = addr;
+        dq_word[dq_count] = {32'h0A50_1190 + 32'(trial), holding};
+        dq_count++;
+        accepted++;
+        if (cycle - start > held_write) held_write = cycle - start;
+      end
+      $display("INFO write of bank %0d at block end %0d answered %b after %0d cycles", left_bank, offsets[trial / 2], resp,
+               cycle - start);
+      coef_check(left_bank, addr, 1'b0);
+    end
+    $display("INFO high-half write took %0d cycles alone and up to %0d just after a block end", plain_write, held_write);
+    if (accepted < 2) setup_error("fewer than two writes just after a block end were accepted");
+    b += 1024;
+
+    // In each bank, the set of the last block is selected again while its write-back is still pending. The
+    // active bank is read meanwhile.
+    for (int side = 1; side >= 0; side--) begin
+      if (side == 0) begin
+        wait_until(b + 300);
+        apply_ctrl(0, 1, taps2, 20);
+        b += 1024;
+      end
+      wait_until(b + 700);
+      temp_req = 4'd10;
+      b += 1024;
+      fork
+        begin
+          wait_until(b + 3);
+          temp_req = 4'd8;
+        end
+        begin
+          wait_until(b - 8);
+          while (cycle < b + 120) for (int c = 0; c < 4; c++) coef_check(1'(side), coef_addr(0, 10, c), 1'b0);
+        end
+      join
+      wait_until(b + 200);
+      check_status(32'h7FF);
+      b += 1024;
+      wait_until(b + 200);
+      check_status(32'h7FF);
+    end
+    wait_until(b + 300);
+    apply_ctrl(1, 1, taps2, 20);
+    b += 1024;
+
+    // Statistics write and AXI read of the same word, at four phases of the read against the write. A gap
+    // of one cycle in the middle moves the later block ends to the other clk_cfg phase.
+    for (int k = 0; k < 8; k++) begin
+      wait_until(b + 500);
+      if (k == 4) gap_left = 1;
+      wait_until(b + 880);
+      b = cycle + 1024 - block_pos_now();
+      stats_read_across(k % 4, k % 2, b - 24 + 2 * (k % 4));
+    end
+
+    // A bank swap arrives while a temperature change is loading
+    delays = '{0, 2, 5};
+    for (int trial = 0; trial < 3; trial++) begin
+      wait_until(b + 300);
+      reg_write(A_CTRL, (32'(trial % 2 == 0 ? 0 : 1) << 2) | (32'h1 << 3) | (32'd17 << 4));
+      fork
+        reg_write(A_APPLY, 32'h1);
+        begin
+          wait_core(delays[trial]);
+          temp_req = trial % 2 == 0 ? 4'd10 : 4'd8;
+        end
+      join
+      wait_until(b + 600);
+      check_status(32'h7FF);
+      b += 1024;
+      wait_until(b + 200);
+      check_status(32'h7FF);
+    end
+
+    // A bank A write held behind a write-back is cancelled by rst_cfg_n
+    wait_until(b + 300);
+    apply_ctrl(1, 1, taps2);
+    b += 1024;
+    e = b - 1;
+    wait_until(e + 16);
+    coef_half(1'b0, coef_addr(0, 10, 1), 0, 32'h0246_3FC0, OKAY);
+    if (held_write < plain_write + 12) setup_error("the earlier write behind a write-back was not held long enough");
+    fork
+      begin
+        axi_write(win_addr(W_COEF_A, coef_addr(0, 10, 1), 1), 32'h0A0B_0C0D, resp, done);
+        axi_checks++;
+        if (done) fail($sformatf("write held behind a write-back completed across rst_cfg_n with %b", resp));
+      end
+      begin
+        wait_core(plain_write - 2);
+        cfg_rst_req_n = 1'b0;
+      end
+    join
+    wait_core(12);
+    cfg_rst_req_n = 1'b1;
+    wait_core(20);
+    check_staged();
+    check_status(32'h7FF);
+
+    // The loader reads the other set of bank B while the write-back of the last block to bank B runs, at six
+    // delays after the block end
+    for (int trial = 0; trial < 6; trial++) begin
+      b += trial == 0 ? 1024 : 2048;
+      wait_until(b + 14 + 6 * trial);
+      temp_req = trial % 2 == 0 ? 4'd10 : 4'd8;
+    end
+
+    // With no shift every LMS step saturates
+    b += 1024;
+    wait_until(b + 300);
+    apply_ctrl(1, 1, taps2, 0);
+    b += 4 * 1024;
+    wait_until(b + 300);
+    apply_ctrl(1, 0, taps2);
+    $display("INFO saturated LMS steps up %0d %0d %0d %0d, down %0d %0d %0d %0d", steps_up[0], steps_up[1], steps_up[2],
+             steps_up[3], steps_down[0], steps_down[1], steps_down[2], steps_down[3]);
+
+    wait_until(b + 1024 + 100);
+    stream_stop_at_block_end();
+    wait_core(LAND_MAX + 100);
+    for (int bank = 0; bank < 2; bank++) begin
+      check_set(1'(bank), 0, 8);
+      check_set(1'(bank), 0, 10);
+    end
+    stats_check_all(0, est_blocks);
+    reg_expect(A_BLOCKS, 32'(est_blocks), 32'hFFFF);
+    check_status(32'h7FF);
+    print_taus(test_name);
+  endtask
+
+  // RUN 12: SCAN MODE WITH SHIFT OFF
+  task automatic wait_scan(input int count);
+    repeat (count) @(negedge clk_scan);
+  endtask
+
+  // Drive rst_core_n directly, since clk_core does not run in this test
+  task automatic scan_core_reset(input logic level);
+    core_rst_req_n = level;
+    core_rst_drive = level;
+    rst_core_n = level;
+  endtask
+
+  task automatic test_scan();
+    logic [31:0] data;
+    logic [31:0] first [2];
+    logic [1:0] resp;
+    logic done;
+    int ticks;
+    real start;
+    scan_core_reset(1'b0);
+    cfg_rst_req_n = 1'b0;
+    wait_scan(12);
+    cfg_rst_req_n = 1'b1;
+    wait_scan(1);
+    read_id();
+    reg_expect(A_STATUS, 32'h2, 32'h3);
+    expect_slverr_read(win_addr(W_COEF_A, 9, 0));
+    expect_slverr_write(win_addr(W_COEF_A + 1, 9, 1), 32'h1234_5678);
+    reg_write(A_CTRL, 32'h0000_01A5);
+    reg_write(A_TAP_A, 32'h7654_3210);
+    reg_write(A_TAP_B, 32'h0F1E_2D3C);
+    check_staged();
+
+    // The steps below need a working port
+    if (errors > 0) return;
+
+    // STATUS is read from the first clk_scan cycle after each release
+    for (int k = 0; k < 4; k++) begin
+      scan_core_reset(1'b1);
+      wait_scan(k);
+      reg_read(A_STATUS, data);
+      wait_scan(40);
+      reg_expect(A_STATUS, 32'h0, 32'h2);
+      scan_core_reset(1'b0);
+      wait_scan(4);
+    end
+    scan_core_reset(1'b1);
+    wait_scan(40);
+
+    // A block of samples, a capture and a coefficient write reach no macro, so two words of one window read
+    // back the same held output
+    reg_write(A_SNAP, 32'h1);
+    coef_half(1'b1, 8'd0, 0, 32'h1357_9BDF, OKAY);
+    axi_write(win_addr(W_COEF_A + 1, 0, 1), 32'h2468_ACE0, resp, done);
+    axi_checks++;
+    if (!done || resp !== OKAY) fail($sformatf("coefficient write in scan mode: response %b", resp));
+    for (int n = 0; n < 1100; n++) begin
+      @(negedge clk_scan);
+      adc_valid = 1'b1;
+      adc_data = {random32(), random32()};
+    end
+    @(negedge clk_scan);
+    adc_valid = 1'b0;
+    wait_scan(60);
+    for (int window = W_COEF_A; window <= W_SNAP_COR; window++)
+      for (int half = 0; half < 2; half++) begin
+        for (int word = 0; word < 2; word++) begin
+          axi_read(win_addr(window, 117 * word, half), first[word], resp, done);
+          axi_checks++;
+          if (!done || resp !== OKAY) fail($sformatf("window %0d read in scan mode: response %b", window, resp));
+        end
+        if (first[0] !== first[1])
+          fail($sformatf("window %0d half %0d returned %h and %h for two words with every macro disabled", window, half,
+                         first[0], first[1]));
+      end
+
+    scan_core_reset(1'b0);
+    wait_scan(2);
+    reg_expect(A_STATUS, 32'h2, 32'h3);
+    expect_slverr_read(win_addr(W_STAT0, 3, 1));
+    scan_core_reset(1'b1);
+    wait_scan(40);
+    reg_expect(A_STATUS, 32'h0, 32'h2);
+
+    // A read response held by rready low is withdrawn as soon as rst_cfg_n falls
+    wait_scan(1);
+    s_axi_araddr = A_TAP_A;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b0;
+    ticks = 0;
+    while (s_axi_rvalid !== 1'b1 && ticks < 20) begin
+      #0.01;
+      if (s_axi_arready === 1'b1) begin
+        wait_scan(1);
+        s_axi_arvalid = 1'b0;
+      end else begin
+        wait_scan(1);
+      end
+      ticks++;
+    end
+    s_axi_arvalid = 1'b0;
+    if (s_axi_rvalid !== 1'b1 || s_axi_rdata !== 32'h7654_3210)
+      fail($sformatf("held read of TAP_A: rvalid %b data %h", s_axi_rvalid, s_axi_rdata));
+    #5;
+    cfg_rst_req_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    axi_epoch++;
+    cfg_model_reset();
+    #1;
+    if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
+      fail($sformatf("AXI outputs 1 ns after rst_cfg_n fell: aw %b w %b ar %b b %b r %b", s_axi_awready, s_axi_wready,
+                     s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+    s_axi_rready = 1'b1;
+    wait_scan(3);
+
+    // Without the synchronizer the port serves the first transfer after the release
+    cfg_rst_req_n = 1'b1;
+    start = $realtime;
+    reg_expect(A_TAP_A, 32'h0, '1);
+    if ($realtime - start > 6 * 40.0) fail($sformatf("first read after rst_cfg_n took %0.1f ns", $realtime - start));
+    check_staged();
+    reg_expect(A_STATUS, 32'h0, 32'h2);
   endtask
 
   task automatic run_test();
@@ -1975,6 +2604,8 @@ module tsc_tb;
       "tone316": test_tone316();
       "idle": test_idle();
       "snapshot": test_snapshot();
+      "meet": test_meet();
+      "scan": test_scan();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -2014,6 +2645,11 @@ module tsc_tb;
     ctl.t_change_prev = -100000;
     ctl.snap_word = -1;
     void'($value$plusargs("test=%s", test_name));
+    if (test_name == "scan") begin
+      scan_mode = 1'b1;
+      scan_run = 1'b1;
+      functional_clocks_off = 1'b1;
+    end
     run_test();
   end
 
