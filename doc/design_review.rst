@@ -100,8 +100,8 @@ Second review
    * - R2-2
      - A late LMS write-back of a whole word after a selection change copies the new bin's gain and offset into the old bin, and after a swap overwrites a fresh AXI write
      - high
-     - The write-back is an uninterrupted read-modify-write that changes only tau and sigma; AXI writes to a bank wait for its pending write-backs
-     - test=axi, test=sets
+     - The write-back is an uninterrupted read-modify-write that changes only tau and sigma; AXI writes to a bank wait for its pending write-backs. Still open for writes in the first cycles after a block end, which are not held (listed in signoff/pending)
+     - test=axi, test=meet (+early_writes fails)
    * - R2-3
      - Asynchronous assertion of rst_core_n moves a macro's address or data inside its hold window and can corrupt a stored word
      - high

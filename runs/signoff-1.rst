@@ -49,23 +49,18 @@ complete. The rtl check leaves 975 of 22,606 compare points, in the
 serial multiplier of the coefficient write-back (u_coef.wb_partial), to
 20,000 random cycles.
 
-Seven mutants survived inside the bars. None is answered by a better test
-yet, so each stays open here:
+Seven mutants survived inside the bars. The bench then gained a meet run and
+a scan run and more checks, which catch five of them (seed 1: 29 of 30 over
+all modules, 19 of 20 in control logic). Two remain: bit 1 of the lane-2
+pre-add for h2 is always 0 at TAPS = 5, because lane 0 is trimmed as 8r, so no
+input reaches it; and the stuck top-digit case of the serial square only
+reloads a value that the bank lock keeps unchanged, so it needs a second
+fault to show.
 
-- tsc_reset_sync line 32, the scan bypass of the cfg reset stuck at 0 (no run
-  uses scan_mode = 1 with scan_en = 0)
-- tsc_fir line 127, bit 1 of the lane-2 pre-add for h2 stuck at 0 (its slope
-  error rounds away with the taps and skews the runs use)
-- tsc_stats line 54, the block-write condition of the saturation toggle
-  inverted (no run reads STATUS.stat_sat through a stream without saturation)
-- tsc_coef line 566, the offset bus taking the pending set before its boundary
-  (no set change with different offsets is checked between load and commit)
-- tsc_coef line 486, committed_valid stuck at 1 (only visible before the first
-  commit after a core reset)
-- tsc_coef line 118, bank A not locked for AXI while a write-back to bank A is
-  pending (the bench has the case for bank B only)
-- tsc_coef line 326, the top digit of the serial square (no run writes back a
-  tau of 4,096 or more)
+The meet run also found a fault: an AXI write of a high half to the bank just
+swapped out, issued from 4 cycles before to 12 cycles after the block end, is
+answered OKAY without waiting for the LMS write-back, which then rewrites its
+tau and sigma. It fails with +early_writes and stands in signoff/pending.
 
 The project's own checks ran on the same layout (make checks): scan shift
 through all eight chains, the four-state run, clock insertion and skew in

@@ -74,7 +74,7 @@ project's sign-off. `build/` must be a link to a folder under `/var/cache`.
 
 ## Status
 
-Nothing stands in `signoff/pending`. What the runs leave unchecked:
+`signoff/pending` lists one open fault. What the runs leave unchecked:
 
 - The SRAM macros are black boxes in LVS and DRC (the kit's own layouts).
 - The rtl check proves the final netlist against the RTL except 975 compare
@@ -83,5 +83,8 @@ Nothing stands in `signoff/pending`. What the runs leave unchecked:
 - The IR drop is fed at every TopMetal2 pin shape, as the chip grid feeds the
   block, so it is the block's own share of the 3% limit.
 - Density rules were not run.
-- Seven mutants survive inside the mutant bars and still need better tests;
-  runs/signoff-1.rst lists them.
+- Two mutants survive inside the mutant bars, for the reasons given in
+  runs/signoff-1.rst.
+- An AXI write to the bank just swapped out, in the first 12 cycles after a
+  block end, is overwritten by the pending LMS write-back. It stands in
+  `signoff/pending`; the RTL is not yet fixed.
