@@ -12,9 +12,10 @@ IHP SG13G2 as one flat level, about 55,000 placed cells and eight macros on a
 
 ![Routed layout](doc/layout.png)
 
-The block is signed off: one whole run of the sign-off command on the final
-layout gave SIGNOFF PASS (run signoff-1), and the project's own checks pass on
-the same layout. The RTL is frozen at commit 582e631.
+One whole run of the sign-off command on the final layout gave SIGNOFF PASS
+(run signoff-1), and the project's own checks pass on the same layout. The
+block is not handed off as signed off yet, because the testbench has since
+found one functional fault, listed in `signoff/pending`. The RTL is frozen at commit 582e631.
 
 ## Targets and results
 
