@@ -57,3 +57,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_msps"
 min = 533
+
+# Outline at RTL freeze: 2:1 die at 53% starting utilization, 2,479.68 x 1,239.84 um
+[[goal]]
+figure = "die_area_um2"
+min = 3040000
+max = 3100000

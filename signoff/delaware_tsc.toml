@@ -2,10 +2,14 @@ include = "signoff/delaware_tsc.limits.toml"
 design = "design.json"
 related_clocks = [["clk_core", "clk_cfg"]]
 
+# A build folder other than build/ is given with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/delaware_tsc.v"
-def = "build/final/delaware_tsc.def"
-gds = "build/final/delaware_tsc.gds"
+synth = "$build/synth/delaware_tsc.v"
+def = "$build/final/delaware_tsc.def"
+gds = "$build/final/delaware_tsc.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
