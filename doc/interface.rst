@@ -245,8 +245,10 @@ for its W.
 
 CTRL.zone is the Nyquist zone in use, counted from 0 (zone 0 is 0 to fs/2).
 CTRL.bank selects the active coefficient bank (0 is A). CTRL.lms_en enables the
-LMS update, and CTRL.lms_shift is its step as a right shift. Taps h3 and h4 are
-stored at every TAPS; the FIR uses h1 to h\ :sub:`J` with J = (TAPS - 1) / 2.
+LMS update, and CTRL.lms_shift is its step as a right shift. Only the taps that
+the FIR uses are stored, h1 to h\ :sub:`J` with J = (TAPS - 1) / 2. A field of
+TAP_A or TAP_B that holds no stored tap reads as zero and ignores writes, so at
+TAPS = 5 TAP_B always reads 0.
 
 CTRL, TAP_A and TAP_B are staging registers. They take effect only through
 APPLY, which copies all three at once into the applied settings held in the

@@ -146,11 +146,13 @@ module delaware_tsc #(
 
     // SETTINGS AND STATUS BETWEEN THE DOMAINS
 
+    localparam TAP_BITS = 16 * ((TAPS - 1) / 2);
+
     wire [1:0]  cfg_zone;
     wire        cfg_bank;
     wire        cfg_lms_en;
     wire [4:0]  cfg_lms_shift;
-    wire [63:0] cfg_taps;
+    wire [TAP_BITS-1:0] cfg_taps;
     wire        cfg_apply_toggle;
     wire [3:0]  cfg_temp_bin;
     wire        cfg_snap_toggle;
@@ -290,12 +292,12 @@ module delaware_tsc #(
     wire        sample_enable;
     wire        s1_boundary;
     wire        s1_last;
-    // Lane 0 gain and offset are not used, nor taps above h_J
+    // Lane 0 gain and offset are not used
     /* verilator lint_off UNUSEDSIGNAL */
     wire [63:0] set_gain;
     wire [63:0] set_offset;
-    wire [63:0] set_taps;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire [TAP_BITS-1:0] set_taps;
     wire [63:0] set_tau_eff;
     wire [63:0] set_sigma;
     wire [6:0]  set_tag;
@@ -306,7 +308,9 @@ module delaware_tsc #(
     wire [63:0] lms_step;
     wire [6:0]  lms_tag;
 
-    tsc_coef u_coef (
+    tsc_coef #(
+        .TAP_BITS (TAP_BITS)
+    ) u_coef (
         .clk                 (core_clk),
         .core_rst_n          (core_rst_n),
         .core_srst_n         (core_srst_n),
@@ -416,7 +420,7 @@ module delaware_tsc #(
         .window_boundary (window_boundary),
         .window_last     (window_last),
         .window_data     (window_data),
-        .set_taps        (set_taps[8*(TAPS-1)-1:0]),
+        .set_taps        (set_taps),
         .d_valid         (d_valid),
         .d_boundary      (d_boundary),
         .d_last          (d_last),

@@ -1,6 +1,7 @@
 // AXI4-Lite slave and register file on clk_cfg.
 module tsc_axi #(
-    parameter TAPS = 5
+    parameter TAPS = 5,
+    parameter TAP_BITS = 16 * ((TAPS - 1) / 2)    // h1 to hJ, 16 bits each
 ) (
     input             clk_cfg,
     input             cfg_rst_n,
@@ -29,7 +30,7 @@ module tsc_axi #(
     output reg        cfg_bank,
     output reg        cfg_lms_en,
     output reg [4:0]  cfg_lms_shift,
-    output reg [63:0] cfg_taps,
+    output reg [TAP_BITS-1:0] cfg_taps,
     output reg        cfg_apply_toggle,
     output reg [3:0]  cfg_temp_bin,
     output reg        cfg_snap_toggle,
@@ -86,8 +87,7 @@ module tsc_axi #(
     reg [31:0] access_wdata;
 
     reg [8:0]  ctrl_stage;      // {lms_shift, lms_en, bank, zone}
-    reg [31:0] tap_a_stage;
-    reg [31:0] tap_b_stage;
+    reg [TAP_BITS-1:0] tap_stage;
     reg [31:0] low_half;        // low half of the next coefficient word
 
     reg        stat_sat;
@@ -120,6 +120,23 @@ module tsc_axi #(
     assign bridge_high  = win_high;
     assign bridge_wdata = {access_wdata, low_half};
 
+    // TAP FIELDS
+
+    // Only the taps that the FIR uses are stored; the other fields of TAP_A
+    // and TAP_B read as zero and ignore writes.
+    wire [63:0] tap_word;
+
+    generate
+        if (TAP_BITS < 64) begin : tap_pad
+            assign tap_word = {{(64 - TAP_BITS){1'b0}}, tap_stage};
+        end else begin : tap_full
+            assign tap_word = tap_stage;
+        end
+    endgenerate
+
+    wire        tap_write = reg_write & ((reg_index == REG_TAP_A) | (reg_index == REG_TAP_B));
+    wire [63:0] tap_written = (reg_index == REG_TAP_A) ? {tap_word[63:32], access_wdata} : {access_wdata, tap_word[31:0]};
+
     // REGISTER READ MUX
 
     wire [31:0] status_word = {20'd0, st_snap_done, stat_sat, st_temp, st_bank, st_zone, st_pending, cfg_sees_core_reset, st_core_ready};
@@ -130,8 +147,8 @@ module tsc_axi #(
         case (reg_index)
             REG_ID:     reg_rdata = {ID_CODE, TAPS[7:0]};
             REG_CTRL:   reg_rdata = {23'd0, ctrl_stage};
-            REG_TAP_A:  reg_rdata = tap_a_stage;
-            REG_TAP_B:  reg_rdata = tap_b_stage;
+            REG_TAP_A:  reg_rdata = tap_word[31:0];
+            REG_TAP_B:  reg_rdata = tap_word[63:32];
             REG_SNAP:   reg_rdata = {30'd0, st_snap_done, st_snap_busy};
             REG_STATUS: reg_rdata = status_word;
             REG_BLOCKS: reg_rdata = {16'd0, st_blocks};
@@ -254,18 +271,14 @@ module tsc_axi #(
     always @(posedge regfile_clk or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
             ctrl_stage  <= 9'd0;
-            tap_a_stage <= 32'd0;
-            tap_b_stage <= 32'd0;
+            tap_stage   <= {TAP_BITS{1'b0}};
             low_half    <= 32'd0;
         end else begin
             if (reg_write & (reg_index == REG_CTRL)) begin
                 ctrl_stage <= access_wdata[8:0];
             end
-            if (reg_write & (reg_index == REG_TAP_A)) begin
-                tap_a_stage <= access_wdata;
-            end
-            if (reg_write & (reg_index == REG_TAP_B)) begin
-                tap_b_stage <= access_wdata;
+            if (tap_write) begin
+                tap_stage <= tap_written[TAP_BITS-1:0];
             end
             if (low_half_write) begin
                 low_half <= access_wdata;
@@ -281,7 +294,7 @@ module tsc_axi #(
             cfg_bank         <= 1'b0;
             cfg_lms_en       <= 1'b0;
             cfg_lms_shift    <= 5'd0;
-            cfg_taps         <= 64'd0;
+            cfg_taps         <= {TAP_BITS{1'b0}};
             cfg_apply_toggle <= 1'b0;
             cfg_snap_toggle  <= 1'b0;
             cfg_temp_bin     <= 4'd0;
@@ -291,7 +304,7 @@ module tsc_axi #(
                 cfg_bank         <= ctrl_stage[2];
                 cfg_lms_en       <= ctrl_stage[3];
                 cfg_lms_shift    <= ctrl_stage[8:4];
-                cfg_taps         <= {tap_b_stage, tap_a_stage};
+                cfg_taps         <= tap_stage;
                 cfg_apply_toggle <= ~cfg_apply_toggle;
             end
             if (reg_write & (reg_index == REG_SNAP) & access_wdata[0]) begin

@@ -1,5 +1,7 @@
 // Coefficient controller with the settings copy, loader, commit, LMS write-back and coefficient banks.
-module tsc_coef (
+module tsc_coef #(
+    parameter TAP_BITS = 32
+) (
     input             clk,
     input             core_rst_n,
     input             core_srst_n,
@@ -11,7 +13,7 @@ module tsc_coef (
     input             cfg_bank,
     input             cfg_lms_en,
     input      [4:0]  cfg_lms_shift,
-    input      [63:0] cfg_taps,
+    input      [TAP_BITS-1:0] cfg_taps,
     input             cfg_apply_toggle,
     input      [3:0]  cfg_temp_bin,
     input             core_sees_cfg_reset,
@@ -27,7 +29,7 @@ module tsc_coef (
     output reg [63:0] set_offset,
     output reg [63:0] set_tau_eff,
     output reg [63:0] set_sigma,
-    output reg [63:0] set_taps,
+    output reg [TAP_BITS-1:0] set_taps,
     output reg [6:0]  set_tag,
     output reg        set_lms_en,
     output reg [4:0]  set_lms_shift,
@@ -63,7 +65,7 @@ module tsc_coef (
     reg        core_bank;
     reg        core_lms_en;
     reg [4:0]  core_lms_shift;
-    reg [63:0] core_taps;
+    reg [TAP_BITS-1:0] core_taps;
     reg [3:0]  core_temp;
 
     wire cfg_live = ~core_sees_cfg_reset;
@@ -79,7 +81,7 @@ module tsc_coef (
             core_bank <= 1'b0;
             core_lms_en <= 1'b0;
             core_lms_shift <= 5'd0;
-            core_taps <= 64'd0;
+            core_taps <= {TAP_BITS{1'b0}};
             core_temp <= 4'd0;
         end else begin
             settings_fresh <= 1'b0;
@@ -89,7 +91,7 @@ module tsc_coef (
                 core_bank <= cfg_bank & cfg_live;
                 core_lms_en <= cfg_lms_en & cfg_live;
                 core_lms_shift <= cfg_lms_shift & {5{cfg_live}};
-                core_taps <= cfg_taps & {64{cfg_live}};
+                core_taps <= cfg_taps & {TAP_BITS{cfg_live}};
             end
             if (cfg_live)
                 core_temp <= cfg_temp_bin;
@@ -557,7 +559,7 @@ module tsc_coef (
             set_offset <= 64'd0;
             set_tau_eff <= 64'd0;
             set_sigma <= 64'd0;
-            set_taps <= 64'd0;
+            set_taps <= {TAP_BITS{1'b0}};
             set_tag <= 7'd0;
             set_lms_en <= 1'b0;
             set_lms_shift <= 5'd0;
