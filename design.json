@@ -42,9 +42,9 @@
       "+test=axi",
       "+test=fullscale",
       "+test=tone316",
-      "+test=idle",
       "+test=snapshot",
       "+test=meet",
+      "+test=early_writes",
       "+test=scan"
     ]
   },

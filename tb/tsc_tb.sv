@@ -1179,6 +1179,9 @@ module tsc_tb;
       end
     end else if (word !== bank_mem[bank][addr]) begin
       fail($sformatf("bank %0d addr %h expected %h actual %h", bank, addr, bank_mem[bank][addr], word));
+      // Go on with the word as read, so that a wrong word is reported once and not again in every sample
+      // that a later set computes from it
+      if (!$isunknown(word)) bank_set(bank, addr, word);
     end
   endtask
 
@@ -2087,7 +2090,7 @@ module tsc_tb;
     check_convergence("tone316", 1'b1, 0, 1, w, 1.0, w, 0.0, 0.2, taps);
   endtask
 
-  // RUN 9: COMMIT WHILE ADC_VALID IS LOW
+  // RUN 2, CONTINUED: COMMIT WHILE ADC_VALID IS LOW
   task automatic test_idle();
     logic [63:0] taps;
     logic [63:0] taps2;
@@ -2132,7 +2135,7 @@ module tsc_tb;
     stats_check_all(0, est_blocks);
   endtask
 
-  // RUN 10: SNAPSHOT CAPTURE AND READBACK
+  // RUN 9: SNAPSHOT CAPTURE AND READBACK
   // Poll SNAP during a capture until it reads done. Done cannot come before the corrected output of the last
   // captured cycle, which leaves the block 13 cycles after that cycle.
   task automatic wait_snap_done(input int limit);
@@ -2203,7 +2206,7 @@ module tsc_tb;
     for (int w = 0; w < 256; w++) snap_check(w);
   endtask
 
-  // RUN 11: REQUESTS THAT MEET ON THE COEFFICIENT BANKS
+  // RUN 10: REQUESTS THAT MEET ON THE COEFFICIENT BANKS
   task automatic check_staged();
     reg_expect(A_CTRL, staged_ctrl, '1);
     reg_expect(A_TAP_A, staged_tap_a, '1);
@@ -2250,6 +2253,51 @@ module tsc_tb;
       end
   endtask
 
+  // The banks take turns, one block each with the LMS on. Right after each block end the bank that has just
+  // been left is written, for two turns at each offset from the block end. A write that reaches the core before
+  // the swap is refused, and one that comes after it must wait for the write-back of that block and then stay.
+  task automatic bank_turns(input int offsets [3], input logic [63:0] taps, inout int b, output int held_write);
+    logic [1:0] resp;
+    logic done;
+    logic left_bank;
+    logic [7:0] addr;
+    int e;
+    int start;
+    int accepted;
+    wait_until(b + 300);
+    apply_ctrl(1, 1, taps, 20);
+    held_write = 0;
+    accepted = 0;
+    for (int trial = 0; trial < 6; trial++) begin
+      left_bank = trial % 2 == 0;
+      addr = coef_addr(0, 8, trial % 4);
+      b += 1024;
+      wait_until(b + 300);
+      apply_ctrl(!left_bank, 1, taps, 20);
+      wait_until(b + 900);
+      coef_half(left_bank, addr, 0, 32'h0100_3F00 + 32'(trial), OKAY);
+      e = b + 1023;
+      wait_until(e + offsets[trial / 2]);
+      start = cycle;
+      axi_write(win_addr(W_COEF_A + left_bank, addr, 1), 32'h0A50_1190 + 32'(trial), resp, done);
+      axi_checks++;
+      if (!done || (resp !== OKAY && resp !== SLVERR)) begin
+        fail($sformatf("write of bank %0d addr %h just after its block end: response %b", left_bank, addr, resp));
+      end else if (resp === OKAY) begin
+        dq_bank[dq_count] = left_bank;
+        dq_addr[dq_count] = addr;
+        dq_word[dq_count] = {32'h0A50_1190 + 32'(trial), holding};
+        dq_count++;
+        accepted++;
+        if (cycle - start > held_write) held_write = cycle - start;
+      end
+      $display("INFO write of bank %0d at block end %0d answered %b after %0d cycles", left_bank, offsets[trial / 2], resp,
+               cycle - start);
+      coef_check(left_bank, addr, 1'b0);
+    end
+    if (accepted < 2) setup_error("fewer than two writes just after a block end were accepted");
+  endtask
+
   task automatic test_meet();
     logic [63:0] taps;
     logic [63:0] taps2;
@@ -2262,10 +2310,6 @@ module tsc_tb;
     int plain_write;
     int held_write;
     int delays [3];
-    int offsets [3];
-    int accepted;
-    logic left_bank;
-    logic [7:0] addr;
     reset_all(8);
     read_id();
     taps = flat_taps();
@@ -2309,46 +2353,9 @@ module tsc_tb;
     wait_until(b + 700);
     check_status(32'h7FF);
 
-    // The banks take turns, one block each with the LMS on. Right after each block end the bank that has just
-    // been left is written. A write that reaches the core before the swap is refused, and one that comes
-    // after it must wait for the write-back of that block and then stay. With +early_writes the writes are
-    // issued from 4 cycles before the block end, where the design accepts them before the write-back holds
-    // the bank, and the write-back then changes tau and sigma of the written word.
     b += 1024;
-    wait_until(b + 300);
-    apply_ctrl(1, 1, taps2, 20);
-    offsets = $test$plusargs("early_writes") ? '{-4, 0, 4} : '{14, 20, 26};
-    held_write = 0;
-    accepted = 0;
-    for (int trial = 0; trial < 6; trial++) begin
-      left_bank = trial % 2 == 0;
-      addr = coef_addr(0, 8, trial % 4);
-      b += 1024;
-      wait_until(b + 300);
-      apply_ctrl(!left_bank, 1, taps2, 20);
-      wait_until(b + 900);
-      coef_half(left_bank, addr, 0, 32'h0100_3F00 + 32'(trial), OKAY);
-      e = b + 1023;
-      wait_until(e + offsets[trial / 2]);
-      start = cycle;
-      axi_write(win_addr(W_COEF_A + left_bank, addr, 1), 32'h0A50_1190 + 32'(trial), resp, done);
-      axi_checks++;
-      if (!done || (resp !== OKAY && resp !== SLVERR)) begin
-        fail($sformatf("write of bank %0d addr %h just after its block end: response %b", left_bank, addr, resp));
-      end else if (resp === OKAY) begin
-        dq_bank[dq_count] = left_bank;
-        dq_addr[dq_count] = addr;
-        dq_word[dq_count] = {32'h0A50_1190 + 32'(trial), holding};
-        dq_count++;
-        accepted++;
-        if (cycle - start > held_write) held_write = cycle - start;
-      end
-      $display("INFO write of bank %0d at block end %0d answered %b after %0d cycles", left_bank, offsets[trial / 2], resp,
-               cycle - start);
-      coef_check(left_bank, addr, 1'b0);
-    end
+    bank_turns('{14, 20, 26}, taps2, b, held_write);
     $display("INFO high-half write took %0d cycles alone and up to %0d just after a block end", plain_write, held_write);
-    if (accepted < 2) setup_error("fewer than two writes just after a block end were accepted");
     b += 1024;
 
     // In each bank, the set of the last block is selected again while its write-back is still pending. The
@@ -2465,6 +2472,45 @@ module tsc_tb;
     reg_expect(A_BLOCKS, 32'(est_blocks), 32'hFFFF);
     check_status(32'h7FF);
     print_taus(test_name);
+  endtask
+
+  // RUN 11: COEFFICIENT WRITES AROUND A BLOCK END
+  // The bank turns of the meet run, with each write issued from 4 cycles before the end of the block that runs
+  // on the written bank, while the write-back of that block is still to come
+  task automatic test_early_writes();
+    logic [63:0] taps;
+    logic [63:0] taps2;
+    int b;
+    int held_write;
+    reset_all(8);
+    read_id();
+    taps = flat_taps();
+    taps2 = taps;
+    taps2[15:0] = taps[15:0] + 16'd700;
+    taps2[31:16] = taps[31:16] - 16'd500;
+    lane_skew = '{0.012, -0.009, 0.014, -0.011};
+    tone_setup(1300.0, 0.0911, 450.0, 0.1733);
+
+    program_set(1'b1, 0, 8, 1, 300, -250, 150, -200);
+    write_settings(0, 1, 0, 0, taps);
+    wait_core(150);
+    check_status(32'h7FF);
+    program_set(1'b0, 0, 8, 3, 5000, -9000, 17000, -30000);
+
+    stream_start(1);
+    wait_core(CTL_LAG + 10);
+    b = ctl.last_bnd;
+    bank_turns('{-4, 0, 4}, taps2, b, held_write);
+    $display("INFO high-half write took up to %0d cycles around a block end", held_write);
+
+    wait_until(b + 1024 + 100);
+    stream_stop_at_block_end();
+    wait_core(LAND_MAX + 100);
+    check_set(1'b0, 0, 8);
+    check_set(1'b1, 0, 8);
+    stats_check_all(0, est_blocks);
+    reg_expect(A_BLOCKS, 32'(est_blocks), 32'hFFFF);
+    check_status(32'h7FF);
   endtask
 
   // RUN 12: SCAN MODE WITH SHIFT OFF
@@ -2595,16 +2641,19 @@ module tsc_tb;
     $display("INFO test %s period %0.3f ns", test_name, period_ns);
     case (test_name)
       "workload": test_workload();
-      "gaps": test_gaps();
+      "gaps": begin
+        test_gaps();
+        test_idle();
+      end
       "core_reset": test_core_reset();
       "cfg_reset": test_cfg_reset();
       "sets": test_sets();
       "axi": test_axi();
       "fullscale": test_fullscale();
       "tone316": test_tone316();
-      "idle": test_idle();
       "snapshot": test_snapshot();
       "meet": test_meet();
+      "early_writes": test_early_writes();
       "scan": test_scan();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
