@@ -285,6 +285,12 @@ is written back to that address with a read-modify-write that nothing else can
 interrupt, and reaches the datapath only if that selection is still committed.
 The loader reads a set only after any write-back to it has landed.
 
+A write-back is pending from the last sample of its block, not from the arrival
+of its step, which comes 18 cycles later. After a bank swap the block's bank is
+already the shadow bank by then, and AXI writes to it are held from the block
+end until the write-back has landed. A block whose step is dropped (an excluded
+block) releases the hold after 63 cycles.
+
 Clocks
 ------
 

@@ -120,6 +120,10 @@ module tsc_coef #(
     wire [1:0] bank_locked = {wb_locked & wb_bank, wb_locked & ~wb_bank};
     wire       writeback_to_target = wb_busy & (wb_tag == target_sel);
 
+    reg        wb_expected;       // block ended, its LMS step not yet here
+    reg        wb_expected_bank;
+    reg [5:0]  wb_expected_age;
+
     // LOADER
 
     reg [6:0]  load_sel;
@@ -381,7 +385,7 @@ module tsc_coef #(
     wire axi_request = mreq_valid & ~axi_busy & ~axi_wait_low & (mreq_sel[2:1] == 2'b00);
     wire axi_request_bank = mreq_sel[0];
     wire axi_forbidden = mreq_write & ((axi_request_bank == set_tag[6]) | (selection_change & (axi_request_bank == target_bank)));
-    wire axi_held = mreq_write & wb_busy & (axi_request_bank == wb_bank);
+    wire axi_held = mreq_write & ((wb_busy & (axi_request_bank == wb_bank)) | (wb_expected & (axi_request_bank == wb_expected_bank)));
     wire axi_bank_taken = bank_locked[axi_request_bank]
                         | (load_grant & (target_bank == axi_request_bank))
                         | (wb_read_grant & (wb_bank == axi_request_bank));
@@ -518,6 +522,30 @@ module tsc_coef #(
                 committed_valid <= 1'b1;
             if (wb_last)
                 lms_ready <= 1'b1;
+        end
+    end
+
+    // EXPECTED WRITE-BACK
+
+    // The LMS step of a block reaches the write-back some cycles after the
+    // block's last sample, by which time the block's bank may already be the
+    // shadow bank. AXI writes to that bank are held from the block end, and
+    // a step that the estimator drops releases them after 63 cycles.
+    wire block_end = enter_valid & (block_position == 10'd1023);
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            wb_expected <= 1'b0;
+            wb_expected_bank <= 1'b0;
+            wb_expected_age <= 6'd0;
+        end else if (block_end & set_lms_en) begin
+            wb_expected <= 1'b1;
+            wb_expected_bank <= set_tag[6];
+            wb_expected_age <= 6'd0;
+        end else if (wb_expected) begin
+            if (lms_valid | (wb_expected_age == 6'd63))
+                wb_expected <= 1'b0;
+            wb_expected_age <= wb_expected_age + 6'd1;
         end
     end
 
