@@ -235,15 +235,19 @@ early: $(PNR)/5_stitch.def
 	signoff run signoff/$(DESIGN_TOP).toml --early $(PNR)/5_stitch.def
 
 # PICTURE
-# The routed layout; doc/layout.png is a smaller copy for the README.
+# The routed layout for the run record, and doc/layout.png for the README,
+# which shows placement without routing.
 $(STAMPS)/picture: $(FINAL)/$(DESIGN_TOP).def flow/picture.tcl $(SETTINGS) FORCE
 	$(call stamp)
 $(BUILD)/picture/$(DESIGN_TOP).png: $(STAMPS)/picture
 	@mkdir -p $(@D) $(LOGS)
-	DEF=$(FINAL)/$(DESIGN_TOP).def IMAGE=$@ IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+	DEF=$(FINAL)/$(DESIGN_TOP).def IMAGE=$@ IMAGE_WIDTH=1600 SHOW_ROUTING=1 QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -exit -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 
 doc/layout.png: $(STAMPS)/picture
-	DEF=$(FINAL)/$(DESIGN_TOP).def IMAGE=$@ IMAGE_WIDTH=720 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/picture_doc.log
+	@mkdir -p $(LOGS)
+	DEF=$(FINAL)/$(DESIGN_TOP).def IMAGE=$@ IMAGE_WIDTH=720 SHOW_ROUTING=0 QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -exit -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/picture_doc.log
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports \
