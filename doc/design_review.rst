@@ -3,9 +3,11 @@ Design review
 
 The plan was reviewed twice against the requirements before RTL: once on
 ordinary operation, limits and budgets (DR-1 to DR-12), and once more by
-working concrete cases through it (R2-1 to R2-6). Each row gives the failing
-case, its severity, the fix now in the plan, and the bench run or flow run that
-shows it. Bench runs are named by their plusargs (for example test=workload).
+working concrete cases through it (R2-1 to R2-6). A third review read the
+frozen RTL, the bench and the first sign-off record (R3-1 to R3-7). Each row
+gives the failing case, its severity, the fix now in the plan, and the bench
+run or flow run that shows it. Bench runs are named by their plusargs (for
+example test=workload).
 
 First review
 ------------
@@ -100,8 +102,8 @@ Second review
    * - R2-2
      - A late LMS write-back of a whole word after a selection change copies the new bin's gain and offset into the old bin, and after a swap overwrites a fresh AXI write
      - high
-     - The write-back is an uninterrupted read-modify-write that changes only tau and sigma; AXI writes to a bank wait for its pending write-backs. Still open for writes in the first cycles after a block end, which are not held (listed in signoff/pending)
-     - test=axi, test=meet (+early_writes fails)
+     - The write-back is an uninterrupted read-modify-write that changes only tau and sigma; AXI writes to a bank wait for its pending write-backs, which are pending from the block end (R3-1)
+     - test=axi, test=meet, test=early_writes
    * - R2-3
      - Asynchronous assertion of rst_core_n moves a macro's address or data inside its hold window and can corrupt a stored word
      - high
@@ -111,7 +113,7 @@ Second review
      - Settings applied while the converter is stopped never commit, because a boundary needs 1,024 valid cycles
      - medium
      - An idle boundary commits a complete pending change after 16 idle cycles and discards the partial block
-     - test=idle
+     - test=gaps (its idle-boundary part)
    * - R2-5
      - A memory request waiting behind a capture outlives rst_cfg_n and answers the next AXI access
      - high

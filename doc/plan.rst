@@ -27,11 +27,21 @@ Ports, registers and memory windows are in doc/interface.rst.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 582e631, after the first whole sign-off (run
-signoff-1) passed on it. Standard-cell area is 918,204 um2 (58,246 placed
-cells) and the die is 2,479.68 x 1,239.84 um (3.074 mm2). From here on an RTL
+The RTL was frozen at commit 582e631, after the first whole sign-off (run
+signoff-1) passed on it. Standard-cell area was 918,204 um2 (58,246 placed
+cells) and the die is 2,479.68 x 1,239.84 um (3.074 mm2). From then on an RTL
 change needs a reason from a report, a review or a failing test, named in its
-commit message.
+commit message. Two changes were made after the freeze, both from the review
+of the frozen RTL (R3-1 and R3-2 in doc/design_review.rst):
+
+- The coefficient controller holds AXI writes to a bank from the end of a
+  block that runs with lms_en until that block's write-back has landed (bench
+  run early_writes failed before it).
+- The tap registers store only h1 to h\ :sub:`J`, which removes 128 flops of
+  dead storage at TAPS = 5.
+
+The die is unchanged. Cell counts and areas of the released layout are given
+in the README with the run that measured them.
 
 The block is flat, so its own timing is its flat timing: the sign-off's slack
 and clocks checks on the flat layout are the flat-timing check at this level.
@@ -431,9 +441,11 @@ Units
 Floorplan
 ---------
 
-The die is a 2:1 rectangle, long west to east. Its core is sized from the first
-synthesis so that standard cells after scan insertion plus the macros fill 53%
-of it.
+The die is a 2:1 rectangle, long west to east. Its core was sized at the RTL
+freeze so that standard cells after scan insertion plus the macros fill 53% of
+it, which gave 2,479.68 x 1,239.84 um. That outline is kept, so the two RTL
+changes made after the freeze, which remove cells, start a little under 53%
+(the floorplan report gives the figure of each run).
 
 .. code-block:: text
 

@@ -32,19 +32,8 @@ foreach inst [$block getInsts] {
 }
 
 # DIE
-# The die is die_aspect times as wide as it is tall, and the core inside the
-# margins holds cells and macros at the target utilization.
-foreach lib [$db getLibs] {
-    set site_object [$lib findSite $site]
-    if {$site_object ne "NULL"} break
-}
-set row_height [ord::dbu_to_microns [$site_object getHeight]]
-set core_area [expr {($stdcell_area + $macro_area) / $target_utilization}]
-set linear [expr {2 * $die_aspect * $core_margin_y + 2 * $core_margin_x}]
-set constant [expr {4 * $core_margin_x * $core_margin_y - $core_area}]
-set die_height [expr {($linear + sqrt($linear * $linear - 4 * $die_aspect * $constant)) / (2 * $die_aspect)}]
-set core_height [expr {round(($die_height - 2 * $core_margin_y) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
+# The outline is the one sized at the RTL freeze, die_aspect times as wide as
+# it is tall; the utilization that it gives is reported below.
 set die_width [expr {$die_aspect * $die_height}]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \

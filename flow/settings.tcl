@@ -24,6 +24,9 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # FLOORPLAN
 set target_utilization 0.53
 set die_aspect 2.0
+# The die height that gave 53% for the RTL frozen at 582e631; later RTL
+# changes keep this outline.
+set die_height 1239.84
 # Margins are whole numbers of site widths and track pitches in x and of rows
 # in y, so that rows and tracks start in step at the core corner.
 set core_margin_x 16.8
