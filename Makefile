@@ -163,9 +163,11 @@ $(FINAL)/$(DESIGN_TOP).gds: $(STAMPS)/gds
 
 # HAND-OFF VIEWS
 # Each corner's timing model is written in a session of its own, from the
-# functional constraints without their driving cells.
+# functional constraints without their driving cells. The constraints handed
+# off are the block's own, one file per mode.
+HANDOFF_SDC := $(foreach mode,func shift,$(MACRO_VIEWS)/$(DESIGN_TOP)_$(mode).sdc)
 HANDOFF_VIEWS := $(foreach corner,$(CORNERS),$(MACRO_VIEWS)/$(DESIGN_TOP)_$(corner).lib $(MACRO_VIEWS)/$(DESIGN_TOP)_$(corner).spef) \
-    $(MACRO_VIEWS)/$(DESIGN_TOP).lef $(MACRO_VIEWS)/$(DESIGN_TOP).sdc $(MACRO_VIEWS)/$(DESIGN_TOP).v
+    $(MACRO_VIEWS)/$(DESIGN_TOP).lef $(MACRO_VIEWS)/$(DESIGN_TOP).v $(MACRO_VIEWS)/$(DESIGN_TOP).gds $(HANDOFF_SDC)
 VIEW_SDC := $(MACRO_VIEWS)/$(DESIGN_TOP)_undriven.sdc
 views: $(HANDOFF_VIEWS)
 
@@ -183,17 +185,72 @@ $(VIEW_SDC): constraints/func.sdc
 $(STAMPS)/views_%: $(VIEW_INPUTS) $(FINAL)/$(DESIGN_TOP)_%.spef FORCE
 	$(call stamp)
 $(MACRO_VIEWS)/$(DESIGN_TOP)_%.lib: $(STAMPS)/views_% | $(FINAL)/$(DESIGN_TOP).odb
+	@mkdir -p $(LOGS)
 	IN_DB=$(FINAL)/$(DESIGN_TOP).odb CORNER=$* SPEF=$(FINAL)/$(DESIGN_TOP)_$*.spef VIEW_SDC=$(VIEW_SDC) OUT_LIBERTY=$@ \
 	    $(call layout,flow/views.tcl,$(LOGS)/views_$*.log)
 $(MACRO_VIEWS)/$(DESIGN_TOP)_%.spef: $(FINAL)/$(DESIGN_TOP)_%.spef
 	cp $< $@
 
-$(MACRO_VIEWS)/$(DESIGN_TOP).lef $(MACRO_VIEWS)/$(DESIGN_TOP).sdc &: $(STAMPS)/views_slow | $(FINAL)/$(DESIGN_TOP).odb
-	IN_DB=$(FINAL)/$(DESIGN_TOP).odb CORNER=slow SPEF=$(FINAL)/$(DESIGN_TOP)_slow.spef VIEW_SDC=$(VIEW_SDC) \
-	OUT_LEF=$(MACRO_VIEWS)/$(DESIGN_TOP).lef OUT_SDC=$(MACRO_VIEWS)/$(DESIGN_TOP).sdc \
+$(STAMPS)/views_abstract: $(FINAL)/$(DESIGN_TOP).def $(SETTINGS) $(MACRO_VIEW_COPIES) flow/closure_settings.tcl flow/views.tcl FORCE
+	$(call stamp)
+$(MACRO_VIEWS)/$(DESIGN_TOP).lef: $(STAMPS)/views_abstract | $(FINAL)/$(DESIGN_TOP).odb
+	@mkdir -p $(LOGS)
+	IN_DB=$(FINAL)/$(DESIGN_TOP).odb CORNER=slow OUT_LEF=$@ \
 	    $(call layout,flow/views.tcl,$(LOGS)/views_abstract.log)
 $(MACRO_VIEWS)/$(DESIGN_TOP).v: $(FINAL)/$(DESIGN_TOP).v
 	cp $< $@
+$(MACRO_VIEWS)/$(DESIGN_TOP).gds: $(FINAL)/$(DESIGN_TOP).gds
+	cp $< $@
+$(HANDOFF_SDC): $(MACRO_VIEWS)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# PORT FIGURES
+# Each corner's model is timed at the ports in the block's functional
+# constraints, beside the flat routed block in the same constraints, and
+# doc/integration_ports.rst is written from both.
+PORTS := $(BUILD)/ports
+PORT_INPUTS := scripts/port_figures.tcl constraints/func.sdc $(SETTINGS) flow/closure_settings.tcl
+PORT_FIGURES := $(foreach corner,$(CORNERS),$(PORTS)/model_$(corner).txt $(PORTS)/flat_$(corner).txt)
+
+.PHONY: integration-ports check-bad-ports
+# The synthesis stamp holds the hashes of the RTL that the layout was built
+# from, so the table names any RTL file of the checkout that differs from it.
+integration-ports: $(PORT_FIGURES) scripts/port_table.tcl $(FINAL)/$(DESIGN_TOP).def
+	@test -f $(STAMPS)/synth || { echo "no synthesis stamp in $(STAMPS), so the RTL of the layout is unknown"; exit 1; }
+	commit=$$(git rev-parse --short=7 HEAD); \
+	git diff --quiet HEAD || commit="$$commit with uncommitted changes"; \
+	rtl_changes=$$(grep ' rtl/' $(STAMPS)/synth | { sha256sum --check 2>/dev/null || true; } | sed -n 's/: FAILED.*//p' | tr '\n' ' '); \
+	PORT_DIR=$(PORTS) CORNERS='$(CORNERS)' COMMIT="$$commit" RTL_CHANGES="$$rtl_changes" BUILD_DIR=$(BUILD) \
+	LAYOUT_NAME=$(DESIGN_TOP).def LAYOUT_HASH=$$(sha256sum $(FINAL)/$(DESIGN_TOP).def | cut -c1-12) \
+	OUT=doc/integration_ports.rst tclsh scripts/port_table.tcl
+
+$(PORTS)/model_%.txt: $(MACRO_VIEWS)/$(DESIGN_TOP)_%.lib $(PORT_INPUTS)
+	@mkdir -p $(@D) $(LOGS)
+	rm -f $@
+	VIEW=model CORNER=$* LIBERTY=$< SCRATCH_DIR=$(PORTS)/model_$* FIGURES=$@ \
+	    $(call layout,scripts/port_figures.tcl,$(LOGS)/ports_model_$*.log)
+
+$(PORTS)/flat_%.txt: $(FINAL)/$(DESIGN_TOP).v $(FINAL)/$(DESIGN_TOP)_%.spef $(MACRO_VIEW_COPIES) $(PORT_INPUTS)
+	@mkdir -p $(@D) $(LOGS)
+	rm -f $@
+	VIEW=flat CORNER=$* NETLIST=$< SPEF=$(FINAL)/$(DESIGN_TOP)_$*.spef FIGURES=$@ \
+	    $(call layout,scripts/port_figures.tcl,$(LOGS)/ports_flat_$*.log)
+
+# The slow model with every arc of adc_data[5] deleted must stop the run with
+# a failure that names the port.
+check-bad-ports: $(PORTS)/bad/missing_arc.pass
+$(PORTS)/bad/missing_arc.pass: $(MACRO_VIEWS)/$(DESIGN_TOP)_slow.lib tests/cases/liberty_drop_arcs.awk $(PORT_INPUTS)
+	@mkdir -p $(@D) $(LOGS)
+	rm -f $@
+	awk -v pin='adc_data[5]' -f tests/cases/liberty_drop_arcs.awk $< > $(@D)/$(DESIGN_TOP)_slow.lib
+	if VIEW=model CORNER=slow LIBERTY=$(@D)/$(DESIGN_TOP)_slow.lib SCRATCH_DIR=$(@D)/model FIGURES=$(@D)/model_slow.txt \
+	    $(call layout,scripts/port_figures.tcl,$(LOGS)/ports_bad_missing_arc.log); then \
+	    echo "port figures passed a model without the arcs of adc_data[5]"; exit 1; \
+	fi
+	grep -q 'FAIL no setup path from adc_data\[5\]' $(LOGS)/ports_bad_missing_arc.log
+	test ! -e $(@D)/model_slow.txt
+	touch $@
 
 # CI FLOW
 # Both sign-off modes are read on the stitched layout, and the floorplan check
@@ -232,7 +289,7 @@ $(BUILD)/equivalence/pass: $(STAMPS)/equivalence
 
 # EARLY SIGN-OFF
 early: $(PNR)/5_stitch.def
-	signoff run signoff/$(DESIGN_TOP).toml --early $(PNR)/5_stitch.def
+	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) --early $(PNR)/5_stitch.def --out $(BUILD)/signoff/early
 
 # PICTURE
 # The routed layout for the run record, and doc/layout.png for the README,
@@ -266,5 +323,5 @@ include ci.mk
 # project's own checks of what it does not measure.
 .PHONY: signoff
 signoff: final views
-	signoff run signoff/$(DESIGN_TOP).toml -j 8
+	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN_TOP) -j 8
 	$(MAKE) --no-print-directory checks

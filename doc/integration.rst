@@ -1,111 +1,148 @@
 Delaware-TSC integration notes
 ==============================
 
-Delaware-TSC is hardened once and placed four times on the digitizer die, one
+Delaware-TSC is hardened once and placed four times on the digitizer die, in a
+row between the capture logic (west) and the acquisition memory (east), one
 copy per scope input. These notes give what the chip level needs to place,
-feed, clock and time a copy. Ports and registers are in doc/interface.rst.
+feed, clock and time a copy. Ports and registers are described in the
+Delaware-TSC interface note, section Ports.
 
 Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views/`` from the final
-layout. None of them is committed; each is rebuilt from the repository.
+layout. None of them is committed, and each is rebuilt from the repository.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-   * - Abstract
-     - delaware_tsc.lef (CLASS BLOCK, 2,479.68 x 1,239.84 um)
+     - Contents
    * - Layout
-     - build/final/delaware_tsc.gds, the eight SRAM macros merged in
+     - delaware_tsc.gds
+     - Final layout with the kit's layouts of the eight SRAM macros merged in
+       (seven 256x64, one 256x48)
+   * - Abstract
+     - delaware_tsc.lef
+     - CLASS BLOCK, 2,479.68 x 1,239.84 um, 253 signal pins and the VDD and
+       VSS pins, obstructions as below
    * - Netlist
-     - delaware_tsc.v (routed, fill cells left out)
+     - delaware_tsc.v
+     - Routed netlist without fill cells
    * - Timing models
      - delaware_tsc_slow.lib, delaware_tsc_typ.lib, delaware_tsc_fast.lib
+     - Functional mode, one corner each
    * - Parasitics
      - delaware_tsc_slow.spef, delaware_tsc_typ.spef, delaware_tsc_fast.spef
+     - One extraction, scaled by corner through ``*C_UNIT`` (1.12, 1.0 and
+       0.88 pF)
    * - Constraints
-     - delaware_tsc.sdc (func mode as the flow last read it)
+     - delaware_tsc_func.sdc, delaware_tsc_shift.sdc
+     - The block's own constraints of the two modes, copied unchanged
+
+The abstract obstructs Metal1 to Metal5 over the whole block. On TopMetal1 it
+obstructs only the 65 supply straps that run north to south, and on TopMetal2
+only the VDD and VSS pins lie, so the chip can route across the block on both
+top layers between the straps. Signal pins sit on Metal3 on the west and east
+edges and on Metal2 on the north and south edges.
 
 Each timing model is written in a session with only its own corner loaded,
 from the func constraints without the port driving cell. With several corners
 loaded the fast model would take the slow clock-to-output and hide hold misses
 at the chip level. The fast corner uses the kit's cells at -40 C and the SRAM
-views at -55 C, the nearest the kit provides.
+views at -55 C, the nearest the kit provides. The models carry no arcs for
+clk_scan and the scan ports, so shift is timed on the netlist and SPEF with
+delaware_tsc_shift.sdc. Both constraint files source the sign-off command's
+SDC helper for the mean clock arrival at the port registers.
 
 Placement and pins
 ------------------
 
 - The block is a 2:1 rectangle, long west to east. Samples enter on the west
-  edge and leave on the east edge, so copies can be placed in a row between
-  the capture logic (west) and the acquisition memory (east).
-- adc_*, clk_core and rst_core_n sit on the west edge, cor_* on the east edge,
-  all level with the datapath band. The AXI port, temp_bin, clk_cfg and
-  rst_cfg_n sit on the north edge between the two north corner macros, and
-  the scan ports and clk_scan in the south gap.
-- Signals use Metal1 to Metal5 inside the block. The chip level can route over
-  the block on TopMetal1 and TopMetal2 only where the supply straps leave room.
+  edge and leave on the east edge.
+- adc_*, clk_core and rst_core_n sit on the west edge and cor_* on the east
+  edge, all level with the datapath band. The AXI port, temp_bin, clk_cfg and
+  rst_cfg_n sit on the north edge between the two north corner macros, and the
+  scan ports and clk_scan in the south gap.
 
 Supplies
 --------
 
-- The supply pins are the TopMetal2 straps of VDD and VSS, 2.2 um wide at a
-  pitch of 75.6 um, where the chip grid lands. TopMetal1 straps of the same
-  width and pitch run north to south below them. Metal1 rails feed the rows,
-  and Metal5 straps (1.8 um at 9.0 um) cross each macro's Metal4 supply pins.
-- The specification's static IR-drop limit is 3% on each rail, shared between
-  the chip grid and the block. The block is designed for 1.5%, fed at every
-  TopMetal2 strap as the chip grid would feed it. The sign-off run signoff-1
-  measured 1.36 mV (0.11%) on the worst rail at 59.2 mW on the workload, so
-  nearly the whole 3% is left to the chip grid.
+- The supply pins are the 16 TopMetal2 straps of each rail, VDD and VSS, 2.2
+  um wide at a pitch of 75.6 um. The chip grid must land on every one of
+  them. TopMetal1 straps of the same width and pitch run north to south below
+  them, Metal1 rails feed the rows, and Metal5 straps cross each macro's
+  Metal4 supply pins.
+- The specification allows 3% static IR drop on each rail, shared between the
+  chip grid and the block. The Delaware-TSC plan (section Budgets) gives the
+  block 1.5%, so the chip grid must hold its own drop to the straps within the
+  other 1.5% (18 mV at 1.2 V). The sign-off run signoff-1 measured the block
+  at 1.36 mV (0.11%) on the worst rail at 59.2 mW on the workload, fed at all
+  16 straps of each rail.
 
 Clocks
 ------
 
-- clk_cfg must be clk_core divided by two with rising edges aligned at the
-  block's pins. Every path between the two domains is timed for one clk_core
-  period. There is no synchronizer on these paths.
+- clk_cfg must be clk_core divided by two from the same generator, with rising
+  edges aligned at the block's pins. Every path between the two domains is
+  timed for one clk_core period, with no synchronizer, and the block was
+  closed with no skew between the two pins.
+- Skew that the chip adds between the clk_cfg and clk_core pins comes out of
+  the crossing slacks in the last table below. A late clk_cfg costs hold on
+  clk_core to clk_cfg paths, and an early one costs hold on clk_cfg to
+  clk_core paths, so the skew between the pins must stay below the smaller
+  crossing hold slack at every corner.
+- The insertion delay from each clock pin to its sinks is in the tables below.
+  The chip balances its trees to the pins with these figures.
 - clk_scan feeds both trees through the scan clock muxes when scan_mode is 1.
-- Insertion delay from each clock pin to the registers, final layout at slow,
-  typical and fast (route-3b): clk_core 1.86, 1.23 and 0.87 ns at the latest
-  register, clk_cfg 1.81, 1.14 and 0.77 ns, clk_scan 2.41, 1.59 and 1.12 ns.
-  The clk_cfg tree is balanced to the clk_core tree at the crossing flops
-  (at most 0.14 ns apart at slow), so the chip level must deliver the two
-  clocks to the block's pins with aligned edges.
-
-Port timing
------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - Outside the block (max, min)
-   * - adc_valid, adc_data
-     - clk_core
-     - input valid 3.0 ns after the edge, held 0.5 ns
-   * - cor_valid, cor_data
-     - clk_core
-     - output delay 3.4 ns, hold 0.3 ns
-   * - s_axi_*, temp_bin
-     - clk_cfg
-     - 7.5 ns each way, 1.0 ns minimum
-   * - scan_*
-     - clk_scan
-     - 20 ns each way
-
-Delays count from the mean clock arrival at the block's port registers. Ports
-are driven as by sg13g2_buf_4 and load 20 fF in the block's constraints.
 
 Resets and test
 ---------------
 
-- rst_core_n and rst_cfg_n are asynchronous and active low. Hold each low for
-  at least four cycles of its domain's clock with the clock running.
-- scan_mode is static. It selects clk_scan in both trees, bypasses the reset
-  synchronizers and disables every macro. scan_en shifts the eight chains:
-  six of 1,068 or 1,069 flops on the clk_core tree and two of 180 and 181 on
-  the clk_cfg tree.
+- rst_core_n and rst_cfg_n are asynchronous and active low, and their release
+  is synchronized inside the block. Each must stay low for at least four
+  cycles of its domain's clock with the clock running: 30 ns for rst_core_n
+  and 60 ns for rst_cfg_n. What each reset does alone is given in the
+  interface note, section Resets.
+- The timing models carry each reset as a setup check against its own clock,
+  from the bound of one clk_core period on assertion inside the block, and
+  without a hold check.
+- scan_mode and scan_en must be held at 0 for the whole of functional mode.
+  The func constraints and the timing models assume both at 0, and scan_mode
+  must never change while clk_core or clk_cfg run. In functional mode the
+  value on scan_in reaches no register, and scan_out stays at 0.
+- In test, scan_mode selects clk_scan in both trees, bypasses the reset
+  synchronizers and disables every macro. scan_en shifts the eight chains,
+  six on the clk_core tree and two on the clk_cfg tree. In the layout of the
+  tables below they hold 1,068 or 1,069 flops and 180 and 181 flops.
+
+Port timing
+-----------
+
+The tables give, at each corner, what the chip times at the block's ports.
+``make integration-ports`` times each Liberty model inside a top whose ports
+carry the block's names, in the block's func constraints, and sets it beside
+the flat routed block (final netlist, the corner's SPEF, the same
+constraints). The difference is the error of the model.
+
+- Every figure is referred to the rising edge at the block's own clock pin and
+  leaves out the clock uncertainty, which the chip adds once.
+- Setup is how long before the next edge of the port's clock the data must be
+  at the pin, and hold how long after the edge it must stay. A negative
+  setup means the data may arrive after the edge.
+- Clock to output runs from the edge at the clock pin to the output pin.
+  Inputs are driven as by sg13g2_buf_4 and outputs load 20 fF, as in the
+  constraints.
+- Delays carry the block's 5% derates in both columns. The model's clock tree
+  figures carry none, so its insertion reads about 5% narrower than the flat
+  block's.
+- s_axi_awprot, s_axi_arprot, s_axi_wstrb and bits 1:0 of both AXI addresses
+  are never read, so they have no arc. The run fails if one of them gains a
+  path.
+
+.. include:: integration_ports.rst
+
+The port budgets that the block was closed against count from the mean clock
+arrival at its port registers (Delaware-TSC plan, section Budgets), so they do
+not compare directly with the pin figures above.
