@@ -99,7 +99,7 @@ $(PNR)/5_stitch.odb $(PNR)/5_stitch.def $(PNR)/5_stitch.v $(PNR)/5_chains.txt &:
 	OUT_NETLIST=$(PNR)/5_stitch.v OUT_CHAINS=$(PNR)/5_chains.txt \
 	    $(call layout,flow/scan_stitch.tcl,$(LOGS)/5_stitch.log)
 
-$(STAMPS)/detail_place: $(PNR)/5_stitch.def $(STAGE_OPEN) flow/detail_place.tcl FORCE
+$(STAMPS)/detail_place: $(PNR)/5_stitch.def $(STAGE_OPEN) flow/spares.tcl flow/detail_place.tcl FORCE
 	$(call stamp)
 $(PNR)/6_place.odb $(PNR)/6_place.def $(REPORTS)/place_summary.rpt &: $(STAMPS)/detail_place | $(PNR)/5_stitch.odb
 	IN_DB=$(PNR)/5_stitch.odb OUT_DB=$(PNR)/6_place.odb OUT_DEF=$(PNR)/6_place.def REPORT_DIR=$(REPORTS) \
@@ -269,14 +269,14 @@ $(STAMPS)/check_stitch: $(PNR)/5_stitch.def scripts/check_floorplan.tcl $(SETTIN
 	$(call stamp)
 $(BUILD)/ci/floorplan_stitch.pass: $(STAMPS)/check_stitch
 	@mkdir -p $(@D) $(LOGS)
-	DEF=$(PNR)/5_stitch.def openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_stitch.log
+	DEF=$(PNR)/5_stitch.def SPARES=none openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_stitch.log
 	touch $@
 
 $(STAMPS)/check_place: $(PNR)/6_place.def scripts/check_floorplan.tcl $(SETTINGS) FORCE
 	$(call stamp)
 $(BUILD)/ci/floorplan.pass: $(STAMPS)/check_place
 	@mkdir -p $(@D) $(LOGS)
-	DEF=$(PNR)/6_place.def openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+	DEF=$(PNR)/6_place.def SPARES=placed openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 	touch $@
 
 # EQUIVALENCE
@@ -320,8 +320,10 @@ include ci.mk
 
 # SIGN-OFF
 # One whole run of the sign-off command on the final layout, then the
-# project's own checks of what it does not measure.
+# project's own checks of what it does not measure. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: final views
-	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN_TOP) -j 8
+	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN_TOP) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks

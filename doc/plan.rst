@@ -476,6 +476,18 @@ changes made after the freeze, which remove cells, start a little under 53%
 
 Macro area is 7 x 784.48 x 118.78 um plus 596.48 x 118.78 um, 0.723 mm2.
 
+Spare cells for metal-only changes are placed after global placement and
+legalized with the other cells. A group holds two NAND2, two NOR2, two
+inverters, a BUF2, a MUX2, an AOI21 and one reset flop, with every input on a
+tie-low cell and every output open. Groups stand on a grid of about 190 um
+over both bands, in 13 columns with three rows in the datapath band and one in
+the control band, and are named spare_BAND_ROW_COLUMN_KIND_N. Gates and ties
+are dont_touch. The flops are left free so that the clock tree builder reaches
+them, and each is held in reset on the root of clk_core, or of clk_cfg under
+the north gap. In run spares-1 the floorplan check on the final layout counted
+676 spare cells in 52 groups (39 in the datapath band, 13 in the control band),
+156 of them tie cells, taking 7,642 um2 or 0.84% of the standard-cell area.
+
 Budgets
 -------
 

@@ -1,4 +1,6 @@
 source flow/open_stage.tcl
+source flow/spares.tcl
+
 # LEGALIZE
 detailed_placement
 estimate_parasitics -placement

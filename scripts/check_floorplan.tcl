@@ -4,9 +4,17 @@ read_lef $stdcell_lef
 foreach master $macro_masters {
     read_lef $platform_dir/lef/$master.lef
 }
-read_def $::env(DEF)
+if {[catch {read_def $::env(DEF)} message]} {
+    puts "FAIL layout not read: $message"
+    exit 1
+}
 set block [ord::get_db_block]
 set failures {}
+
+# Spares come in with detailed placement, so the stitched layout has none.
+if {![info exists ::env(SPARES)] || $::env(SPARES) ni {placed none}} {
+    error "SPARES must be placed or none"
+}
 
 proc fail {text} {
     lappend ::failures $text
@@ -39,10 +47,12 @@ set aspect [expr {double([$die dx]) / [$die dy]}]
 if {abs($aspect - 2.0) > 0.01} {
     fail [format "die is %.1f x %.1f um, not 2:1 west to east" [microns [$die dx]] [microns [$die dy]]]
 }
+# Fill, decap, tap and end cells are left out by their LEF class.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(CORE_SPACER|CORE_WELLTAP|ENDCAP)} [$master getType]]} continue
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -208,14 +218,31 @@ foreach bterm [$block getBTerms] {
 }
 
 # SIGNAL WIRES
+# A via counts by its upper layer.
+set decoder [odb::dbWireDecoder]
+set routed_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    foreach layer [[$net getWire] getLayers] {
-        if {![regexp {^Metal[1-5]$} [$layer getName]]} {
-            fail "net [$net getName] is routed on [$layer getName]"
+    incr routed_nets
+    set layers {}
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+            lappend layers [[[$decoder getTechVia] getTopLayer] getName]
+        } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+            lappend layers [[[$decoder getVia] getTopLayer] getName]
+        } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+            $odb::dbWireDecoder_VWIRE]} {
+            lappend layers [[$decoder getLayer] getName]
+        }
+    }
+    foreach layer [lsort -unique $layers] {
+        if {![regexp {^Metal[1-5]$} $layer]} {
+            fail "net [$net getName] is routed on $layer"
         }
     }
 }
+puts "Routed signal nets: $routed_nets"
 
 # SCAN CHAINS
 proc clock_root {inst} {
@@ -318,7 +345,7 @@ for {set index 0} {$index < 8} {incr index} {
 set plain {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![regexp {^sg13g2_s?df} [$master getName]]} continue
+    if {![regexp {^sg13g2_s?df} [$master getName]] || [string match spare* [$inst getName]]} continue
     if {[$master getName] in $scan_masters} {
         if {![dict exists $on_chain [$inst getName]]} {
             fail "scan flop [$inst getName] is on no chain"
@@ -329,6 +356,139 @@ foreach inst [$block getInsts] {
 }
 if {[llength $plain] != 2 || [llength [lsearch -all -regexp $plain $scan_exclude]] != 2} {
     fail "flops off the chains are [join $plain {, }], not the first stages of the two synchronizers"
+}
+
+# SPARES
+# Every group of spares holds the same cells, so a group that differs has
+# lost or gained one. Each band holds every kind.
+set spare_kinds {
+    nand2 {^sg13g2_nand2_}
+    nor2  {^sg13g2_nor2_}
+    inv   {^sg13g2_inv_}
+    buf   {^sg13g2_buf_}
+    mux2  {^sg13g2_mux2_}
+    aoi21 {^sg13g2_a21oi_}
+    flop  {^sg13g2_dfrbpq?_}
+    tie   {^sg13g2_tie(lo|hi)$}
+}
+set spare_share_range {0.5 1.0}
+
+proc kind_of {inst} {
+    foreach {kind pattern} $::spare_kinds {
+        if {[regexp $pattern [[$inst getMaster] getName]]} {
+            return $kind
+        }
+    }
+    return ""
+}
+
+set spares [lmap inst [$block getInsts] {
+    expr {[string match spare* [$inst getName]] ? $inst : [continue]}
+}]
+if {$::env(SPARES) eq "none"} {
+    if {[llength $spares]} {
+        fail "[llength $spares] spares are placed before detailed placement"
+    }
+} else {
+    set bands [list \
+        datapath [list $band_low $band_high] \
+        control [list [expr {[[[dict get $macros u_stat0] getBBox] yMax] + $halo}] [expr {[[[dict get $macros u_stat2] getBBox] yMin] - $halo}]]]
+    set groups [dict create]
+    set kind_count [dict create]
+    set band_kinds [dict create datapath {} control {}]
+    set spare_area 0.0
+    foreach inst $spares {
+        set name [$inst getName]
+        set master [$inst getMaster]
+        set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        set kind [kind_of $inst]
+        if {$kind eq ""} {
+            fail "spare $name is a [$master getName], which is no spare kind"
+            continue
+        }
+        dict incr kind_count $kind
+        if {![regexp {^(spare_[a-z]+_[0-9]+_[0-9]+)_} $name -> group]} {
+            fail "spare $name belongs to no group"
+            continue
+        }
+        dict lappend groups $group $kind
+
+        set box [$inst getBBox]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        set band ""
+        dict for {candidate range} $bands {
+            if {[lindex $range 0] <= $centre && $centre <= [lindex $range 1]} {
+                set band $candidate
+            }
+        }
+        if {$band eq ""} {
+            fail [format "spare %s at y %.2f um lies in neither band" $name [microns $centre]]
+        } else {
+            dict lappend band_kinds $band $kind
+        }
+
+        # Ties drive spare inputs only. Other spares have every input on a
+        # tie cell, the flop's clock on a functional tree, and no load.
+        foreach iterm [$inst getITerms] {
+            set pin $name/[[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal]} {
+                if {$net eq "NULL"} continue
+                foreach other [$net getITerms] {
+                    if {$other eq $iterm} continue
+                    if {$kind ne "tie" || ![string match spare* [[$other getInst] getName]]} {
+                        fail "spare output $pin drives [[$other getInst] getName]/[[$other getMTerm] getName]"
+                    }
+                }
+                if {[llength [$net getBTerms]]} {
+                    fail "spare output $pin drives a port"
+                }
+            } elseif {[$iterm isInputSignal]} {
+                if {$net eq "NULL"} {
+                    fail "spare input $pin is open"
+                } elseif {$kind eq "flop" && [[$iterm getMTerm] getName] eq "CLK"} {
+                    if {[clock_root $inst] ni {clk_core clk_cfg}} {
+                        fail "spare flop $name is clocked from '[clock_root $inst]'"
+                    }
+                } else {
+                    set driver [$net getFirstOutput]
+                    if {$driver eq "NULL" || [kind_of [$driver getInst]] ne "tie"} {
+                        fail "spare input $pin is not tied"
+                    }
+                }
+            }
+        }
+    }
+
+    set shapes [dict create]
+    dict for {group kinds} $groups {
+        dict lappend shapes [lsort $kinds] $group
+    }
+    set usual [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+        [concat {*}[lmap {kinds members} $shapes {list $kinds [llength $members]}]]] 0]
+    dict for {kinds members} $shapes {
+        if {$kinds ne $usual} {
+            foreach group $members {
+                fail "spare group $group holds [join $kinds {, }], unlike the others"
+            }
+        }
+    }
+    foreach {kind pattern} $spare_kinds {
+        dict for {band kinds} $band_kinds {
+            if {$kind ni $kinds} {
+                fail "no spare $kind in the $band band"
+            }
+        }
+    }
+
+    set share [expr {100 * $spare_area / $cell_area}]
+    puts [format "Spares: %d cells in %d groups (%d in the datapath band, %d in the control band), %s, %.0f um2, %.2f%% of standard-cell area" \
+        [llength $spares] [dict size $groups] [llength [dict get $band_kinds datapath]] [llength [dict get $band_kinds control]] \
+        [join [lmap {kind count} $kind_count {string cat "$kind $count"}] {, }] $spare_area $share]
+    lassign $spare_share_range low high
+    if {$share < $low || $share > $high} {
+        fail [format "spares take %.2f%% of standard-cell area, outside %.1f%% to %.1f%%" $share $low $high]
+    }
 }
 
 # VERDICT

@@ -23,17 +23,18 @@ AREA_LIMITS := HOLD_SHARE_LIMIT_PCT=8 ASPECT_TOLERANCE=0.01
 CHECK_MODES := func shift
 CHECK_CORNERS := slow typ fast
 
-.PHONY: checks check-scan-stitch check-scan check-four-state check-clocks-cts check-clocks check-area check-bad-inputs
+.PHONY: checks check-scan-stitch check-scan check-four-state check-clocks-cts check-clocks check-area check-floorplan-final check-bad-inputs
 
-checks: check-scan check-four-state check-clocks check-area
+checks: check-scan check-four-state check-clocks check-area check-floorplan-final
 check-scan-stitch: $(CHECKS)/scan_shift_stitch.pass
 check-scan: $(CHECKS)/scan_shift_final.pass
 check-four-state: $(CHECKS)/four_state.pass
 check-clocks-cts: $(CHECKS)/clocks_cts.pass
 check-clocks: $(CHECKS)/clocks_final.pass
 check-area: $(CHECKS)/area_final.pass
+check-floorplan-final: $(CHECKS)/floorplan_final.pass
 check-bad-inputs: $(CHECKS)/bad/scan_shift.pass $(CHECKS)/bad/four_state.pass \
-    $(CHECKS)/bad/clocks.pass $(CHECKS)/bad/area.pass
+    $(CHECKS)/bad/clocks.pass $(CHECKS)/bad/area.pass $(CHECKS)/bad/floorplan_spare.pass $(CHECKS)/bad/floorplan_unread.pass
 
 # SCAN SHIFT
 # Each chain is flushed with zeros, then carries its own pattern, which must
@@ -96,6 +97,17 @@ $(CHECKS)/area_final.pass: $(FINAL_DEF) $(REPORTS)/floorplan.rpt scripts/check_a
 	grep -q '^Area check .*: pass' $(CHECK_LOGS)/area_final.log
 	touch $@
 
+# FLOORPLAN ON THE FINAL LAYOUT
+FLOORPLAN_CHECK_INPUTS := scripts/check_floorplan.tcl $(SETTINGS)
+check_floorplan = DEF=$(1) SPARES=placed openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(2)
+
+$(CHECKS)/floorplan_final.pass: $(FINAL_DEF) $(FLOORPLAN_CHECK_INPUTS)
+	@mkdir -p $(@D) $(CHECK_LOGS)
+	rm -f $@
+	$(call check_floorplan,$(FINAL_DEF),$(CHECK_LOGS)/floorplan_final.log)
+	grep -q '^check_floorplan: pass' $(CHECK_LOGS)/floorplan_final.log
+	touch $@
+
 # BAD INPUTS
 # Each check runs once on an input that it must reject, and passes here only
 # when it fails with its own failure message.
@@ -145,4 +157,27 @@ $(CHECKS)/bad/area.pass: $(FINAL_DEF) $(REPORTS)/floorplan.rpt scripts/check_are
 	    echo "area check passed a hold share limit of 0%"; exit 1; \
 	fi
 	grep -q 'FAIL hold buffers take' $(CHECK_LOGS)/bad_area.log
+	touch $@
+
+# One spare NAND2 taken out of the final layout
+$(CHECKS)/bad/floorplan_spare.pass: $(FINAL_DEF) tests/cases/spare_removed.awk $(FLOORPLAN_CHECK_INPUTS)
+	@mkdir -p $(@D) $(CHECK_LOGS)
+	rm -f $@
+	awk -f tests/cases/spare_removed.awk $< > $(@D)/spare_removed.def
+	if $(call check_floorplan,$(@D)/spare_removed.def,$(CHECK_LOGS)/bad_floorplan_spare.log); then \
+	    echo "floorplan check passed a layout without one spare"; exit 1; \
+	fi
+	grep -q 'FAIL spare group spare_.* unlike the others' $(CHECK_LOGS)/bad_floorplan_spare.log
+	grep -q '^check_floorplan: [0-9]* failures' $(CHECK_LOGS)/bad_floorplan_spare.log
+	touch $@
+
+# The final layout cut off halfway
+$(CHECKS)/bad/floorplan_unread.pass: $(FINAL_DEF) $(FLOORPLAN_CHECK_INPUTS)
+	@mkdir -p $(@D) $(CHECK_LOGS)
+	rm -f $@
+	head -c $$(($$(stat -c %s $<) / 2)) $< > $(@D)/truncated.def
+	if $(call check_floorplan,$(@D)/truncated.def,$(CHECK_LOGS)/bad_floorplan_unread.log); then \
+	    echo "floorplan check passed a truncated layout"; exit 1; \
+	fi
+	grep -q '^FAIL layout not read' $(CHECK_LOGS)/bad_floorplan_unread.log
 	touch $@
