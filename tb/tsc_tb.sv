@@ -1045,11 +1045,18 @@ module tsc_tb;
     return s;
   endfunction
 
+  // Only h1 to h_J are stored, and the fields of the other taps read 0
+  function automatic logic [63:0] tap_mask();
+    return taps_j >= 4 ? '1 : (64'h1 << (16 * taps_j)) - 64'h1;
+  endfunction
+
   function automatic void cfg_model_write(input logic [15:0] addr, input logic [31:0] data);
+    logic [63:0] mask;
+    mask = tap_mask();
     case (addr & 16'hFFFC)
       A_CTRL: staged_ctrl = data & 32'h1FF;
-      A_TAP_A: staged_tap_a = data;
-      A_TAP_B: staged_tap_b = data;
+      A_TAP_A: staged_tap_a = data & mask[31:0];
+      A_TAP_B: staged_tap_b = data & mask[63:32];
       A_APPLY: begin
         applied = staged_settings();
         push_event(EV_APPLY, last_write_cycle, applied, 4'h0);
@@ -1118,6 +1125,13 @@ module tsc_tb;
 
   task automatic check_status(input logic [31:0] mask);
     reg_expect(A_STATUS, status_expected(), mask);
+  endtask
+
+  task automatic expect_taps(input logic [31:0] tap_a, input logic [31:0] tap_b);
+    logic [63:0] taps;
+    taps = {tap_b, tap_a} & tap_mask();
+    reg_expect(A_TAP_A, taps[31:0], '1);
+    reg_expect(A_TAP_B, taps[63:32], '1);
   endtask
 
   // MEMORY WINDOWS
@@ -1862,6 +1876,7 @@ module tsc_tb;
     logic done;
     logic [15:0] unlisted [8];
     logic [63:0] word;
+    logic [63:0] absent;
     int b;
     int e;
     reset_all(3);
@@ -1886,7 +1901,7 @@ module tsc_tb;
     reg_write(A_TAP_A + 16'd3, 32'hA5A5_5A5A);
     reg_expect(A_TAP_A, 32'hA5A5_5A5A, '1);
     reg_write(A_TAP_B + 16'd1, 32'h0123_FEDC);
-    reg_expect(A_TAP_B + 16'd2, 32'h0123_FEDC, '1);
+    reg_expect(A_TAP_B + 16'd2, 32'h0123_FEDC & 32'(tap_mask() >> 32), '1);
     reg_expect(A_APPLY, 32'h0, '1);
 
     axi_write(A_ID, 32'hFFFF_FFFF, resp, done);
@@ -1906,8 +1921,24 @@ module tsc_tb;
       expect_slverr_write(unlisted[i], 32'hFFFF_FFFF);
     end
     reg_expect(A_CTRL, 32'h1A5, '1);
-    reg_expect(A_TAP_A, 32'hA5A5_5A5A, '1);
-    reg_expect(A_TAP_B, 32'h0123_FEDC, '1);
+    expect_taps(32'hA5A5_5A5A, 32'h0123_FEDC);
+    check_status(32'hFFF);
+
+    // Fields of taps above h_J read 0 before and after APPLY
+    absent = ~tap_mask();
+    reg_write(A_CTRL, 32'h0);
+    reg_write(A_TAP_A, 32'h0);
+    reg_write(A_TAP_B, absent[63:32]);
+    expect_taps(32'h0, 32'h0);
+    reg_write(A_APPLY, 32'h1);
+    check_status(32'hFFF);
+    expect_taps(32'h0, 32'h0);
+    reg_write(A_TAP_A, 32'h6E5D_1C2B);
+    reg_write(A_TAP_B, 32'h3F4E_7D8C);
+    expect_taps(32'h6E5D_1C2B, 32'h3F4E_7D8C);
+    reg_write(A_APPLY, 32'h1);
+    expect_taps(32'h6E5D_1C2B, 32'h3F4E_7D8C);
+    wait_core(150);
     check_status(32'hFFF);
 
     for (int a = 0; a < 256; a++) begin
@@ -1940,8 +1971,8 @@ module tsc_tb;
 
     axi_jitter = 1'b0;
     fork
-      reg_write(A_TAP_B, 32'h0BAD_F00D);
-      reg_expect(A_TAP_B, 32'h0BAD_F00D, '1);
+      reg_write(A_TAP_A, 32'h0BAD_F00D);
+      reg_expect(A_TAP_A, 32'h0BAD_F00D, '1);
     join
     coef_half(1'b0, 8'd20, 0, 32'h0101_0202, OKAY);
     fork
@@ -1954,7 +1985,7 @@ module tsc_tb;
       end
     join
     axi_jitter = 1'b1;
-    reg_write(A_TAP_B, taps[63:32]);
+    reg_write(A_TAP_A, taps[31:0]);
 
     stream_start(1);
     wait_core(CTL_LAG + 10);
@@ -2108,8 +2139,16 @@ module tsc_tb;
     stream_valid_cycles(1, 1024 + 500, 1'b0);
     wait_core(100);
     check_status(32'h7FF);
-    stream_valid_cycles(1, 300, 1'b0);
+
+    // An APPLY that changes only fields of taps above h_J changes no applied setting, so no idle boundary
+    // cuts the block short
+    reg_write(A_TAP_B, 32'(~tap_mask() >> 32) | taps[63:32]);
+    reg_write(A_APPLY, 32'h1);
+    wait_core(100);
+    check_status(32'h7FF);
+    stream_valid_cycles(1, 524 + 300, 1'b0);
     wait_core(60);
+    reg_expect(A_BLOCKS, 32'(est_blocks), 32'hFFFF);
 
     write_settings(2, 1, 0, 0, taps2);
     wait_core(150);
