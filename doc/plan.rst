@@ -299,7 +299,7 @@ A write-back is pending from the last sample of its block, not from the arrival
 of its step, which comes 18 cycles later. After a bank swap the block's bank is
 already the shadow bank by then, and AXI writes to it are held from the block
 end until the write-back has landed. A block whose step is dropped (an excluded
-block) releases the hold after 63 cycles.
+block) releases the hold 64 cycles after the block's last sample.
 
 Clocks
 ------
