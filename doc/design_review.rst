@@ -124,3 +124,51 @@ Second review
      - medium
      - tsc_axi keeps an applied copy that only APPLY updates; the core takes it on apply and after its reset
      - test=core_reset
+
+Review of the frozen RTL
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - R3-1
+     - A high-half AXI write to the bank just swapped out, issued from 4 cycles before to 12 cycles after a block end, returns OKAY and is then overwritten by the LMS write-back of that block, whose step arrives 18 cycles after the block's last sample. No listed bench run wrote that early
+     - high
+     - The coefficient controller marks the write-back pending from the block end and holds AXI writes to its bank until it has landed
+     - test=early_writes
+   * - R3-2
+     - At TAPS = 5 the tap registers hold h3 and h4 in four copies (staging, applied, core and committed), 128 flops that the FIR never reads
+     - low
+     - Only h1 to h\ :sub:`J` are stored; the other fields read as zero and ignore writes
+     - test=axi (TAP_A and TAP_B read-back)
+   * - R3-3
+     - The layout carries no spare cells, so a logic fix after tape-out needs a base-layer change
+     - medium
+     - 52 spare groups over the datapath and control bands, placed after stitching with inputs tied and outputs open
+     - make checks (floorplan check on the final layout)
+   * - R3-4
+     - The layout picture shows mostly the supply grid; macros and placement cannot be read
+     - low
+     - The picture hides the supply nets and fill and labels each memory by its instance name; a routed picture is kept with the run record
+     - doc/layout.png, runs/release-1.0.png
+   * - R3-5
+     - The run records give slacks but not the paths behind them
+     - low
+     - scripts/path_lines.py prints the worst setup, hold and crossing paths from the sign-off reports into the record
+     - runs/release-1.0.rst
+   * - R3-6
+     - The README gives figures from different runs under one heading (about 55,000 placed cells against 58,246 in the run record)
+     - low
+     - Every README figure is taken from the release run that it names
+     - README, runs/release-1.0.rst
+   * - R3-7
+     - The floorplan check stops on the routed DEF, because it counts fill cells and fails on its own layer query, so the final layout was never held to the floorplan targets
+     - medium
+     - Fill, decap, tap and end cells are skipped by their LEF class, wires are read through the decoder, and the check runs on the final layout in make checks; two bad inputs show it failing
+     - make checks, make check-bad-inputs
