@@ -443,9 +443,37 @@ Floorplan
 
 The die is a 2:1 rectangle, long west to east. Its core was sized at the RTL
 freeze so that standard cells after scan insertion plus the macros fill 53% of
-it, which gave 2,479.68 x 1,239.84 um. That outline is kept, so the two RTL
-changes made after the freeze, which remove cells, start a little under 53%
-(the floorplan report gives the figure of each run).
+it. The core margins are 16.8 um (35 sites) on the west and east and 18.9 um
+(five rows) on the north and south. They are whole numbers of sites, tracks and
+rows, so that rows and routing tracks start in step at the core corner. They
+keep every cell and macro at least 16.8 um inside the die edge, so that no
+well or metal spacing rule reaches across to a neighbouring block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+   * - Standard cells of the frozen RTL after synthesis (run place-1)
+     - 735,277 um2
+   * - The same with each flop that scan insertion swaps counted at its scan twin's size
+     - 833,755 um2
+   * - Macros, 7 x 784.48 x 118.78 um plus 596.48 x 118.78 um
+     - 723,114 um2
+   * - Core area for 53%
+     - 2,937,489 um2
+   * - Die height H from (2H - 33.6) x (H - 37.8) = core area
+     - 1,239.26 um
+   * - Core height rounded to whole rows (318 of 3.78 um)
+     - 1,202.04 um
+   * - Die
+     - 2,479.68 x 1,239.84 um
+   * - Core and its utilization
+     - 2,446.08 x 1,202.04 um, 52.9%
+
+That outline is kept. The two RTL changes made after the freeze remove cells,
+so later runs start a little under 53% (closure-1 under Results in the Budgets
+section).
 
 .. code-block:: text
 
@@ -474,7 +502,113 @@ changes made after the freeze, which remove cells, start a little under 53%
   vertical and TopMetal2 horizontal straps, and Metal5 straps across each
   macro's Metal4 supply pins. The supply pins are the TopMetal2 straps.
 
-Macro area is 7 x 784.48 x 118.78 um plus 596.48 x 118.78 um, 0.723 mm2.
+Macro rows and bands
+~~~~~~~~~~~~~~~~~~~~
+
+The core height is shared out as below, from south to north. The heights are
+those of run closure-1, whose floorplan report gives the datapath band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Height (um)
+     - Set by
+   * - u_snap_raw and u_snap_cor
+     - 118.78
+     - Macro height
+   * - Halo
+     - 20.00
+     - macro_halo
+   * - Datapath band
+     - 503.88
+     - The height that is left
+   * - Halo
+     - 20.00
+     - macro_halo
+   * - Spine (u_coef_a and u_coef_b, u_stat0 and u_stat1)
+     - 242.36
+     - Two macro heights and macro_spacing
+   * - Halo
+     - 20.00
+     - macro_halo
+   * - Control band
+     - 136.06
+     - control_band (135 um), moved by the snap of the macro rows to the row grid
+   * - Halo
+     - 20.00
+     - macro_halo
+   * - u_stat2 and u_stat3
+     - 118.78
+     - Macro height
+   * - Above the north row
+     - 2.18
+     - Row grid
+   * - Core
+     - 1,202.04
+     -
+
+The control band holds the AXI port logic of tsc_axi under the north gap, where
+its pins are, the request and response registers of tsc_bridge, and the
+statistics logic. The pin edges of all four statistics banks face it, and each
+bank has 139 signal pins (A_DIN and A_DOUT of 64 bits, A_ADDR of 8, A_MEN,
+A_WEN and A_REN). The band's 136 um give 324 tracks on each of Metal3 and
+Metal5, or about 440 after the router's derating (0.5 on Metal3, 0.15 on
+Metal5). Even if all 278 signals of u_stat2 and u_stat3 ran past one point of
+the band, they would take under two thirds of these tracks. Run closure-1 found
+its global-routing hot spots in this band under the east end of u_stat2, every
+one with tracks left.
+
+The datapath band takes the rest of the height, for the four lanes from trim
+to output, tsc_coef under the spine and the snapshot capture. Read once from
+the closure-1 layout (no project script repeats it), the control band with the
+north gap holds 219,000 um2 of cells, 48.6% of its
+area, and the datapath band with the south gap 665,000 um2, 48.4% of its area.
+Both stay well under the global placement density of 62%. In that run the
+placer put most registers of tsc_estimator in the control band and the east
+spine end, and the memory-window write data and most tap registers south of
+the spine.
+
+The north gap (877.12 um) is the core width less two 256x64 macros. It holds
+the 126 north pins (AXI, temp_bin, clk_cfg and rst_cfg_n) on Metal2, on average
+6.8 um apart once 10 um is kept clear next to each macro, and the AXI port
+logic beside them. The south gap (1,065.12 um) is the core width less a 256x64
+and a 256x48 macro. It holds the 19 scan pins with clk_scan and the split of
+clk_scan into its two branches, and datapath cells spread into it. The sample
+pins use 483.88 um of each side edge level with the datapath band (the band
+less 10 um at each end), 51 on the west and 57 on the east, on Metal3.
+
+Channels and halos
+~~~~~~~~~~~~~~~~~~
+
+Every macro has a halo of 20 um (macro_halo) in which no rows are made. A
+256x64 macro has 346 signal pins along its pin edge, all on Metal2 and at least
+0.51 um apart, which is about one pin per Metal2 track (0.48 um). The halo is
+47 Metal3 tracks deep, so the pin wires leave straight on Metal2 and spread on
+Metal3 before they reach the first row, clear of cell pins and rails.
+
+The spine macros stand 4.8 um apart in both directions (macro_spacing). The
+memories bring their wells and Metal2 within 0.05 um of their edges, and where
+they abutted, the DRC of the first whole sign-off (on run route-2) failed on
+NW.b1 (1.8 um between N-wells of different nets), NBL.c (3.2 um between buried
+n-layers), NBL.d (2.2 um between buried n-layer and N-well) and M2.b (0.21 um),
+as run route-3 records. 4.8 um is ten sites. It clears the widest of these
+rules, NBL.c, by 1.6 um and keeps the east macros on the site grid. Both gaps
+are obstructed on Metal1 to Metal4 like the memories themselves, because in run
+route-3a the global router pulled north-south nets into the open 4.8 um
+channel, detoured the rest around the spine and left setup at -3.279 ns.
+
+North-south traffic between the bands therefore passes the spine at its two
+ends, on Metal2 and Metal4, since Metal5 is the only signal layer free over a
+macro and runs west to east. Each end is 436.16 um wide, which is what the
+core width leaves beside the 1,573.76 um spine when it is centred. That gives
+908 tracks on each of Metal2 and Metal4, or about 1,090 after derating (0.65
+on Metal2, 0.15 on Metal4). Both ends together offer about 2,180 tracks
+against the 336 signal nets that join cells north and south of the spine,
+counted once on the closure-1 layout.
+
+Spares
+~~~~~~
 
 Spare cells for metal-only changes are placed after global placement and
 legalized with the other cells. A group holds two NAND2, two NOR2, two
@@ -484,7 +618,7 @@ over both bands, in 13 columns with three rows in the datapath band and one in
 the control band, and are named spare_BAND_ROW_COLUMN_KIND_N. Gates and ties
 are dont_touch. The flops are left free so that the clock tree builder reaches
 them, and each is held in reset on the root of clk_core, or of clk_cfg under
-the north gap. In run spares-1 the floorplan check on the final layout counted
+the north gap. In run closure-1 the floorplan check on the final layout counted
 676 spare cells in 52 groups (39 in the datapath band, 13 in the control band),
 156 of them tie cells, taking 7,642 um2 or 0.84% of the standard-cell area.
 
@@ -516,8 +650,110 @@ fast.
    * - Scan ports
      - 20 ns of the 40 ns clk_scan each way
 
-- Clock trees: insertion at most 2.7 ns and skew at most 0.6 ns in each domain,
-  macro clock pins included, at every corner and in both modes.
-- Hold-fix cells: under 8% of standard-cell area.
-- Static IR drop: the specification's limit is 3% on each rail. The block is
-  designed for 1.5%, so that the chip grid above it keeps the rest.
+Clock trees must keep insertion at most 2.7 ns and skew at most 0.6 ns in
+each domain, macro clock pins included, at every corner and in both modes.
+
+Hold-fix cells must stay under 8% of the standard-cell area. Most of them sit
+on three kinds of path, with the hold needs given in the table above:
+
+- Macro write pins. One delay cell a bit (sg13g2_dlygate4sd3_1, 16.3 um2, 0.6
+  to 0.7 ns at slow) for the 496 A_DIN and 64 A_ADDR bits of the eight macros
+  is about 560 cells and 9,100 um2, or 1.0% of the standard-cell area.
+- AXI outputs. At about 0.3 ns a delay cell at fast, each of the 41 outputs
+  needs about three, so about 120 cells and 2,000 um2 (0.2%).
+- cor_* outputs. One small cell on each of the 57 outputs is about 0.1%.
+
+Short register-to-register paths at fast (the tap-window shifts between lanes,
+the crossings between the two trees and back-to-back scan flops in shift) add a
+little, so the estimate is about 1.5%, before the 0.1 ns margin that hold
+repair keeps. The first review put the macro write pins alone at two delay cells
+a bit, about 2,230 cells (6.8%), or 9.7% with the byte masks driven (DR-6 in
+doc/design_review.rst). Tying A_BM high and tapping the macro clock pins ahead
+of their registers bring that down to about one cell a bit. Run route-3b
+measured 2.11% (1,568 cells, 19,387 um2) and run closure-1 2.17% (1,570 cells,
+19,828 um2).
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification's limit is 3% on each rail. The block is designed for 1.5%
+(18 mV at 1.2 V), so that the chip grid above it keeps the rest. Run signoff-1
+measured 59.2 mW on the workload, about 50 mA at 1.2 V. The hand estimate below
+puts all of it through the standard-cell rails, spread evenly over the core
+outside the macros. Sheet and via resistances are those of the kit's
+technology LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of each rail
+     - Size
+     - Resistance
+     - Current
+     - Drop
+   * - TopMetal2 straps (the supply pins)
+     - 16, 2.2 um wide at 75.6 um pitch, 2,446 um long
+     - 0.0145 ohm/sq, 16.1 ohm a strap
+     - 3.1 mA a strap, fed at both ends only
+     - 6.3 mV
+   * - TopVia2 at each TopMetal1 crossing
+     - One 0.9 um cut
+     - 2.2 ohm
+     - 98 uA
+     - 0.2 mV
+   * - TopMetal1 straps between TopMetal2 straps
+     - 32 or 33, 2.2 um wide at 75.6 um pitch
+     - 0.021 ohm/sq, 0.72 ohm a segment
+     - 98 uA a segment
+     - under 0.01 mV
+   * - Via stack from Metal1 to TopMetal1
+     - Five cuts on Via1 to Via4, two on TopVia1
+     - 18 ohm
+     - 6.5 uA
+     - 0.1 mV
+   * - Metal1 rails between stacks
+     - 0.44 um wide, 75.6 um
+     - 0.135 ohm/sq, 23 ohm
+     - 6.5 uA
+     - under 0.02 mV
+   * - Total
+     -
+     -
+     -
+     - 6.7 mV (0.56%)
+
+A strap that carries a current I spread evenly along its resistance R and is
+fed at both ends drops I R / 8 at its middle. The TopMetal2 term dominates,
+and it grows with pitch over width, so the straps could stand nearly three
+times as far apart before the estimate reached 1.5%. Where the chip grid feeds
+the straps along their length, that term vanishes and about 0.4 mV remains.
+The straps are 2.2 um wide, just above the minimum width of both top layers
+(1.64 um on TopMetal1, 2.0 um on TopMetal2). A denser grid would cost signal
+tracks, because each TopMetal1 strap drops a via stack through Metal2 to Metal5
+onto every rail, about five Metal2 tracks wide. Run signoff-1, fed at all 16
+TopMetal2 pin shapes of each rail, measured 1.36 mV (0.11%) on the worst rail,
+between the two cases.
+
+Results
+~~~~~~~
+
+The layout of run closure-1 ended with the figures below, from its floorplan
+and final reports, its area check and the floorplan check on its final layout.
+The static IR drop and the power of the released layout are recorded in run
+release-1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - closure-1
+   * - Utilization at the floorplan (819,570 um2 of cells after scan and the macros over the core)
+     - 52.5%
+   * - Utilization of the final layout
+     - 55.6%
+   * - Standard-cell area
+     - 912,529 um2
+   * - Hold-fix cells
+     - 1,570 cells, 19,828 um2, 2.17%
+   * - Spare cells
+     - 676 in 52 groups, 7,642 um2, 0.84%
