@@ -462,7 +462,7 @@ module tsc_tb;
     end
     if (accepted) begin
       ctl.ready_seen = 1'b1;
-      if (ctl.blk_active && ctl.idle >= IDLE_MIN - 1 && ctl.cur != ctl.committed.s && n > ctl.t_change + 1)
+      if (ctl.blk_active && ctl.idle >= IDLE_MIN && ctl.cur != ctl.committed.s && n > ctl.t_change + 1)
         setup_error($sformatf("stream resumes at %0d while an idle boundary may or may not have been inserted", n));
       if (!ctl.blk_active) begin
         do_boundary(n);
@@ -1032,6 +1032,7 @@ module tsc_tb;
     staged_tap_b = '0;
     applied = '0;
     holding_known = 1'b0;
+    stat_sat_model = 1'b0;
   endfunction
 
   function automatic settings_t staged_settings();
@@ -1564,11 +1565,12 @@ module tsc_tb;
     $display("INFO blocks %0d excluded %0d clean %0d lms steps %0d", est_blocks, excluded, clean, lms_steps);
     if (excluded == 0 || clean == 0 || lms_steps == 0) setup_error("gap pattern left no excluded or no clean block");
 
-    // A change pending across gaps of 13 cycles waits for the next block, since no idle boundary is due
+    // A change pending across gaps of 16 cycles waits for the next block, since an idle boundary needs a 17th
+    // invalid cycle
     taps2 = taps;
     taps2[15:0] = taps[15:0] + 16'd1100;
     burst_on = 90;
-    burst_off = 13;
+    burst_off = 16;
     stream_start(3);
     wait_core(400);
     write_settings(0, 1, 0, 0, taps2);
@@ -1648,6 +1650,13 @@ module tsc_tb;
     reg_write(A_CTRL, 32'h2 | (32'h1 << 3) | (32'd18 << 4));
     reg_write(A_TAP_A, 32'h1234_0567);
     core_reset_case(40, 1'b1);
+
+    // The reset has cut a capture, and a new request before the stream resumes is taken at its first block
+    reg_write(A_SNAP, 32'h1);
+    wait_core(CHANGE_WINDOW + 10);
+    stream_valid_cycles(1, 1024, 1'b0);
+    wait_snap_done(cycle + 200);
+    for (int w = 0; w < 256; w += 15) snap_check(w);
     core_reset_case(22, 1'b0);
     core_reset_case(70, 1'b0);
     stream_valid_cycles(1, 3 * 1024, 1'b1);
@@ -1740,6 +1749,31 @@ module tsc_tb;
     check_status(32'h7FF);
     stream_valid_cycles(1, 2 * 1024, 1'b0);
     wait_core(100);
+    reg_expect(A_BLOCKS, 32'(est_blocks), 32'hFFFF);
+
+    // SATURATION FLAG ACROSS A CFG RESET
+    // A common level near full scale saturates the y*y fields of the next block. The stream is stopped before
+    // rst_cfg_n falls, so that no statistics write meets the reset.
+    signal_dc = 1500.0;
+    reg_expect(A_STATUS, 32'h0, 32'h400);
+    stream_valid_cycles(1, 1024, 1'b0);
+    wait_core(EST_LAG + 60);
+    if (!stat_sat_model) setup_error("the full-scale block saturated no statistics field");
+    reg_expect(A_STATUS, 32'h400, 32'h400);
+    check_status(32'h7FF);
+    cfg_rst_req_n = 1'b0;
+    wait_core(10);
+    cfg_rst_req_n = 1'b1;
+    wait_core(20);
+    reg_expect(A_STATUS, 32'h0, 32'h400);
+    check_status(32'h7FF);
+
+    // The flag is set again by the next saturated block
+    stream_valid_cycles(1, 1024, 1'b0);
+    wait_core(EST_LAG + 60);
+    reg_expect(A_STATUS, 32'h400, 32'h400);
+    check_status(32'h7FF);
+    stats_check_all(0, est_blocks);
     reg_expect(A_BLOCKS, 32'(est_blocks), 32'hFFFF);
   endtask
 
@@ -2519,7 +2553,14 @@ module tsc_tb;
   task automatic test_early_writes();
     logic [63:0] taps;
     logic [63:0] taps2;
+    logic [7:0] addr;
+    logic [1:0] resp;
+    logic done;
     int b;
+    int e;
+    int start;
+    int answered;
+    int plain_write;
     int held_write;
     reset_all(8);
     read_id();
@@ -2535,12 +2576,55 @@ module tsc_tb;
     wait_core(150);
     check_status(32'h7FF);
     program_set(1'b0, 0, 8, 3, 5000, -9000, 17000, -30000);
+    coef_half(1'b0, coef_addr(0, 0, 0), 0, 32'h2468_ACE0, OKAY);
+    start = cycle;
+    coef_half(1'b0, coef_addr(0, 0, 0), 1, 32'h1357_9BDF, OKAY);
+    plain_write = cycle - start;
 
     stream_start(1);
     wait_core(CTL_LAG + 10);
     b = ctl.last_bnd;
     bank_turns('{-4, 0, 4}, taps2, b, held_write);
     $display("INFO high-half write took up to %0d cycles around a block end", held_write);
+
+    // EXCLUDED BLOCK WITH LMS_EN
+    // A gap of three cycles after the last sample of a bank B block excludes it, so no step arrives and only
+    // the 64-cycle hold delays the bank B write. The bank swap commits at the first valid cycle after the gap.
+    b += 1024;
+    addr = coef_addr(0, 8, 2);
+    wait_until(b + 300);
+    apply_ctrl(0, 1, taps2, 20);
+    wait_until(b + 900);
+    coef_half(1'b1, addr, 0, 32'h0100_5E07, OKAY);
+    e = b + 1023;
+    wait_until(e);
+    if (block_pos_now() != 0 || !ctl.committed.s.lms_en || ctl.committed.s.bank != 1'b1)
+      setup_error($sformatf("cycle %0d is not the last sample of a bank B block with lms_en", e));
+    gap_left = 3;
+    b = e + 4;
+    wait_until(e + 8);
+    axi_write(win_addr(W_COEF_A + 1, addr, 1), 32'h0A50_2207, resp, done);
+    answered = last_write_cycle - 1;
+    axi_checks++;
+    $display("INFO write of bank 1 after an excluded block answered %b %0d cycles after its last sample, %0d alone", resp,
+             answered - e, plain_write);
+    if (!done || resp !== OKAY) begin
+      fail($sformatf("write of bank 1 addr %h after an excluded block: response %b", addr, resp));
+    end else begin
+      if (answered - e < 64)
+        fail($sformatf("write of bank 1 answered %0d cycles after the last sample of its excluded block, inside the hold",
+                       answered - e));
+      if (answered - e > 64 + plain_write)
+        fail($sformatf("write of bank 1 answered %0d cycles after the last sample of its excluded block, %0d after the hold",
+                       answered - e, answered - e - 64));
+      dq_bank[dq_count] = 1'b1;
+      dq_addr[dq_count] = addr;
+      dq_word[dq_count] = {32'h0A50_2207, holding};
+      dq_count++;
+    end
+    coef_check(1'b1, addr, 1'b0);
+    wait_until(e + EST_LAG + 10);
+    if (stat_mem[0][(est_blocks - 1) & 255][63] !== 1'b1) setup_error($sformatf("block ending at %0d was not excluded", e));
 
     wait_until(b + 1024 + 100);
     stream_stop_at_block_end();
