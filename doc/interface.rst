@@ -378,6 +378,8 @@ the datapath or the estimator; it waits.
      - The loader waits until the write-back has landed, then reads the new word
    * - LMS write-back and AXI write to the same bank after a bank swap
      - The AXI write waits until every pending write-back to that bank has landed; the AXI word is written last and stays. A write-back is pending from the last sample of its block. When that block makes no LMS step (it is excluded), writes to its bank are held for 64 clk_core cycles after its last sample and then served
+   * - LMS write-back to one bank and AXI write to the other bank
+     - The AXI write is served as if no write-back were pending
    * - LMS write-back read-modify-write
      - Its read and write are back to back on the macro with nothing between them; only tau and sigma change
    * - Statistics write and AXI read of the same word
