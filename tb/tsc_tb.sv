@@ -2562,6 +2562,7 @@ module tsc_tb;
     int answered;
     int plain_write;
     int held_write;
+    int offsets [2];
     reset_all(8);
     read_id();
     taps = flat_taps();
@@ -2577,6 +2578,7 @@ module tsc_tb;
     check_status(32'h7FF);
     program_set(1'b0, 0, 8, 3, 5000, -9000, 17000, -30000);
     coef_half(1'b0, coef_addr(0, 0, 0), 0, 32'h2468_ACE0, OKAY);
+    cfg_tick();
     start = cycle;
     coef_half(1'b0, coef_addr(0, 0, 0), 1, 32'h1357_9BDF, OKAY);
     plain_write = cycle - start;
@@ -2586,6 +2588,43 @@ module tsc_tb;
     b = ctl.last_bnd;
     bank_turns('{-4, 0, 4}, taps2, b, held_write);
     $display("INFO high-half write took up to %0d cycles around a block end", held_write);
+
+    // SHADOW BANK WRITE DURING A WRITE-BACK
+    // Bank B stays active with lms_en for two more blocks, and after each block end a word of bank A is written,
+    // first while the step is awaited and then while the bank B write-back runs. The write starts on the same
+    // clk_cfg phase as the plain write above and must take no longer. Its address is that of a bank B word being
+    // written back, and it is read again after the write-back has landed.
+    offsets = '{4, 24};
+    for (int trial = 0; trial < 2; trial++) begin
+      b += 1024;
+      addr = coef_addr(0, 8, 3 - trial);
+      wait_until(b + 900);
+      coef_half(1'b0, addr, 0, 32'h0100_3E40 + 32'(trial), OKAY);
+      e = b + 1023;
+      wait_until(e);
+      if (block_pos_now() != 0 || !ctl.committed.s.lms_en || ctl.committed.s.bank != 1'b1 || ctl.cur.bank != 1'b1)
+        setup_error($sformatf("cycle %0d is not the last sample of a bank B block with lms_en and bank A as the shadow bank", e));
+      wait_until(e + offsets[trial]);
+      cfg_tick();
+      start = cycle;
+      axi_write(win_addr(W_COEF_A, addr, 1), 32'h0B60_1240 + 32'(trial), resp, done);
+      axi_checks++;
+      $display("INFO write of shadow bank 0 at %0d cycles after a bank 1 block end answered %b after %0d cycles, %0d alone",
+               start - e, resp, cycle - start, plain_write);
+      if (!done || resp !== OKAY) begin
+        fail($sformatf("write of shadow bank 0 addr %h during a bank 1 write-back: response %b", addr, resp));
+      end else begin
+        if (cycle - start > plain_write)
+          fail($sformatf("write of shadow bank 0 addr %h during a bank 1 write-back took %0d cycles, %0d alone", addr,
+                         cycle - start, plain_write));
+        dq_bank[dq_count] = 1'b0;
+        dq_addr[dq_count] = addr;
+        dq_word[dq_count] = {32'h0B60_1240 + 32'(trial), holding};
+        dq_count++;
+      end
+      wait_until(e + 120);
+      coef_check(1'b0, addr, 1'b0);
+    end
 
     // EXCLUDED BLOCK WITH LMS_EN
     // A gap of three cycles after the last sample of a bank B block excludes it, so no step arrives and only
