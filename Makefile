@@ -308,7 +308,7 @@ doc/layout.png: $(STAMPS)/picture
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports \
-	    $(BUILD)/ci $(BUILD)/equivalence $(BUILD)/picture $(MACRO_VIEWS) $(FINAL)
+	    $(BUILD)/ci $(BUILD)/equivalence $(BUILD)/picture $(BUILD)/ports $(BUILD)/checks $(MACRO_VIEWS) $(FINAL)
 
 FORCE:
 
@@ -324,6 +324,6 @@ include ci.mk
 # writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: final views
+signoff: final views picture
 	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN_TOP) -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory checks check-bad-inputs

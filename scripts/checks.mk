@@ -34,7 +34,8 @@ check-clocks: $(CHECKS)/clocks_final.pass
 check-area: $(CHECKS)/area_final.pass
 check-floorplan-final: $(CHECKS)/floorplan_final.pass
 check-bad-inputs: $(CHECKS)/bad/scan_shift.pass $(CHECKS)/bad/four_state.pass \
-    $(CHECKS)/bad/clocks.pass $(CHECKS)/bad/area.pass $(CHECKS)/bad/floorplan_spare.pass $(CHECKS)/bad/floorplan_unread.pass
+    $(CHECKS)/bad/clocks.pass $(CHECKS)/bad/area.pass $(CHECKS)/bad/floorplan_spare.pass $(CHECKS)/bad/floorplan_unread.pass \
+    check-bad-ports
 
 # SCAN SHIFT
 # Each chain is flushed with zeros, then carries its own pattern, which must
