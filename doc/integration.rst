@@ -77,8 +77,8 @@ Supplies
 - The specification allows 3% static IR drop on each rail, shared between the
   chip grid and the block. The Delaware-TSC plan (section Budgets) gives the
   block 1.5%, so the chip grid must hold its own drop to the straps within the
-  other 1.5% (18 mV at 1.2 V). The sign-off run signoff-1 measured the block
-  at 1.36 mV (0.11%) on the worst rail at 59.2 mW on the workload, fed at all
+  other 1.5% (18 mV at 1.2 V). The release run release-1.0 measured the block
+  at 1.60 mV (0.13%) on the worst rail at 59.3 mW on the workload, fed at all
   16 straps of each rail.
 
 Clocks
@@ -115,7 +115,7 @@ Resets and test
 - In test, scan_mode selects clk_scan in both trees, bypasses the reset
   synchronizers and disables every macro. scan_en shifts the eight chains,
   six on the clk_core tree and two on the clk_cfg tree. In the layout of the
-  tables below they hold 1,068 or 1,069 flops and 180 and 181 flops.
+  tables below they hold 1,058 or 1,059 flops and 148 and 149 flops.
 
 Port timing
 -----------

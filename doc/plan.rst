@@ -739,8 +739,9 @@ Results
 
 The layout of run closure-1 ended with the figures below, from its floorplan
 and final reports, its area check and the floorplan check on its final layout.
-The static IR drop and the power of the released layout are recorded in run
-release-1.0.
+Run release-1.0 rebuilt the same layout from a clean checkout and measured
+59.3 mW on the workload and a static drop of 1.60 mV (0.13%) on the worst
+rail, fed at all 16 TopMetal2 straps of each rail.
 
 .. list-table::
    :header-rows: 1

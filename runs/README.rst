@@ -82,3 +82,21 @@ unless the record says otherwise. Areas are standard cells without the macros.
      - 0
      - 918,204 (55.8%)
      - signoff-1.rst
+   * - closure-1
+     - GDS and views, post-freeze RTL with spares
+     - +0.680
+     - 0.00
+     - +0.098 at fast
+     - none short of tracks
+     - 0
+     - 912,529 (55.6%)
+     - closure-1.rst
+   * - release-1.0
+     - Clean-checkout make signoff and --release on closure-1's layout
+     - +0.782
+     - 0.00
+     - +0.066 at fast
+     - none short of tracks
+     - 0
+     - 912,583 (55.6%)
+     - release-1.0.rst
