@@ -621,6 +621,8 @@ them, and each is held in reset on the root of clk_core, or of clk_cfg under
 the north gap. In run closure-1 the floorplan check on the final layout counted
 676 spare cells in 52 groups (39 in the datapath band, 13 in the control band),
 156 of them tie cells, taking 7,642 um2 or 0.84% of the standard-cell area.
+The sign-off's structure check passed on that layout with no [[allow]] entry
+for the spares, so none is listed.
 
 Budgets
 -------
