@@ -93,6 +93,11 @@ Clocks
   clk_core to clk_cfg paths, and an early one costs hold on clk_cfg to
   clk_core paths, so the skew between the pins must stay below the smaller
   crossing hold slack at every corner.
+- The sign-off's own timing of the same layout, with its own extraction, puts
+  the worst clk_cfg to clk_core hold path at fast at +0.066 ns with the 0.05 ns
+  hold uncertainty included (release-1.0), which is 0.03 ns below the table's
+  +0.146 ns once the uncertainty is added back. The chip must therefore keep
+  the skew between the two pins under 0.1 ns, early clk_cfg included.
 - The insertion delay from each clock pin to its sinks is in the tables below.
   The chip balances its trees to the pins with these figures.
 - clk_scan feeds both trees through the scan clock muxes when scan_mode is 1.
