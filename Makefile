@@ -313,6 +313,9 @@ clean:
 FORCE:
 
 # OWN CHECKS AND CI
+# The crossing check reads the parasitics that the whole sign-off run
+# extracted, from its folder.
+SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN_TOP)
 include tools/sim.mk
 include tools/checks.mk
 include scripts/checks.mk
@@ -325,5 +328,5 @@ include ci.mk
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: final views picture
-	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN_TOP) -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks check-bad-inputs

@@ -23,18 +23,19 @@ AREA_LIMITS := HOLD_SHARE_LIMIT_PCT=8 ASPECT_TOLERANCE=0.01
 CHECK_MODES := func shift
 CHECK_CORNERS := slow typ fast
 
-.PHONY: checks check-scan-stitch check-scan check-four-state check-clocks-cts check-clocks check-area check-floorplan-final check-bad-inputs
+.PHONY: checks check-scan-stitch check-scan check-four-state check-clocks-cts check-clocks check-crossings check-area check-floorplan-final check-bad-inputs
 
-checks: check-scan check-four-state check-clocks check-area check-floorplan-final
+checks: check-scan check-four-state check-clocks check-crossings check-area check-floorplan-final
 check-scan-stitch: $(CHECKS)/scan_shift_stitch.pass
 check-scan: $(CHECKS)/scan_shift_final.pass
 check-four-state: $(CHECKS)/four_state.pass
 check-clocks-cts: $(CHECKS)/clocks_cts.pass
 check-clocks: $(CHECKS)/clocks_final.pass
+check-crossings: $(CHECKS)/crossings.pass
 check-area: $(CHECKS)/area_final.pass
 check-floorplan-final: $(CHECKS)/floorplan_final.pass
 check-bad-inputs: $(CHECKS)/bad/scan_shift.pass $(CHECKS)/bad/four_state.pass \
-    $(CHECKS)/bad/clocks.pass $(CHECKS)/bad/area.pass $(CHECKS)/bad/floorplan_spare.pass $(CHECKS)/bad/floorplan_unread.pass \
+    $(CHECKS)/bad/clocks.pass $(CHECKS)/bad/crossings.pass $(CHECKS)/bad/area.pass $(CHECKS)/bad/floorplan_spare.pass $(CHECKS)/bad/floorplan_unread.pass \
     check-bad-ports
 
 # SCAN SHIFT
@@ -88,6 +89,37 @@ $(CHECKS)/clocks_cts.pass: $(PNR)/7_cts.odb $(CLOCK_CHECK_INPUTS)
 
 $(CHECKS)/clocks_final.pass: $(FINAL_DEF) $(FINAL_SPEF) $(CLOCK_CHECK_INPUTS)
 	$(call check_clocks_all,clocks_final,DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF))
+
+# CROSSING ALLOWANCE
+# The routed layout is timed at each corner with the parasitics of the whole
+# sign-off run and the clk_cfg pin moved by each of CROSSING_SHIFTS against
+# clk_core; every path between the two clocks must keep setup and hold.
+CROSSING_SHIFTS := -0.15 0.15
+SIGNOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+SIGNOFF_SPEF := $(foreach corner,$(SIGNOFF_CORNERS),$(SIGNOFF_OUT)/parasitics/$(lastword $(subst :, ,$(corner))).spef)
+CROSSING_CHECK_INPUTS := $(CHECK_TOOL_INPUTS) scripts/check_crossings.tcl $(SETTINGS) flow/closure_settings.tcl \
+    $(MACRO_VIEW_COPIES) constraints/func.sdc
+
+$(SIGNOFF_SPEF):
+	@echo "no sign-off parasitics at $@: the crossing check reads those of a whole sign-off run (make signoff)"
+	@exit 1
+
+# $(call check_crossings_all,FOLDER,SHIFTS): a command that runs every corner
+# and then fails on any miss.
+check_crossings_all = mkdir -p $(CHECKS)/$(1) $(CHECK_LOGS); status=0; \
+	for pair in $(SIGNOFF_CORNERS); do \
+	    corner=$${pair%%:*}; \
+	    CORNER=$$corner NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_OUT)/parasitics/$${pair\#*:}.spef SHIFTS='$(2)' \
+	        REPORT=$(CHECKS)/$(1)/$$corner.rpt \
+	        $(call check_layout,scripts/check_crossings.tcl,$(CHECK_LOGS)/$(1)_$$corner.log) || status=1; \
+	    grep -q "^Crossing check $$corner: pass" $(CHECK_LOGS)/$(1)_$$corner.log || status=1; \
+	done; \
+	test $$status -eq 0
+
+$(CHECKS)/crossings.pass: $(FINAL_NETLIST) $(SIGNOFF_SPEF) $(CROSSING_CHECK_INPUTS)
+	rm -f $@
+	$(call check_crossings_all,crossings,$(CROSSING_SHIFTS))
+	touch $@
 
 # HOLD REPAIR SHARE, UTILIZATION AND OUTLINE
 $(CHECKS)/area_final.pass: $(FINAL_DEF) $(REPORTS)/floorplan.rpt scripts/check_area.tcl $(SETTINGS) flow/closure_settings.tcl
@@ -147,6 +179,16 @@ $(CHECKS)/bad/clocks.pass: $(PNR)/7_cts.odb $(CLOCK_CHECK_INPUTS)
 	grep -q 'FAIL clk_core insertion delay' $(CHECK_LOGS)/bad_clocks.log
 	grep -q 'FAIL clk_core skew' $(CHECK_LOGS)/bad_clocks.log
 	grep -q 'FAIL clk_cfg to clk_core skew' $(CHECK_LOGS)/bad_clocks.log
+	touch $@
+
+# The clk_cfg pin 0.5 ns early and late, beyond the allowance
+$(CHECKS)/bad/crossings.pass: $(FINAL_NETLIST) $(SIGNOFF_SPEF) $(CROSSING_CHECK_INPUTS)
+	@mkdir -p $(@D) $(CHECK_LOGS)
+	rm -f $@
+	if ( $(call check_crossings_all,bad_crossings,-0.5 0.5) ); then \
+	    echo "crossing check passed a pin skew of 0.5 ns"; exit 1; \
+	fi
+	grep -q '^FAIL fast cfg_core_hold shift -0.500 ns' $(CHECK_LOGS)/bad_crossings_fast.log
 	touch $@
 
 # A hold share limit of 0% fails on any layout
