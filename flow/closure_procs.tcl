@@ -69,9 +69,14 @@ proc write_timing_reports {folder stage} {
 # ROUTED PARASITICS BY CORNER
 # The kit's rules are nominal, so each corner's file scales the capacitance
 # of the one extraction. Files go to STEM.spef and STEM_CORNER.spef.
+# Resistance comes from the technology LEF, as in sign-off: the rules file
+# gives vias about a tenth of the LEF's 20 ohm a cut, so the long clk_core
+# branches, dense with vias, came out a third as resistive, and the worst
+# crossing hold at fast read 0.146 ns here against sign-off's 0.068 ns
+# (release-1.0 layout). With the LEF's resistance it reads 0.082 ns.
 proc read_routed_parasitics {stem} {
     global corners corner_capacitance platform_dir
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -lef_res
     write_spef $stem.spef
     set nominal [open $stem.spef]
     set text [read $nominal]
