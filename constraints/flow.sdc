@@ -1,5 +1,23 @@
 source constraints/func.sdc
 
+# CROSSING ALLOWANCE
+# The chip may deliver the clk_cfg pin up to 0.15 ns early or late against
+# clk_core, and its timing never sees the paths between the two clocks inside
+# the block. Once the clock tree stands, the flow repairs those paths for that
+# skew on top of the specification's uncertainty: hold gets 0.05 + 0.15 ns,
+# setup 0.15 ns more than the capture clock's own. The flow's hold margins
+# (0.1 ns at repair, 0.05 ns on routed parasitics) stay on top and cover the
+# difference between the flow's extraction and sign-off's, up to 0.015 ns on
+# the worst crossing hold of the release-1.0 layout. Placement and the tree
+# are built without these figures, since hold is first repaired after the
+# tree. The sign-off constraints keep the specification's figures.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_clock_uncertainty -hold 0.20 -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+    set_clock_uncertainty -hold 0.20 -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+    set_clock_uncertainty -setup 0.37 -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+    set_clock_uncertainty -setup 0.60 -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+}
+
 # SCAN CONTROLS
 # Layout leaves scan_mode and scan_en free, so the shift paths along the chains
 # are timed and get hold repair beside the functional paths. The sign-off modes
