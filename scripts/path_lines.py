@@ -58,35 +58,10 @@ def worst_in_group(path, group):
     return min(candidates, key=lambda p: p[1])
 
 
-# CROSSINGS
-
-def crossing_worst(tsv_path, kind):
-    sink_clock = {}
-    slacks = []
-    for line in read(tsv_path).splitlines():
-        fields = line.split("\t")
-        if fields[0] == "sink":
-            if len(fields) < 3:
-                fail(f"unparsed sink line in {tsv_path}: {line}")
-            sink_clock[fields[2].rsplit("/", 1)[0]] = fields[1]
-        elif fields[0] == "slack" and fields[1] == kind:
-            if len(fields) < 7:
-                fail(f"unparsed slack line in {tsv_path}: {line}")
-            slacks.append((float(fields[4]), fields[2], fields[5], fields[6]))
-    if not sink_clock or not slacks:
-        fail(f"no sink or {kind} slack lines in {tsv_path}")
-    worst = None
-    for slack, check, end_pin, start_pin in slacks:
-        start_clock = sink_clock.get(start_pin.rsplit("/", 1)[0])
-        end_clock = sink_clock.get(end_pin.rsplit("/", 1)[0])
-        if start_clock and end_clock and {start_clock, end_clock} == {"clk_cfg", "clk_core"}:
-            if worst is None or slack < worst[0]:
-                worst = (slack, check, start_clock, start_pin, end_clock, end_pin)
-    if worst is None:
-        fail(f"no {kind} path between clk_cfg and clk_core among the slack lines of {tsv_path}")
-    return worst
-
-
+# Paths between clk_cfg and clk_core are printed by the crossing check
+# (scripts/check_crossings.tcl), which times every one of them: the sign-off
+# tables keep only the worst path into each endpoint, which can hide a worse
+# crossing behind a path from the endpoint's own clock.
 def main():
     if len(sys.argv) != 2:
         fail("usage: path_lines.py SIGNOFF_OUT_FOLDER")
@@ -101,15 +76,6 @@ def main():
         _, slack, block = worst_in_group(path, group)
         print(f"{title} ({path.parent.parent.name}/{path.parent.name}/{path.name}), slack {slack:.3f} ns")
         print(excerpt(block))
-        print()
-
-    for kind, corner in (("max", SLOW), ("min", FAST)):
-        tsv = timing / "func" / corner / "sta.tsv"
-        slack, check, start_clock, start_pin, end_clock, end_pin = crossing_worst(tsv, kind)
-        label = "setup" if kind == "max" else "hold"
-        print(f"Worst {label} path between clk_cfg and clk_core, func mode, {corner}: slack {slack:.3f} ns ({check})")
-        print(f"  from {start_pin} ({start_clock})")
-        print(f"  to   {end_pin} ({end_clock})")
         print()
 
 
