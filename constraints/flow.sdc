@@ -7,10 +7,11 @@ source constraints/func.sdc
 # skew on top of the specification's uncertainty: hold gets 0.05 + 0.15 ns,
 # setup 0.15 ns more than the capture clock's own. The flow's hold margins
 # (0.1 ns at repair, 0.05 ns on routed parasitics) stay on top and cover the
-# difference between the flow's extraction and sign-off's, up to 0.015 ns on
-# the worst crossing hold of the release-1.0 layout. Placement and the tree
-# are built without these figures, since hold is first repaired after the
-# tree. The sign-off constraints keep the specification's figures.
+# difference between the flow's extraction and sign-off's on the worst
+# crossing hold of the release-1.0 layout: 0.014 ns at fast, 0.018 ns at slow.
+# Placement and the tree are built without these figures, since hold is first
+# repaired after the tree. The sign-off constraints keep the specification's
+# figures.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_clock_uncertainty -hold 0.20 -from [get_clocks clk_cfg] -to [get_clocks clk_core]
     set_clock_uncertainty -hold 0.20 -from [get_clocks clk_core] -to [get_clocks clk_cfg]
