@@ -4,7 +4,9 @@ Design review
 The plan was reviewed twice against the requirements before RTL: once on
 ordinary operation, limits and budgets (DR-1 to DR-12), and once more by
 working concrete cases through it (R2-1 to R2-6). A third review read the
-frozen RTL, the bench and the first sign-off record (R3-1 to R3-7). Each row
+frozen RTL, the bench and the first sign-off record (R3-1 to R3-7), and a
+fourth read release 1.0 for what the chip can hold at the block's clock pins
+(R4-1 to R4-3). Each row
 gives the failing case, its severity, the fix now in the plan, and the bench
 run or flow run that shows it. Bench runs are named by their plusargs (for
 example test=workload).
@@ -172,3 +174,31 @@ Review of the frozen RTL
      - medium
      - Fill, decap, tap and end cells are skipped by their LEF class, wires are read through the decoder, and the check runs on the final layout in make checks; two bad inputs show it failing
      - make checks, make check-bad-inputs
+
+Review of release 1.0
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - R4-1
+     - The chip's clk_cfg pin arrives 0.15 ns early against clk_core, which two trees balanced to four copies of the block can leave. Release 1.0 was closed with the pins aligned and takes 0.068 ns early at fast: at 0.15 ns the bridge path u_bridge.request_addr[5] to u_bridge.mreq_addr[5] misses hold by 0.082 ns. Its integration note asked the chip for under 0.1 ns, more than the layout takes
+     - high
+     - Once the tree stands, the flow repairs every path between the two clocks for 0.15 ns of pin skew on top of the specification's uncertainty; make checks times the routed layout with the clk_cfg pin 0.15 ns early and late at every corner
+     - make checks (check-crossings), runs/release-1.1.rst
+   * - R4-2
+     - The flow's routed extraction took resistance from the rules file, whose vias have about a tenth of the technology LEF's 20 ohm a cut. On the long clk_core branches that is a third of sign-off's resistance, so the flow read the worst crossing hold at fast as +0.146 ns where sign-off read +0.068 ns, and its routed hold repair stopped short
+     - medium
+     - The routed extraction takes resistance from the technology LEF, as sign-off does; the same path then reads +0.082 ns
+     - runs/crossing-1.rst
+   * - R4-3
+     - The release-1.0 record gave +2.881 ns (clk_core to clk_cfg) as the worst crossing setup. The sign-off tables keep only the worst path into each endpoint, and u_axi.cfg_apply_toggle to u_coef.core_taps[12] (+2.550 ns, clk_cfg to clk_core) was hidden behind that endpoint's own-clock path
+     - low
+     - Crossing figures come from the crossing check, which times every path between the two clocks; the path excerpts leave crossings to it
+     - runs/release-1.1.rst

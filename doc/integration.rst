@@ -86,18 +86,39 @@ Clocks
 
 - clk_cfg must be clk_core divided by two from the same generator, with rising
   edges aligned at the block's pins. Every path between the two domains is
-  timed for one clk_core period, with no synchronizer, and the block was
-  closed with no skew between the two pins.
-- Skew that the chip adds between the clk_cfg and clk_core pins comes out of
-  the crossing slacks in the last table below. A late clk_cfg costs hold on
-  clk_core to clk_cfg paths, and an early one costs hold on clk_cfg to
-  clk_core paths, so the skew between the pins must stay below the smaller
-  crossing hold slack at every corner.
-- The sign-off's own timing of the same layout, with its own extraction, puts
-  the worst clk_cfg to clk_core hold path at fast at +0.066 ns with the 0.05 ns
-  hold uncertainty included (release-1.0), which is 0.03 ns below the table's
-  +0.146 ns once the uncertainty is added back. The chip must therefore keep
-  the skew between the two pins under 0.1 ns, early clk_cfg included.
+  timed for one clk_core period, with no synchronizer, so the timing models
+  carry none of them and the chip's timing never sees them.
+- Skew between the two pins comes out of those paths: a late clk_cfg costs
+  clk_cfg to clk_core setup and clk_core to clk_cfg hold, an early one the
+  other two. The block was closed for the clk_cfg pin 0.15 ns early and 0.15 ns
+  late against clk_core, with the specification's 0.05 ns hold uncertainty and
+  5% derates still applied.
+- The crossing check of make checks times the routed block with sign-off's
+  parasitics and the clk_cfg pin moved. In run release-1.1 every crossing path
+  met setup and hold at -0.15 and +0.15 ns at all three corners, and the
+  largest skew the block takes is:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Corner
+       - clk_cfg early by up to
+       - clk_cfg late by up to
+     * - Slow (1.08 V, 125 C)
+       - 0.812 ns
+       - 0.739 ns
+     * - Typical (1.20 V, 25 C)
+       - 0.447 ns
+       - 0.491 ns
+     * - Fast (1.32 V, -40 C, memories at -55 C)
+       - 0.257 ns
+       - 0.338 ns
+
+  The chip must keep the clk_cfg pin within 0.257 ns early and 0.338 ns late
+  of the clk_core pin, at every corner of its own trees. The crossing slacks in
+  the last table below come from the flow's own extraction: they read the
+  worst crossing holds within 0.018 ns of sign-off's at fast and up to
+  0.052 ns higher at slow, so the figures above are the ones to hold to.
 - The insertion delay from each clock pin to its sinks is in the tables below.
   The chip balances its trees to the pins with these figures.
 - clk_scan feeds both trees through the scan clock muxes when scan_mode is 1.

@@ -648,7 +648,7 @@ fast.
    * - s_axi_*, temp_bin
      - 7.5 ns of the 15 ns each way; 1.0 ns minimum, so outputs need about 0.86 ns of hold delay at fast
    * - clk_cfg to clk_core and back
-     - 7.5 ns each way; skew at crossing flops at most 0.6 ns, planned 0.25 ns
+     - 7.5 ns each way; skew at crossing flops at most 0.6 ns, planned 0.25 ns; every path keeps setup and hold with the clk_cfg pin 0.15 ns early or late against clk_core
    * - Scan ports
      - 20 ns of the 40 ns clk_scan each way
 
@@ -674,6 +674,49 @@ doc/design_review.rst). Tying A_BM high and tapping the macro clock pins ahead
 of their registers bring that down to about one cell a bit. Run route-3b
 measured 2.11% (1,568 cells, 19,387 um2) and run closure-1 2.17% (1,570 cells,
 19,828 um2).
+
+Crossing allowance
+~~~~~~~~~~~~~~~~~~
+
+The chip builds clk_core and clk_cfg from one generator and balances two trees
+to four copies of the block, and its Liberty view of the block carries no path
+between the two clocks. Every crossing path must therefore meet setup and
+hold, in func mode at every corner, with the clk_cfg pin 0.15 ns early and,
+separately, 0.15 ns late against clk_core, with the specification's
+uncertainty and 5% derates unchanged. A late clk_cfg takes from clk_cfg to
+clk_core setup and clk_core to clk_cfg hold, an early one from clk_cfg to
+clk_core hold and clk_core to clk_cfg setup.
+
+- Setup. Every crossing path has one clk_core period. On the release-1.0
+  layout the worst held +2.550 ns at slow (clk_cfg to clk_core) and +2.890 ns
+  the other way, so 0.15 ns costs nothing; the flow still adds 0.15 ns to the
+  setup uncertainty of these paths.
+- Hold. The same layout kept +0.068 ns (clk_cfg to clk_core) and +0.282 ns
+  (clk_core to clk_cfg) at fast, +0.183 and +0.418 at typical. The early side
+  was 0.082 ns short at fast and the late side had enough.
+- Centering. On routed parasitics clk_core reaches the crossing registers
+  about 0.08 ns after clk_cfg at every corner, but the estimates that the cfg
+  tree is balanced on do not show it (-0.044 ns at slow, +0.020 ns at fast at
+  the bridge registers), and rebalancing on estimates with a higher via
+  resistance moved the tree further off (run crossing-1f). Centering would
+  move about 0.04 ns from one side to the other, less than the shortfall.
+- Margin on the paths. Once the tree stands, the flow constraints give the
+  crossing paths a hold uncertainty of 0.05 + 0.15 = 0.20 ns. Hold repair keeps
+  0.1 ns on estimates and 0.05 ns on routed parasitics on top, which covers the
+  difference between the flow's routed extraction and sign-off's on the worst
+  crossing hold of the release-1.0 layout once both take the technology LEF's
+  resistance: 0.014 ns at fast and 0.018 ns at slow (0.078 ns at fast before,
+  R4-2 in doc/design_review.rst). Each side should then take about
+  0.15 + 0.05 - 0.014, or 0.186 ns, at fast.
+- Cost. Of the 163 clk_cfg to clk_core endpoints, 125 had less than 0.25 ns
+  of hold at fast on the release-1.0 layout: 79 in the bridge's core-side
+  request copies and 44 in the coefficient controller's copies of the applied
+  settings. On the same placement and tree, the allowance took 81 hold-fix
+  cells and the extraction change 140 (run crossing-1).
+
+Run release-1.1 measured what the layout takes with the crossing check in
+make checks: 0.257 ns early and 0.338 ns late at fast, 0.447 and 0.491 at
+typical, 0.812 and 0.739 at slow.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -743,7 +786,10 @@ The layout of run closure-1 ended with the figures below, from its floorplan
 and final reports, its area check and the floorplan check on its final layout.
 Run release-1.0 rebuilt the same layout from a clean checkout and measured
 59.3 mW on the workload and a static drop of 1.60 mV (0.13%) on the worst
-rail, fed at all 16 TopMetal2 straps of each rail.
+rail, fed at all 16 TopMetal2 straps of each rail. Run release-1.1 kept that
+placement and tree and added the crossing repairs: 55.7% final, 914,439 um2 of
+standard cells, 1,791 hold-fix cells (22,357 um2, 2.44%), 59.5 mW and
+1.59 mV (0.13%).
 
 .. list-table::
    :header-rows: 1

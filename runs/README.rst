@@ -100,3 +100,21 @@ unless the record says otherwise. Areas are standard cells without the macros.
      - 0
      - 912,583 (55.6%)
      - release-1.0.rst
+   * - crossing-1a to 1f
+     - GDS, six variants for 0.15 ns of clock-pin skew
+     - +0.574 (1e)
+     - 0.00
+     - +0.097 at fast (1e)
+     - none short of tracks
+     - 0
+     - 914,405 (1e)
+     - crossing-1.rst
+   * - release-1.1
+     - Clean-checkout make signoff and --release on crossing-1e's layout
+     - +0.643
+     - 0.00
+     - +0.093 at fast
+     - none short of tracks
+     - 0
+     - 914,439 (55.7%)
+     - release-1.1.rst

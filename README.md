@@ -7,51 +7,70 @@ edge 13 cycles later. A background estimator correlates each channel of the
 corrected output with its neighbours and adjusts the skew coefficients once per
 block of 1,024 cycles. Coefficients, statistics and two snapshot buffers sit in
 eight SRAM macros behind an AXI4-Lite port on clk_cfg. The block is built on
-IHP SG13G2 as one flat level: 57,877 placed cells and eight macros on a
+IHP SG13G2 as one flat level: 58,067 placed cells and eight macros on a
 2,479.68 x 1,239.84 um die.
 
 ![Placement with the eight SRAM macros labelled](doc/layout.png)
 
-Release 1.0 is signed off. From a clean checkout of commit b0a0315, `make
+Release 1.1 is signed off. From a clean checkout of commit 8e81b5b, `make
 signoff SIGNOFF_FLAGS=--record` rebuilt the layout, ran the whole sign-off,
 which gave SIGNOFF PASS, and the project's own checks, which passed. `signoff
 run --release` on the same build then gave SIGNOFF PASS. Every figure below
-comes from that run, release-1.0 (record in `runs/release-1.0.rst`).
+comes from that run, release-1.1 (record in `runs/release-1.1.rst`).
 
 ## Targets and results
 
-| Target | Specification | Release 1.0 |
+| Target | Specification | Release 1.1 |
 |---|---|---|
 | Throughput on the workload run | at least 533 MS/s | 533 MS/s |
 | Port-to-port latency | at most 14 cycles, equal in every lane | 13 cycles in all four lanes |
-| Setup slack, func, slow / typ / fast | at least 0 | +0.782 / +2.509 / +3.105 ns |
-| Hold slack, func, slow / typ / fast | at least 0 | +0.227 / +0.143 / +0.066 ns |
-| Hold slack, shift, slow / typ / fast | at least 0 | +0.342 / +0.185 / +0.084 ns |
-| Clock insertion at slow (make checks) | at most 2.7 ns | clk_core 1.830, clk_cfg 1.696, clk_scan 2.356 ns |
-| Clock skew in each domain, macro clock pins included (make checks) | at most 0.6 ns | clk_core 0.449, clk_cfg 0.055, clk_scan 0.449 ns at slow |
-| Skew at the clk_core and clk_cfg crossings (make checks) | at most 0.6 ns | at most 0.132 ns over 426 register pairs |
-| Hold-fix cells (make checks) | under 8% of cell area | 2.17% (1,570 cells, 19,828 um2) |
-| Static IR drop, worst rail | at most 3% | 1.60 mV (0.13%), the block's share |
+| Setup slack, func, slow / typ / fast | at least 0 | +0.643 / +2.395 / +3.069 ns |
+| Hold slack, func, slow / typ / fast | at least 0 | +0.235 / +0.145 / +0.093 ns |
+| Hold slack, shift, slow / typ / fast | at least 0 | +0.351 / +0.187 / +0.098 ns |
+| clk_cfg pin skew against clk_core that every crossing path takes (make checks) | 0.15 ns early and late, every corner | early 0.257, late 0.338 ns at fast; 0.447 / 0.491 typ; 0.812 / 0.739 slow |
+| Clock insertion at slow (make checks) | at most 2.7 ns | clk_core 1.941, clk_cfg 1.726, clk_scan 2.484 ns |
+| Clock skew in each domain, macro clock pins included (make checks) | at most 0.6 ns | clk_core 0.525, clk_cfg 0.074, clk_scan 0.525 ns at slow |
+| Skew at the clk_core and clk_cfg crossings (make checks) | at most 0.6 ns | at most 0.189 ns over 426 register pairs |
+| Hold-fix cells (make checks) | under 8% of cell area | 2.44% (1,791 cells, 22,357 um2) |
+| Static IR drop, worst rail | at most 3% | 1.59 mV (0.13%), the block's share |
 | Outline | 2:1, long west to east, 3.04 to 3.10 mm2 | 2,479.68 x 1,239.84 um, 3.074 mm2 |
-| Starting utilization (make checks) | 53% | 52.5% at the floorplan, 55.6% final |
+| Starting utilization (make checks) | 53% | 52.5% at the floorplan, 55.7% final |
 | Spare cells (make checks) | | 676 cells in 52 groups, 0.84% of cell area |
 | Routing layers | signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | pass |
 | DRC, LVS | clean, no waiver | 0 markers, LVS pass |
-| Power on the workload run | | 59.3 mW |
+| Power on the workload run | | 59.5 mW |
 | Coverage, lines and branches | at least 90% | 99.8%, 99.2% |
 | Mutants caught, all and control logic | at least 85% and 70% | 96.7%, 100% |
 
 The outline was sized at the RTL freeze for 53% and kept when two later RTL
 changes removed cells, which is why the layout starts at 52.5%.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 was built from commit b0a0315. Tag v1.0 marks the commit that
-adds the records of that build, which changes none of its inputs. Its hand-off views are built by `make views` and are not committed: GDS
-with the SRAMs merged, LEF abstract, routed netlist, SPEF and Liberty at slow,
+Release 1.1 was built from commit 8e81b5b. It gives the chip an allowance for
+skew between the clk_cfg and clk_core pins: every path between the two clocks
+meets setup and hold with clk_cfg 0.15 ns early or late at every corner, and
+the layout takes 0.257 ns early and 0.338 ns late at fast, the binding corner
+(`doc/integration.rst`, section Clocks). RTL, port budgets, clocks and outline
+are those of release 1.0. The flow repairs the crossing paths for that skew
+once the clock tree stands, takes routed resistance from the technology LEF as
+sign-off does, and repairs routed nets for capacitance and slew before each
+hold repair on routed parasitics (run crossing-1). `make checks` gained the crossing check, which
+times the routed layout with the sign-off run's parasitics and the clk_cfg pin
+moved (`scripts/check_crossings.tcl`).
+
+Its hand-off views are built by `make views` and are not committed: GDS with
+the SRAMs merged, LEF abstract, routed netlist, SPEF and Liberty at slow,
 typical and fast, and the func and shift constraints. The integration notes
 (`doc/integration.rst`) give the port figures of each timing model beside the
 flat block at each corner, and what the chip must guarantee.
+
+## Release 1.0
+
+Release 1.0 was built from commit b0a0315 and signed off from a clean checkout
+in the same way (record in `runs/release-1.0.rst`). It was closed with the two
+clock pins aligned and takes only 0.068 ns of early clk_cfg at fast, which
+release 1.1 replaces.
 
 ## Layout of the repository
 
@@ -62,7 +81,7 @@ flat block at each corner, and what the chip must guarantee.
 | `constraints/` | SDC for the func and shift modes, and the flow's own SDC |
 | `flow/` | Layout scripts by stage: floorplan, macros, pins, scan, grid, placement, spares, clock tree, repair, routing, ECO, finish, views, picture |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `scripts/` | Own checks: floorplan, scan shift, four-state, clocks, hold-fix share and outline; port figures; worst-path excerpts |
+| `scripts/` | Own checks: floorplan, scan shift, four-state, clocks, crossing allowance, hold-fix share and outline; port figures; worst-path excerpts |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `doc/` | Plan (the specification), interface, design review, integration notes |
 | `runs/` | Table of runs and a record of each run that decided something |
@@ -80,7 +99,7 @@ project's sign-off. `build/` must be a link to a folder under `/var/cache`.
 | `make final` | Clock tree, repair, routing, ECOs, final DEF, netlist, SPEF and GDS in `build/final/` |
 | `make views` | GDS, LEF abstract, Liberty at three corners, SPEF, netlist and the func and shift SDC in `build/views/` |
 | `make signoff` | The flow, a whole sign-off run, the own checks and their bad inputs |
-| `make checks` | The own checks alone, on the final layout |
+| `make checks` | The own checks alone, on the final layout; the crossing check reads the parasitics of the last `make signoff` |
 | `make integration-ports` | The port figures of `doc/integration_ports.rst` |
 | `make sim` | Every testbench run in the four-state simulator |
 | `make ci` | The test command: bench, lock and design checks, flow through stitching with its checks, equivalence, and the early sign-off |
@@ -94,12 +113,14 @@ leave unchecked:
 
 - The SRAM macros are black boxes in LVS and DRC (the kit's own layouts), and
   density rules were not run.
-- The rtl check proves the final netlist against the RTL except 979 compare
+- The rtl check proves the final netlist against the RTL except 977 compare
   points in the coefficient write-back's serial multiplier, which rest on
   20,000 random cycles.
 - The IR drop is fed at every TopMetal2 pin shape, as the chip grid feeds the
   block, so it is the block's own share of the 3% limit.
 - One mutant survives, bit 1 of the lane-2 h2 pre-add, which no input reaches
   at TAPS = 5 (reason in `runs/release-1.0.rst`).
+- The crossing check moves the clk_cfg pin as a whole against clk_core; the
+  chip keeps each copy of the block within the allowance.
 - Power leaves out glitch power, since its activity comes from a simulation
   without cell delays.
