@@ -87,7 +87,11 @@ release-1.1 layout, where it failed as it must (fast: -0.243 ns early on
 u_axi.cfg_temp_bin[2] to u_coef.core_temp[2], -0.162 ns late on
 u_bridge.core_rdata[29] to u_axi.s_axi_rdata[29]). Run by hand once, on the
 release-1.1 netlist with the parasitics of an earlier layout (crossing-1a), it
-stopped on 18,332 loaded drivers without parasitics.
+stopped on 18,332 loaded drivers without parasitics. That guard got a bad
+input of its own after the release run (the fast parasitics without the net
+of adc_data[0], tests/cases/spef_drop_net.awk), part of make
+check-bad-inputs. Its target alone ran on the release-1.1 build, where the
+check failed on that one driver, as it must.
 
 The crossing paths at fast, from build/checks/crossings/fast.rpt::
 

@@ -35,7 +35,7 @@ check-crossings: $(CHECKS)/crossings.pass
 check-area: $(CHECKS)/area_final.pass
 check-floorplan-final: $(CHECKS)/floorplan_final.pass
 check-bad-inputs: $(CHECKS)/bad/scan_shift.pass $(CHECKS)/bad/four_state.pass \
-    $(CHECKS)/bad/clocks.pass $(CHECKS)/bad/crossings.pass $(CHECKS)/bad/area.pass $(CHECKS)/bad/floorplan_spare.pass $(CHECKS)/bad/floorplan_unread.pass \
+    $(CHECKS)/bad/clocks.pass $(CHECKS)/bad/crossings.pass $(CHECKS)/bad/crossings_parasitics.pass $(CHECKS)/bad/area.pass $(CHECKS)/bad/floorplan_spare.pass $(CHECKS)/bad/floorplan_unread.pass \
     check-bad-ports
 
 # SCAN SHIFT
@@ -189,6 +189,20 @@ $(CHECKS)/bad/crossings.pass: $(FINAL_NETLIST) $(SIGNOFF_SPEF) $(CROSSING_CHECK_
 	    echo "crossing check passed a pin skew of 0.5 ns"; exit 1; \
 	fi
 	grep -q '^FAIL fast cfg_core_hold shift -0.500 ns' $(CHECK_LOGS)/bad_crossings_fast.log
+	touch $@
+
+# The fast corner's sign-off parasitics without one loaded net
+FAST_SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+$(CHECKS)/bad/crossings_parasitics.pass: $(FINAL_NETLIST) $(FAST_SIGNOFF_SPEF) tests/cases/spef_drop_net.awk $(CROSSING_CHECK_INPUTS)
+	@mkdir -p $(@D) $(CHECK_LOGS)
+	rm -f $@
+	awk -f tests/cases/spef_drop_net.awk $(FAST_SIGNOFF_SPEF) > $(@D)/dropped_net.spef
+	if CORNER=fast NETLIST=$(FINAL_NETLIST) SPEF=$(@D)/dropped_net.spef SHIFTS='$(CROSSING_SHIFTS)' \
+	    REPORT=$(@D)/crossings_parasitics.rpt \
+	    $(call check_layout,scripts/check_crossings.tcl,$(CHECK_LOGS)/bad_crossings_parasitics.log); then \
+	    echo "crossing check passed parasitics without a loaded net"; exit 1; \
+	fi
+	grep -q '^FAIL 1 loaded drivers without parasitics' $(CHECK_LOGS)/bad_crossings_parasitics.log
 	touch $@
 
 # A hold share limit of 0% fails on any layout
