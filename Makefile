@@ -22,8 +22,13 @@ MACRO_VIEW_COPIES := $(foreach master,$(MACRO_MASTERS),$(foreach corner,slow_1p0
 STAGE_OPEN := $(SETTINGS) $(MACRO_VIEW_COPIES) tools/extraction.tcl flow/open_stage.tcl constraints/flow.sdc constraints/func.sdc
 NETLIST := $(SYNTH)/$(DESIGN_TOP).v
 
-.PHONY: synth floorplan place cts repair route eco final views ci-flow equivalence picture check-floorplan early clean FORCE
+.PHONY: all synth floorplan place cts repair route eco base release-1.1 check-base eco-sources eco-synth eco-spares final views \
+    ci-flow equivalence picture check-floorplan early clean FORCE
+.DEFAULT_GOAL := all
 
+# Release 1.2 is a metal-only ECO on the layout of release 1.1, which the
+# stages below build from rtl/ as it stands.
+all: release-1.1 final views picture
 synth: $(NETLIST)
 floorplan: $(PNR)/3_pdn.def
 place: $(PNR)/6_place.def $(REPORTS)/place_summary.rpt
@@ -146,15 +151,82 @@ $(PNR)/11_eco_shift.odb $(PNR)/11_eco_shift.def &: $(STAMPS)/eco_shift | $(PNR)/
 	SCRATCH_DIR=$(PNR)/eco STAGE=eco_shift STAGE_SDC=constraints/shift.sdc CLOCK_TREE_BUILT=1 \
 	    $(call layout,flow/eco.tcl,$(LOGS)/11_eco_shift.log)
 
-# FINAL DATABASE
+# RELEASE 1.1 DATABASE
+# The layout that release 1.2 changes on metal alone. Its DEF and netlist
+# must equal those of release 1.1 (commit 8e81b5b), whose hashes are kept in
+# eco/release-1.1.sha256.
 CORNERS := slow typ fast
+BASE := $(BUILD)/base
+BASE_SPEF := $(foreach corner,$(CORNERS),$(BASE)/$(DESIGN_TOP)_$(corner).spef)
+base: $(BASE)/$(DESIGN_TOP).def $(BASE)/$(DESIGN_TOP).v
+release-1.1: $(BASE)/$(DESIGN_TOP).gds check-base
+
+$(STAMPS)/base: $(PNR)/11_eco_shift.def $(CLOSURE_OPEN) flow/closure_procs.tcl flow/finish.tcl FORCE
+	$(call stamp)
+$(BASE)/$(DESIGN_TOP).odb $(BASE)/$(DESIGN_TOP).def $(BASE)/$(DESIGN_TOP).v $(BASE_SPEF) &: $(STAMPS)/base | $(PNR)/11_eco_shift.odb
+	IN_DB=$(PNR)/11_eco_shift.odb FINAL_DIR=$(BASE) REPORT_DIR=$(REPORTS)/base CLOCK_TREE_BUILT=1 \
+	    $(call layout,flow/finish.tcl,$(LOGS)/12_base.log)
+
+$(STAMPS)/base_gds: $(BASE)/$(DESIGN_TOP).def flow/merge_gds.py $(FLOW_TOOL_INPUTS) FORCE
+	$(call stamp)
+$(BASE)/$(DESIGN_TOP).gds: $(STAMPS)/base_gds
+	$(call stream_gds,$(BASE)/$(DESIGN_TOP).def,$@,$(LOGS)/base_gds.log)
+
+check-base: $(BASE)/$(DESIGN_TOP).def $(BASE)/$(DESIGN_TOP).v
+	cd $(BASE) && sha256sum --check $(CURDIR)/eco/release-1.1.sha256
+
+# RELEASE 1.2 SOURCES
+# The ECO's change to the RTL and testbench is eco/release-1.2.patch, applied
+# to a copy of rtl/, tb/ and design.json. The copy's design.json names the
+# copied files, and signs off release 1.2.
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCH := eco/release-1.2.patch
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_DESIGN := $(ECO_SRC)/design.json
+eco-sources: $(ECO_DESIGN)
+
+$(ECO_DESIGN) $(ECO_RTL_FILES) &: $(ECO_PATCH) design.json $(RTL_FILES) $(BENCH_FILES) scripts/eco_design.py
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_SRC)/
+	patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_SRC) < $(ECO_PATCH)
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_DESIGN).new
+	mv $(ECO_DESIGN).new $(ECO_DESIGN)
+
+# Synthesis of the changed RTL, against which sign-off compares the ECO
+ECO_NETLIST := $(ECO)/synth/$(DESIGN_TOP).v
+eco-synth: $(ECO_NETLIST)
+
+$(STAMPS)/synth_eco: $(RTL_FILES) $(ECO_PATCH) $(ECO_RTL_FILES) $(MACRO_VIEW_COPIES) constraints/func.sdc $(FLOW_TOOL_INPUTS) FORCE
+	$(call stamp)
+$(ECO_NETLIST): $(STAMPS)/synth_eco
+	@mkdir -p $(LOGS)
+	rm -rf $(ECO)/synth
+	$(call synthesize,$(ECO)/synth,$(ECO_RTL_FILES),$(LOGS)/synth_eco.log)
+
+# SPARES CONNECTED ON METAL
+# The patch's cells are spares of the release-1.1 layout. Only their pins,
+# the nets they touch and the routing change.
+eco-spares: $(PNR)/12_eco_spares.def
+
+$(STAMPS)/eco_spares: $(BASE)/$(DESIGN_TOP).def $(CLOSURE_OPEN) flow/closure_procs.tcl flow/eco_spares.tcl FORCE
+	$(call stamp)
+$(PNR)/12_eco_spares.odb $(PNR)/12_eco_spares.def $(PNR)/12_eco_spares_spares.txt &: $(STAMPS)/eco_spares | $(BASE)/$(DESIGN_TOP).odb
+	IN_DB=$(BASE)/$(DESIGN_TOP).odb OUT_DB=$(PNR)/12_eco_spares.odb OUT_DEF=$(PNR)/12_eco_spares.def \
+	REPORT_DIR=$(REPORTS) CLOCK_TREE_BUILT=1 \
+	    $(call layout,flow/eco_spares.tcl,$(LOGS)/12_eco_spares.log)
+
+# FINAL DATABASE
+# Release 1.2, signed off
 FINAL_SPEF := $(foreach corner,$(CORNERS),$(FINAL)/$(DESIGN_TOP)_$(corner).spef)
 
-$(STAMPS)/final: $(PNR)/11_eco_shift.def $(CLOSURE_OPEN) flow/closure_procs.tcl flow/finish.tcl FORCE
+$(STAMPS)/final: $(PNR)/12_eco_spares.def $(CLOSURE_OPEN) flow/closure_procs.tcl flow/finish.tcl FORCE
 	$(call stamp)
-$(FINAL)/$(DESIGN_TOP).odb $(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).v $(FINAL_SPEF) &: $(STAMPS)/final | $(PNR)/11_eco_shift.odb
-	IN_DB=$(PNR)/11_eco_shift.odb FINAL_DIR=$(FINAL) REPORT_DIR=$(REPORTS) CLOCK_TREE_BUILT=1 \
-	    $(call layout,flow/finish.tcl,$(LOGS)/12_final.log)
+$(FINAL)/$(DESIGN_TOP).odb $(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).v $(FINAL_SPEF) &: $(STAMPS)/final | $(PNR)/12_eco_spares.odb
+	IN_DB=$(PNR)/12_eco_spares.odb FINAL_DIR=$(FINAL) REPORT_DIR=$(REPORTS) CLOCK_TREE_BUILT=1 \
+	    $(call layout,flow/finish.tcl,$(LOGS)/13_final.log)
 
 $(STAMPS)/gds: $(FINAL)/$(DESIGN_TOP).def flow/merge_gds.py $(FLOW_TOOL_INPUTS) FORCE
 	$(call stamp)
@@ -217,10 +289,10 @@ PORT_FIGURES := $(foreach corner,$(CORNERS),$(PORTS)/model_$(corner).txt $(PORTS
 # The synthesis stamp holds the hashes of the RTL that the layout was built
 # from, so the table names any RTL file of the checkout that differs from it.
 integration-ports: $(PORT_FIGURES) scripts/port_table.tcl $(FINAL)/$(DESIGN_TOP).def
-	@test -f $(STAMPS)/synth || { echo "no synthesis stamp in $(STAMPS), so the RTL of the layout is unknown"; exit 1; }
+	@test -f $(STAMPS)/synth_eco || { echo "no synthesis stamp in $(STAMPS), so the RTL of the layout is unknown"; exit 1; }
 	commit=$$(git rev-parse --short=7 HEAD); \
 	git diff --quiet HEAD || commit="$$commit with uncommitted changes"; \
-	rtl_changes=$$(grep ' rtl/' $(STAMPS)/synth | { sha256sum --check 2>/dev/null || true; } | sed -n 's/: FAILED.*//p' | tr '\n' ' '); \
+	rtl_changes=$$(grep ' rtl/\| eco/' $(STAMPS)/synth_eco | { sha256sum --check 2>/dev/null || true; } | sed -n 's/: FAILED.*//p' | tr '\n' ' '); \
 	PORT_DIR=$(PORTS) CORNERS='$(CORNERS)' COMMIT="$$commit" RTL_CHANGES="$$rtl_changes" BUILD_DIR=$(BUILD) \
 	LAYOUT_NAME=$(DESIGN_TOP).def LAYOUT_HASH=$$(sha256sum $(FINAL)/$(DESIGN_TOP).def | cut -c1-12) \
 	OUT=doc/integration_ports.rst tclsh scripts/port_table.tcl
@@ -307,7 +379,7 @@ doc/layout.png: $(STAMPS)/picture
 	    openroad -gui -exit -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/picture_doc.log
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports \
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BASE) $(ECO) \
 	    $(BUILD)/ci $(BUILD)/equivalence $(BUILD)/picture $(BUILD)/ports $(BUILD)/checks $(MACRO_VIEWS) $(FINAL)
 
 FORCE:
@@ -327,6 +399,6 @@ include ci.mk
 # writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: final views picture
+signoff: release-1.1 eco-sources eco-synth final views picture
 	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory checks check-bad-inputs
+	$(MAKE) --no-print-directory checks check-bad-inputs masks check-bad-masks

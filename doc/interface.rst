@@ -164,7 +164,8 @@ Register map
 Addresses are byte offsets on s_axi_awaddr and s_axi_araddr. Accesses are
 32-bit, and address bits 1:0 are ignored. An access to an address that the map
 does not list returns SLVERR, reads zero and changes nothing. A write to a
-read-only register (ID, BLOCKS) returns OKAY and changes nothing. The port
+read-only register (ID, BLOCKS) returns SLVERR and changes nothing, as a write
+to a read-only window does (table Register responses). The port
 serves one transfer at a time. A write is taken when AW and W are both
 presented, and a read presented alone is taken even while only AW is waiting
 for its W.
@@ -288,6 +289,29 @@ STATUS fields:
    * - 11
      - snap_done
      - The last capture has finished (same as SNAP bit 1)
+
+Register responses
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Response
+   * - Read of any register (0x0000 to 0x001C)
+     - OKAY with the register's value; APPLY reads 0
+   * - Write to CTRL, TAP_A or TAP_B
+     - OKAY; the register takes the write
+   * - Write to SNAP
+     - OKAY; bit 0 = 1 requests a capture
+   * - Write to APPLY
+     - OKAY; the applied settings take CTRL, TAP_A and TAP_B
+   * - Write to STATUS
+     - OKAY; writing 1 to bit 10 clears stat_sat (write-one-to-clear), other bits ignore the write
+   * - Write to ID or BLOCKS
+     - SLVERR, nothing written (from release 1.2; release 1.1 and earlier answer OKAY)
+   * - Read or write of an address that the map does not list
+     - SLVERR, reads zero, nothing written
 
 Memory windows
 --------------

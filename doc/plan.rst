@@ -779,6 +779,64 @@ onto every rail, about five Metal2 tracks wide. Run signoff-1, fed at all 16
 TopMetal2 pin shapes of each rail, measured 1.36 mV (0.11%) on the worst rail,
 between the two cases.
 
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+Release 1.2 answers a write to ID or BLOCKS with SLVERR (doc/interface.rst,
+section Register responses). The base layers of release 1.1 are kept as
+fabricated, so the change is made with its spare cells on metal and via
+layers alone. rtl/ and tb/ stay those of release 1.1, and make rebuilds its
+layout from them; eco/release-1.2.patch holds the change to the RTL and the
+testbench, and make applies it to a copy in the build folder, which is what
+release 1.2 is synthesized, simulated and signed off from.
+
+The RTL change adds one term to the write response flop
+u_axi.s_axi_bresp[1] in the write state: SLVERR when reg_write is set and the
+register index (address bits 4:2) is 0 or 7. Synthesis of the changed RTL
+folds the term into the flop's set logic (a nand3b ahead of its a22oi). On
+the release-1.1 netlist we keep the existing cone and OR the term into the
+flop's D input, which the equivalence proof accepts because the term is zero
+wherever the old cone gives SLVERR. The read path of the register file
+already decodes the index, so the patch taps its nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Meaning
+   * - _001146_
+     - nor2 _043116_
+     - address bits 3 and 4 both 0
+   * - _001128_
+     - nor3 _043098_
+     - index 7 (BLOCKS read select)
+   * - _000893_
+     - inv _042864_
+     - address bit 2
+   * - _000919_
+     - and2 _042890_
+     - reg_write (write state and register access)
+   * - _001081_
+     - a21o _043051_
+     - the release-1.1 next state of the flop
+
+Three spares carry the term: a MUX2 selects _001146_ (bit 2 low) or _001128_
+(bit 2 high), so its output is high for index 0 or 7; an AOI21 takes reg_write
+and that output with the old next state; an inverter drives the flop's D pin.
+flow/eco_spares.tcl tries every placement of the three cells over the six
+groups nearest the flop and keeps the one with the least wire from each new
+pin to the nearest pin of its net. All three came from group spare_control_0_3,
+about 220 um from the flop and next to the driver of reg_write; the index
+nets come from the read decode about 150 um west of it.
+
+The stage connects the spares on the routed release-1.1 database. Nets that
+lose a pin (the old next state and two tie nets) lose their wire and are
+routed again on Metal2 and Metal3; the tapped nets keep their wire and are
+extended, within Metal2 to Metal3 or up to the highest layer they already
+use. Every other net keeps its wire: the router loads the existing wiring
+and moves a neighbour only to make way, and in this change it moved none.
+
 Results
 ~~~~~~~
 

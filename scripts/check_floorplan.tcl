@@ -385,6 +385,15 @@ proc kind_of {inst} {
 set spares [lmap inst [$block getInsts] {
     expr {[string match spare* [$inst getName]] ? $inst : [continue]}
 }]
+
+# Spares that a metal-only ECO has connected are named in SPARES_USED. They
+# stay in their groups, with every pin connected and their output loaded.
+set spares_used [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : {}}]
+foreach name $spares_used {
+    if {[lsearch -exact [lmap inst $spares {$inst getName}] $name] < 0} {
+        fail "used spare $name is not in the layout"
+    }
+}
 if {$::env(SPARES) eq "none"} {
     if {[llength $spares]} {
         fail "[llength $spares] spares are placed before detailed placement"
@@ -425,6 +434,19 @@ if {$::env(SPARES) eq "none"} {
             fail [format "spare %s at y %.2f um lies in neither band" $name [microns $centre]]
         } else {
             dict lappend band_kinds $band $kind
+        }
+
+        if {$name in $spares_used} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] ne "SIGNAL"} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    fail "used spare pin $name/[[$iterm getMTerm] getName] is open"
+                } elseif {[$iterm isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+                    fail "used spare output $name/[[$iterm getMTerm] getName] drives nothing"
+                }
+            }
+            continue
         }
 
         # Ties drive spare inputs only. Other spares have every input on a
@@ -482,6 +504,9 @@ if {$::env(SPARES) eq "none"} {
     }
 
     set share [expr {100 * $spare_area / $cell_area}]
+    if {[llength $spares_used]} {
+        puts "Spares connected by the ECO: [join $spares_used {, }]"
+    }
     puts [format "Spares: %d cells in %d groups (%d in the datapath band, %d in the control band), %s, %.0f um2, %.2f%% of standard-cell area" \
         [llength $spares] [dict size $groups] [llength [dict get $band_kinds datapath]] [llength [dict get $band_kinds control]] \
         [join [lmap {kind count} $kind_count {string cat "$kind $count"}] {, }] $spare_area $share]

@@ -35,7 +35,7 @@ check-crossings: $(CHECKS)/crossings.pass
 check-area: $(CHECKS)/area_final.pass
 check-floorplan-final: $(CHECKS)/floorplan_final.pass
 check-bad-inputs: $(CHECKS)/bad/scan_shift.pass $(CHECKS)/bad/four_state.pass \
-    $(CHECKS)/bad/clocks.pass $(CHECKS)/bad/crossings.pass $(CHECKS)/bad/crossings_parasitics.pass $(CHECKS)/bad/area.pass $(CHECKS)/bad/floorplan_spare.pass $(CHECKS)/bad/floorplan_unread.pass \
+    $(CHECKS)/bad/clocks.pass $(CHECKS)/bad/crossings.pass $(CHECKS)/bad/crossings_parasitics.pass $(CHECKS)/bad/area.pass $(CHECKS)/bad/floorplan_spare.pass $(CHECKS)/bad/floorplan_undeclared.pass $(CHECKS)/bad/floorplan_unread.pass \
     check-bad-ports
 
 # SCAN SHIFT
@@ -134,10 +134,13 @@ $(CHECKS)/area_final.pass: $(FINAL_DEF) $(REPORTS)/floorplan.rpt scripts/check_a
 FLOORPLAN_CHECK_INPUTS := scripts/check_floorplan.tcl $(SETTINGS)
 check_floorplan = DEF=$(1) SPARES=placed openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(2)
 
-$(CHECKS)/floorplan_final.pass: $(FINAL_DEF) $(FLOORPLAN_CHECK_INPUTS)
+# The spares that the release-1.2 ECO connected are held to their own rules.
+ECO_SPARES_USED := $(PNR)/12_eco_spares_spares.txt
+
+$(CHECKS)/floorplan_final.pass: $(FINAL_DEF) $(ECO_SPARES_USED) $(FLOORPLAN_CHECK_INPUTS)
 	@mkdir -p $(@D) $(CHECK_LOGS)
 	rm -f $@
-	$(call check_floorplan,$(FINAL_DEF),$(CHECK_LOGS)/floorplan_final.log)
+	SPARES_USED="$$(cat $(ECO_SPARES_USED))" $(call check_floorplan,$(FINAL_DEF),$(CHECK_LOGS)/floorplan_final.log)
 	grep -q '^check_floorplan: pass' $(CHECK_LOGS)/floorplan_final.log
 	touch $@
 
@@ -217,15 +220,25 @@ $(CHECKS)/bad/area.pass: $(FINAL_DEF) $(REPORTS)/floorplan.rpt scripts/check_are
 	touch $@
 
 # One spare NAND2 taken out of the final layout
-$(CHECKS)/bad/floorplan_spare.pass: $(FINAL_DEF) tests/cases/spare_removed.awk $(FLOORPLAN_CHECK_INPUTS)
+$(CHECKS)/bad/floorplan_spare.pass: $(FINAL_DEF) $(ECO_SPARES_USED) tests/cases/spare_removed.awk $(FLOORPLAN_CHECK_INPUTS)
 	@mkdir -p $(@D) $(CHECK_LOGS)
 	rm -f $@
 	awk -f tests/cases/spare_removed.awk $< > $(@D)/spare_removed.def
-	if $(call check_floorplan,$(@D)/spare_removed.def,$(CHECK_LOGS)/bad_floorplan_spare.log); then \
+	if SPARES_USED="$$(cat $(ECO_SPARES_USED))" $(call check_floorplan,$(@D)/spare_removed.def,$(CHECK_LOGS)/bad_floorplan_spare.log); then \
 	    echo "floorplan check passed a layout without one spare"; exit 1; \
 	fi
 	grep -q 'FAIL spare group spare_.* unlike the others' $(CHECK_LOGS)/bad_floorplan_spare.log
 	grep -q '^check_floorplan: [0-9]* failures' $(CHECK_LOGS)/bad_floorplan_spare.log
+	touch $@
+
+# The final layout read without the list of spares that the ECO connected
+$(CHECKS)/bad/floorplan_undeclared.pass: $(FINAL_DEF) $(FLOORPLAN_CHECK_INPUTS)
+	@mkdir -p $(@D) $(CHECK_LOGS)
+	rm -f $@
+	if $(call check_floorplan,$(FINAL_DEF),$(CHECK_LOGS)/bad_floorplan_undeclared.log); then \
+	    echo "floorplan check passed connected spares that were not declared"; exit 1; \
+	fi
+	grep -q 'FAIL spare output spare_.* drives ' $(CHECK_LOGS)/bad_floorplan_undeclared.log
 	touch $@
 
 # The final layout cut off halfway
