@@ -17,10 +17,13 @@ SIM_MODELS := $(KIT_CELLS)/sg13g2_udp.v $(KIT_CELLS)/sg13g2_stdcell.v \
     $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(KIT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist.v
 
-# $(call simulate,RUN,LOG): one testbench run in four states
-simulate = $(SIMULATOR) sim -D FUNCTIONAL $(SIM_MODELS) $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) \
-    +test=$(1) +period_ns=$(SIM_PERIOD_NS) > $(2) 2>&1; status=$$?; tail -n 1 $(2); \
-    [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2))" = "BENCH PASS" ]
+# $(call simulate_files,RUN,FILES,LOG): one testbench run in four states
+simulate_files = $(SIMULATOR) sim -D FUNCTIONAL $(SIM_MODELS) $(2) --top $(SIM_TOP) --seed $(SIM_SEED) \
+    +test=$(1) +period_ns=$(SIM_PERIOD_NS) > $(3) 2>&1; status=$$?; tail -n 1 $(3); \
+    [ $$status -eq 0 ] && [ "$$(tail -n 1 $(3))" = "BENCH PASS" ]
+
+# $(call simulate,RUN,LOG): a run of the bench in tb/ on rtl/
+simulate = $(call simulate_files,$(1),$(SIM_FILES),$(2))
 
 .PHONY: sim $(addprefix sim-,$(SIM_RUNS))
 sim: $(addprefix sim-,$(SIM_RUNS))
@@ -29,3 +32,28 @@ $(addprefix sim-,$(SIM_RUNS)): sim-%:
 	@mkdir -p $(SIM_LOGS)
 	@echo "sim $*"
 	@$(call simulate,$*,$(SIM_LOGS)/$*.log)
+
+# RELEASE 1.2 BENCH
+# The copy with eco/release-1.2.patch applied, on its own RTL. On the RTL of
+# release 1.1, which answers a write to ID or BLOCKS with OKAY, its axi run
+# must fail.
+ECO_SIM_FILES = $(ECO_RTL_FILES) $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+BASE_SIM_FILES = $(RTL_FILES) $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+
+.PHONY: sim-eco $(addprefix sim-eco-,$(SIM_RUNS)) check-bad-bench
+sim-eco: $(addprefix sim-eco-,$(SIM_RUNS))
+
+$(addprefix sim-eco-,$(SIM_RUNS)): sim-eco-%: $(ECO_DESIGN)
+	@mkdir -p $(SIM_LOGS)/eco
+	@echo "sim release 1.2 $*"
+	@$(call simulate_files,$*,$(ECO_SIM_FILES),$(SIM_LOGS)/eco/$*.log)
+
+check-bad-bench: $(SIM_LOGS)/bad/release_1_1_axi.pass
+$(SIM_LOGS)/bad/release_1_1_axi.pass: $(ECO_DESIGN) $(RTL_FILES)
+	@mkdir -p $(@D)
+	rm -f $@
+	if $(call simulate_files,axi,$(BASE_SIM_FILES),$(@D)/release_1_1_axi.log); then \
+	    echo "the release-1.2 bench passed on the RTL of release 1.1"; exit 1; \
+	fi
+	grep -q 'ERROR .*write 001c expected SLVERR, got 00' $(@D)/release_1_1_axi.log
+	touch $@
