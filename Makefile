@@ -211,11 +211,11 @@ $(ECO_NETLIST): $(STAMPS)/synth_eco
 # the nets they touch and the routing change.
 eco-spares: $(PNR)/12_eco_spares.def
 
-$(STAMPS)/eco_spares: $(BASE)/$(DESIGN_TOP).def $(CLOSURE_OPEN) flow/closure_procs.tcl flow/eco_spares.tcl FORCE
+$(STAMPS)/eco_spares: $(BASE)/$(DESIGN_TOP).def $(BASE_SPEF) $(CLOSURE_OPEN) flow/closure_procs.tcl flow/eco_spares.tcl FORCE
 	$(call stamp)
 $(PNR)/12_eco_spares.odb $(PNR)/12_eco_spares.def $(PNR)/12_eco_spares_spares.txt &: $(STAMPS)/eco_spares | $(BASE)/$(DESIGN_TOP).odb
-	IN_DB=$(BASE)/$(DESIGN_TOP).odb OUT_DB=$(PNR)/12_eco_spares.odb OUT_DEF=$(PNR)/12_eco_spares.def \
-	REPORT_DIR=$(REPORTS) CLOCK_TREE_BUILT=1 \
+	IN_DB=$(BASE)/$(DESIGN_TOP).odb BASE_SPEF_STEM=$(BASE)/$(DESIGN_TOP) OUT_DB=$(PNR)/12_eco_spares.odb \
+	OUT_DEF=$(PNR)/12_eco_spares.def REPORT_DIR=$(REPORTS) CLOCK_TREE_BUILT=1 \
 	    $(call layout,flow/eco_spares.tcl,$(LOGS)/12_eco_spares.log)
 
 # FINAL DATABASE
@@ -401,4 +401,4 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: release-1.1 eco-sources eco-synth final views picture
 	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory checks check-bad-inputs masks check-bad-masks
+	$(MAKE) --no-print-directory checks check-bad-inputs check-bad-bench masks check-bad-masks

@@ -202,3 +202,21 @@ Review of release 1.0
      - low
      - Crossing figures come from the crossing check, which times every path between the two clocks; the path excerpts leave crossings to it
      - runs/release-1.1.rst
+
+Review of release 1.1
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - R5-1
+     - A write to the read-only registers ID or BLOCKS returns OKAY, while a write to a read-only window returns SLVERR. The chip's register driver checks every write response, so its self-test cannot tell a stray write to either register from a good one
+     - medium
+     - The specification answers such a write with SLVERR and changes nothing (doc/interface.rst, section Register responses). On the fabricated base layers of release 1.1 the response flop's next state gains the term on metal alone, with a MUX2, an AOI21 and an inverter of spare group control_0_3 (doc/plan.rst, section Metal-only ECO)
+     - test=axi, test=core_reset, test=cfg_reset (make sim-eco, make check-bad-bench), runs/release-1.2.rst

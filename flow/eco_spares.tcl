@@ -48,6 +48,34 @@ if {[[[$flop findITerm D] getNet] getName] ne [[dict get $tap_nets response_next
     error "$response_flop/D is not on the response_next net"
 }
 
+# TIMING BEFORE
+# Worst setup and hold at each corner into the response flop and through each
+# tapped net, on release 1.1's own parasitics, for comparison with the patch.
+proc worst_slack {delay corner args} {
+    set slacks [lmap path [find_timing_paths -path_delay $delay -scene $corner {*}$args] {get_property $path slack}]
+    if {[llength $slacks] == 0} {
+        error "no $delay path at $corner for $args"
+    }
+    tcl::mathfunc::min {*}$slacks
+}
+proc patch_slacks {} {
+    global corners response_flop taps
+    set figures [dict create]
+    foreach corner $corners {
+        foreach delay {max min} {
+            dict set figures "$response_flop/D" $corner $delay [worst_slack $delay $corner -to [get_pins $response_flop/D]]
+            foreach {role name driver} $taps {
+                dict set figures $name $corner $delay [worst_slack $delay $corner -through [get_nets $name]]
+            }
+        }
+    }
+    return $figures
+}
+foreach corner $corners {
+    read_spef -corner $corner $::env(BASE_SPEF_STEM)_$corner.spef
+}
+set slacks_before [patch_slacks]
+
 # SPARE GROUPS
 # Free spares by group and kind, with their centres.
 proc centre {inst} {
@@ -264,6 +292,18 @@ foreach corner $corners {
         }
     }
 }
+
+set slacks_after [patch_slacks]
+set report [open $report_dir/eco_spares_timing.rpt w]
+puts $report [format "%-36s %-5s %11s %11s %11s %11s" path corner setup_before setup_after hold_before hold_after]
+dict for {path by_corner} $slacks_after {
+    dict for {corner after} $by_corner {
+        set before [dict get $slacks_before $path $corner]
+        puts $report [format "%-36s %-5s %11.3f %11.3f %11.3f %11.3f" $path $corner \
+            [dict get $before max] [dict get $after max] [dict get $before min] [dict get $after min]]
+    }
+}
+close $report
 
 set spares_used [open [file rootname $::env(OUT_DEF)]_spares.txt w]
 puts $spares_used [join [lmap inst [dict values $chosen] {$inst getName}] \n]
