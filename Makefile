@@ -391,6 +391,12 @@ SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN_TOP)
 include tools/sim.mk
 include tools/checks.mk
 include scripts/checks.mk
+
+# MASK LIST
+# The GDS of release 1.2 against that of release 1.1, layer by layer
+BASE_GDS := $(BASE)/$(DESIGN_TOP).gds
+FINAL_GDS := $(FINAL)/$(DESIGN_TOP).gds
+include scripts/masks.mk
 include ci.mk
 
 # SIGN-OFF
