@@ -373,6 +373,16 @@ $(BUILD)/picture/$(DESIGN_TOP).png: $(STAMPS)/picture
 	DEF=$(FINAL)/$(DESIGN_TOP).def IMAGE=$@ IMAGE_WIDTH=1600 SHOW_ROUTING=1 QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -exit -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 
+# The area of the release-1.2 ECO, with the nets it routed, the spares it
+# connected and the write response flop highlighted
+.PHONY: eco-picture
+eco-picture: $(BUILD)/picture/eco_area.png
+$(BUILD)/picture/eco_area.png: $(FINAL)/$(DESIGN_TOP).def $(PNR)/12_eco_spares_spares.txt scripts/eco_picture.tcl $(SETTINGS)
+	@mkdir -p $(@D) $(LOGS)
+	DEF=$(FINAL)/$(DESIGN_TOP).def ECO_NETS=$(REPORTS)/eco_spares_nets.txt ECO_SPARES=$(PNR)/12_eco_spares_spares.txt \
+	ECO_FLOP='u_axi.s_axi_bresp\[1\]$$_DFFE_PN0P_' IMAGE=$@ IMAGE_WIDTH=1400 QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -exit -no_splash scripts/eco_picture.tcl 2>&1 | tee $(LOGS)/eco_picture.log
+
 doc/layout.png: $(STAMPS)/picture
 	@mkdir -p $(LOGS)
 	DEF=$(FINAL)/$(DESIGN_TOP).def IMAGE=$@ IMAGE_WIDTH=720 SHOW_ROUTING=0 QT_QPA_PLATFORM=offscreen \
