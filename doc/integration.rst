@@ -94,7 +94,7 @@ Clocks
   late against clk_core, with the specification's 0.05 ns hold uncertainty and
   5% derates still applied.
 - The crossing check of make checks times the routed block with sign-off's
-  parasitics and the clk_cfg pin moved. In run release-1.1 every crossing path
+  parasitics and the clk_cfg pin moved. In run release-1.2 every crossing path
   met setup and hold at -0.15 and +0.15 ns at all three corners, and the
   largest skew the block takes is:
 
@@ -109,7 +109,7 @@ Clocks
        - 0.739 ns
      * - Typical (1.20 V, 25 C)
        - 0.447 ns
-       - 0.491 ns
+       - 0.490 ns
      * - Fast (1.32 V, -40 C, memories at -55 C)
        - 0.257 ns
        - 0.338 ns

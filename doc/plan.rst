@@ -622,7 +622,11 @@ the north gap. In run closure-1 the floorplan check on the final layout counted
 676 spare cells in 52 groups (39 in the datapath band, 13 in the control band),
 156 of them tie cells, taking 7,642 um2 or 0.84% of the standard-cell area.
 The sign-off's structure check passed on that layout with no [[allow]] entry
-for the spares, so none is listed.
+for the spares, so none is listed. Release 1.2 connects the MUX2, the AOI21
+and one inverter of group spare_control_0_3 (section Metal-only ECO). The
+floorplan check on the final layout takes their names from the ECO stage and
+requires every pin of them connected and their outputs loaded, and the
+other spares as before.
 
 Budgets
 -------
@@ -795,8 +799,8 @@ u_axi.s_axi_bresp[1] in the write state: SLVERR when reg_write is set and the
 register index (address bits 4:2) is 0 or 7. Synthesis of the changed RTL
 folds the term into the flop's set logic (a nand3b ahead of its a22oi). On
 the release-1.1 netlist we keep the existing cone and OR the term into the
-flop's D input, which the equivalence proof accepts because the term is zero
-wherever the old cone gives SLVERR. The read path of the register file
+flop's D input. The two agree because the term is zero outside a register
+write, and in a register write the old cone gives OKAY. The read path of the register file
 already decodes the index, so the patch taps its nets:
 
 .. list-table::
@@ -827,8 +831,9 @@ and that output with the old next state; an inverter drives the flop's D pin.
 flow/eco_spares.tcl tries every placement of the three cells over the six
 groups nearest the flop and keeps the one with the least wire from each new
 pin to the nearest pin of its net. All three came from group spare_control_0_3,
-about 220 um from the flop and next to the driver of reg_write; the index
-nets come from the read decode about 150 um west of it.
+230 to 243 um from the flop (centre to centre, in x plus y) and next to the
+driver of reg_write; the index nets come from the read decode about 150 um
+west of it.
 
 The stage connects the spares on the routed release-1.1 database. Nets that
 lose a pin (the old next state and two tie nets) lose their wire and are
@@ -836,6 +841,66 @@ routed again on Metal2 and Metal3; the tapped nets keep their wire and are
 extended, within Metal2 to Metal3 or up to the highest layer they already
 use. Every other net keeps its wire: the router loads the existing wiring
 and moves a neighbour only to make way, and in this change it moved none.
+scripts/wiring_changes.py compares the two DEF files of run release-1.2 net
+by net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pins
+     - Wire before (um)
+     - Wire after (um)
+     - Layers of the change
+   * - _000893_ (address bit 2)
+     - one added
+     - 44.9
+     - 205.1
+     - Metal1 to Metal3, Via1, Via2
+   * - _000919_ (reg_write)
+     - one added
+     - 202.6
+     - 219.3
+     - Metal1 to Metal3, Via1, Via2
+   * - _001128_ (index 7)
+     - one added
+     - 9.3
+     - 168.8
+     - Metal1 to Metal3, Via1, Via2
+   * - _001146_ (bits 3 and 4 low)
+     - one added
+     - 18.4
+     - 170.6
+     - Metal1 to Metal3, Via1, Via2
+   * - _001081_ (old next state)
+     - flop D taken off, AOI21 B1 added
+     - 8.7
+     - 235.5
+     - Metal1 to Metal3, Via1, Via2
+   * - eco_read_only_index, eco_response_next_n, eco_response_next
+     - new
+     - 0
+     - 2.2, 16.1, 238.6
+     - Metal1 to Metal3, Via1, Via2
+   * - Two tie nets of the group
+     - three spare inputs taken off
+     - 27.1
+     - 14.6
+     - Metal1 to Metal3, Via1, Via2
+
+The patch adds about 960 um of wire, nearly half of it in the detour of the
+flop's next state through the group and back. No wire changed above Metal3,
+and the grid, the pins and every cell are as they were, which the sign-off's
+frozen check confirms.
+
+In run release-1.2 the patch was timed at every corner with its own
+extraction, against release 1.1's parasitics before the edit
+(build/reports/eco_spares_timing.rpt). The
+worst setup into the response flop at slow falls from +2.846 to +1.947 ns of
+the 15 ns clk_cfg period, and its hold rises at every corner (+0.295 to
++0.537 ns at fast), since the term adds three gates and 470 um of wire. The
+extra pin on each tapped net costs its other paths at most 1.14 ns of setup
+(_001128_ at slow, +10.737 to +9.595 ns) and no hold.
 
 Results
 ~~~~~~~
@@ -847,7 +912,9 @@ Run release-1.0 rebuilt the same layout from a clean checkout and measured
 rail, fed at all 16 TopMetal2 straps of each rail. Run release-1.1 kept that
 placement and tree and added the crossing repairs: 55.7% final, 914,439 um2 of
 standard cells, 1,791 hold-fix cells (22,357 um2, 2.44%), 59.5 mW and
-1.59 mV (0.13%).
+1.59 mV (0.13%). Run release-1.2 changed only metal and vias of that layout,
+so its placement figures are those of release 1.1; its power and drop are
+59.5 mW and 1.59 mV (0.13%), as before.
 
 .. list-table::
    :header-rows: 1

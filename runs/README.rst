@@ -118,3 +118,12 @@ unless the record says otherwise. Areas are standard cells without the macros.
      - 0
      - 914,439 (55.7%)
      - release-1.1.rst
+   * - release-1.2
+     - Metal-only ECO on release 1.1 with three spares; clean-checkout make signoff and --release
+     - +0.643
+     - 0.00
+     - +0.093 at fast
+     - none short of tracks
+     - 0
+     - 914,439 (55.7%)
+     - release-1.2.rst
