@@ -22,7 +22,7 @@ MACRO_VIEW_COPIES := $(foreach master,$(MACRO_MASTERS),$(foreach corner,slow_1p0
 STAGE_OPEN := $(SETTINGS) $(MACRO_VIEW_COPIES) tools/extraction.tcl flow/open_stage.tcl constraints/flow.sdc constraints/func.sdc
 NETLIST := $(SYNTH)/$(DESIGN_TOP).v
 
-.PHONY: all synth floorplan place cts repair route eco base release-1.1 check-base eco-sources eco-synth eco-spares final views \
+.PHONY: all synth floorplan place cts repair route eco base release-1.1 check-base eco-synth eco-spares final views \
     ci-flow equivalence picture check-floorplan early clean FORCE
 .DEFAULT_GOAL := all
 
@@ -60,14 +60,34 @@ $(MACRO_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	grep -q 'max_capacitance : 0.064' $@.new
 	mv $@.new $@
 
+# RELEASE 1.1 SOURCES
+# rtl/ and tb/ hold release 1.2. The sources of release 1.1 are recovered in a
+# folder of their own by taking eco/release-1.2.patch back out of a copy of
+# rtl/ and tb/.
+REL11_SRC := $(BUILD)/release-1.1/src
+RELEASE_PATCH := eco/release-1.2.patch
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+REL11_RTL_FILES := $(addprefix $(REL11_SRC)/,$(RTL_FILES))
+REL11_BENCH_FILES := $(addprefix $(REL11_SRC)/,$(BENCH_FILES))
+
+.PHONY: release-1.1-sources
+release-1.1-sources: $(REL11_RTL_FILES) $(REL11_BENCH_FILES)
+
+$(REL11_RTL_FILES) $(REL11_BENCH_FILES) &: $(RELEASE_PATCH) $(RTL_FILES) $(BENCH_FILES)
+	rm -rf $(REL11_SRC)
+	mkdir -p $(REL11_SRC)
+	cp --parents $(RTL_FILES) $(BENCH_FILES) $(REL11_SRC)/
+	patch --quiet --no-backup-if-mismatch --reverse -p1 -d $(REL11_SRC) < $(RELEASE_PATCH)
+
 # SYNTHESIS
-$(STAMPS)/synth: $(RTL_FILES) $(MACRO_VIEW_COPIES) constraints/func.sdc design.json $(FLOW_TOOL_INPUTS) FORCE
+# Release 1.1, whose layout release 1.2 changes on metal alone
+$(STAMPS)/synth: $(REL11_RTL_FILES) $(MACRO_VIEW_COPIES) constraints/func.sdc design.json $(FLOW_TOOL_INPUTS) FORCE
 	$(call stamp)
 
 $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(LOGS)
 	rm -rf $(SYNTH)
-	$(call synthesize,$(SYNTH),$(RTL_FILES),$(LOGS)/synth.log)
+	$(call synthesize,$(SYNTH),$(REL11_RTL_FILES),$(LOGS)/synth.log)
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own with a
@@ -175,36 +195,18 @@ $(BASE)/$(DESIGN_TOP).gds: $(STAMPS)/base_gds
 check-base: $(BASE)/$(DESIGN_TOP).def $(BASE)/$(DESIGN_TOP).v
 	cd $(BASE) && sha256sum --check $(CURDIR)/eco/release-1.1.sha256
 
-# RELEASE 1.2 SOURCES
-# The ECO's change to the RTL and testbench is eco/release-1.2.patch, applied
-# to a copy of rtl/, tb/ and design.json. The copy's design.json names the
-# copied files, and signs off release 1.2.
+# RELEASE 1.2 SYNTHESIS
+# Synthesis of rtl/, against which sign-off compares the ECO
 ECO := $(BUILD)/eco
-ECO_SRC := $(ECO)/src
-ECO_PATCH := eco/release-1.2.patch
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_DESIGN := $(ECO_SRC)/design.json
-eco-sources: $(ECO_DESIGN)
-
-$(ECO_DESIGN) $(ECO_RTL_FILES) &: $(ECO_PATCH) design.json $(RTL_FILES) $(BENCH_FILES) scripts/eco_design.py
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp --parents design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_SRC)/
-	patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_SRC) < $(ECO_PATCH)
-	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_DESIGN).new
-	mv $(ECO_DESIGN).new $(ECO_DESIGN)
-
-# Synthesis of the changed RTL, against which sign-off compares the ECO
 ECO_NETLIST := $(ECO)/synth/$(DESIGN_TOP).v
 eco-synth: $(ECO_NETLIST)
 
-$(STAMPS)/synth_eco: $(RTL_FILES) $(ECO_PATCH) $(ECO_RTL_FILES) $(MACRO_VIEW_COPIES) constraints/func.sdc $(FLOW_TOOL_INPUTS) FORCE
+$(STAMPS)/synth_eco: $(RTL_FILES) $(MACRO_VIEW_COPIES) constraints/func.sdc $(FLOW_TOOL_INPUTS) FORCE
 	$(call stamp)
 $(ECO_NETLIST): $(STAMPS)/synth_eco
 	@mkdir -p $(LOGS)
 	rm -rf $(ECO)/synth
-	$(call synthesize,$(ECO)/synth,$(ECO_RTL_FILES),$(LOGS)/synth_eco.log)
+	$(call synthesize,$(ECO)/synth,$(RTL_FILES),$(LOGS)/synth_eco.log)
 
 # SPARES CONNECTED ON METAL
 # The patch's cells are spares of the release-1.1 layout. Only their pins,
@@ -292,7 +294,7 @@ integration-ports: $(PORT_FIGURES) scripts/port_table.tcl $(FINAL)/$(DESIGN_TOP)
 	@test -f $(STAMPS)/synth_eco || { echo "no synthesis stamp in $(STAMPS), so the RTL of the layout is unknown"; exit 1; }
 	commit=$$(git rev-parse --short=7 HEAD); \
 	git diff --quiet HEAD || commit="$$commit with uncommitted changes"; \
-	rtl_changes=$$(grep ' rtl/\| eco/' $(STAMPS)/synth_eco | { sha256sum --check 2>/dev/null || true; } | sed -n 's/: FAILED.*//p' | tr '\n' ' '); \
+	rtl_changes=$$(grep ' rtl/' $(STAMPS)/synth_eco | { sha256sum --check 2>/dev/null || true; } | sed -n 's/: FAILED.*//p' | tr '\n' ' '); \
 	PORT_DIR=$(PORTS) CORNERS='$(CORNERS)' COMMIT="$$commit" RTL_CHANGES="$$rtl_changes" BUILD_DIR=$(BUILD) \
 	LAYOUT_NAME=$(DESIGN_TOP).def LAYOUT_HASH=$$(sha256sum $(FINAL)/$(DESIGN_TOP).def | cut -c1-12) \
 	OUT=doc/integration_ports.rst tclsh scripts/port_table.tcl
@@ -389,7 +391,7 @@ doc/layout.png: $(STAMPS)/picture
 	    openroad -gui -exit -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/picture_doc.log
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BASE) $(ECO) \
+	rm -rf $(BUILD)/release-1.1 $(BUILD)/synth $(BUILD)/pnr $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BASE) $(ECO) \
 	    $(BUILD)/ci $(BUILD)/equivalence $(BUILD)/picture $(BUILD)/ports $(BUILD)/checks $(MACRO_VIEWS) $(FINAL)
 
 FORCE:
@@ -415,6 +417,6 @@ include ci.mk
 # writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: release-1.1 eco-sources eco-synth final views picture
+signoff: release-1.1 eco-synth final views picture
 	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks check-bad-inputs check-bad-bench masks check-bad-masks

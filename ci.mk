@@ -21,7 +21,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-function: eco-sources
+ci-function:
 	signoff run signoff/$(DESIGN_TOP).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/ci-function
 
 ci-early: $(PNR)/5_stitch.def

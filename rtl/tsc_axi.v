@@ -165,6 +165,9 @@ module tsc_axi #(
 
     wire [1:0] access_resp = win_forward | reg_access | low_half_write ? RESP_OKAY : RESP_SLVERR;
 
+    // A write to ID or BLOCKS is answered with SLVERR and changes nothing
+    wire read_only_write = reg_write & ((reg_index == REG_ID) | (reg_index == REG_BLOCKS));
+
     always @(posedge clk_cfg or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
             state         <= STATE_IDLE;
@@ -204,7 +207,7 @@ module tsc_axi #(
                         state <= STATE_WAIT;
                     end else begin
                         s_axi_bvalid <= 1'b1;
-                        s_axi_bresp  <= access_resp;
+                        s_axi_bresp  <= read_only_write ? RESP_SLVERR : access_resp;
                         state        <= STATE_BRESP;
                     end
                 end

@@ -1,5 +1,5 @@
 include = "signoff/delaware_tsc.limits.toml"
-design = "$build/eco/src/design.json"
+design = "design.json"
 related_clocks = [["clk_core", "clk_cfg"]]
 
 # A build folder other than build/ is given with -D build=FOLDER
@@ -57,29 +57,28 @@ reason = "scan flops and the eight chains are added after synthesis; the RTL car
 name = ["u_coef.u_coef_a.u_macro/A_DOUT*", "u_coef.u_coef_b.u_macro/A_DOUT*", "u_stats.u_stat0.u_macro/A_DOUT*", "u_stats.u_stat1.u_macro/A_DOUT*", "u_stats.u_stat2.u_macro/A_DOUT*", "u_stats.u_stat3.u_macro/A_DOUT*", "u_snapshot.u_snap_raw.u_macro/A_DOUT*", "u_snapshot.u_snap_cor.u_macro/A_DOUT*"]
 reason = "the macro Liberty gives A_DOUT a maximum capacitance of 6.4e-14 in a library whose unit is 1 pF, which no wire meets; the delay tables reach 0.064 pF, and the constraints hold these pins to that value"
 
-# Mutants of the release-1.2 change, planted in the copy of the RTL that the
-# ECO is signed off from; the bench must catch each
+# Mutants of the release-1.2 change, planted in rtl/; the bench must catch each
 [[fault]]
 name = "eco_id_term_dropped"
-build = "make eco-sources && patch -p1 -d build/eco/src < tests/faults/eco_id_term_dropped.patch"
+patch = "tests/faults/eco_id_term_dropped.patch"
 fails = "bench"
 
 [[fault]]
 name = "eco_blocks_term_dropped"
-build = "make eco-sources && patch -p1 -d build/eco/src < tests/faults/eco_blocks_term_dropped.patch"
+patch = "tests/faults/eco_blocks_term_dropped.patch"
 fails = "bench"
 
 [[fault]]
 name = "eco_blocks_as_status"
-build = "make eco-sources && patch -p1 -d build/eco/src < tests/faults/eco_blocks_as_status.patch"
+patch = "tests/faults/eco_blocks_as_status.patch"
 fails = "bench"
 
 [[fault]]
 name = "eco_any_write_state"
-build = "make eco-sources && patch -p1 -d build/eco/src < tests/faults/eco_any_write_state.patch"
+patch = "tests/faults/eco_any_write_state.patch"
 fails = "bench"
 
 [[fault]]
 name = "eco_okay_kept"
-build = "make eco-sources && patch -p1 -d build/eco/src < tests/faults/eco_okay_kept.patch"
+patch = "tests/faults/eco_okay_kept.patch"
 fails = "bench"

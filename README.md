@@ -70,10 +70,10 @@ layer by layer (`make masks`):
 
 Every front-end layer, Metal1 (three new via enclosures lie inside existing
 shapes), Via3 to Metal5 and the grid layers (TopVia1, TopMetal1, TopVia2,
-TopMetal2) are unchanged. rtl/ and tb/ hold release 1.1, which `make
-release-1.1` rebuilds with a DEF and netlist equal to the release's; the
-change to the RTL and testbench is `eco/release-1.2.patch`, which make applies
-to a copy in `build/eco/src`.
+TopMetal2) are unchanged. rtl/ and tb/ hold release 1.2. The change to the
+RTL and testbench is kept as `eco/release-1.2.patch`: `make release-1.1` takes
+it back out of a copy in `build/release-1.1/src` and rebuilds release 1.1 from
+that copy, with a DEF and netlist equal to the release's.
 
 ## Release 1.1
 
@@ -109,9 +109,9 @@ guarantee.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | Verilog, one module per file, as in release 1.1 |
-| `tb/` | Self-checking testbench with its reference model, as in release 1.1 |
-| `eco/` | The release-1.2 change to `rtl/` and `tb/` as a patch, and the hashes of the release-1.1 DEF and netlist |
+| `rtl/` | Verilog, one module per file, as in release 1.2 |
+| `tb/` | Self-checking testbench with its reference model, as in release 1.2 |
+| `eco/` | The release-1.2 change to `rtl/` and `tb/` as a patch, from which make recovers release 1.1, and the hashes of the release-1.1 DEF and netlist |
 | `constraints/` | SDC for the func and shift modes, and the flow's own SDC |
 | `flow/` | Layout scripts by stage: floorplan, macros, pins, scan, grid, placement, spares, clock tree, repair, routing, ECO, metal-only spare ECO, finish, views, picture |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
@@ -139,8 +139,8 @@ project's sign-off. `build/` must be a link to a folder under `/var/cache`.
 | `make signoff` | The flow, a whole sign-off run, the own checks and their bad inputs |
 | `make checks` | The own checks alone, on the final layout; the crossing check reads the parasitics of the last `make signoff` |
 | `make integration-ports` | The port figures of `doc/integration_ports.rst` |
-| `make sim` | Every testbench run of release 1.1 in the four-state simulator |
-| `make sim-eco` | Every testbench run of release 1.2 (`eco/release-1.2.patch` applied to a copy) |
+| `make sim` | Every testbench run of release 1.2 in the four-state simulator |
+| `make check-bad-bench` | The axi run of the bench on the RTL of release 1.1, which must fail |
 | `make masks` | The mask list: the release-1.1 and release-1.2 GDS compared layer by layer |
 | `make eco-picture` | A picture of the area of the release-1.2 change |
 | `make ci` | The test command: bench, lock and design checks, flow through stitching with its checks, equivalence, and the early sign-off |
