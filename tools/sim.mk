@@ -33,26 +33,15 @@ $(addprefix sim-,$(SIM_RUNS)): sim-%:
 	@echo "sim $*"
 	@$(call simulate,$*,$(SIM_LOGS)/$*.log)
 
-# RELEASE 1.2 BENCH
-# The copy with eco/release-1.2.patch applied, on its own RTL. On the RTL of
-# release 1.1, which answers a write to ID or BLOCKS with OKAY, its axi run
-# must fail.
-ECO_SIM_FILES = $(ECO_RTL_FILES) $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
-BASE_SIM_FILES = $(RTL_FILES) $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
-
-.PHONY: sim-eco $(addprefix sim-eco-,$(SIM_RUNS)) check-bad-bench
-sim-eco: $(addprefix sim-eco-,$(SIM_RUNS))
-
-$(addprefix sim-eco-,$(SIM_RUNS)): sim-eco-%: $(ECO_DESIGN)
-	@mkdir -p $(SIM_LOGS)/eco
-	@echo "sim release 1.2 $*"
-	@$(call simulate_files,$*,$(ECO_SIM_FILES),$(SIM_LOGS)/eco/$*.log)
-
+# THE BENCH ON RELEASE 1.1
+# The bench answers a write to ID or BLOCKS with SLVERR expected, which the
+# RTL of release 1.1 answers OKAY, so its axi run there must fail.
+.PHONY: check-bad-bench
 check-bad-bench: $(SIM_LOGS)/bad/release_1_1_axi.pass
-$(SIM_LOGS)/bad/release_1_1_axi.pass: $(ECO_DESIGN) $(RTL_FILES)
+$(SIM_LOGS)/bad/release_1_1_axi.pass: $(REL11_RTL_FILES) $(BENCH_FILES)
 	@mkdir -p $(@D)
 	rm -f $@
-	if $(call simulate_files,axi,$(BASE_SIM_FILES),$(@D)/release_1_1_axi.log); then \
+	if $(call simulate_files,axi,$(REL11_RTL_FILES) $(BENCH_FILES),$(@D)/release_1_1_axi.log); then \
 	    echo "the release-1.2 bench passed on the RTL of release 1.1"; exit 1; \
 	fi
 	grep -q 'ERROR .*write 001c expected SLVERR, got 00' $(@D)/release_1_1_axi.log
