@@ -28,6 +28,11 @@ set_register_policy keep
 set_keep_registers
 
 # DESIGN
+# The constraints take the clock period from CORE_PERIOD_NS, and a line of
+# them that cannot run is only a warning here.
+if {![info exists env(CORE_PERIOD_NS)]} {
+    error "CORE_PERIOD_NS is not set"
+}
 read_rtl -top $env(DESIGN_TOP) $rtl_files
 read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $env(SYNTH_SDC)
 
