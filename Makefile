@@ -5,7 +5,30 @@ SHELL := /bin/bash
 DESIGN_TOP := delaware_tsc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# SPEED GRADES
+# GRADE=133, the default, is the 133.3 MHz product: release 1.1 built from its
+# recovered sources, with the release-1.2 ECO on it, in build/. GRADE=150 is
+# the 150 MHz grade, built from rtl/ in build/grade-150 (make grade-150). The
+# constraints take the clock period from CORE_PERIOD_NS, and the layout scripts
+# their grade's settings from FLOW_GRADE.
+GRADE ?= 133
+GRADE_150_BUILD := build/grade-150
+ifeq ($(GRADE),133)
 BUILD := build
+CORE_PERIOD_NS := 7.5
+DESIGN_JSON := design.json
+SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+else ifeq ($(GRADE),150)
+BUILD := $(GRADE_150_BUILD)
+CORE_PERIOD_NS := 6.666
+DESIGN_JSON := design_150.json
+SIGNOFF_CONFIG := signoff/$(DESIGN_TOP)_150.toml
+else
+$(error GRADE is 133 or 150, not '$(GRADE)')
+endif
+export CORE_PERIOD_NS
+export FLOW_GRADE := $(GRADE)
+
 SYNTH := $(BUILD)/synth
 PNR := $(BUILD)/pnr
 STAMPS := $(BUILD)/stamps
@@ -16,7 +39,7 @@ FINAL := $(BUILD)/final
 
 include tools/flow.mk
 
-SETTINGS := flow/settings.tcl flow/libraries.tcl
+SETTINGS := flow/settings.tcl flow/libraries.tcl eco/release-1.1.pins
 MACRO_VIEW_COPIES := $(foreach master,$(MACRO_MASTERS),$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,\
     $(MACRO_VIEWS)/$(master)_$(corner).lib))
 STAGE_OPEN := $(SETTINGS) $(MACRO_VIEW_COPIES) tools/extraction.tcl flow/open_stage.tcl constraints/flow.sdc constraints/func.sdc
@@ -26,9 +49,15 @@ NETLIST := $(SYNTH)/$(DESIGN_TOP).v
     ci-flow equivalence picture check-floorplan early clean FORCE
 .DEFAULT_GOAL := all
 
-# Release 1.2 is a metal-only ECO on the layout of release 1.1, which the
-# stages below build from rtl/ as it stands.
-all: release-1.1 final views picture
+# At 133.3 MHz, release 1.2 is a metal-only ECO on the layout of release 1.1,
+# which the stages below build from the recovered release-1.1 sources; make
+# also builds the 150 MHz grade. At 150 MHz the stages build the grade from
+# rtl/ and end in its final layout.
+ifeq ($(GRADE),133)
+all: release-1.1 release-1.2 grade-150
+else
+all: final views picture congestion-map
+endif
 synth: $(NETLIST)
 floorplan: $(PNR)/3_pdn.def
 place: $(PNR)/6_place.def $(REPORTS)/place_summary.rpt
@@ -47,7 +76,7 @@ check-floorplan: $(BUILD)/ci/floorplan.pass
 # change, so a stage reruns on new content and never on a new date alone.
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(filter-out FORCE,$^); echo '$(TOOL_VERSIONS) $(PLATFORM_DIR)'; } > $@.new
+@{ sha256sum $(filter-out FORCE,$^); echo '$(TOOL_VERSIONS) $(PLATFORM_DIR) grade $(GRADE) $(CORE_PERIOD_NS)'; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
@@ -80,14 +109,21 @@ $(REL11_RTL_FILES) $(REL11_BENCH_FILES) &: $(RELEASE_PATCH) $(RTL_FILES) $(BENCH
 	patch --quiet --no-backup-if-mismatch --reverse -p1 -d $(REL11_SRC) < $(RELEASE_PATCH)
 
 # SYNTHESIS
-# Release 1.1, whose layout release 1.2 changes on metal alone
-$(STAMPS)/synth: $(REL11_RTL_FILES) $(MACRO_VIEW_COPIES) constraints/func.sdc design.json $(FLOW_TOOL_INPUTS) FORCE
+# At 133.3 MHz the layout is release 1.1's, which release 1.2 changes on metal
+# alone; the 150 MHz grade is built from rtl/.
+ifeq ($(GRADE),133)
+SYNTH_RTL_FILES := $(REL11_RTL_FILES)
+else
+SYNTH_RTL_FILES := $(RTL_FILES)
+endif
+
+$(STAMPS)/synth: $(SYNTH_RTL_FILES) $(MACRO_VIEW_COPIES) constraints/func.sdc design.json $(FLOW_TOOL_INPUTS) FORCE
 	$(call stamp)
 
 $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(LOGS)
 	rm -rf $(SYNTH)
-	$(call synthesize,$(SYNTH),$(REL11_RTL_FILES),$(LOGS)/synth.log)
+	$(call synthesize,$(SYNTH),$(SYNTH_RTL_FILES),$(LOGS)/synth.log)
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own with a
@@ -195,6 +231,22 @@ $(BASE)/$(DESIGN_TOP).gds: $(STAMPS)/base_gds
 check-base: $(BASE)/$(DESIGN_TOP).def $(BASE)/$(DESIGN_TOP).v
 	cd $(BASE) && sha256sum --check $(CURDIR)/eco/release-1.1.sha256
 
+# RELEASE 1.2 AND THE 150 MHZ GRADE
+# Release 1.2 must rebuild with the DEF and netlist of its release build
+# (commit dbb46c3), whose hashes are kept in eco/release-1.2.sha256, and both
+# rebuilt GDS files must carry the masks listed for their release in
+# eco/release-1.1.masks and eco/release-1.2.masks. The grade is built by a
+# second make in its own folder.
+.PHONY: release-1.2 check-release-1.2 grade-150
+release-1.2: final views check-release-1.2
+
+check-release-1.2: $(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).v
+	cd $(FINAL) && sha256sum --check $(CURDIR)/eco/release-1.2.sha256
+	$(MAKE) --no-print-directory check-masks-rebuilt
+
+grade-150:
+	$(MAKE) --no-print-directory GRADE=150 all
+
 # RELEASE 1.2 SYNTHESIS
 # Synthesis of rtl/, against which sign-off compares the ECO
 ECO := $(BUILD)/eco
@@ -221,13 +273,19 @@ $(PNR)/12_eco_spares.odb $(PNR)/12_eco_spares.def $(PNR)/12_eco_spares_spares.tx
 	    $(call layout,flow/eco_spares.tcl,$(LOGS)/12_eco_spares.log)
 
 # FINAL DATABASE
-# Release 1.2, signed off
+# At 133.3 MHz, release 1.2: the ECO on release 1.1. At 150 MHz, the grade's
+# routed database after the hold ECOs.
 FINAL_SPEF := $(foreach corner,$(CORNERS),$(FINAL)/$(DESIGN_TOP)_$(corner).spef)
+ifeq ($(GRADE),133)
+FINAL_FROM := $(PNR)/12_eco_spares
+else
+FINAL_FROM := $(PNR)/11_eco_shift
+endif
 
-$(STAMPS)/final: $(PNR)/12_eco_spares.def $(CLOSURE_OPEN) flow/closure_procs.tcl flow/finish.tcl FORCE
+$(STAMPS)/final: $(FINAL_FROM).def $(CLOSURE_OPEN) flow/closure_procs.tcl flow/finish.tcl FORCE
 	$(call stamp)
-$(FINAL)/$(DESIGN_TOP).odb $(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).v $(FINAL_SPEF) &: $(STAMPS)/final | $(PNR)/12_eco_spares.odb
-	IN_DB=$(PNR)/12_eco_spares.odb FINAL_DIR=$(FINAL) REPORT_DIR=$(REPORTS) CLOCK_TREE_BUILT=1 \
+$(FINAL)/$(DESIGN_TOP).odb $(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).v $(FINAL_SPEF) &: $(STAMPS)/final | $(FINAL_FROM).odb
+	IN_DB=$(FINAL_FROM).odb FINAL_DIR=$(FINAL) REPORT_DIR=$(REPORTS) CLOCK_TREE_BUILT=1 \
 	    $(call layout,flow/finish.tcl,$(LOGS)/13_final.log)
 
 $(STAMPS)/gds: $(FINAL)/$(DESIGN_TOP).def flow/merge_gds.py $(FLOW_TOOL_INPUTS) FORCE
@@ -275,29 +333,52 @@ $(MACRO_VIEWS)/$(DESIGN_TOP).v: $(FINAL)/$(DESIGN_TOP).v
 	cp $< $@
 $(MACRO_VIEWS)/$(DESIGN_TOP).gds: $(FINAL)/$(DESIGN_TOP).gds
 	cp $< $@
-$(HANDOFF_SDC): $(MACRO_VIEWS)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc
+# The functional constraints take the clock period from the environment, so
+# the handed-off copy sets it for its grade first.
+$(MACRO_VIEWS)/$(DESIGN_TOP)_func.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	{ echo '# $(GRADE) MHz grade: constraints/func.sdc with its clock period'; \
+	  echo 'set ::env(CORE_PERIOD_NS) $(CORE_PERIOD_NS)'; cat $<; } > $@
+$(MACRO_VIEWS)/$(DESIGN_TOP)_shift.sdc: constraints/shift.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
 # PORT FIGURES
 # Each corner's model is timed at the ports in the block's functional
-# constraints, beside the flat routed block in the same constraints, and
-# doc/integration_ports.rst is written from both.
+# constraints, beside the flat routed block in the same constraints. Each
+# grade's table goes to its build folder, and doc/integration_ports.rst is
+# written from both.
 PORTS := $(BUILD)/ports
 PORT_INPUTS := scripts/port_figures.tcl constraints/func.sdc $(SETTINGS) flow/closure_settings.tcl
 PORT_FIGURES := $(foreach corner,$(CORNERS),$(PORTS)/model_$(corner).txt $(PORTS)/flat_$(corner).txt)
+PORT_TABLE := $(PORTS)/integration_ports.rst
+ifeq ($(GRADE),133)
+PORT_TITLE := 133.3 MHz, release 1.2
+PORT_SYNTH_STAMP := $(STAMPS)/synth_eco
+else
+PORT_TITLE := 150 MHz grade
+PORT_SYNTH_STAMP := $(STAMPS)/synth
+endif
 
-.PHONY: integration-ports check-bad-ports
+.PHONY: port-table integration-ports check-bad-ports
 # The synthesis stamp holds the hashes of the RTL that the layout was built
 # from, so the table names any RTL file of the checkout that differs from it.
-integration-ports: $(PORT_FIGURES) scripts/port_table.tcl $(FINAL)/$(DESIGN_TOP).def
-	@test -f $(STAMPS)/synth_eco || { echo "no synthesis stamp in $(STAMPS), so the RTL of the layout is unknown"; exit 1; }
+port-table: $(PORT_FIGURES) scripts/port_table.tcl $(FINAL)/$(DESIGN_TOP).def
+	@test -f $(PORT_SYNTH_STAMP) || { echo "no synthesis stamp $(PORT_SYNTH_STAMP), so the RTL of the layout is unknown"; exit 1; }
 	commit=$$(git rev-parse --short=7 HEAD); \
 	git diff --quiet HEAD || commit="$$commit with uncommitted changes"; \
-	rtl_changes=$$(grep ' rtl/' $(STAMPS)/synth_eco | { sha256sum --check 2>/dev/null || true; } | sed -n 's/: FAILED.*//p' | tr '\n' ' '); \
+	rtl_changes=$$(grep ' rtl/' $(PORT_SYNTH_STAMP) | { sha256sum --check 2>/dev/null || true; } | sed -n 's/: FAILED.*//p' | tr '\n' ' '); \
 	PORT_DIR=$(PORTS) CORNERS='$(CORNERS)' COMMIT="$$commit" RTL_CHANGES="$$rtl_changes" BUILD_DIR=$(BUILD) \
 	LAYOUT_NAME=$(DESIGN_TOP).def LAYOUT_HASH=$$(sha256sum $(FINAL)/$(DESIGN_TOP).def | cut -c1-12) \
-	OUT=doc/integration_ports.rst tclsh scripts/port_table.tcl
+	TITLE='$(PORT_TITLE)' OUT=$(PORT_TABLE) tclsh scripts/port_table.tcl
+
+ifeq ($(GRADE),133)
+integration-ports: port-table
+	$(MAKE) --no-print-directory GRADE=150 port-table
+	{ echo '.. Generated by make integration-ports (scripts/port_figures.tcl and scripts/port_table.tcl); do not edit.'; \
+	  echo; cat $(PORT_TABLE); echo; cat $(GRADE_150_BUILD)/ports/integration_ports.rst; } > doc/integration_ports.rst.new
+	mv doc/integration_ports.rst.new doc/integration_ports.rst
+endif
 
 $(PORTS)/model_%.txt: $(MACRO_VIEWS)/$(DESIGN_TOP)_%.lib $(PORT_INPUTS)
 	@mkdir -p $(@D) $(LOGS)
@@ -362,8 +443,7 @@ $(BUILD)/equivalence/pass: $(STAMPS)/equivalence
 	touch $@
 
 # EARLY SIGN-OFF
-early: $(PNR)/5_stitch.def
-	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) --early $(PNR)/5_stitch.def --out $(BUILD)/signoff/early
+early: ci-early
 
 # PICTURE
 # The routed layout for the run record, and doc/layout.png for the README,
@@ -385,6 +465,16 @@ $(BUILD)/picture/eco_area.png: $(FINAL)/$(DESIGN_TOP).def $(PNR)/12_eco_spares_s
 	ECO_FLOP='u_axi.s_axi_bresp\[1\]$$_DFFE_PN0P_' IMAGE=$@ IMAGE_WIDTH=1400 QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -exit -no_splash scripts/eco_picture.tcl 2>&1 | tee $(LOGS)/eco_picture.log
 
+# CONGESTION MAP
+# The gcells over capacity in the route stage's first global route, over the
+# placement that it routed
+.PHONY: congestion-map
+congestion-map: $(BUILD)/picture/congestion.png
+$(BUILD)/picture/congestion.png: $(PNR)/9_route.def $(PNR)/8_repair.def scripts/congestion_map.py
+	@mkdir -p $(@D)
+	python3 scripts/congestion_map.py --def $(PNR)/8_repair.def --congestion $(REPORTS)/route_congestion.rpt --image $@ \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+
 doc/layout.png: $(STAMPS)/picture
 	@mkdir -p $(LOGS)
 	DEF=$(FINAL)/$(DESIGN_TOP).def IMAGE=$@ IMAGE_WIDTH=720 SHOW_ROUTING=0 QT_QPA_PLATFORM=offscreen \
@@ -403,6 +493,7 @@ SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN_TOP)
 include tools/sim.mk
 include tools/checks.mk
 include scripts/checks.mk
+include scripts/paths.mk
 
 # MASK LIST
 # The GDS of release 1.2 against that of release 1.1, layer by layer
@@ -412,11 +503,21 @@ include scripts/masks.mk
 include ci.mk
 
 # SIGN-OFF
-# One whole run of the sign-off command on the final layout, then the
-# project's own checks of what it does not measure. SIGNOFF_FLAGS=--record
-# writes the run's figures to runs/signoff.csv.
+# One whole run of the sign-off command on the grade's final layout, then the
+# project's own checks of what it does not measure. At 133.3 MHz, make
+# signoff then does the same for the 150 MHz grade in its own build folder.
+# SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
-signoff: release-1.1 eco-synth final views picture
-	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory checks check-bad-inputs check-bad-bench masks check-bad-masks
+.PHONY: signoff signoff-grade
+ifeq ($(GRADE),133)
+signoff: signoff-grade
+	$(MAKE) --no-print-directory GRADE=150 signoff-grade
+signoff-grade: release-1.1 release-1.2 eco-synth picture
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory checks path-classes check-bad-inputs check-bad-paths check-bad-bench masks check-bad-masks
+else
+signoff: signoff-grade
+signoff-grade: final views picture
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory checks path-classes check-bad-inputs check-bad-paths
+endif

@@ -1,28 +1,31 @@
 # CONTINUOUS INTEGRATION
-# Each step writes a pass file; the summary line counts them, so a step that
-# stops the run is counted as failed.
-CI_STEPS := function flow equivalence early
-CI_OUT := $(BUILD)/signoff
+# The function checks run on both configurations, and the 150 MHz grade's
+# flow runs through scan stitching with its checks, equivalence and the early
+# sign-off. Each step writes a pass file; the summary line counts them, so a
+# step that stops the run is counted as failed.
+CI_STEPS := function-133 function-150 flow-150 equivalence-150 early-150
+CI_RESULT := build/ci-result
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-early
 
 ci:
-	@rm -rf $(BUILD)/ci-result && mkdir -p $(BUILD)/ci-result
-	-$(MAKE) --no-print-directory ci-function && touch $(BUILD)/ci-result/function
-	-$(MAKE) --no-print-directory ci-flow && touch $(BUILD)/ci-result/flow
-	-$(MAKE) --no-print-directory equivalence && touch $(BUILD)/ci-result/equivalence
-	-$(MAKE) --no-print-directory ci-early && touch $(BUILD)/ci-result/early
+	@rm -rf $(CI_RESULT) && mkdir -p $(CI_RESULT)
+	-$(MAKE) --no-print-directory GRADE=133 ci-function && touch $(CI_RESULT)/function-133
+	-$(MAKE) --no-print-directory GRADE=150 ci-function && touch $(CI_RESULT)/function-150
+	-$(MAKE) --no-print-directory GRADE=150 ci-flow && touch $(CI_RESULT)/flow-150
+	-$(MAKE) --no-print-directory GRADE=150 equivalence && touch $(CI_RESULT)/equivalence-150
+	-$(MAKE) --no-print-directory GRADE=150 ci-early && touch $(CI_RESULT)/early-150
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    if [ -e $(BUILD)/ci-result/$$step ]; then passed=$$((passed + 1)); echo "PASS $$step"; \
+	    if [ -e $(CI_RESULT)/$$step ]; then passed=$$((passed + 1)); echo "PASS $$step"; \
 	    else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/$(DESIGN_TOP).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/ci-function
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function
 
 ci-early: $(PNR)/5_stitch.def
-	signoff run signoff/$(DESIGN_TOP).toml --early $(PNR)/5_stitch.def --out $(CI_OUT)/ci-early
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(PNR)/5_stitch.def --out $(BUILD)/signoff/ci-early

@@ -1,8 +1,19 @@
 source /opt/signoff/sdc.tcl
 
+# SPEED GRADE
+# The environment's CORE_PERIOD_NS names the grade: 7.5 ns for the 133.3 MHz
+# product (release 1.2), 6.666 ns for the 150 MHz grade. Each line stands
+# alone, since synthesis reads this file a command at a time; without the
+# variable every session stops at the first line, and any other value at the
+# second.
+set core_period $::env(CORE_PERIOD_NS)
+if {$core_period ni {7.5 6.666}} { error "CORE_PERIOD_NS is $core_period, not a grade of the block (7.5 or 6.666)" }
+
 # CLOCKS
-create_clock -name clk_core -period 7.5 [get_ports clk_core]
-create_clock -name clk_cfg -period 15.0 -waveform {0.0 7.5} [get_ports clk_cfg]
+# clk_cfg is clk_core's generator divided by two, with its rising edges on
+# clk_core's.
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_cfg -period [expr {2 * $core_period}] -waveform [list 0.0 $core_period] [get_ports clk_cfg]
 
 set_clock_uncertainty -setup 0.22 [get_clocks clk_core]
 set_clock_uncertainty -setup 0.45 [get_clocks clk_cfg]
@@ -64,5 +75,5 @@ set_max_capacitance 0.064 [get_pins */A_DOUT[*]]
 # synchronizers. The bound keeps assertion within one clk_core period of every
 # register, and hold is not checked because the release is synchronized inside.
 set reset_ports [get_ports {rst_core_n rst_cfg_n}]
-set_max_delay 7.5 -ignore_clock_latency -from $reset_ports
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

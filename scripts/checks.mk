@@ -23,9 +23,10 @@ AREA_LIMITS := HOLD_SHARE_LIMIT_PCT=8 ASPECT_TOLERANCE=0.01
 CHECK_MODES := func shift
 CHECK_CORNERS := slow typ fast
 
-.PHONY: checks check-scan-stitch check-scan check-four-state check-clocks-cts check-clocks check-crossings check-area check-floorplan-final check-bad-inputs
+.PHONY: checks check-pins check-scan-stitch check-scan check-four-state check-clocks-cts check-clocks check-crossings check-area check-floorplan-final check-bad-inputs
 
-checks: check-scan check-four-state check-clocks check-crossings check-area check-floorplan-final
+checks: check-scan check-four-state check-clocks check-crossings check-area check-floorplan-final check-pins
+check-pins: $(CHECKS)/pins.pass
 check-scan-stitch: $(CHECKS)/scan_shift_stitch.pass
 check-scan: $(CHECKS)/scan_shift_final.pass
 check-four-state: $(CHECKS)/four_state.pass
@@ -35,8 +36,14 @@ check-crossings: $(CHECKS)/crossings.pass
 check-area: $(CHECKS)/area_final.pass
 check-floorplan-final: $(CHECKS)/floorplan_final.pass
 check-bad-inputs: $(CHECKS)/bad/scan_shift.pass $(CHECKS)/bad/four_state.pass \
-    $(CHECKS)/bad/clocks.pass $(CHECKS)/bad/crossings.pass $(CHECKS)/bad/crossings_parasitics.pass $(CHECKS)/bad/area.pass $(CHECKS)/bad/floorplan_spare.pass $(CHECKS)/bad/floorplan_undeclared.pass $(CHECKS)/bad/floorplan_unread.pass \
-    check-bad-ports
+    $(CHECKS)/bad/clocks.pass $(CHECKS)/bad/crossings.pass $(CHECKS)/bad/crossings_parasitics.pass $(CHECKS)/bad/area.pass $(CHECKS)/bad/floorplan_spare.pass $(CHECKS)/bad/floorplan_unread.pass \
+    $(CHECKS)/bad/pins.pass check-bad-ports
+
+# Reading connected spares without their list is a bad input only where an
+# ECO connected some, which the 150 MHz grade does not.
+ifeq ($(GRADE),133)
+check-bad-inputs: $(CHECKS)/bad/floorplan_undeclared.pass
+endif
 
 # SCAN SHIFT
 # Each chain is flushed with zeros, then carries its own pattern, which must
@@ -135,13 +142,32 @@ FLOORPLAN_CHECK_INPUTS := scripts/check_floorplan.tcl $(SETTINGS)
 check_floorplan = DEF=$(1) SPARES=placed openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(2)
 
 # The spares that the release-1.2 ECO connected are held to their own rules.
+# The 150 MHz grade connects none, and its list is empty.
+ifeq ($(GRADE),133)
 ECO_SPARES_USED := $(PNR)/12_eco_spares_spares.txt
+else
+ECO_SPARES_USED := $(PNR)/no_spares_used.txt
+$(ECO_SPARES_USED):
+	@mkdir -p $(@D)
+	touch $@
+endif
 
 $(CHECKS)/floorplan_final.pass: $(FINAL_DEF) $(ECO_SPARES_USED) $(FLOORPLAN_CHECK_INPUTS)
 	@mkdir -p $(@D) $(CHECK_LOGS)
 	rm -f $@
 	SPARES_USED="$$(cat $(ECO_SPARES_USED))" $(call check_floorplan,$(FINAL_DEF),$(CHECK_LOGS)/floorplan_final.log)
 	grep -q '^check_floorplan: pass' $(CHECK_LOGS)/floorplan_final.log
+	touch $@
+
+# PIN POSITIONS
+# Every signal pin of the final layout must lie where release 1.1 has it, as
+# eco/release-1.1.pins lists, in either grade.
+PIN_CHECK_INPUTS := scripts/pin_table.py eco/release-1.1.pins
+
+$(CHECKS)/pins.pass: $(FINAL_DEF) $(PIN_CHECK_INPUTS)
+	@mkdir -p $(@D) $(CHECK_LOGS)
+	rm -f $@
+	python3 scripts/pin_table.py $(FINAL_DEF) --check eco/release-1.1.pins | tee $(CHECK_LOGS)/pins.log
 	touch $@
 
 # BAD INPUTS
@@ -250,4 +276,15 @@ $(CHECKS)/bad/floorplan_unread.pass: $(FINAL_DEF) $(FLOORPLAN_CHECK_INPUTS)
 	    echo "floorplan check passed a truncated layout"; exit 1; \
 	fi
 	grep -q '^FAIL layout not read' $(CHECK_LOGS)/bad_floorplan_unread.log
+	touch $@
+
+# The final layout with adc_data[0] one track higher
+$(CHECKS)/bad/pins.pass: $(FINAL_DEF) tests/cases/def_move_pin.awk $(PIN_CHECK_INPUTS)
+	@mkdir -p $(@D) $(CHECK_LOGS)
+	rm -f $@
+	awk -f tests/cases/def_move_pin.awk $< > $(@D)/moved_pin.def
+	if python3 scripts/pin_table.py $(@D)/moved_pin.def --check eco/release-1.1.pins > $(CHECK_LOGS)/bad_pins.log; then \
+	    echo "pin check passed a moved pin"; exit 1; \
+	fi
+	grep -q '^FAIL pin adc_data\[0\] at Metal3 0.360 193.200' $(CHECK_LOGS)/bad_pins.log
 	touch $@

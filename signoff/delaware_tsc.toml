@@ -1,4 +1,4 @@
-include = "signoff/delaware_tsc.limits.toml"
+include = ["signoff/delaware_tsc.limits.toml", "signoff/delaware_tsc.block.toml"]
 design = "design.json"
 related_clocks = [["clk_core", "clk_cfg"]]
 
@@ -20,65 +20,11 @@ keep = ["base_layers", "clock_tree", "pins", "outline", "ports"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.2 changes release 1.1 on metal and via layers alone, with spare cells, and leaves the supply grid on the top metals as it is"
 
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_NS = "7.5" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-# AXI4-Lite carries protection and byte strobes that the register file does
-# not use, and accesses are whole 32-bit words
-[[allow]]
-what = "unread_input"
-names = ["s_axi_awprot", "s_axi_arprot", "s_axi_wstrb", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
-reason = "awprot and arprot are ignored, every write writes all 32 bits, and address bits 1:0 select no byte"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_cfg_n"]
-modes = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain; a second plain two-flop copy gives the synchronous-assertion reset of macro pins and crossing flops"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and the eight chains are added after synthesis; the RTL carries the scan ports with scan_out tied low"
-
-[[timing.macro_pin]]
-name = ["u_coef.u_coef_a.u_macro/A_DOUT*", "u_coef.u_coef_b.u_macro/A_DOUT*", "u_stats.u_stat0.u_macro/A_DOUT*", "u_stats.u_stat1.u_macro/A_DOUT*", "u_stats.u_stat2.u_macro/A_DOUT*", "u_stats.u_stat3.u_macro/A_DOUT*", "u_snapshot.u_snap_raw.u_macro/A_DOUT*", "u_snapshot.u_snap_cor.u_macro/A_DOUT*"]
-reason = "the macro Liberty gives A_DOUT a maximum capacitance of 6.4e-14 in a library whose unit is 1 pF, which no wire meets; the delay tables reach 0.064 pF, and the constraints hold these pins to that value"
-
-# Mutants of the release-1.2 change, planted in rtl/; the bench must catch each
-[[fault]]
-name = "eco_id_term_dropped"
-patch = "tests/faults/eco_id_term_dropped.patch"
-fails = "bench"
-
-[[fault]]
-name = "eco_blocks_term_dropped"
-patch = "tests/faults/eco_blocks_term_dropped.patch"
-fails = "bench"
-
-[[fault]]
-name = "eco_blocks_as_status"
-patch = "tests/faults/eco_blocks_as_status.patch"
-fails = "bench"
-
-[[fault]]
-name = "eco_any_write_state"
-patch = "tests/faults/eco_any_write_state.patch"
-fails = "bench"
-
-[[fault]]
-name = "eco_okay_kept"
-patch = "tests/faults/eco_okay_kept.patch"
-fails = "bench"
