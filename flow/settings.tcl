@@ -1,3 +1,11 @@
+# SPEED GRADE
+# 133 builds the layout of release 1.1, 150 the 150 MHz grade, whose settings
+# differ where a stage below says so.
+set flow_grade $::env(FLOW_GRADE)
+if {$flow_grade ni {133 150}} {
+    error "FLOW_GRADE is $flow_grade, not 133 or 150"
+}
+
 # PLATFORM
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
@@ -35,7 +43,9 @@ set macro_halo 20.0
 # The memories' wells and Metal2 reach within 0.05 um of their edges, so the
 # spine macros stand 4.8 um apart (ten sites) to meet NW.b1 and M2.b.
 set macro_spacing 4.8
-set control_band 135.0
+# The 150 MHz grade overflowed the global route in the control band, so its
+# band is taller and its datapath band lower.
+set control_band [dict get {133 135.0 150 175.0} $flow_grade]
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 set signal_layers Metal2-Metal5
@@ -44,6 +54,8 @@ set routing_top_layer Metal5
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # PINS
+# The 150 MHz grade places every signal pin where release 1.1 has it.
+set release_pin_table eco/release-1.1.pins
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set pin_edge_clearance 10.0
@@ -74,6 +86,10 @@ set macro_strap_pitch 9.0
 # PLACEMENT
 set place_density 0.62
 set place_seed 1
+# The 150 MHz grade's write-back registers stay in a band this deep under the
+# coefficient banks.
+set write_back_cells u_coef.wb_*
+set write_back_depth 40.0
 
 # REPORTS
 set report_path_count 20
