@@ -9,7 +9,8 @@ buffer_ports
 # registers north of the spine, so its paths detoured round a spine end
 # behind a single weak cell. The 150 MHz grade keeps the write-back registers
 # in a band under the coefficient banks, and only their registered inputs
-# from the estimator cross the spine.
+# from the estimator cross the spine. The registers at the banks' pins join
+# them, since the band is closed to every other cell.
 if {$flow_grade == 150} {
     set coef_a [[$block findInst u_coef.u_coef_a.u_macro] getBBox]
     set coef_b [[$block findInst u_coef.u_coef_b.u_macro] getBBox]
@@ -20,8 +21,11 @@ if {$flow_grade == 150} {
         [$coef_b xMax] $region_top
     set group [odb::dbGroup_create $region write_back]
     foreach inst [$block getInsts] {
-        if {[string match $write_back_cells [$inst getName]]} {
-            $group addInst $inst
+        foreach pattern $write_back_cells {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                break
+            }
         }
     }
     puts "Write-back region: [llength [$group getInsts]] registers"

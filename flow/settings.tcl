@@ -86,10 +86,10 @@ set macro_strap_pitch 9.0
 # PLACEMENT
 set place_density 0.62
 set place_seed 1
-# The 150 MHz grade's write-back registers stay in a band this deep under the
-# coefficient banks.
-set write_back_cells u_coef.wb_*
-set write_back_depth 40.0
+# The 150 MHz grade keeps the write-back registers, with the registers at the
+# coefficient banks' pins, in a band this deep under those banks.
+set write_back_cells {u_coef.wb_* u_coef.coef_a_* u_coef.coef_b_*}
+set write_back_depth 60.0
 
 # REPORTS
 set report_path_count 20
