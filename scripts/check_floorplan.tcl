@@ -169,11 +169,15 @@ set edge_patterns {
     north {s_axi_* temp_bin* clk_cfg rst_cfg_n}
     south {scan_* clk_scan}
 }
+# Side pins lie level with the datapath band or the spine ends. The 150 MHz
+# grade keeps release 1.1's pins on a lower spine, so its topmost side pins
+# stand level with the spine ends' rows.
 set band_low [expr {[[[dict get $macros u_snap_raw] getBBox] yMax] + $halo}]
 set band_high [expr {[[[dict get $macros u_coef_a] getBBox] yMin] - $halo}]
+set spine_top [[[dict get $macros u_stat0] getBBox] yMax]
 set stretch [dict create \
-    west  [list y $band_low $band_high] \
-    east  [list y $band_low $band_high] \
+    west  [list y $band_low $spine_top] \
+    east  [list y $band_low $spine_top] \
     north [list x [[[dict get $macros u_stat2] getBBox] xMax] [[[dict get $macros u_stat3] getBBox] xMin]] \
     south [list x [[[dict get $macros u_snap_raw] getBBox] xMax] [[[dict get $macros u_snap_cor] getBBox] xMin]]]
 foreach bterm [$block getBTerms] {
