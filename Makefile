@@ -489,7 +489,7 @@ FORCE:
 # OWN CHECKS AND CI
 # The crossing check reads the parasitics that the whole sign-off run
 # extracted, from its folder.
-SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN_TOP)
+SIGNOFF_OUT := $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 include tools/sim.mk
 include tools/checks.mk
 include scripts/checks.mk
@@ -517,7 +517,7 @@ signoff-grade: release-1.1 release-1.2 eco-synth picture
 	$(MAKE) --no-print-directory checks path-classes check-bad-inputs check-bad-paths check-bad-bench masks check-bad-masks
 else
 signoff: signoff-grade
-signoff-grade: final views picture
+signoff-grade: final views picture congestion-map
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks path-classes check-bad-inputs check-bad-paths
 endif
