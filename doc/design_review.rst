@@ -6,7 +6,9 @@ ordinary operation, limits and budgets (DR-1 to DR-12), and once more by
 working concrete cases through it (R2-1 to R2-6). A third review read the
 frozen RTL, the bench and the first sign-off record (R3-1 to R3-7), and a
 fourth read release 1.0 for what the chip can hold at the block's clock pins
-(R4-1 to R4-3). Each row
+(R4-1 to R4-3). A fifth read release 1.1 (R5-1), and a sixth read the plan
+of the 150 MHz grade by working concrete cases through it (R6-1 to R6-13).
+Each row
 gives the failing case, its severity, the fix now in the plan, and the bench
 run or flow run that shows it. Bench runs are named by their plusargs (for
 example test=workload).
@@ -220,3 +222,81 @@ Review of release 1.1
      - medium
      - The specification answers such a write with SLVERR and changes nothing (doc/interface.rst, section Register responses). On the fabricated base layers of release 1.1 the response flop's next state gains the term on metal alone, with a MUX2, an AOI21 and an inverter of spare group control_0_3 (doc/plan.rst, section Metal-only ECO)
      - test=axi, test=core_reset, test=cfg_reset (make sim-eco, make check-bad-bench), runs/release-1.2.rst
+
+Review of the 150 MHz grade plan
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - R6-1
+     - The memory clock lead counts in clk_core's skew. A memory pin 0.45 ns ahead of registers that already spread over 0.3 ns leaves about 0.05 ns of the 0.6 ns limit, and grade-1's routed spread was 0.632 ns on its own
+     - high
+     - The lead stops at the first buffer 0.25 ns ahead of the capture registers, never beyond 0.45 ns, and a memory whose branch has no such buffer with a free load keeps its leaf (u_stat2 in grade-6). make checks measures clk_core's skew with the memory pins at every corner in func and shift
+     - grade-6: 0.546, 0.423 and 0.358 ns at slow, typical and fast; runs/release-1.3.rst
+   * - R6-2
+     - Nothing in the plan changes the tree nets that cross the spine, such as clknet_4_0 with 0.336 pF of wire, so the routed skew of grade-1 could return
+     - high
+     - The taller control band and the LEF's via resistance put the detours into the estimates that the repairs and the lead are judged on. The tree was not split at the spine. The router's own tree repair on global routes was tried and undone by the tool (section 150 MHz grade)
+     - grade-5: u_coef.set_sigma[0] at 1.600 ns against 2.072 ns in grade-1, registers within 1.55 to 1.86 ns at slow; runs/grade.rst
+   * - R6-3
+     - The port budgets of 3.45 and 3.05 ns seem to leave no room for the tree's insertion at the cor_* and adc_* port registers
+     - high
+     - None needed in the layout: port delays count from the mean clock arrival at the registers, so insertion cancels save each port register's offset from the mean, which sign-off holds to 0.5 ns. The plan now says so
+     - Sign-off clocks check, port registers: 0.445 ns in grade-1, 0.150 ns in grade-5; runs/release-1.3.rst
+   * - R6-4
+     - The capture clock of temp_bin is not stated; on clk_core its budget would be -1.05 ns
+     - medium
+     - temp_bin is first captured by u_axi.cfg_temp_bin on clk_cfg; the plan says so
+     - make path-classes: temp_bin paths in the input class on clk_cfg, crossings start at u_axi.cfg_temp_bin
+   * - R6-5
+     - clk_cfg paths lose 1.668 ns, not 0.834 ns, and nothing ties clk_cfg to twice the clk_core period
+     - medium
+     - A clk_cfg row (14.55 to 12.882 ns) in the budget table; constraints/func.sdc makes clk_cfg 2 x CORE_PERIOD_NS with edges aligned
+     - grade-6: worst AXI output +0.563 ns at slow (s_axi_rdata[9]); runs/release-1.3.rst
+   * - R6-6
+     - The crossing allowance of 0.15 ns each way is not measured for the grade, whose tree and repairs are new
+     - medium
+     - make checks runs the crossing check on the grade's layout with the sign-off parasitics, as for release 1.2
+     - runs/release-1.3.rst
+   * - R6-7
+     - The read-path figures do not reconcile: place-1 predicts +0.13 ns without lead, grade-1 implies about +0.70 ns
+     - medium
+     - The plan takes one read path of grade-5 apart: clock-to-output 5.516 ns, setup 0.325 ns and 0.066 ns of lead leave +0.722 ns
+     - make path-classes: macro read class at slow, +0.722 ns in grade-5, +0.479 ns in grade-6 (u_stat2, no lead)
+   * - R6-8
+     - The write-back region is undefined (depth, type, members) and could push the A_DOUT capture registers away from the pins
+     - medium
+     - The region is 60 um deep from the lower edge of the coefficient banks' halo, across both banks, closed to other cells, and holds u_coef.wb_* with u_coef.coef_a_* and u_coef.coef_b_*. In grade-5, with the write-back registers alone, the capture registers stood 50 to 95 um from the banks
+     - grade-6: 496 registers at 33% density, coef_a_q 27 um from the banks' edge on average, write-back setup +0.761 ns at slow
+   * - R6-9
+     - No run shows the grade closing, nor its hold-fix share, shift-mode clocks or starting utilization
+     - medium
+     - The closing run is recorded with every figure of the grade's targets
+     - runs/release-1.3.rst
+   * - R6-10
+     - The taller band may not clear a whole column at 28 of 19 tracks
+     - medium
+     - Measured on the grade's own global routes
+     - grade-5 and grade-6: 20 and 7 gcell edges over capacity, none by more than two tracks, against 2,299 in grade-1; runs/grade.rst
+   * - R6-11
+     - The row grid gives a band of 173.86 um, not 175 um, and the top side pins stand level with the spine ends once the spine moves down
+     - low
+     - Figures corrected in the plan. The floorplan check lets side pins stand up to the spine's top, and the pin check holds every pin to release 1.1's position
+     - make checks (check-pins, check-floorplan-final); make ci (floorplan check on the stitched grade)
+   * - R6-12
+     - The lead is measured against the read capture registers, not the registers that write the memory, whose setup and hold it also moves
+     - low
+     - The record gives the lead against both and the write paths' setup at slow and hold at fast
+     - grade-5: leads of 0.15 to 0.35 ns over the writers, write setup +3.8 ns, A_DIN and A_ADDR hold +0.086 ns at fast; runs/grade.rst
+   * - R6-13
+     - The via resistance is named loosely and checked at one sink at slow only
+     - low
+     - The plan names the cut layers and values (Via1 to Via4 20 ohm, TopVia1 4.0, TopVia2 2.2). A comparison at fast was not run
+     - Not run at fast; listed in runs/release-1.3.rst

@@ -4,7 +4,9 @@ Delaware-TSC plan
 Delaware-TSC corrects the gain, offset and sampling-time skew of a four-way
 interleaved 12-bit ADC. Four samples arrive on the west edge in every clk_core
 cycle (133.3 MHz, 7.5 ns), so the block carries 533 MS/s, and four corrected
-14-bit samples leave on the east edge exactly 13 cycles later. A background
+14-bit samples leave on the east edge exactly 13 cycles later. A second speed
+grade runs clk_core at 150 MHz (6.666 ns) for 600 MS/s, with the same
+function and latency (section 150 MHz grade). A background
 estimator measures the remaining skew of each channel from the corrected output
 and adjusts the skew coefficients once per block of 1,024 input cycles. The
 block is built on IHP SG13G2, hardened once and placed four times on the
@@ -314,12 +316,12 @@ Clocks
      - Drives
    * - clk_core
      - west
-     - 7.5 ns
+     - 7.5 ns (6.666 ns in the 150 MHz grade)
      - func
      - Datapath, estimator, coefficient controller, bridge core side, all eight macros
    * - clk_cfg
      - north
-     - 15.0 ns
+     - 15.0 ns (13.332 ns)
      - func
      - tsc_axi and the bridge's clk_cfg side
    * - clk_scan
@@ -789,10 +791,10 @@ Metal-only ECO
 Release 1.2 answers a write to ID or BLOCKS with SLVERR (doc/interface.rst,
 section Register responses). The base layers of release 1.1 are kept as
 fabricated, so the change is made with its spare cells on metal and via
-layers alone. rtl/ and tb/ stay those of release 1.1, and make rebuilds its
-layout from them; eco/release-1.2.patch holds the change to the RTL and the
-testbench, and make applies it to a copy in the build folder, which is what
-release 1.2 is synthesized, simulated and signed off from.
+layers alone. rtl/ and tb/ hold release 1.2, which is synthesized, simulated
+and signed off from them. eco/release-1.2.patch holds the change to the RTL
+and the testbench, and make takes it back out of a copy in the build folder
+to rebuild the layout of release 1.1.
 
 The RTL change adds one term to the write response flop
 u_axi.s_axi_bresp[1] in the write state: SLVERR when reg_write is set and the
@@ -931,3 +933,185 @@ so its placement figures are those of release 1.1; its power and drop are
      - 1,570 cells, 19,828 um2, 2.17%
    * - Spare cells
      - 676 in 52 groups, 7,642 um2, 0.84%
+
+150 MHz grade
+-------------
+
+The next digitizer runs its converter at 2.4 GS/s, which is four blocks at
+600 MS/s each. Release 1.3 gives the block a second speed grade for it:
+clk_core at 150 MHz (6.666 ns), clk_cfg at 75 MHz (13.332 ns, the same
+generator divided by two, rising edges aligned, timed both ways) and
+clk_scan at 25 MHz as before. Function, testbench, the latency of 13 cycles
+in every lane, the outline and the pin positions are those of release 1.2,
+and release 1.2 stays the 133.3 MHz product, rebuilt unchanged.
+
+The grade is built from rtl/ in its own build folder (make grade-150) and has
+its own sign-off configuration, signoff/delaware_tsc_150.toml with
+design_150.json. It includes the same locked limits and adds two goals:
+bench_msps at least 600 and period_ns at most 6.666. constraints/func.sdc
+takes the clk_core period from CORE_PERIOD_NS (7.5 or 6.666), so both grades
+are timed by one file, and the layout scripts take the grade's own settings
+from FLOW_GRADE.
+
+Budgets at 6.666 ns
+~~~~~~~~~~~~~~~~~~~
+
+The specification's uncertainties, derates and port budgets in ns are
+unchanged, so every clk_core path inside the block loses the 0.834 ns that
+the period loses, and every clk_cfg path 1.668 ns. Port delays count from
+the mean clock arrival at the block's registers (Budgets), so the tree's
+insertion cancels out of the port budgets, save each port register's offset
+from that mean. Sign-off holds that offset to 0.5 ns, the larger of 3% of the
+period and 500 ps with memories in the domain. temp_bin, like the AXI
+inputs, is first captured by a clk_cfg register (u_axi.cfg_temp_bin).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 133.3 MHz
+     - 150 MHz
+   * - Register to register, clk_core, after 0.22 ns uncertainty
+     - 7.28 ns
+     - 6.446 ns
+   * - Register to register, clk_cfg, after 0.45 ns uncertainty
+     - 14.55 ns
+     - 12.882 ns
+   * - Macro read: left after 5.55 ns clock-to-output with derate and the uncertainty
+     - 1.73 ns
+     - 0.90 ns
+   * - adc_* inside, after 3.0 ns outside and the uncertainty
+     - 4.28 ns
+     - 3.45 ns
+   * - cor_* inside, after 3.4 ns outside and the uncertainty
+     - 3.88 ns
+     - 3.05 ns
+   * - s_axi_* and temp_bin inside, after 7.5 ns outside and 0.45 ns uncertainty
+     - 7.05 ns
+     - 5.38 ns of 13.332 ns
+   * - Crossings between clk_cfg and clk_core, before uncertainty and the 0.15 ns allowance
+     - 7.5 ns
+     - 6.666 ns
+
+Release 1.1's worst slow path, the coefficient write-back from
+u_coef.coef_b_q[34] to u_coef.wb_magnitude[12], held +0.643 ns at 7.5 ns and
+would miss by about 0.19 ns at 6.666 ns. The macro read leaves 0.90 ns for
+wire, the capture flop's setup and adverse skew. Run place-1 had the read
+path at +0.96 ns at 7.5 ns, so about +0.13 ns at 6.666 ns before any clock
+lead. The table below takes one read path of run grade-5 apart, at slow
+with the sign-off parasitics. Its clock-to-output and setup come out below
+the planning figures, which is most of its slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of u_coef_a A_DOUT[48] to u_coef.coef_a_q[48]
+     - ns
+   * - Period
+     - 6.666
+   * - Uncertainty
+     - -0.220
+   * - A_CLK to A_DOUT, with the 5% derate
+     - -5.516
+   * - Wire to the capture flop
+     - -0.002
+   * - Setup of sg13g2_sdfrbpq_1 at a 0.073 ns input slew
+     - -0.325
+   * - Clock reconvergence pessimism removed
+     - +0.052
+   * - A_CLK ahead of the capture flop's clock pin (1.465 and 1.531 ns)
+     - +0.066
+   * - Slack
+     - +0.722
+
+The crossing paths keep one clk_core period, so their setup falls by the
+same 0.834 ns, from +2.550 and +2.890 ns on the release-1.0 layout. Hold
+does not depend on the period, but the grade builds its own tree and repairs,
+so the crossing check of make checks measures the allowance afresh on the
+grade's layout.
+
+Plan for the layout
+~~~~~~~~~~~~~~~~~~~
+
+We first placed and routed the unchanged RTL and flow at 150 MHz on the
+release-1.1 floorplan (run grade-1) and read its worst paths, its global
+route and its clock tree. Each change below answers one finding of that run
+or of the runs after it, and applies to the grade alone, so that release 1.1
+rebuilds with its own DEF and netlist. The runs are recorded in
+runs/grade.rst and the release in runs/release-1.3.rst.
+
+- Pins. The pin placer follows the netlist, and grade-1 moved 228 of the 253
+  signal pins. The grade places every signal pin at release 1.1's layer,
+  centre and size from eco/release-1.1.pins, a table generated from the
+  release-1.1 DEF by scripts/pin_table.py, and make checks compares the
+  final DEF with it. The side pins now reach 37.8 um above the datapath
+  band, level with the rows at the spine ends, where their port registers
+  are placed as before.
+- Control band. Grade-1's global route overflowed 2,299 gcell edges (1,606
+  on Metal3, 506 on Metal5), and 912 of its 972 congested gcells were
+  horizontal in the control band between x = 500 and 900 um. That stretch is
+  where the pins of u_stat2, facing south, and of u_stat0, facing north, lie
+  across the band from each other, and where the statistics read mux gathers
+  bank_q from all four banks (256 nets) while bank_din fans out to them. The
+  hot gcells carried 25 to 28 tracks against 19 to 22. control_band is
+  175 um instead of 135 um, and the row grid makes the band 173.86 um
+  instead of 136.06 um, which adds about 90 tracks on each of Metal3 and
+  Metal5, or 28%. The spine moves down by 37.8 um, the datapath band drops
+  from 503.88 to 466.08 um, and its cell density rises from about 48% to
+  52%, still well under the placement density of 62%. The north and south
+  macro rows, the spine's x position and the outline do not move.
+- Via resistance. The platform gives Via1 to Via4 2 ohm a cut, a tenth of
+  the technology LEF's 20 ohm, and TopVia1 and TopVia2 a tenth of its 4.0 and
+  2.2 ohm. Sign-off extracts with the LEF's values. With them in the flow's
+  estimates, the global-route clock arrival of u_coef.set_sigma[0] at slow on
+  the grade-1 layout came to 2.169 ns against 2.183 ns routed and extracted,
+  where the platform's values gave 2.000 ns. The grade's estimates take the
+  LEF's resistance for every cut layer.
+- Clock tree. Grade-1's clk_core tree had 0.282 ns of skew on placement
+  estimates and 0.632 ns routed, over the 0.6 ns limit. About 1,070 sinks
+  behind clock gates reached 2.0 to 2.24 ns at slow while the other 5,300
+  sat between 1.75 and 1.85 ns. Their branches hang from tree nets that join
+  the control and datapath bands, which the tree builder takes as straight
+  wires across the spine. Routed, such a net detours round a spine end (one
+  of them, clknet_4_0, carried 0.336 pF of wire for two loads 440 and 490 um
+  away). We judge the tree on global routes with the LEF's via resistance,
+  where these detours show, and we did not split the tree at the spine.
+  Tuning the tree on grade-2's global routes with the router's own tree
+  repair was tried and undone by the tool, because its round raised skew
+  (0.344 against 0.335 ns) and lost setup.
+- Write-back. Its registers read coef_a_q and coef_b_q, which stand at the
+  south-facing pins of the coefficient banks, and in grade-2 the placer put
+  them north of the spine. On global routes, coef_a_q[33] then drove an
+  sg13g2_inv_1 placed north of the spine whose output carried 0.36 pF at a
+  slew of 2.25 ns, and setup missed by 0.648 ns after repair. This is
+  release 1.1's finding of 0.40 pF through one buf_4 at 0.59 ns slew, made
+  worse by the shorter period. The grade places the write-back registers
+  (u_coef.wb_*) and the registers at the coefficient banks' pins
+  (u_coef.coef_a_* and u_coef.coef_b_*) in a region 60 um deep from the
+  lower edge of the banks' halo, across both banks. The region is closed to
+  every other cell, so their logic sits just south of it, and only
+  registered inputs from the estimator (lms_step and lms_tag) cross the
+  spine.
+- Memory reads. On the global routes, the grade moves each memory's clock
+  pin up its branch to the first buffer that leads the memory's read capture
+  registers by at least 0.25 ns at slow, by at most 0.45 ns, and still has a
+  free load under the fanout limit of 8. A memory whose branch has no such
+  buffer keeps its leaf, as u_stat2 does. The lead costs the write paths into
+  the memory the same time, against about 3.8 ns of slack, and gives the
+  A_DIN and A_ADDR hold paths the same time back. With the memories' clock
+  pins leading, clk_core's skew counts from the earliest memory, so it must
+  stay under 0.6 ns with them. Routed, with sign-off's parasitics, the leads
+  came to 0.30 to 0.41 ns over the capture registers and 0.15 to 0.35 ns over
+  the writers (run grade-5).
+- Hold at fast. Hold repair adds cells as before. The grade's record gives
+  them by class (make path-classes), with the worst setup at slow through
+  the cells of each class.
+
+RTL changes are kept to paths that a report shows the layout cannot close,
+and none was needed.
+
+Run release-1.3 signed the grade off from a clean checkout: setup +0.480 ns
+at slow, hold +0.106 ns at fast, clk_core skew 0.546 ns at slow with the
+memories, 1,763 hold-fix cells (2.56%), 52.7% at the floorplan and 55.8%
+final, 66.7 mW and 2.10 mV on the workload at 6.666 ns. Its record,
+runs/release-1.3.rst, sets each figure beside release 1.2's.
