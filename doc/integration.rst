@@ -7,11 +7,19 @@ copy per scope input. These notes give what the chip level needs to place,
 feed, clock and time a copy. Ports and registers are described in the
 Delaware-TSC interface note, section Ports.
 
+The block comes in two speed grades with the same function, ports, outline
+and pin positions: the 133.3 MHz product (release 1.2, clk_core 7.5 ns) and
+the 150 MHz grade (release 1.3, clk_core 6.666 ns). Both need clk_cfg at half
+the clk_core rate. A chip takes either grade into the same floorplan, but
+their timing views and the figures below differ.
+
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views/`` from the final
-layout. None of them is committed, and each is rebuilt from the repository.
+``make views`` writes the hand-off views of release 1.2 into
+``build/views/``, and ``make grade-150`` those of the 150 MHz grade into
+``build/grade-150/views/``, from each final layout. None of them is
+committed, and each is rebuilt from the repository.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +47,9 @@ layout. None of them is committed, and each is rebuilt from the repository.
        0.88 pF)
    * - Constraints
      - delaware_tsc_func.sdc, delaware_tsc_shift.sdc
-     - The block's own constraints of the two modes, copied unchanged
+     - The block's own constraints of the two modes; the func file first
+       sets CORE_PERIOD_NS to its grade's clk_core period, from which it
+       derives both clock periods
 
 The abstract obstructs Metal1 to Metal5 over the whole block. On TopMetal1 it
 obstructs only the 65 supply straps that run north to south, and on TopMetal2
@@ -62,9 +72,11 @@ Placement and pins
 - The block is a 2:1 rectangle, long west to east. Samples enter on the west
   edge and leave on the east edge.
 - adc_*, clk_core and rst_core_n sit on the west edge and cor_* on the east
-  edge, all level with the datapath band. The AXI port, temp_bin, clk_cfg and
-  rst_cfg_n sit on the north edge between the two north corner macros, and the
-  scan ports and clk_scan in the south gap.
+  edge, level with the datapath band and the ends of the macro spine. The AXI
+  port, temp_bin, clk_cfg and rst_cfg_n sit on the north edge between the two
+  north corner macros, and the scan ports and clk_scan in the south gap.
+- Every signal pin of the 150 MHz grade has the layer, centre and size that
+  it has in release 1.1 and 1.2 (eco/release-1.1.pins, held by make checks).
 
 Supplies
 --------
@@ -77,15 +89,17 @@ Supplies
 - The specification allows 3% static IR drop on each rail, shared between the
   chip grid and the block. The Delaware-TSC plan (section Budgets) gives the
   block 1.5%, so the chip grid must hold its own drop to the straps within the
-  other 1.5% (18 mV at 1.2 V). The release run release-1.0 measured the block
-  at 1.60 mV (0.13%) on the worst rail at 59.3 mW on the workload, fed at all
-  16 straps of each rail.
+  other 1.5% (18 mV at 1.2 V). Run release-1.3 measured the block at
+  1.59 mV (0.13%) on the worst rail at 59.5 mW on the workload in release
+  1.2, and at 2.10 mV (0.17%) at 66.7 mW in the 150 MHz grade, fed at all 16
+  straps of each rail.
 
 Clocks
 ------
 
 - clk_cfg must be clk_core divided by two from the same generator, with rising
-  edges aligned at the block's pins. Every path between the two domains is
+  edges aligned at the block's pins: 7.5 and 15.0 ns in release 1.2, 6.666
+  and 13.332 ns in the 150 MHz grade. Every path between the two domains is
   timed for one clk_core period, with no synchronizer, so the timing models
   carry none of them and the chip's timing never sees them.
 - Skew between the two pins comes out of those paths: a late clk_cfg costs
@@ -94,28 +108,29 @@ Clocks
   late against clk_core, with the specification's 0.05 ns hold uncertainty and
   5% derates still applied.
 - The crossing check of make checks times the routed block with sign-off's
-  parasitics and the clk_cfg pin moved. In run release-1.2 every crossing path
-  met setup and hold at -0.15 and +0.15 ns at all three corners, and the
-  largest skew the block takes is:
+  parasitics and the clk_cfg pin moved. In run release-1.3 every crossing path
+  of both grades met setup and hold at -0.15 and +0.15 ns at all three
+  corners, and the largest skew each grade takes is:
 
   .. list-table::
      :header-rows: 1
 
      * - Corner
-       - clk_cfg early by up to
-       - clk_cfg late by up to
+       - Release 1.2, clk_cfg early / late by up to
+       - 150 MHz grade, clk_cfg early / late by up to
      * - Slow (1.08 V, 125 C)
-       - 0.812 ns
-       - 0.739 ns
+       - 0.812 / 0.739 ns
+       - 1.158 / 0.685 ns
      * - Typical (1.20 V, 25 C)
-       - 0.447 ns
-       - 0.490 ns
+       - 0.447 / 0.490 ns
+       - 0.635 / 0.460 ns
      * - Fast (1.32 V, -40 C, memories at -55 C)
-       - 0.257 ns
-       - 0.338 ns
+       - 0.257 / 0.338 ns
+       - 0.349 / 0.327 ns
 
   The chip must keep the clk_cfg pin within 0.257 ns early and 0.338 ns late
-  of the clk_core pin, at every corner of its own trees. The crossing slacks in
+  of the clk_core pin for release 1.2, and within 0.349 ns early and 0.327 ns
+  late for the 150 MHz grade, at every corner of its own trees. The crossing slacks in
   the last table below come from the flow's own extraction: they read the
   worst crossing holds within 0.018 ns of sign-off's at fast and up to
   0.052 ns higher at slow, so the figures above are the ones to hold to.
@@ -129,7 +144,8 @@ Resets and test
 - rst_core_n and rst_cfg_n are asynchronous and active low, and their release
   is synchronized inside the block. Each must stay low for at least four
   cycles of its domain's clock with the clock running: 30 ns for rst_core_n
-  and 60 ns for rst_cfg_n. What each reset does alone is given in the
+  and 60 ns for rst_cfg_n in release 1.2, 26.7 and 53.3 ns in the 150 MHz
+  grade. What each reset does alone is given in the
   interface note, section Resets.
 - The timing models carry each reset as a setup check against its own clock,
   from the bound of one clk_core period on assertion inside the block, and
@@ -140,13 +156,14 @@ Resets and test
   value on scan_in reaches no register, and scan_out stays at 0.
 - In test, scan_mode selects clk_scan in both trees, bypasses the reset
   synchronizers and disables every macro. scan_en shifts the eight chains,
-  six on the clk_core tree and two on the clk_cfg tree. In the layout of the
-  tables below they hold 1,058 or 1,059 flops and 148 and 149 flops.
+  six on the clk_core tree and two on the clk_cfg tree. In both grades they
+  hold 1,058 or 1,059 flops and 148 and 149 flops.
 
 Port timing
 -----------
 
-The tables give, at each corner, what the chip times at the block's ports.
+The tables give, for each grade and at each corner, what the chip times at
+the block's ports.
 ``make integration-ports`` times each Liberty model inside a top whose ports
 carry the block's names, in the block's func constraints, and sets it beside
 the flat routed block (final netlist, the corner's SPEF, the same

@@ -127,3 +127,75 @@ unless the record says otherwise. Areas are standard cells without the macros.
      - 0
      - 914,439 (55.7%)
      - release-1.2.rst
+   * - grade-1
+     - GDS at 6.666 ns, release-1.1 RTL and flow (scratch copy), sign-off slack and clocks
+     - +0.248
+     - 0.00
+     - +0.050 at fast (shift)
+     - 2,299 gcell edges at the first global route
+     - not run
+     - 928,764 before the ECOs
+     - grade.rst
+   * - grade-2
+     - Global route at 6.666 ns, stopped at -0.648 ns after repair
+     - -0.648 (global route)
+     - -13.879
+     - +0.101 at fast (global route)
+     - 5 gcell edges
+     - not run
+     - 913,833
+     - grade.rst
+   * - grade-3
+     - GDS at 6.666 ns, sign-off slack, clocks and electrical
+     - +0.526 (flow)
+     - 0.00
+     - +0.103 at fast (flow)
+     - 20 gcell edges
+     - not run
+     - 919,861
+     - grade.rst
+   * - grade-4
+     - GDS at 6.666 ns
+     - +0.558 (flow)
+     - 0.00
+     - +0.103 at fast (flow)
+     - 20 gcell edges
+     - not run
+     - 919,454
+     - grade.rst
+   * - grade-5
+     - GDS at 6.666 ns, sign-off slack, clocks, electrical, SDC and exceptions
+     - +0.599
+     - 0.00
+     - +0.082 at fast
+     - 20 gcell edges
+     - not run
+     - 919,765
+     - grade.rst
+   * - grade-6
+     - GDS at 6.666 ns, sign-off slack, clocks and electrical, make checks
+     - +0.480
+     - 0.00
+     - +0.106 at fast
+     - 7 gcell edges
+     - not run
+     - 917,391 (56%)
+     - grade.rst
+   * - release-1.3 (133.3 MHz)
+     - Clean-checkout make signoff and --release: release 1.1 and the release-1.2 ECO rebuilt
+     - +0.643
+     - 0.00
+     - +0.093 at fast
+     - none short of tracks
+     - 0
+     - 914,439 (55.7%)
+     - release-1.3.rst
+   * - release-1.3 (150 MHz)
+     - Clean-checkout make signoff and --release on grade-6's layout, at 6.666 ns
+     - +0.480
+     - 0.00
+     - +0.106 at fast
+     - 7 gcell edges at the first global route
+     - 0
+     - 917,419 (55.8%)
+     - release-1.3.rst

@@ -72,7 +72,7 @@ proc cell {value port group {form %.3f}} {
 
 set lines {}
 lappend lines $::env(TITLE)
-lappend lines [string repeat - [string length $::env(TITLE)]]
+lappend lines [string repeat ~ [string length $::env(TITLE)]]
 lappend lines ""
 lappend lines "Figures from commit $::env(COMMIT), final layout $::env(LAYOUT_NAME) (SHA-256 $::env(LAYOUT_HASH)),"
 lappend lines "build folder $::env(BUILD_DIR). Times are in ns."

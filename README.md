@@ -1,53 +1,81 @@
 # Delaware-TSC
 
 Delaware-TSC corrects the gain, offset and sampling-time skew of a four-way
-interleaved 12-bit ADC. Four samples enter on the west edge in every 7.5 ns
-clk_core cycle (533 MS/s) and four corrected 14-bit samples leave on the east
-edge 13 cycles later. A background estimator correlates each channel of the
-corrected output with its neighbours and adjusts the skew coefficients once per
-block of 1,024 cycles. Coefficients, statistics and two snapshot buffers sit in
-eight SRAM macros behind an AXI4-Lite port on clk_cfg. The block is built on
-IHP SG13G2 as one flat level: 58,067 placed cells and eight macros on a
-2,479.68 x 1,239.84 um die.
+interleaved 12-bit ADC. Four samples enter on the west edge in every clk_core
+cycle and four corrected 14-bit samples leave on the east edge 13 cycles
+later. A background estimator correlates each channel of the corrected output
+with its neighbours and adjusts the skew coefficients once per block of 1,024
+cycles. Coefficients, statistics and two snapshot buffers sit in eight SRAM
+macros behind an AXI4-Lite port on clk_cfg. The block is built on IHP SG13G2
+as one flat level on a 2,479.68 x 1,239.84 um die, in two speed grades with
+the same function, outline and pins:
+
+| Grade | clk_core | clk_cfg | Throughput | Layout | Sign-off configuration |
+|---|---|---|---|---|---|
+| 133.3 MHz, release 1.2 | 7.5 ns | 15.0 ns | 533 MS/s | release 1.1 with a metal-only ECO, 58,067 placed cells | `signoff/delaware_tsc.toml` |
+| 150 MHz, release 1.3 | 6.666 ns | 13.332 ns | 600 MS/s | its own, built from `rtl/`, 58,569 placed cells | `signoff/delaware_tsc_150.toml` |
 
 ![Placement with the eight SRAM macros labelled](doc/layout.png)
 
-Release 1.2 is signed off. From a clean checkout of commit dbb46c3, `make
-signoff SIGNOFF_FLAGS=--record` rebuilt the release-1.1 layout, made the
-release-1.2 ECO on it, ran the whole sign-off, which gave SIGNOFF PASS, and
-the project's own checks, which passed. `signoff run --release` on the same
-build then gave SIGNOFF PASS. Every figure below comes from that run,
-release-1.2 (record in `runs/release-1.2.rst`).
+Release 1.3 is signed off in both configurations. From a clean checkout of
+commit e16825c, `make signoff SIGNOFF_FLAGS=--record` rebuilt release 1.1,
+the release-1.2 ECO on it and the 150 MHz grade, ran the whole sign-off on
+each configuration, which gave SIGNOFF PASS twice, and the project's own
+checks on both layouts, which passed. `signoff run --release` on each
+configuration on the same build then gave SIGNOFF PASS. Every figure below
+comes from that run, release-1.3 (record in `runs/release-1.3.rst`).
 
 ## Targets and results
 
-| Target | Specification | Release 1.2 |
-|---|---|---|
-| Throughput on the workload run | at least 533 MS/s | 533 MS/s |
-| Port-to-port latency | at most 14 cycles, equal in every lane | 13 cycles in all four lanes |
-| Setup slack, func, slow / typ / fast | at least 0 | +0.643 / +2.395 / +3.069 ns |
-| Hold slack, func, slow / typ / fast | at least 0 | +0.235 / +0.145 / +0.093 ns |
-| Hold slack, shift, slow / typ / fast | at least 0 | +0.351 / +0.187 / +0.098 ns |
-| clk_cfg pin skew against clk_core that every crossing path takes (make checks) | 0.15 ns early and late, every corner | early 0.257, late 0.338 ns at fast; 0.447 / 0.490 typ; 0.812 / 0.739 slow |
-| Clock insertion at slow (make checks) | at most 2.7 ns | clk_core 1.941, clk_cfg 1.726, clk_scan 2.484 ns |
-| Clock skew in each domain, macro clock pins included (make checks) | at most 0.6 ns | clk_core 0.525, clk_cfg 0.074, clk_scan 0.525 ns at slow |
-| Skew at the clk_core and clk_cfg crossings (make checks) | at most 0.6 ns | at most 0.189 ns over 426 register pairs |
-| Hold-fix cells (make checks) | under 8% of cell area | 2.44% (1,791 cells, 22,357 um2) |
-| Static IR drop, worst rail | at most 3% | 1.59 mV (0.13%), the block's share |
-| Outline | 2:1, long west to east, 3.04 to 3.10 mm2 | 2,479.68 x 1,239.84 um, 3.074 mm2 |
-| Starting utilization (make checks) | 53% | 52.5% at the floorplan, 55.7% final |
-| Spare cells (make checks) | | 676 cells in 52 groups, 0.84% of cell area |
-| Routing layers | signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | pass |
-| DRC, LVS | clean, no waiver | 0 markers, LVS pass |
-| Power on the workload run | | 59.5 mW |
-| Coverage, lines and branches | at least 90% | 99.8%, 99.2% |
-| Mutants caught, all and control logic | at least 85% and 70% | 96.7%, 100% |
-| Mutants of the release-1.2 change (sign-off faults) | every one caught | 5 of 5 |
-| Metal-only change (sign-off frozen, against release 1.1) | same cells in the same places, tree, pins, outline, ports and grid | 0 cells added, removed, resized or moved; 10 nets rerouted |
-| Masks changed (make masks) | metal and via layers only, grid unchanged | Metal2, Via1, Via2, Metal3 |
+| Target | Specification | 133.3 MHz (release 1.2) | 150 MHz (release 1.3) |
+|---|---|---|---|
+| Throughput on the workload run | at least 533 MS/s, 600 MS/s for the 150 MHz grade | 533 MS/s | 600 MS/s |
+| Port-to-port latency | at most 14 cycles, equal in every lane | 13 cycles in all four lanes | 13 cycles in all four lanes |
+| Setup slack, func, slow / typ / fast | at least 0 | +0.643 / +2.395 / +3.069 ns | +0.480 / +1.712 / +2.259 ns |
+| Hold slack, func, slow / typ / fast | at least 0 | +0.235 / +0.145 / +0.093 ns | +0.267 / +0.177 / +0.106 ns |
+| Hold slack, shift, slow / typ / fast | at least 0 | +0.351 / +0.187 / +0.098 ns | +0.278 / +0.203 / +0.106 ns |
+| clk_cfg pin skew against clk_core that every crossing path takes (make checks) | 0.15 ns early and late, every corner | early 0.257, late 0.338 ns at fast; 0.447 / 0.490 typ; 0.812 / 0.739 slow | early 0.349, late 0.327 ns at fast; 0.635 / 0.460 typ; 1.158 / 0.685 slow |
+| Clock insertion at slow (make checks) | at most 2.7 ns | clk_core 1.941, clk_cfg 1.726, clk_scan 2.484 ns | clk_core 1.970, clk_cfg 1.746, clk_scan 2.528 ns |
+| Clock skew in each domain, macro clock pins included (make checks) | at most 0.6 ns | clk_core 0.525, clk_cfg 0.074, clk_scan 0.525 ns at slow | clk_core 0.546, clk_cfg 0.054, clk_scan 0.546 ns at slow |
+| Skew at the clk_core and clk_cfg crossings (make checks) | at most 0.6 ns | at most 0.189 ns over 426 register pairs | at most 0.286 ns over 426 register pairs |
+| Hold-fix cells (make checks) | under 8% of cell area | 2.44% (1,791 cells, 22,357 um2) | 2.56% (1,763 cells, 23,493 um2) |
+| Static IR drop, worst rail | at most 3% | 1.59 mV (0.13%), the block's share | 2.10 mV (0.17%), the block's share |
+| Outline | 2:1, long west to east, 3.04 to 3.10 mm2 | 2,479.68 x 1,239.84 um, 3.074 mm2 | the same |
+| Signal pins (make checks) | the positions of release 1.1 | the same | the same, all 253 |
+| Starting utilization (make checks) | 53% | 52.5% at the floorplan, 55.7% final | 52.7% at the floorplan, 55.8% final |
+| Spare cells (make checks) | 0.5 to 1% of cell area | 676 cells in 52 groups, 0.84% | 507 cells in 39 groups, 0.62% |
+| Routing layers | signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | pass | pass |
+| DRC, LVS | clean, no waiver | 0 markers, LVS pass | 0 markers, LVS pass |
+| Power on the workload run | | 59.5 mW | 66.7 mW |
+| Coverage, lines and branches | at least 90% | 99.8%, 99.2% | 99.8%, 99.2% |
+| Mutants caught, all and control logic | at least 85% and 70% | 96.7%, 100% | 96.7%, 100% |
+| Mutants of the release-1.2 change (sign-off faults) | every one caught | 5 of 5 | 5 of 5 |
+| Metal-only change (sign-off frozen, against release 1.1) | same cells in the same places, tree, pins, outline, ports and grid | 0 cells added, removed, resized or moved; 10 nets rerouted | not applicable |
+| Masks changed (make masks) | metal and via layers only, grid unchanged | Metal2, Via1, Via2, Metal3 | not applicable |
 
 The outline was sized at the RTL freeze for 53% and kept when two later RTL
-changes removed cells, which is why the layout starts at 52.5%.
+changes removed cells, which is why the layout starts under 53%.
+
+## Release 1.3
+
+Release 1.3 was built from commit e16825c. It adds the 150 MHz grade
+(`doc/plan.rst`, section 150 MHz grade) and leaves release 1.2 as it was:
+rtl/ and tb/ now hold release 1.2, `make release-1.1` recovers release 1.1
+by taking `eco/release-1.2.patch` back out of a copy, and release 1.2
+rebuilds with the DEF and netlist hashes of its release build
+(`eco/release-1.2.sha256`) and both rebuilt GDS files with the masks listed
+in `eco/release-1.1.masks` and `eco/release-1.2.masks`.
+
+The grade is timed by the same constraints with CORE_PERIOD_NS at 6.666 ns and
+signed off by its own configuration with the same locked limits and two goals
+of its own (600 MS/s, 6.666 ns). Its layout keeps release 1.1's outline, die
+and pin positions. Inside, the control band is 37.8 um taller, the write-back
+registers stand with the coefficient banks' pin registers in a region under
+those banks, the flow's estimates take the technology LEF's via resistance,
+and each memory's clock pin leads its read capture registers. The runs that
+led there are in `runs/grade.rst`, and no RTL change was needed. The routed
+grade is `runs/release-1.3.png`, its congestion map
+`runs/release-1.3-congestion.png`.
 
 ## Release 1.2
 
@@ -70,10 +98,7 @@ layer by layer (`make masks`):
 
 Every front-end layer, Metal1 (three new via enclosures lie inside existing
 shapes), Via3 to Metal5 and the grid layers (TopVia1, TopMetal1, TopVia2,
-TopMetal2) are unchanged. rtl/ and tb/ hold release 1.2. The change to the
-RTL and testbench is kept as `eco/release-1.2.patch`: `make release-1.1` takes
-it back out of a copy in `build/release-1.1/src` and rebuilds release 1.1 from
-that copy, with a DEF and netlist equal to the release's.
+TopMetal2) are unchanged.
 
 ## Release 1.1
 
@@ -98,12 +123,15 @@ release 1.1 replaces.
 
 ## Hand-off
 
-The hand-off views of release 1.2 are built by `make views` and are not
-committed: GDS with the SRAMs merged, LEF abstract, routed netlist, SPEF and
-Liberty at slow, typical and fast, and the func and shift constraints. The
-integration notes (`doc/integration.rst`) give the port figures of each
-timing model beside the flat block at each corner, and what the chip must
-guarantee.
+The hand-off views of each grade are built by `make views` (release 1.2, in
+`build/views/`) and `make grade-150` (the 150 MHz grade, in
+`build/grade-150/views/`), and are not committed: GDS with the SRAMs merged,
+LEF abstract, routed netlist, SPEF and Liberty at slow, typical and fast, and
+the func and shift constraints, the func file with its grade's clock period.
+Both abstracts have the same outline and pins. The integration notes
+(`doc/integration.rst`) give what the chip must guarantee for each grade and
+the port figures of each timing model beside the flat block at each corner
+(`doc/integration_ports.rst`).
 
 ## Layout of the repository
 
@@ -111,39 +139,42 @@ guarantee.
 |---|---|
 | `rtl/` | Verilog, one module per file, as in release 1.2 |
 | `tb/` | Self-checking testbench with its reference model, as in release 1.2 |
-| `eco/` | The release-1.2 change to `rtl/` and `tb/` as a patch, from which make recovers release 1.1, and the hashes of the release-1.1 DEF and netlist |
+| `design.json`, `design_150.json` | The design files of the 133.3 MHz and 150 MHz grades, which differ in their clock periods |
+| `eco/` | The release-1.2 change to `rtl/` and `tb/` as a patch, from which make recovers release 1.1; the DEF and netlist hashes and mask lists of releases 1.1 and 1.2; the signal pins of release 1.1 |
 | `constraints/` | SDC for the func and shift modes, and the flow's own SDC |
 | `flow/` | Layout scripts by stage: floorplan, macros, pins, scan, grid, placement, spares, clock tree, repair, routing, ECO, metal-only spare ECO, finish, views, picture |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `scripts/` | Own checks: floorplan, scan shift, four-state, clocks, crossing allowance, hold-fix share and outline; port figures; worst-path excerpts; mask list and wiring changes of the ECO |
-| `signoff/` | Sign-off configuration, the locked limits and the pending list |
+| `scripts/` | Own checks: floorplan, pins, scan shift, four-state, clocks, crossing allowance, hold-fix share and outline; paths and hold-fix cells by class; port figures; worst-path excerpts; mask lists and wiring changes of the ECO; congestion map |
+| `signoff/` | Sign-off configurations of both grades, what they share, the locked limits and the pending list |
 | `doc/` | Plan (the specification), interface, design review, integration notes |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/cases/` | Inputs the project writes for its own checks |
-| `tests/faults/` | Mutants of the release-1.2 change, planted by the sign-off's faults check |
+| `tests/faults/` | Mutants of the release-1.2 change, planted in `rtl/` by the sign-off's faults check |
 
 ## Building
 
 The flow needs the installed tools listed in `tools/README.rst`, the IHP
 SG13G2 kit under `$PDK_ROOT`, and the `signoff` command, which is the
 project's sign-off. `build/` must be a link to a folder under `/var/cache`.
+`GRADE=150` runs a target for the 150 MHz grade, in `build/grade-150`.
 
 | Command | Result |
 |---|---|
-| `make` | The release-1.1 layout, the release-1.2 ECO on it, views and pictures |
-| `make place` | Synthesis through detailed placement with spares |
-| `make release-1.1` | The release-1.1 layout in `build/base/` with its GDS, checked against the release's DEF and netlist hashes |
+| `make` | Release 1.1, release 1.2 and the 150 MHz grade, with their views and pictures |
+| `make release-1.1` | The release-1.1 layout in `build/base/` from the recovered sources, with its GDS, checked against the release's DEF and netlist hashes |
+| `make release-1.2` | The release-1.2 ECO on it, final layout and views in `build/final/` and `build/views/`, checked against the release's DEF and netlist hashes and both rebuilt GDS files against their mask lists |
+| `make grade-150` | The 150 MHz grade: final layout, views, pictures and congestion map in `build/grade-150/` |
+| `make place`, `make GRADE=150 place` | Synthesis through detailed placement with spares |
 | `make eco-spares` | The spare cells of release 1.2 connected on the release-1.1 database and routed, with the patch's timing at three corners |
-| `make final` | Release 1.2: final DEF, netlist, SPEF and GDS in `build/final/` |
-| `make views` | GDS, LEF abstract, Liberty at three corners, SPEF, netlist and the func and shift SDC in `build/views/` |
-| `make signoff` | The flow, a whole sign-off run, the own checks and their bad inputs |
-| `make checks` | The own checks alone, on the final layout; the crossing check reads the parasitics of the last `make signoff` |
-| `make integration-ports` | The port figures of `doc/integration_ports.rst` |
+| `make signoff` | Everything above, a whole sign-off run on each configuration, and the own checks on both layouts with their bad inputs |
+| `make checks`, `make GRADE=150 checks` | The own checks alone, on one grade's final layout; the crossing check reads the parasitics of the last `make signoff` |
+| `make path-classes` | Worst paths and hold-fix cells by class at each corner, with the last sign-off run's parasitics |
+| `make integration-ports` | The port figures of both grades in `doc/integration_ports.rst` |
 | `make sim` | Every testbench run of release 1.2 in the four-state simulator |
 | `make check-bad-bench` | The axi run of the bench on the RTL of release 1.1, which must fail |
-| `make masks` | The mask list: the release-1.1 and release-1.2 GDS compared layer by layer |
+| `make masks` | The release-1.1 and release-1.2 GDS compared layer by layer |
 | `make eco-picture` | A picture of the area of the release-1.2 change |
-| `make ci` | The test command: bench, lock and design checks, flow through stitching with its checks, equivalence, and the early sign-off |
+| `make ci` | The test command: function checks of both configurations, the 150 MHz grade's flow through stitching with its checks, its equivalence and its early sign-off |
 
 `.ci/run` installs what the checks use and runs `make ci`.
 
@@ -152,17 +183,16 @@ project's sign-off. `build/` must be a link to a folder under `/var/cache`.
 Closed: every target above, with nothing in `signoff/pending`. What the runs
 leave unchecked:
 
-- The release-1.2 bench makes no new request while a write response waits
-  for BREADY, so its back-to-back cases keep one idle clk_cfg cycle between
-  transfers, save a write and a read presented in the same cycle. It reads
-  no BLOCKS during a core reset, and its scan run writes neither register.
-- The rebuilt release-1.1 GDS was compared with the release's own by hand
-  (no layer differs, only header dates), not by a make target.
+- The bench makes no new request while a write response waits for BREADY,
+  so its back-to-back cases keep one idle clk_cfg cycle between transfers,
+  save a write and a read presented in the same cycle. It reads no BLOCKS
+  during a core reset, and its scan run writes neither register.
 - The SRAM macros are black boxes in LVS and DRC (the kit's own layouts), and
   density rules were not run.
-- The rtl check proves the final netlist against the RTL except 976 compare
-  points in the coefficient write-back's serial multiplier, which rest on
-  20,000 random cycles.
+- The rtl check proves each final netlist against the RTL except the next
+  states of 976 registers (983 in the 150 MHz grade), in the coefficient
+  write-back's serial multiplier, which rest on 64 random runs of 20,000
+  cycles.
 - The IR drop is fed at every TopMetal2 pin shape, as the chip grid feeds the
   block, so it is the block's own share of the 3% limit.
 - One mutant survives, bit 1 of the lane-2 h2 pre-add, which no input reaches
@@ -171,3 +201,9 @@ leave unchecked:
   chip keeps each copy of the block within the allowance.
 - Power leaves out glitch power, since its activity comes from a simulation
   without cell delays.
+- In the 150 MHz grade, u_stat2's clock pin keeps its leaf, since no buffer
+  within the lead limit had a free load, so its read path is the grade's
+  worst setup path. The clk_core tree was not split at the spine, and the
+  router's own tree repair was tried once only, on global routes.
+- The global route of the 150 MHz grade left 7 gcell edges over capacity, by
+  at most two tracks, which detailed routing cleared.
