@@ -41,7 +41,10 @@ without the kit's extra rules (787 s and 713 s)::
     SIGNOFF PASS delaware_tsc_150: 31 passed; not applicable: frozen, rebuilt, levels
 
 Afterwards, on the same build, make integration-ports wrote
-doc/integration_ports.rst from the views of both grades. runs/release-1.3.png
+doc/integration_ports.rst from the views of both grades. Its two grade
+headings were then moved one level down, with the same change to
+scripts/port_table.tcl, so that they sit under the integration notes'
+section Port timing; no figure changed. runs/release-1.3.png
 is the grade's routed layout, with the write-back region under the
 coefficient banks, and runs/release-1.3-congestion.png its congestion map
 (make congestion-map).
