@@ -435,11 +435,13 @@ $(BUILD)/ci/floorplan.pass: $(STAMPS)/check_place
 	touch $@
 
 # EQUIVALENCE
-$(STAMPS)/equivalence: $(PNR)/5_stitch.v $(NETLIST) $(RTL_FILES) $(FLOW_TOOL_INPUTS) FORCE
+# The stitched netlist against the RTL it was synthesized from: at 133.3 MHz
+# that of release 1.1, whose layout the stages build.
+$(STAMPS)/equivalence: $(PNR)/5_stitch.v $(NETLIST) $(SYNTH_RTL_FILES) $(FLOW_TOOL_INPUTS) FORCE
 	$(call stamp)
 $(BUILD)/equivalence/pass: $(STAMPS)/equivalence
 	rm -f $@
-	$(call equivalence,$(BUILD)/equivalence/work,$(PNR)/5_stitch.v,$(SYNTH)/stages,$(RTL_FILES),$(LOGS)/equivalence.log)
+	$(call equivalence,$(BUILD)/equivalence/work,$(PNR)/5_stitch.v,$(SYNTH)/stages,$(SYNTH_RTL_FILES),$(LOGS)/equivalence.log)
 	touch $@
 
 # EARLY SIGN-OFF
