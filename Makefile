@@ -8,9 +8,11 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 # SPEED GRADES
 # GRADE=133, the default, is the 133.3 MHz product: release 1.1 built from its
 # recovered sources, with the release-1.2 ECO on it, in build/. GRADE=150 is
-# the 150 MHz grade, built from rtl/ in build/grade-150 (make grade-150). The
-# constraints take the clock period from CORE_PERIOD_NS, and the layout scripts
-# their grade's settings from FLOW_GRADE.
+# the 150 MHz grade, release 1.4, built from rtl/ in build/grade-150 (make
+# grade-150). Release 1.3, the grade's first layout, is rebuilt from its own
+# recovered sources (make release-1.3). The constraints take the clock period
+# from CORE_PERIOD_NS, and the layout scripts their grade's settings from
+# FLOW_GRADE.
 GRADE ?= 133
 GRADE_150_BUILD := build/grade-150
 ifeq ($(GRADE),133)
@@ -51,10 +53,10 @@ NETLIST := $(SYNTH)/$(DESIGN_TOP).v
 
 # At 133.3 MHz, release 1.2 is a metal-only ECO on the layout of release 1.1,
 # which the stages below build from the recovered release-1.1 sources; make
-# also builds the 150 MHz grade. At 150 MHz the stages build the grade from
-# rtl/ and end in its final layout.
+# also rebuilds release 1.3 and builds the 150 MHz grade. At 150 MHz the
+# stages build the grade from rtl/ and end in its final layout.
 ifeq ($(GRADE),133)
-all: release-1.1 release-1.2 grade-150
+all: release-1.1 release-1.2 release-1.3 grade-150
 else
 all: final views picture congestion-map
 endif
@@ -235,8 +237,8 @@ check-base: $(BASE)/$(DESIGN_TOP).def $(BASE)/$(DESIGN_TOP).v
 # Release 1.2 must rebuild with the DEF and netlist of its release build
 # (commit dbb46c3), whose hashes are kept in eco/release-1.2.sha256, and both
 # rebuilt GDS files must carry the masks listed for their release in
-# eco/release-1.1.masks and eco/release-1.2.masks. The grade is built by a
-# second make in its own folder.
+# eco/release-1.1.masks and eco/release-1.2.masks. The grade, release 1.4, is
+# built from rtl/ by a second make in its own folder.
 .PHONY: release-1.2 check-release-1.2 grade-150
 release-1.2: final views check-release-1.2
 
@@ -246,6 +248,73 @@ check-release-1.2: $(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).v
 
 grade-150:
 	$(MAKE) --no-print-directory GRADE=150 all
+
+# RELEASE 1.3
+# The 150 MHz grade as commit e16825c built it. Its sources are the files
+# under REL13_PATHS of that commit, recovered in build/release-1.3/src by
+# taking eco/release-1.4.patch back out of a copy of the checkout's files.
+# The recovered make builds the layout in build/release-1.3/build, and its DEF
+# and netlist must match the release build's hashes in eco/release-1.3.sha256
+# and its GDS the masks in eco/release-1.3.masks.
+REL13_COMMIT := e16825c
+REL13_PATHS := Makefile ci.mk design.json design_150.json constraints flow rtl tb tools scripts \
+    eco/release-1.1.pins eco/release-1.2.patch
+REL13_PATCH := eco/release-1.4.patch
+REL13 := $(BUILD)/release-1.3
+REL13_SRC := $(REL13)/src
+REL13_FINAL := $(REL13)/build/grade-150/final
+REL13_GDS := $(REL13_FINAL)/$(DESIGN_TOP).gds
+
+.PHONY: release-1.3 release-1.3-sources release-1.3-layout check-release-1.3
+release-1.3: check-release-1.3
+
+# The recovery fails when a file differs from its hash in the patch's list.
+# Its result replaces src only when a file changed, so that the recovered
+# make never sees new dates alone.
+release-1.3-sources:
+	rm -rf $(REL13)/src.new
+	bash scripts/recover_release.sh $(REL13_PATCH) $(REL13)/src.new
+	if diff -r -q --exclude=build $(REL13)/src.new $(REL13_SRC) > /dev/null 2>&1; then \
+	    rm -rf $(REL13)/src.new; \
+	else \
+	    rm -rf $(REL13_SRC) && mv $(REL13)/src.new $(REL13_SRC); \
+	fi
+	mkdir -p $(REL13)/build
+	ln -sfn ../build $(REL13_SRC)/build
+
+# The build folder is given on the command line, so that a BUILD given to
+# this make cannot reach the recovered one.
+release-1.3-layout: release-1.3-sources
+	$(MAKE) -C $(REL13_SRC) --no-print-directory GRADE=150 BUILD=build/grade-150 final
+
+check-release-1.3: release-1.3-layout
+	cd $(REL13_FINAL) && sha256sum --check $(CURDIR)/eco/release-1.3.sha256
+	$(MAKE) --no-print-directory $(MASKS)/rebuilt/release-1.3.pass
+
+# RELEASE 1.4 PATCH
+# eco/release-1.4.patch is written from git and committed. It must be written
+# again whenever a file under REL13_PATHS changes, and a file that is new
+# must be added to git first. The check writes it again from the checkout,
+# then takes it out of a copy and compares that with the files of the commit.
+.PHONY: release-1.4-patch check-release-1.4-patch
+REL13_PATCH_CHECK := $(REL13)/patch-check
+
+release-1.4-patch:
+	bash scripts/release_patch.sh $(REL13_COMMIT) $(REL13_PATHS) > $(REL13_PATCH).new
+	mv $(REL13_PATCH).new $(REL13_PATCH)
+
+check-release-1.4-patch:
+	rm -rf $(REL13_PATCH_CHECK)
+	mkdir -p $(REL13_PATCH_CHECK)/commit
+	bash scripts/release_patch.sh $(REL13_COMMIT) $(REL13_PATHS) > $(REL13_PATCH_CHECK)/release-1.4.patch
+	if ! cmp -s $(REL13_PATCH) $(REL13_PATCH_CHECK)/release-1.4.patch; then \
+	    diff -u $(REL13_PATCH) $(REL13_PATCH_CHECK)/release-1.4.patch | head -n 40 || true; \
+	    echo "FAIL $(REL13_PATCH) differs from the patch written from the checkout (make release-1.4-patch)"; exit 1; \
+	fi
+	bash scripts/recover_release.sh $(REL13_PATCH) $(REL13_PATCH_CHECK)/src
+	git archive $(REL13_COMMIT) -- $(REL13_PATHS) | tar -x -C $(REL13_PATCH_CHECK)/commit
+	diff -r $(REL13_PATCH_CHECK)/commit $(REL13_PATCH_CHECK)/src
+	@echo "PASS $(REL13_PATCH) is that of the checkout and recovers commit $(REL13_COMMIT)"
 
 # RELEASE 1.2 SYNTHESIS
 # Synthesis of rtl/, against which sign-off compares the ECO
@@ -483,7 +552,7 @@ doc/layout.png: $(STAMPS)/picture
 	    openroad -gui -exit -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/picture_doc.log
 
 clean:
-	rm -rf $(BUILD)/release-1.1 $(BUILD)/synth $(BUILD)/pnr $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BASE) $(ECO) \
+	rm -rf $(BUILD)/release-1.1 $(REL13) $(BUILD)/synth $(BUILD)/pnr $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BASE) $(ECO) \
 	    $(BUILD)/ci $(BUILD)/equivalence $(BUILD)/picture $(BUILD)/ports $(BUILD)/checks $(MACRO_VIEWS) $(FINAL)
 
 FORCE:
@@ -493,9 +562,11 @@ FORCE:
 # extracted, from its folder.
 SIGNOFF_OUT := $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 include tools/sim.mk
+include tools/gates.mk
 include tools/checks.mk
 include scripts/checks.mk
 include scripts/paths.mk
+include scripts/power.mk
 
 # MASK LIST
 # The GDS of release 1.2 against that of release 1.1, layer by layer
@@ -507,12 +578,15 @@ include ci.mk
 # SIGN-OFF
 # One whole run of the sign-off command on the grade's final layout, then the
 # project's own checks of what it does not measure. At 133.3 MHz, make
-# signoff then does the same for the 150 MHz grade in its own build folder.
+# signoff first holds eco/release-1.4.patch to the checkout, signs off
+# release 1.2, rebuilds release 1.3 and holds it to its hashes and masks, then
+# signs off the 150 MHz grade, release 1.4, in its own build folder.
 # SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-grade
 ifeq ($(GRADE),133)
-signoff: signoff-grade
+signoff: check-release-1.4-patch signoff-grade
+	$(MAKE) --no-print-directory release-1.3
 	$(MAKE) --no-print-directory GRADE=150 signoff-grade
 signoff-grade: release-1.1 release-1.2 eco-synth picture
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS)
