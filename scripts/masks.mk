@@ -15,7 +15,7 @@ check_mask_list = $(PYTHON_EXE) scripts/compare_masks.py --top $(DESIGN_TOP) --t
 write_mask_list = $(PYTHON_EXE) scripts/compare_masks.py --top $(DESIGN_TOP) --technology $(MASK_TECHNOLOGY) \
     --write-list $(2) $(1)
 
-.PHONY: masks check-bad-masks check-masks-rebuilt write-mask-list-1.1 write-mask-list-1.2
+.PHONY: masks check-bad-masks check-masks-rebuilt write-mask-list-1.1 write-mask-list-1.2 write-mask-list-1.3
 
 masks: $(MASKS)/masks.rst
 check-bad-masks: $(MASKS)/bad/moved_cell.pass $(MASKS)/bad/unread.pass $(MASKS)/bad/mask_list.pass
@@ -46,12 +46,20 @@ $(MASKS)/rebuilt/release-1.2.pass: $(FINAL_GDS) eco/release-1.2.masks $(MASK_CHE
 	$(call check_mask_list,$(FINAL_GDS),eco/release-1.2.masks,$(MASKS)/rebuilt_release-1.2.log)
 	touch $@
 
+# Release 1.3 stays out of check-masks-rebuilt, which make release-1.2 runs,
+# because its GDS comes from a make of its own (make release-1.3).
+$(MASKS)/rebuilt/release-1.3.pass: $(REL13_GDS) eco/release-1.3.masks $(MASK_CHECK_INPUTS)
+	@mkdir -p $(@D)
+	rm -f $@
+	$(call check_mask_list,$(REL13_GDS),eco/release-1.3.masks,$(MASKS)/rebuilt_release-1.3.log)
+	touch $@
+
 # COMMITTED MASK LISTS
-# These two targets rewrite committed files. They take the GDS of the release
+# These targets rewrite committed files. They take the GDS of the release
 # build (RELEASE_GDS=path) and have no default, to avoid writing a list from a
-# rebuild that check-masks-rebuilt should have failed. The lists have no rule
+# rebuild that its check should have failed. The lists have no rule
 # of their own, so make never rewrites them on its way to a check.
-write-mask-list-1.1 write-mask-list-1.2: write-mask-list-%:
+write-mask-list-1.1 write-mask-list-1.2 write-mask-list-1.3: write-mask-list-%:
 	@test -n '$(RELEASE_GDS)' || { echo "FAIL RELEASE_GDS must name the GDS of the release-$* build"; exit 1; }
 	$(call write_mask_list,$(RELEASE_GDS),eco/release-$*.masks)
 
