@@ -38,13 +38,6 @@ set hold_margin 0.1
 set hold_buffer_prefix hold_fix_
 set eco_hold_margin 0.05
 
-# MEMORY CLOCK LEAD (150 MHz GRADE)
-# Each memory's clock pin leads its read capture registers by at least the
-# lead at slow, and by no more than the limit, which keeps clk_core within its
-# skew limit with the memories counted.
-set memory_clock_lead 0.25
-set memory_clock_lead_limit 0.45
-
 # ROUTING
 # Detailed routing starts only when setup on global routes misses by less.
 set route_setup_floor -0.1

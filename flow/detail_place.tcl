@@ -6,9 +6,19 @@ detailed_placement
 estimate_parasitics -placement
 
 # SETUP REPAIR
-# Hold waits for the clock tree, so only a setup miss is repaired here.
+# Hold waits for the clock tree, so only a setup miss is repaired here. The
+# repair takes out buffers, and in the first power run it took out the port
+# buffer of adc_valid, which sign-off requires. At 150 MHz the port buffers
+# are held through it.
 if {[sta::worst_slack -max] < 0} {
+    if {$flow_grade == 150} {
+        set port_buffers [get_cells -of_objects [get_nets -of_objects [get_ports *]] -filter "ref_name =~ sg13g2_buf_*"]
+        set_dont_touch $port_buffers
+    }
     repair_timing -setup
+    if {$flow_grade == 150} {
+        unset_dont_touch $port_buffers
+    }
     detailed_placement
 }
 improve_placement

@@ -10,7 +10,8 @@ buffer_ports
 # behind a single weak cell. The 150 MHz grade keeps the write-back registers
 # in a band under the coefficient banks, and only their registered inputs
 # from the estimator cross the spine. The registers at the banks' pins join
-# them, since the band is closed to every other cell.
+# them, since the band is closed to every other cell, and so do the clock
+# gates of those registers.
 if {$flow_grade == 150} {
     set coef_a [[$block findInst u_coef.u_coef_a.u_macro] getBBox]
     set coef_b [[$block findInst u_coef.u_coef_b.u_macro] getBBox]
@@ -28,7 +29,7 @@ if {$flow_grade == 150} {
             }
         }
     }
-    puts "Write-back region: [llength [$group getInsts]] registers"
+    puts "Write-back region: [llength [$group getInsts]] cells"
 }
 
 # GLOBAL PLACEMENT

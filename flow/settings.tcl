@@ -87,8 +87,9 @@ set macro_strap_pitch 9.0
 set place_density 0.62
 set place_seed 1
 # The 150 MHz grade keeps the write-back registers, with the registers at the
-# coefficient banks' pins, in a band this deep under those banks.
-set write_back_cells {u_coef.wb_* u_coef.coef_a_* u_coef.coef_b_*}
+# coefficient banks' pins and the clock gates of those, in a band this deep
+# under those banks.
+set write_back_cells {u_coef.wb_* u_coef.coef_a_* u_coef.coef_b_* u_coef.u_coef_?_read_gate.* u_coef.u_coef_?_write_gate.*}
 set write_back_depth 60.0
 
 # REPORTS
