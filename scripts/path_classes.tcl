@@ -238,13 +238,15 @@ dict for {class count} $unit_registers {
 
 # PATH CLASSES
 # A path falls in the first class that it matches. Recovery and removal at
-# reset pins, and the scan inputs that func mode still times, come ahead of
-# the units, so that the unit classes hold functional data paths alone.
+# reset pins, the scan inputs that func mode still times and the enables of
+# the clock gates come ahead of the units, so that the unit classes hold
+# functional data paths alone.
 set classes {
     macro_read  "macro read"
     macro_write "macro write"
     reset       "reset pins"
     scan        "scan inputs"
+    gate_enable "clock gate enables"
     corrector   "corrector"
     write_back  "coefficient write-back"
     fir         "FIR"
@@ -284,6 +286,9 @@ proc path_class {start_kind start_clock endpoint end_clock} {
     }
     if {$pin in {SCD SCE}} {
         return scan
+    }
+    if {$pin eq "GATE"} {
+        return gate_enable
     }
     foreach {class pattern} $::unit_classes {
         if {[regexp $pattern $instance]} {
@@ -401,8 +406,9 @@ set hold_classes {
     reset       "reset pins"
     unclocked   "no timed path in func mode"
     scan        "scan inputs only (SCD, SCE)"
+    gate_enable "clock gate enables"
 }
-set hold_optional {other_port reset unclocked}
+set hold_optional {other_port reset unclocked gate_enable}
 set hold_cells [get_cells -quiet ${hold_buffer_prefix}*]
 if {![llength $hold_cells]} {
     fail "no cell named ${hold_buffer_prefix}*, so the hold repair's cells cannot be counted"
@@ -482,6 +488,9 @@ proc endpoint_class {endpoint through} {
     }
     if {$pin in {SCD SCE}} {
         return scan
+    }
+    if {$pin eq "GATE"} {
+        return gate_enable
     }
     if {$pin in {RESET_B SET_B}} {
         return reset

@@ -6,8 +6,8 @@ related_clocks = [["clk_core", "clk_cfg"]]
 [vars]
 build = "build/grade-150"
 
-# The 150 MHz grade is built from rtl/ on the outline, die and pins of
-# release 1.1
+# The 150 MHz grade, release 1.4, is built from rtl/ on the outline, die and
+# pins of release 1.1
 [files]
 synth = "$build/synth/delaware_tsc.v"
 def = "$build/final/delaware_tsc.def"
@@ -20,6 +20,11 @@ min = 600
 [[goal]]
 figure = "period_ns"
 max = 6.666
+
+# Power on the workload at 6.666 ns, 10% under release 1.3's 66.7 mW
+[[goal]]
+figure = "power_mw"
+max = 60.0
 
 [[mode]]
 name = "func"
