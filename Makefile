@@ -567,6 +567,7 @@ include tools/checks.mk
 include scripts/checks.mk
 include scripts/paths.mk
 include scripts/power.mk
+include scripts/estimate.mk
 
 # MASK LIST
 # The GDS of release 1.2 against that of release 1.1, layer by layer
@@ -590,10 +591,12 @@ signoff: check-release-1.4-patch signoff-grade
 	$(MAKE) --no-print-directory GRADE=150 signoff-grade
 signoff-grade: release-1.1 release-1.2 eco-synth picture
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory checks path-classes check-bad-inputs check-bad-paths check-bad-bench masks check-bad-masks
+	$(MAKE) --no-print-directory checks path-classes check-bad-inputs check-bad-paths check-bad-bench masks check-bad-masks \
+	    power-breakdown
 else
 signoff: signoff-grade
 signoff-grade: final views picture congestion-map
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory checks path-classes check-bad-inputs check-bad-paths
+	$(MAKE) --no-print-directory checks path-classes check-bad-inputs check-bad-paths \
+	    power-breakdown check-bad-power estimate-check check-bad-estimate
 endif

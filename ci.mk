@@ -1,9 +1,10 @@
 # CONTINUOUS INTEGRATION
-# The function checks run on both configurations, and the 150 MHz grade's
-# flow runs through scan stitching with its checks, equivalence and the early
-# sign-off. Each step writes a pass file; the summary line counts them, so a
-# step that stops the run is counted as failed.
-CI_STEPS := function-133 function-150 flow-150 equivalence-150 early-150
+# The function checks run on both configurations, the read gate checker with
+# every bench run and its bad inputs, and the 150 MHz grade's flow runs
+# through scan stitching with its checks, equivalence and the early sign-off.
+# Each step writes a pass file; the summary line counts them, so a step that
+# stops the run is counted as failed.
+CI_STEPS := function-133 function-150 read-gates flow-150 equivalence-150 early-150
 CI_RESULT := build/ci-result
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
@@ -13,6 +14,8 @@ ci:
 	@rm -rf $(CI_RESULT) && mkdir -p $(CI_RESULT)
 	-$(MAKE) --no-print-directory GRADE=133 ci-function && touch $(CI_RESULT)/function-133
 	-$(MAKE) --no-print-directory GRADE=150 ci-function && touch $(CI_RESULT)/function-150
+	-$(MAKE) --no-print-directory GRADE=150 check-read-gates check-read-gate-reset check-bad-read-gates check-bad-read-gate-reset \
+	    && touch $(CI_RESULT)/read-gates
 	-$(MAKE) --no-print-directory GRADE=150 ci-flow && touch $(CI_RESULT)/flow-150
 	-$(MAKE) --no-print-directory GRADE=150 equivalence && touch $(CI_RESULT)/equivalence-150
 	-$(MAKE) --no-print-directory GRADE=150 ci-early && touch $(CI_RESULT)/early-150
