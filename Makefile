@@ -425,7 +425,7 @@ ifeq ($(GRADE),133)
 PORT_TITLE := 133.3 MHz, release 1.2
 PORT_SYNTH_STAMP := $(STAMPS)/synth_eco
 else
-PORT_TITLE := 150 MHz grade
+PORT_TITLE := 150 MHz grade, release 1.4
 PORT_SYNTH_STAMP := $(STAMPS)/synth
 endif
 
