@@ -7,8 +7,9 @@ working concrete cases through it (R2-1 to R2-6). A third review read the
 frozen RTL, the bench and the first sign-off record (R3-1 to R3-7), and a
 fourth read release 1.0 for what the chip can hold at the block's clock pins
 (R4-1 to R4-3). A fifth read release 1.1 (R5-1), and a sixth read the plan
-of the 150 MHz grade by working concrete cases through it (R6-1 to R6-13).
-Each row
+of the 150 MHz grade by working concrete cases through it (R6-1 to R6-13),
+and a seventh read the plan of the power recovery in the same way (R7-1 to
+R7-14). Each row
 gives the failing case, its severity, the fix now in the plan, and the bench
 run or flow run that shows it. Bench runs are named by their plusargs (for
 example test=workload).
@@ -300,3 +301,87 @@ Review of the 150 MHz grade plan
      - low
      - The plan names the cut layers and values (Via1 to Via4 20 ohm, TopVia1 4.0, TopVia2 2.2). A comparison at fast was not run
      - Not run at fast; listed in runs/release-1.3.rst
+
+Review of the power recovery plan
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - R7-1
+     - The plan says the gated branches are balanced against the free ones and also that the gated writers launch late. If they are balanced, the memory write pins lose the hold margin that release 1.3's lead gave them, against a hold-fix share with no headroom
+     - high
+     - The plan gives the measured offsets: behind their gates the writers reach 0.10 to 0.27 ns after their memory's clock pin at slow in power-2, where release 1.3 led them by 0.15 to 0.35 ns the other way, so A_DIN and A_ADDR gain hold margin. The hold-fix share is measured by class on every run
+     - power-2 and power-3 clock reports; make path-classes in runs/release-1.4.rst
+   * - R7-2
+     - Without the lead the memory reads lose 0.30 to 0.41 ns, and the paths out of the gated read registers launch later, including the write-back's coef_b_q to wb_magnitude path
+     - medium
+     - Measured on the routed layouts with sign-off's parasitics. The read registers are clocked after their memories by the gate's delay, so the reads keep a lead, and the write-back paths are timed with the later launch
+     - Sign-off slack at slow and make path-classes (macro read and write-back classes), runs/release-1.4.rst
+   * - R7-3
+     - The claim that dropping the memory lead cures the skew does not follow: grade-1's skew came from late gated sinks, and release 1.4 adds 1,423 of them. No skew or insertion figure is planned
+     - medium
+     - Power-1 kept the lead and reached 0.694 ns, with the memories at 1.573 ns and the coefficient banks' write registers, gated outside the write-back region, at 2.266 ns. Power-2 dropped the lead and put those gates in the region, for 0.392 ns. The plan records both
+     - power-1 and power-2 clock reports; sign-off clocks check
+   * - R7-4
+     - wb_* holds 196 registers, which cannot be most of the 983 that the equivalence left undecided
+     - medium
+     - The plan now lists the 983 from sign-off's RTL check of release 1.3: the partial products of the datapath multipliers, d_data, y_data and 15 bits of wb_partial. No gated group is among them
+     - Sign-off RTL check of release 1.4, runs/release-1.4.rst
+   * - R7-5
+     - The reset types of the gated groups are not stated. A synchronous reset would not reach a register whose gate lacks a reset term
+     - medium
+     - The plan states them: the gradients, the step and the LMS pair take the asynchronous core reset, the write-data groups the synchronous one, which is in their enables. The RTL keeps each register's own load condition inside its gated process, and the gate's enable is that condition or the reset, so the register loads exactly as before
+     - Equivalence of the stitched netlist with the RTL (make equivalence); test=core_reset
+   * - R7-6
+     - A read whose bank edge falls in the first cycle of a core reset is lost if read_done takes that reset, and the read register then differs from the bank
+     - medium
+     - read_done has no reset. A bench of its own drops the core reset 0 to 9 cycles into a coefficient read; with the synchronous reset on read_done it fails at offset 4
+     - make check-read-gate-reset and check-bad-read-gate-reset
+   * - R7-7
+     - st_blocks and st_sat_toggle launch clk_core to clk_cfg crossings, so gating them moves crossing registers, and the costs leave out the crossing allowance
+     - medium
+     - Kept behind the block-end gate, whose later launch adds crossing hold and costs setup on a path with a clk_core period. The crossing check of make checks measures the allowance at every corner on the release-1.4 layout
+     - make checks (crossings), runs/release-1.4.rst
+   * - R7-8
+     - The plan does not show that the power run credits gated clocks at their enable's rate
+     - medium
+     - The breakdown of release 1.3 shows the accumulators behind gates passing 21.6% of the clock edges, with their registers' clock pins toggling at that rate, and power-1 fell to 55.2 mW
+     - make power-breakdown on release 1.3 and release 1.4
+   * - R7-9
+     - Chains ordered by location hop between gated and free registers, and any offset of a gated branch costs shift hold
+     - medium
+     - Shift-mode hold is signed off at every corner, and the hold-fix cells are counted by class, scan inputs included
+     - Sign-off slack in mode shift; make path-classes
+   * - R7-10
+     - The enable duty, the leaf power and the gate power are unsourced, and the Total row leaves out the read_done registers
+     - low
+     - Each gate's enable duty on the workload is measured in the release-1.4 breakdown. The figures of the estimate come from release 1.3's breakdown
+     - make power-breakdown, runs/release-1.4.rst
+   * - R7-11
+     - The write-back region is closed to other cells, yet the coefficient gates and their branches must sit in it
+     - low
+     - The region's group takes the coefficient banks' gates (u_coef.u_coef_[ab]_read_gate and _write_gate) and read_done registers as members. Tree buffers join no group and stand outside it
+     - Placement log of power-2 (502 cells in the region); floorplan check
+   * - R7-12
+     - Some enables include the fanned-out synchronous reset or the AXI read decode, and the claimed 5 ns has no run
+     - low
+     - make path-classes gives the clock gate enables a class of their own, with its worst setup at slow
+     - make path-classes, runs/release-1.4.rst
+   * - R7-13
+     - The memories' 0.01 mW rests on the macro model
+     - low
+     - Stated in the record
+     - runs/release-1.4.rst
+   * - R7-14
+     - The read gate checker is never seen to fail
+     - low
+     - Five RTL patches break a read gate and each fails the checker with its own message, and a sixth fails the reset bench
+     - make check-bad-read-gates and check-bad-read-gate-reset
+
