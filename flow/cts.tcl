@@ -45,7 +45,14 @@ detailed_placement
 estimate_parasitics -placement
 
 # CLOCK TREES
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+# With the gated groups of release 1.4, the builder made 507 of its 1,532
+# cells inverters (run power-3), and inverters come in pairs where a buffer
+# does, so the 150 MHz grade builds its trees of buffers alone.
+if {$flow_grade == 150} {
+    clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -no_inverters
+} else {
+    clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+}
 set ::clock_tree_built 1
 
 # SMALL CLOCK NETS
