@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 DESIGN_TOP := delaware_tsc
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_150.json"))["files"]))')
 
 # SPEED GRADES
 # GRADE=133, the default, is the 133.3 MHz product: release 1.1 built from its
@@ -91,10 +91,29 @@ $(MACRO_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	grep -q 'max_capacitance : 0.064' $@.new
 	mv $@.new $@
 
-# RELEASE 1.1 SOURCES
-# rtl/ and tb/ hold release 1.2. The sources of release 1.1 are recovered in a
-# folder of their own by taking eco/release-1.2.patch back out of a copy of
-# rtl/ and tb/.
+# RELEASE 1.2 AND 1.1 SOURCES
+# rtl/ holds release 1.4 and tb/ the bench of release 1.2, which no later
+# release changed. Release 1.2's RTL is recovered in build/release-1.2/src,
+# the folder that design.json names for the 133.3 MHz sign-off, by taking
+# eco/release-1.4-rtl.patch back out of a copy of rtl/. Release 1.1's
+# sources are recovered from those and tb/ by taking eco/release-1.2.patch
+# back out in turn.
+REL12_SRC := build/release-1.2/src
+REL12_PATCH := eco/release-1.4-rtl.patch
+REL12_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifneq ($(REL12_RTL_FILES),$(addprefix $(REL12_SRC)/,$(RTL_FILES)))
+$(error design.json must name the files of design_150.json under $(REL12_SRC))
+endif
+
+.PHONY: release-1.2-sources
+release-1.2-sources: $(REL12_RTL_FILES)
+
+$(REL12_RTL_FILES) &: $(REL12_PATCH) $(RTL_FILES)
+	rm -rf $(REL12_SRC)
+	mkdir -p $(REL12_SRC)
+	cp --parents $(RTL_FILES) $(REL12_SRC)/
+	patch --quiet --no-backup-if-mismatch --reverse --fuzz=0 -p1 -d $(REL12_SRC) < $(REL12_PATCH)
+
 REL11_SRC := $(BUILD)/release-1.1/src
 RELEASE_PATCH := eco/release-1.2.patch
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -104,11 +123,21 @@ REL11_BENCH_FILES := $(addprefix $(REL11_SRC)/,$(BENCH_FILES))
 .PHONY: release-1.1-sources
 release-1.1-sources: $(REL11_RTL_FILES) $(REL11_BENCH_FILES)
 
-$(REL11_RTL_FILES) $(REL11_BENCH_FILES) &: $(RELEASE_PATCH) $(RTL_FILES) $(BENCH_FILES)
+$(REL11_RTL_FILES) $(REL11_BENCH_FILES) &: $(RELEASE_PATCH) $(REL12_RTL_FILES) $(BENCH_FILES)
 	rm -rf $(REL11_SRC)
 	mkdir -p $(REL11_SRC)
-	cp --parents $(RTL_FILES) $(BENCH_FILES) $(REL11_SRC)/
+	cd $(REL12_SRC) && cp --parents $(RTL_FILES) $(CURDIR)/$(REL11_SRC)/
+	cp --parents $(BENCH_FILES) $(REL11_SRC)/
 	patch --quiet --no-backup-if-mismatch --reverse -p1 -d $(REL11_SRC) < $(RELEASE_PATCH)
+
+# RTL OF THE GRADE
+# The RTL that each grade's sign-off configuration names: release 1.2's at
+# 133.3 MHz, rtl/ at 150 MHz
+ifeq ($(GRADE),133)
+GRADE_RTL_FILES := $(REL12_RTL_FILES)
+else
+GRADE_RTL_FILES := $(RTL_FILES)
+endif
 
 # SYNTHESIS
 # At 133.3 MHz the layout is release 1.1's, which release 1.2 changes on metal
@@ -302,6 +331,8 @@ REL13_PATCH_CHECK := $(REL13)/patch-check
 release-1.4-patch:
 	bash scripts/release_patch.sh $(REL13_COMMIT) $(REL13_PATHS) > $(REL13_PATCH).new
 	mv $(REL13_PATCH).new $(REL13_PATCH)
+	bash scripts/release_patch.sh $(REL13_COMMIT) rtl > $(REL12_PATCH).new
+	mv $(REL12_PATCH).new $(REL12_PATCH)
 
 check-release-1.4-patch:
 	rm -rf $(REL13_PATCH_CHECK)
@@ -314,20 +345,24 @@ check-release-1.4-patch:
 	bash scripts/recover_release.sh $(REL13_PATCH) $(REL13_PATCH_CHECK)/src
 	git archive $(REL13_COMMIT) -- $(REL13_PATHS) | tar -x -C $(REL13_PATCH_CHECK)/commit
 	diff -r $(REL13_PATCH_CHECK)/commit $(REL13_PATCH_CHECK)/src
-	@echo "PASS $(REL13_PATCH) is that of the checkout and recovers commit $(REL13_COMMIT)"
+	bash scripts/release_patch.sh $(REL13_COMMIT) rtl > $(REL13_PATCH_CHECK)/release-1.4-rtl.patch
+	cmp $(REL12_PATCH) $(REL13_PATCH_CHECK)/release-1.4-rtl.patch
+	$(MAKE) --no-print-directory release-1.2-sources
+	diff -r $(REL13_PATCH_CHECK)/commit/rtl $(REL12_SRC)/rtl
+	@echo "PASS $(REL13_PATCH) and $(REL12_PATCH) are those of the checkout and recover commit $(REL13_COMMIT)"
 
 # RELEASE 1.2 SYNTHESIS
-# Synthesis of rtl/, against which sign-off compares the ECO
+# Synthesis of release 1.2's RTL, against which sign-off compares the ECO
 ECO := $(BUILD)/eco
 ECO_NETLIST := $(ECO)/synth/$(DESIGN_TOP).v
 eco-synth: $(ECO_NETLIST)
 
-$(STAMPS)/synth_eco: $(RTL_FILES) $(MACRO_VIEW_COPIES) constraints/func.sdc $(FLOW_TOOL_INPUTS) FORCE
+$(STAMPS)/synth_eco: $(REL12_RTL_FILES) $(MACRO_VIEW_COPIES) constraints/func.sdc $(FLOW_TOOL_INPUTS) FORCE
 	$(call stamp)
 $(ECO_NETLIST): $(STAMPS)/synth_eco
 	@mkdir -p $(LOGS)
 	rm -rf $(ECO)/synth
-	$(call synthesize,$(ECO)/synth,$(RTL_FILES),$(LOGS)/synth_eco.log)
+	$(call synthesize,$(ECO)/synth,$(REL12_RTL_FILES),$(LOGS)/synth_eco.log)
 
 # SPARES CONNECTED ON METAL
 # The patch's cells are spares of the release-1.1 layout. Only their pins,

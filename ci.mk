@@ -27,7 +27,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-function:
+ci-function: $(GRADE_RTL_FILES)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function
 
 ci-early: $(PNR)/5_stitch.def

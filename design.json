@@ -1,23 +1,23 @@
 {
   "top": "delaware_tsc",
   "files": [
-    "rtl/tsc_mult.v",
-    "rtl/tsc_trim.v",
-    "rtl/tsc_window.v",
-    "rtl/tsc_fir.v",
-    "rtl/tsc_corrector.v",
-    "rtl/tsc_estimator.v",
-    "rtl/tsc_stats.v",
-    "rtl/tsc_coef.v",
-    "rtl/tsc_snapshot.v",
-    "rtl/tsc_bridge.v",
-    "rtl/tsc_axi.v",
-    "rtl/tsc_reset_sync.v",
-    "rtl/tsc_clock_mux.v",
-    "rtl/tsc_clock_gate.v",
-    "rtl/tsc_sram_256x64.v",
-    "rtl/tsc_sram_256x48.v",
-    "rtl/delaware_tsc.v"
+    "build/release-1.2/src/rtl/tsc_mult.v",
+    "build/release-1.2/src/rtl/tsc_trim.v",
+    "build/release-1.2/src/rtl/tsc_window.v",
+    "build/release-1.2/src/rtl/tsc_fir.v",
+    "build/release-1.2/src/rtl/tsc_corrector.v",
+    "build/release-1.2/src/rtl/tsc_estimator.v",
+    "build/release-1.2/src/rtl/tsc_stats.v",
+    "build/release-1.2/src/rtl/tsc_coef.v",
+    "build/release-1.2/src/rtl/tsc_snapshot.v",
+    "build/release-1.2/src/rtl/tsc_bridge.v",
+    "build/release-1.2/src/rtl/tsc_axi.v",
+    "build/release-1.2/src/rtl/tsc_reset_sync.v",
+    "build/release-1.2/src/rtl/tsc_clock_mux.v",
+    "build/release-1.2/src/rtl/tsc_clock_gate.v",
+    "build/release-1.2/src/rtl/tsc_sram_256x64.v",
+    "build/release-1.2/src/rtl/tsc_sram_256x48.v",
+    "build/release-1.2/src/rtl/delaware_tsc.v"
   ],
   "inc": [],
   "clocks": [

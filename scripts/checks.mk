@@ -65,10 +65,11 @@ $(CHECKS)/scan_shift_final.pass: $(FINAL_NETLIST) $(SCAN_CHECK_INPUTS)
 	$(call scan_shift,$<,scan_shift_final)
 
 # FOUR-STATE RESET
-$(CHECKS)/four_state.pass: $(RTL_FILES) scripts/four_state_tb.sv $(CHECK_TOOL_INPUTS)
+# On the grade's RTL, release 1.2's at 133.3 MHz
+$(CHECKS)/four_state.pass: $(GRADE_RTL_FILES) scripts/four_state_tb.sv $(CHECK_TOOL_INPUTS)
 	@mkdir -p $(@D) $(CHECK_LOGS)
 	rm -f $@
-	$(call simulate_rtl,$(RTL_FILES),scripts/four_state_tb.sv,four_state_tb,$(CHECK_LOGS)/four_state.log)
+	$(call simulate_rtl,$(GRADE_RTL_FILES),scripts/four_state_tb.sv,four_state_tb,$(CHECK_LOGS)/four_state.log)
 	grep -q '^FOUR STATE PASS' $(CHECK_LOGS)/four_state.log
 	touch $@
 
@@ -183,12 +184,12 @@ $(CHECKS)/bad/scan_shift.pass: $(PNR)/5_stitch.v $(CHAINS) tests/cases/scan_chai
 	grep -q 'SCAN SHIFT FAIL' $(CHECK_LOGS)/bad_scan_shift.log
 	touch $@
 
-$(CHECKS)/bad/four_state.pass: $(RTL_FILES) tests/cases/four_state_no_bvalid_reset.patch scripts/four_state_tb.sv $(CHECK_TOOL_INPUTS)
+$(CHECKS)/bad/four_state.pass: $(GRADE_RTL_FILES) tests/cases/four_state_no_bvalid_reset.patch scripts/four_state_tb.sv $(CHECK_TOOL_INPUTS)
 	@mkdir -p $(@D) $(CHECK_LOGS)
 	rm -f $@
 	rm -rf $(@D)/four_state_rtl
-	mkdir -p $(@D)/four_state_rtl
-	cp --parents $(RTL_FILES) $(@D)/four_state_rtl
+	mkdir -p $(@D)/four_state_rtl/rtl
+	cp $(GRADE_RTL_FILES) $(@D)/four_state_rtl/rtl/
 	patch -s -d $(@D)/four_state_rtl -p1 < tests/cases/four_state_no_bvalid_reset.patch
 	if $(call simulate_rtl,$(addprefix $(@D)/four_state_rtl/,$(RTL_FILES)),scripts/four_state_tb.sv,four_state_tb,$(CHECK_LOGS)/bad_four_state.log); then \
 	    echo "four-state run passed without the bvalid reset"; exit 1; \

@@ -29,28 +29,35 @@ reason = "scan flops and the eight chains are added after synthesis; the RTL car
 name = ["u_coef.u_coef_a.u_macro/A_DOUT*", "u_coef.u_coef_b.u_macro/A_DOUT*", "u_stats.u_stat0.u_macro/A_DOUT*", "u_stats.u_stat1.u_macro/A_DOUT*", "u_stats.u_stat2.u_macro/A_DOUT*", "u_stats.u_stat3.u_macro/A_DOUT*", "u_snapshot.u_snap_raw.u_macro/A_DOUT*", "u_snapshot.u_snap_cor.u_macro/A_DOUT*"]
 reason = "the macro Liberty gives A_DOUT a maximum capacitance of 6.4e-14 in a library whose unit is 1 pF, which no wire meets; the delay tables reach 0.064 pF, and the constraints hold these pins to that value"
 
-# Mutants of the release-1.2 change, planted in rtl/; the bench must catch each
+# Mutants of the release-1.2 change, planted in rtl/; the bench must catch each.
+# Release 1.2's RTL, which the 133.3 MHz configuration names, is recovered
+# from rtl/ again, so that it carries the mutant too.
 [[fault]]
 name = "eco_id_term_dropped"
 patch = "tests/faults/eco_id_term_dropped.patch"
+build = "rm -rf build/release-1.2 && make release-1.2-sources"
 fails = "bench"
 
 [[fault]]
 name = "eco_blocks_term_dropped"
 patch = "tests/faults/eco_blocks_term_dropped.patch"
+build = "rm -rf build/release-1.2 && make release-1.2-sources"
 fails = "bench"
 
 [[fault]]
 name = "eco_blocks_as_status"
 patch = "tests/faults/eco_blocks_as_status.patch"
+build = "rm -rf build/release-1.2 && make release-1.2-sources"
 fails = "bench"
 
 [[fault]]
 name = "eco_any_write_state"
 patch = "tests/faults/eco_any_write_state.patch"
+build = "rm -rf build/release-1.2 && make release-1.2-sources"
 fails = "bench"
 
 [[fault]]
 name = "eco_okay_kept"
 patch = "tests/faults/eco_okay_kept.patch"
+build = "rm -rf build/release-1.2 && make release-1.2-sources"
 fails = "bench"
