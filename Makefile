@@ -471,7 +471,7 @@ port-table: $(PORT_FIGURES) scripts/port_table.tcl $(FINAL)/$(DESIGN_TOP).def
 	@test -f $(PORT_SYNTH_STAMP) || { echo "no synthesis stamp $(PORT_SYNTH_STAMP), so the RTL of the layout is unknown"; exit 1; }
 	commit=$$(git rev-parse --short=7 HEAD); \
 	git diff --quiet HEAD || commit="$$commit with uncommitted changes"; \
-	rtl_changes=$$(grep ' rtl/' $(PORT_SYNTH_STAMP) | { sha256sum --check 2>/dev/null || true; } | sed -n 's/: FAILED.*//p' | tr '\n' ' '); \
+	rtl_changes=$$(grep -E ' ($(REL12_SRC)/)?rtl/' $(PORT_SYNTH_STAMP) | { sha256sum --check 2>/dev/null || true; } | sed -n 's/: FAILED.*//p' | tr '\n' ' '); \
 	PORT_DIR=$(PORTS) CORNERS='$(CORNERS)' COMMIT="$$commit" RTL_CHANGES="$$rtl_changes" BUILD_DIR=$(BUILD) \
 	LAYOUT_NAME=$(DESIGN_TOP).def LAYOUT_HASH=$$(sha256sum $(FINAL)/$(DESIGN_TOP).def | cut -c1-12) \
 	TITLE='$(PORT_TITLE)' OUT=$(PORT_TABLE) tclsh scripts/port_table.tcl
