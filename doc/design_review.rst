@@ -317,8 +317,8 @@ Review of the power recovery plan
    * - R7-1
      - The plan says the gated branches are balanced against the free ones and also that the gated writers launch late. If they are balanced, the memory write pins lose the hold margin that release 1.3's lead gave them, against a hold-fix share with no headroom
      - high
-     - The plan gives the measured offsets: behind their gates the writers reach 0.10 to 0.27 ns after their memory's clock pin at slow in power-2, where release 1.3 led them by 0.15 to 0.35 ns the other way, so A_DIN and A_ADDR gain hold margin. The hold-fix share is measured by class on every run
-     - power-2 and power-3 clock reports; make path-classes in runs/release-1.4.rst
+     - The plan gives the measured offsets. With inverters in the tree (power-3) the gated writers trailed their memories by -0.03 to +0.10 ns at fast and the memory write pins took 1,080 hold-fix cells (2.60% in all); a lead against the writers (power-4) and a smaller hold margin (power-5) did not help. Built of buffers alone (power-6), the writers trail by 0.07 to 0.20 ns at fast, the pins take 890 cells and the share is 2.41%
+     - power-3 to power-6 clock reports and hold-fix counts, runs/power.rst; make path-classes in runs/release-1.4.rst
    * - R7-2
      - Without the lead the memory reads lose 0.30 to 0.41 ns, and the paths out of the gated read registers launch later, including the write-back's coef_b_q to wb_magnitude path
      - medium
@@ -327,8 +327,8 @@ Review of the power recovery plan
    * - R7-3
      - The claim that dropping the memory lead cures the skew does not follow: grade-1's skew came from late gated sinks, and release 1.4 adds 1,423 of them. No skew or insertion figure is planned
      - medium
-     - Power-1 kept the lead and reached 0.694 ns, with the memories at 1.573 ns and the coefficient banks' write registers, gated outside the write-back region, at 2.266 ns. Power-2 dropped the lead and put those gates in the region, for 0.392 ns. The plan records both
-     - power-1 and power-2 clock reports; sign-off clocks check
+     - Power-1 kept the lead and reached 0.694 ns, with the memories at 1.573 ns and the coefficient banks' write registers, gated outside the write-back region, at 2.266 ns. Power-2 dropped the lead and put those gates in the region, for 0.392 ns, and power-6 came to 0.441 ns with an insertion of 2.205 ns at slow. The plan records each
+     - power-1, power-2 and power-6 clock reports; sign-off clocks check
    * - R7-4
      - wb_* holds 196 registers, which cannot be most of the 983 that the equivalence left undecided
      - medium

@@ -9,7 +9,7 @@ Delaware-TSC interface note, section Ports.
 
 The block comes in two speed grades with the same function, ports, outline
 and pin positions: the 133.3 MHz product (release 1.2, clk_core 7.5 ns) and
-the 150 MHz grade (release 1.3, clk_core 6.666 ns). Both need clk_cfg at half
+the 150 MHz grade (release 1.4, clk_core 6.666 ns). Both need clk_cfg at half
 the clk_core rate. A chip takes either grade into the same floorplan, but
 their timing views and the figures below differ.
 
@@ -89,9 +89,9 @@ Supplies
 - The specification allows 3% static IR drop on each rail, shared between the
   chip grid and the block. The Delaware-TSC plan (section Budgets) gives the
   block 1.5%, so the chip grid must hold its own drop to the straps within the
-  other 1.5% (18 mV at 1.2 V). Run release-1.3 measured the block at
+  other 1.5% (18 mV at 1.2 V). Run release-1.4 measured the block at
   1.59 mV (0.13%) on the worst rail at 59.5 mW on the workload in release
-  1.2, and at 2.10 mV (0.17%) at 66.7 mW in the 150 MHz grade, fed at all 16
+  1.2, and at 1.44 mV (0.12%) at 55.4 mW in the 150 MHz grade, fed at all 16
   straps of each rail.
 
 Clocks
@@ -108,7 +108,7 @@ Clocks
   late against clk_core, with the specification's 0.05 ns hold uncertainty and
   5% derates still applied.
 - The crossing check of make checks times the routed block with sign-off's
-  parasitics and the clk_cfg pin moved. In run release-1.3 every crossing path
+  parasitics and the clk_cfg pin moved. In run release-1.4 every crossing path
   of both grades met setup and hold at -0.15 and +0.15 ns at all three
   corners, and the largest skew each grade takes is:
 
@@ -120,16 +120,16 @@ Clocks
        - 150 MHz grade, clk_cfg early / late by up to
      * - Slow (1.08 V, 125 C)
        - 0.812 / 0.739 ns
-       - 1.158 / 0.685 ns
+       - 0.992 / 0.770 ns
      * - Typical (1.20 V, 25 C)
        - 0.447 / 0.490 ns
-       - 0.635 / 0.460 ns
+       - 0.562 / 0.498 ns
      * - Fast (1.32 V, -40 C, memories at -55 C)
        - 0.257 / 0.338 ns
-       - 0.349 / 0.327 ns
+       - 0.331 / 0.312 ns
 
   The chip must keep the clk_cfg pin within 0.257 ns early and 0.338 ns late
-  of the clk_core pin for release 1.2, and within 0.349 ns early and 0.327 ns
+  of the clk_core pin for release 1.2, and within 0.331 ns early and 0.312 ns
   late for the 150 MHz grade, at every corner of its own trees. The crossing slacks in
   the last table below come from the flow's own extraction: they read the
   worst crossing holds within 0.018 ns of sign-off's at fast and up to
@@ -156,8 +156,9 @@ Resets and test
   value on scan_in reaches no register, and scan_out stays at 0.
 - In test, scan_mode selects clk_scan in both trees, bypasses the reset
   synchronizers and disables every macro. scan_en shifts the eight chains,
-  six on the clk_core tree and two on the clk_cfg tree. In both grades they
-  hold 1,058 or 1,059 flops and 148 and 149 flops.
+  six on the clk_core tree and two on the clk_cfg tree. They hold 1,058 or
+  1,059 flops and 148 and 149 flops in release 1.2, and 1,060 or 1,061 flops
+  and 148 and 149 flops in release 1.4.
 
 Port timing
 -----------

@@ -1348,7 +1348,7 @@ Each gate is a tsc_clock_gate with scan_en as test enable, as in release
 Estimate and costs
 ~~~~~~~~~~~~~~~~~~
 
-The enables of all 17 new gates are high on under 0.4% of cycles on the
+The enables of all 17 new gates are high on under 1% of cycles on the
 workload, so their 1,423 registers save nearly all of their 8.30 mW. Their leaf
 buffers, about 180 of release 1.3's 878 leaves at about 11 uW each, also stop
 toggling, which saves about 2.0 mW more. The gates themselves draw about
@@ -1441,13 +1441,21 @@ runs/power.rst.
   release 1.3's lead had given -0.07 to +0.17 ns.
 - Power-4 led each memory's clock pin against its writers instead, by at
   least 0.15 ns at slow and within 0.5 ns of the latest register. Three
-  memories moved up one level, the memory write pins took 925 cells for
-  970, but the share stayed at 2.61% and setup fell to +0.285 ns, so the
+  memories moved up one level, the delay chains at A_DIN held 925 cells
+  against 970, but the share stayed at 2.61% and setup fell to +0.285 ns, so the
   lead was dropped again.
 - Power-5 repaired hold on global routes to 0.05 ns instead of 0.1 ns, the
   ECO's own margin. The ECO then added 551 cells where it had added 358, and
   the share rose to 2.72%, so the margin stayed at 0.1 ns.
 
-Power-3's flow is the release's. Its hold-fix share of 2.60% is within the
-limit of 8% and 0.04 points over release 1.3's.
+- Power-6 went back to power-3's flow and read its tree instead. 507 of its
+  1,532 clock cells were inverters, which the builder had not used in
+  release 1.3 and which come in pairs where one buffer serves. Built of
+  buffers alone, the tree has 1,432 cells, its latency at slow is 1.65 to
+  1.93 ns on estimates, and the gated writers trail their memories by 0.07
+  to 0.20 ns at fast. The memory write pins took 890 hold-fix cells (1.19%),
+  and the share fell to 2.41%. The workload drew 55.4 mW, with 10.88 mW in the clock
+  network against power-3's 11.55 mW.
+
+Power-6's flow is the release's.
 

@@ -199,3 +199,75 @@ unless the record says otherwise. Areas are standard cells without the macros.
      - 0
      - 917,419 (55.8%)
      - release-1.3.rst
+   * - power-1
+     - GDS at 6.666 ns with the gated RTL and release 1.3's flow; sign-off power 55.2 mW
+     - +0.355 (flow)
+     - 0.00
+     - +0.101 at fast (flow)
+     - not read
+     - not run
+     - 2.39% hold-fix; clk_core skew 0.694 ns
+     - power.rst
+   * - power-2
+     - GDS, no memory lead, coefficient gates in the region; sign-off slack, clocks, electrical (fails), power 55.4 mW
+     - +0.520
+     - 0.00
+     - +0.046
+     - not read
+     - not run
+     - 2.31% hold-fix; skew 0.392 ns
+     - power.rst
+   * - power-3
+     - GDS, read_done without reset, port buffers held; whole sign-off (record fails against release 1.3), 56.1 mW
+     - +0.533
+     - 0.00
+     - +0.082
+     - 12 gcell edges, none short of tracks
+     - 0
+     - 922,705, 2.60% hold-fix
+     - power.rst
+   * - power-4
+     - GDS, memories led against their writers; flow reports only
+     - +0.285 (flow)
+     - 0.00
+     - +0.079 at fast (flow)
+     - 12 gcell edges
+     - not run
+     - 2.61% hold-fix
+     - power.rst
+   * - power-5
+     - GDS, hold repaired to 0.05 ns on global routes; flow reports only
+     - +0.318 (flow)
+     - 0.00
+     - +0.097 at fast (flow)
+     - 7 gcell edges
+     - not run
+     - 2.72% hold-fix
+     - power.rst
+   * - power-6
+     - GDS, clock tree of buffers alone; sign-off slack, clocks, electrical, power 55.4 mW
+     - +0.502
+     - 0.00
+     - +0.056
+     - 10 gcell edges, none short of tracks
+     - not run
+     - 919,467, 2.41% hold-fix
+     - power.rst
+   * - release-1.4 (133.3 MHz)
+     - Clean-checkout make signoff and --release: release 1.1 and the release-1.2 ECO rebuilt with their hashes, release 1.2 signed off again
+     - +0.643
+     - 0.00
+     - +0.093 at fast
+     - none short of tracks
+     - 0
+     - 914,439 (55.7%)
+     - release-1.4.rst
+   * - release-1.4 (150 MHz)
+     - Clean-checkout make signoff and --release on power-6's layout, at 6.666 ns, 55.4 mW; release 1.3 rebuilt with its hashes
+     - +0.502
+     - 0.00
+     - +0.056 at fast
+     - 10 gcell edges at the first global route
+     - 0
+     - 919,467 (55.9%)
+     - release-1.4.rst

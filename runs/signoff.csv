@@ -14,16 +14,16 @@ delaware_tsc,synth_cells,49126
 delaware_tsc,timed_endpoints,30952
 delaware_tsc,wire_length_um,3.44127e+06
 delaware_tsc_150,bench_msps,600
-delaware_tsc_150,cell_area_um2,917419
+delaware_tsc_150,cell_area_um2,919467
 delaware_tsc_150,core_area_um2,2.94029e+06
 delaware_tsc_150,die_area_um2,3.07441e+06
-delaware_tsc_150,excepted_endpoints,5394
+delaware_tsc_150,excepted_endpoints,5406
 delaware_tsc_150,exceptions,9
-delaware_tsc_150,hold_slack_ns,0.106184
+delaware_tsc_150,hold_slack_ns,0.055572
 delaware_tsc_150,max_delays_ns,26.666
 delaware_tsc_150,period_ns,6.666
-delaware_tsc_150,power_mw,66.7371
-delaware_tsc_150,setup_slack_ns,0.479624
-delaware_tsc_150,synth_cells,49479
-delaware_tsc_150,timed_endpoints,30952
-delaware_tsc_150,wire_length_um,3.66755e+06
+delaware_tsc_150,power_mw,55.4175
+delaware_tsc_150,setup_slack_ns,0.501836
+delaware_tsc_150,synth_cells,49159
+delaware_tsc_150,timed_endpoints,31018
+delaware_tsc_150,wire_length_um,3.67917e+06
