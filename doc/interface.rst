@@ -165,10 +165,7 @@ Addresses are byte offsets on s_axi_awaddr and s_axi_araddr. Accesses are
 32-bit, and address bits 1:0 are ignored. An access to an address that the map
 does not list returns SLVERR, reads zero and changes nothing. A write to a
 read-only register (ID, BLOCKS) returns SLVERR and changes nothing, as a write
-to a read-only window does (table Register responses). The port
-serves one transfer at a time. A write is taken when AW and W are both
-presented, and a read presented alone is taken even while only AW is waiting
-for its W.
+to a read-only window does (table Register responses).
 
 .. list-table::
    :header-rows: 1
@@ -313,6 +310,40 @@ Register responses
    * - Read or write of an address that the map does not list
      - SLVERR, reads zero, nothing written
 
+Transfers
+~~~~~~~~~
+
+The port serves one transfer at a time, from the cycle in which it takes the
+request to the handshake of its response. It takes a write when AW and W are
+both presented, and a read presented alone even while only AW is waiting for
+its W. awready and wready (or arready) are 1 for exactly one clk_cfg cycle,
+the cycle after the request is taken, and the response follows that handshake.
+No ready is 1 while a response waits on B or R, so a request presented in that
+time stays presented until the response's handshake, and is then taken at the
+next clk_cfg edge. Its ready is 1 in the cycle after that edge, so the next
+address handshake is two edges after the response handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Write or read presented while a write response waits for bready
+     - Held, no ready; taken at the first edge after the B handshake, then served as alone
+   * - Write or read presented while a read response waits for rready
+     - Held, no ready; taken at the first edge after the R handshake, then served as alone
+   * - Next request presented in the cycle after a response handshake (no idle cycle)
+     - Taken at the next edge; every response is the one the transfer would get alone
+   * - Write and read presented in the same cycle, bready low
+     - The write is taken first. The read waits with arready 0 until the write's B handshake, then is taken
+   * - Write (AW and W) and read both waiting when the port becomes free
+     - The write is taken first, whichever was presented first
+   * - AW presented without W, read presented
+     - The read is taken and served; the write waits for its W
+
+A stream of writes therefore delays a waiting read for as long as it lasts.
+bvalid and rvalid are never 1 together.
+
 Memory windows
 --------------
 
@@ -335,6 +366,16 @@ A statistics word of channel c, at address (block number mod 256). Block k
 is the k-th block counted from 0 after the core reset, so BLOCKS reads k + 1
 once its four words are written. STATUS.stat_sat is set when a block's words
 carry the saturated flag in any channel.
+
+STATUS.stat_sat is a clk_cfg register and takes that domain's reset. A block
+whose words are written while the synchronized cfg reset is asserted, or while
+the core reset flag is set, does not set it, so a saturated block written
+during a cfg-only reset is not recorded there. The block's words keep their own
+saturated flag (bit 62), and BLOCKS counts on through a cfg reset, so a
+register driver that must not miss an event reads bit 62 of the words written
+since the last BLOCKS value it saw. We keep this behavior rather than hold the
+flag through the reset, because the flag would then be the only register of
+the domain that a cfg reset leaves set, and the words already carry the event.
 
 .. list-table::
    :header-rows: 1
@@ -447,3 +488,55 @@ domain's clock.
   with its committed set, and the estimator goes on with its LMS updates.
   Waiting bridge requests are cancelled. The AXI port accepts transfers again
   once the bridge is empty.
+
+Accesses around a reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+STATUS.core_reset is the core reset as seen in clk_cfg. It is set at the
+second clk_cfg edge after rst_core_n falls and clears within four clk_cfg edges
+after rst_core_n rises. The core's STATUS fields (core_ready, pending, zone,
+bank, temp, snap_done) and BLOCKS read 0 once it is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - During a core reset, and in the first clk_cfg cycle after rst_core_n rises
+     - During a cfg reset
+     - In the first clk_cfg cycle after rst_cfg_n rises
+   * - Read of ID
+     - OKAY, 0x545343nn
+     - Not accepted
+     - Held until the port is free again, then OKAY, 0x545343nn
+   * - Read of STATUS
+     - OKAY, core_reset 1 once set, the core's fields 0, stat_sat as it was
+     - Not accepted
+     - Held, then OKAY with the core's fields as the core runs and stat_sat 0
+   * - Read of BLOCKS
+     - OKAY, 0 once core_reset is set
+     - Not accepted
+     - Held, then OKAY with the count, which the cfg reset does not restart
+   * - Write to CTRL, TAP_A or TAP_B
+     - OKAY, taken
+     - Not accepted
+     - Held, then OKAY, taken; the registers read their reset value 0 before it
+   * - Window access
+     - SLVERR, reads zero, nothing written, while core_reset reads 1. An access
+       taken after core_reset clears is served as usual
+     - Not accepted
+     - Held, then served as usual
+
+"Not accepted" means that every ready and valid output of the port is 0.
+"Held" means that awready, wready and arready stay 0 until the reset
+synchronizer releases and the bridge is empty. A transfer whose response is
+waiting when rst_cfg_n falls is dropped: bvalid or rvalid returns to 0 without
+a handshake.
+
+After scan
+~~~~~~~~~~
+
+Scan shift leaves the flip-flops with shifted data, so both rst_core_n and
+rst_cfg_n must be asserted with scan_mode and scan_en at 0, for four cycles of
+each clock, before the block is used again. Afterwards the port behaves as
+after power-up: ID reads 0x545343nn, BLOCKS reads 0 until the first block is
+written, and a write to either returns SLVERR and changes nothing.
