@@ -316,12 +316,15 @@ Transfers
 The port serves one transfer at a time, from the cycle in which it takes the
 request to the handshake of its response. It takes a write when AW and W are
 both presented, and a read presented alone even while only AW is waiting for
-its W. awready and wready (or arready) are 1 for exactly one clk_cfg cycle,
-the cycle after the request is taken, and the response follows that handshake.
-No ready is 1 while a response waits on B or R, so a request presented in that
+its W. An idle port takes a request at the first clk_cfg edge at which it is
+presented. awready and wready (or arready) are then 1 for exactly one clk_cfg
+cycle, the cycle after that edge, and the response follows the handshake. No
+ready is 1 while a response waits on B or R, so a request presented in that
 time stays presented until the response's handshake, and is then taken at the
-next clk_cfg edge. Its ready is 1 in the cycle after that edge, so the next
-address handshake is two edges after the response handshake.
+next clk_cfg edge, unless a write is presented at that edge, which goes first.
+Its ready is 1 in the cycle after that edge, so the next address handshake is
+two edges after the response handshake. A register read returns the value
+that the register holds at the edge of its address handshake.
 
 .. list-table::
    :header-rows: 1
@@ -483,7 +486,8 @@ domain's clock.
   sets core_ready and accepts samples, within 32 clk_core cycles. Register
   accesses are served throughout. The block counter restarts at 0.
 - rst_cfg_n alone: the AXI port accepts nothing, the staging and applied
-  registers return to their reset values, and the core ignores apply events
+  registers and the coefficient holding register return to their reset value
+  0, and the core ignores apply events
   and temp_bin while the synchronized cfg reset is set. The datapath goes on
   with its committed set, and the estimator goes on with its LMS updates.
   Waiting bridge requests are cancelled. The AXI port accepts transfers again
@@ -495,7 +499,8 @@ Accesses around a reset
 STATUS.core_reset is the core reset as seen in clk_cfg. It is set at the
 second clk_cfg edge after rst_core_n falls and clears within four clk_cfg edges
 after rst_core_n rises. The core's STATUS fields (core_ready, pending, zone,
-bank, temp, snap_done) and BLOCKS read 0 once it is set.
+bank, temp, snap_done) and BLOCKS read 0 once it is set. Between the fall of
+rst_core_n and that edge their value is not defined.
 
 .. list-table::
    :header-rows: 1

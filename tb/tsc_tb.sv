@@ -592,7 +592,8 @@ module tsc_tb;
       saturated = (field_yy != (sum_yy[c] >>> 4)) || (field_yd != (sum_yd[c] >>> 6));
       stat_mem[c][addr] = {est_excl, saturated, 30'(field_yy), 32'(field_yd)};
       stat_known[c][addr] = !near;
-      if (saturated && !near) begin
+      // Statistics written during a cfg reset leave stat_sat clear
+      if (saturated && !near && rst_cfg_n === 1'b1) begin
         stat_sat_model = 1'b1;
         sat_words++;
       end
@@ -1246,6 +1247,431 @@ module tsc_tb;
       fail($sformatf("corrected snapshot word %0d expected %h actual %h", word, snap_cor_mem[word], {cor_high, cor_low}));
   endtask
 
+  // PORT SEQUENCES
+  // A sequence drives the port directly, one clk_cfg cycle at a time, and checks every ready against the order
+  // in which the port must take its requests. Results are kept per transfer for the checks that follow.
+  localparam int TRANSFER_MAX = 32;
+  localparam int AT_START = 0;
+  localparam int AT_RESPONSE = 1;       // once the response of the source transfer is on the port
+  localparam int AT_HANDSHAKE = 2;      // from the cycle after the response handshake of the source transfer
+  localparam int AT_CORE_RISE = 3;      // from the first clk_cfg cycle in which rst_core_n is high again
+  localparam int AT_CFG_RISE = 4;       // from the first clk_cfg cycle in which rst_cfg_n is high again
+  localparam int AT_CFG_FALL = 5;       // from the first clk_cfg cycle in which rst_cfg_n is low
+  localparam int DROPPED = -2;
+  localparam int PORT_FREE = 0;
+  localparam int PORT_TAKE_WRITE = 1;
+  localparam int PORT_TAKE_READ = 2;
+  localparam int PORT_WRITE = 3;
+  localparam int PORT_READ = 4;
+
+  string       sequence_name = "";
+  int          transfer_count = 0;
+  int          core_fall_at = -1;       // sequence cycles at which the resets are requested
+  int          core_rise_at = -1;
+  int          cfg_fall_at = -1;
+  int          cfg_rise_at = -1;
+  int          cfg_fall_on = -1;        // or rst_cfg_n falls once this transfer is taken
+  int          cfg_low_for = 0;
+  int          core_low_seen = -1;      // first cycles in which each reset input is seen low, and high again
+  int          core_high_seen = -1;
+  int          cfg_low_seen = -1;
+  int          cfg_high_seen = -1;
+  logic        transfer_write [TRANSFER_MAX];
+  logic [15:0] transfer_addr [TRANSFER_MAX];
+  logic [31:0] transfer_data [TRANSFER_MAX];
+  int          transfer_trigger [TRANSFER_MAX];
+  int          transfer_source [TRANSFER_MAX];
+  int          transfer_delay [TRANSFER_MAX];
+  int          transfer_w_lag [TRANSFER_MAX];   // cycles from AW to W
+  int          transfer_hold [TRANSFER_MAX];    // cycles that bready or rready stays low once the response is on the port
+  logic        transfer_checked [TRANSFER_MAX];
+  logic        transfer_may_drop [TRANSFER_MAX];
+  logic        transfer_from_model [TRANSFER_MAX];
+  logic [1:0]  transfer_want_resp [TRANSFER_MAX];
+  logic [31:0] transfer_want_data [TRANSFER_MAX];
+  logic [31:0] transfer_want_mask [TRANSFER_MAX];
+  int          transfer_shown [TRANSFER_MAX];
+  int          transfer_taken [TRANSFER_MAX];   // cycle of the address handshake
+  int          transfer_answer [TRANSFER_MAX];  // first cycle with the response on the port
+  int          transfer_done [TRANSFER_MAX];    // cycle of the response handshake
+  logic [1:0]  transfer_resp [TRANSFER_MAX];
+  logic [31:0] transfer_rdata [TRANSFER_MAX];
+
+  function automatic void clear_transfers(input string name);
+    sequence_name = name;
+    transfer_count = 0;
+    core_fall_at = -1;
+    core_rise_at = -1;
+    cfg_fall_at = -1;
+    cfg_rise_at = -1;
+    cfg_fall_on = -1;
+  endfunction
+
+  function automatic int add_transfer(input logic write, input logic [15:0] addr, input logic [31:0] data,
+                                      input int trigger, input int source, input int delay, input int hold);
+    int i;
+    i = transfer_count;
+    if (i == TRANSFER_MAX) begin
+      setup_error("too many transfers in one sequence");
+      return i - 1;
+    end
+    transfer_count++;
+    transfer_write[i] = write;
+    transfer_addr[i] = addr;
+    transfer_data[i] = data;
+    transfer_trigger[i] = trigger;
+    transfer_source[i] = source;
+    transfer_delay[i] = delay;
+    transfer_w_lag[i] = 0;
+    transfer_hold[i] = hold;
+    transfer_checked[i] = 1'b1;
+    transfer_may_drop[i] = 1'b0;
+    transfer_from_model[i] = !write;
+    transfer_want_resp[i] = write && addr < 16'h0800 ? register_write_response(addr) : OKAY;
+    transfer_want_data[i] = '0;
+    transfer_want_mask[i] = '1;
+    return i;
+  endfunction
+
+  function automatic int add_write(input logic [15:0] addr, input logic [31:0] data, input int trigger, input int source,
+                                   input int delay, input int hold);
+    return add_transfer(1'b1, addr, data, trigger, source, delay, hold);
+  endfunction
+
+  function automatic int add_read(input logic [15:0] addr, input int trigger, input int source, input int delay,
+                                  input int hold);
+    return add_transfer(1'b0, addr, '0, trigger, source, delay, hold);
+  endfunction
+
+  function automatic void expect_transfer(input int i, input logic [1:0] resp, input logic [31:0] data,
+                                          input logic [31:0] mask);
+    transfer_from_model[i] = 1'b0;
+    transfer_want_resp[i] = resp;
+    transfer_want_data[i] = data;
+    transfer_want_mask[i] = mask;
+  endfunction
+
+  // Register reads are expected as the models stand when the response reaches the port
+  function automatic void expect_from_model(input int i);
+    logic [15:0] addr;
+    addr = transfer_addr[i] & 16'hFFFC;
+    transfer_want_resp[i] = OKAY;
+    case (addr)
+      A_ID: transfer_want_data[i] = id_word;
+      A_CTRL: transfer_want_data[i] = staged_ctrl;
+      A_TAP_A: transfer_want_data[i] = staged_tap_a;
+      A_TAP_B: transfer_want_data[i] = staged_tap_b;
+      A_APPLY: transfer_want_data[i] = '0;
+      A_STATUS: begin
+        transfer_want_data[i] = status_expected();
+        transfer_want_mask[i] = 32'h7FF;
+      end
+      A_BLOCKS: begin
+        transfer_want_data[i] = 32'(est_blocks);
+        transfer_want_mask[i] = 32'hFFFF;
+      end
+      default: setup_error($sformatf("%s: no model value for %h", sequence_name, addr));
+    endcase
+  endfunction
+
+  function automatic logic transfer_due(input int i, input int k);
+    int base;
+    case (transfer_trigger[i])
+      AT_START: base = 0;
+      AT_RESPONSE: base = transfer_answer[transfer_source[i]];
+      AT_HANDSHAKE: base = transfer_done[transfer_source[i]] >= 0 ? transfer_done[transfer_source[i]] + 1 : -1;
+      AT_CORE_RISE: base = core_high_seen;
+      AT_CFG_RISE: base = cfg_high_seen;
+      AT_CFG_FALL: base = cfg_low_seen;
+      default: base = -1;
+    endcase
+    return base >= 0 && k >= base + transfer_delay[i];
+  endfunction
+
+  function automatic void sequence_fail(input int k, input string message);
+    fail($sformatf("%s, sequence cycle %0d: %s", sequence_name, k, message));
+  endfunction
+
+  function automatic void transfer_fail(input int i, input string message);
+    fail($sformatf("%s, transfer %0d, %s %h: %s", sequence_name, i, transfer_write[i] ? "write" : "read",
+                   transfer_addr[i], message));
+  endfunction
+
+  // A write's response updates the models as the write server does
+  function automatic void model_write_done(input int i);
+    logic [7:0] word;
+    if (transfer_resp[i] !== OKAY) return;
+    if (transfer_addr[i] < 16'h0800) begin
+      cfg_model_write(transfer_addr[i], transfer_data[i]);
+    end else if (transfer_addr[i][2] == 1'b0) begin
+      holding = transfer_data[i];
+      holding_known = 1'b1;
+    end else begin
+      word = transfer_addr[i][10:3];
+      if (!holding_known) setup_error("high half written with an unknown holding register");
+      dq_bank[dq_count] = transfer_addr[i][12];
+      dq_addr[dq_count] = word;
+      dq_word[dq_count] = {transfer_data[i], holding};
+      dq_count++;
+    end
+  endfunction
+
+  task automatic run_sequence(input int limit);
+    int k;
+    int write_index;
+    int read_index;
+    int b_index;
+    int r_index;
+    int write_next;
+    int read_next;
+    int state;
+    logic strict;
+    logic aw_done;
+    logic w_done;
+    logic last_write;
+    logic last_read;
+    logic now_write;
+    logic now_read;
+    logic [2:0] readies;
+    logic b_on;
+    logic r_on;
+    logic finished;
+    while (write_request !== 1'b0 || read_request !== 1'b0 || write_busy || read_busy) cfg_tick();
+    for (int i = 0; i < transfer_count; i++) begin
+      transfer_shown[i] = -1;
+      transfer_taken[i] = -1;
+      transfer_answer[i] = -1;
+      transfer_done[i] = -1;
+      transfer_resp[i] = 2'bxx;
+      transfer_rdata[i] = 'x;
+    end
+    core_low_seen = -1;
+    core_high_seen = -1;
+    cfg_low_seen = -1;
+    cfg_high_seen = -1;
+    write_index = -1;
+    read_index = -1;
+    b_index = -1;
+    r_index = -1;
+    write_next = 0;
+    read_next = 0;
+    state = PORT_FREE;
+    strict = 1'b0;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    last_write = 1'b0;
+    last_read = 1'b0;
+    finished = 1'b0;
+    k = 0;
+    while (!finished && k < limit) begin
+      cfg_tick();
+      #0.005;
+
+      // Reset inputs as seen in this cycle
+      if (rst_core_n === 1'b0 && core_low_seen < 0) core_low_seen = k;
+      if (rst_core_n === 1'b1 && core_low_seen >= 0 && core_high_seen < 0) core_high_seen = k;
+      if (rst_cfg_n === 1'b0 && cfg_low_seen < 0) cfg_low_seen = k;
+      if (rst_cfg_n === 1'b1 && cfg_low_seen >= 0 && cfg_high_seen < 0) cfg_high_seen = k;
+      if (rst_cfg_n !== 1'b1) begin
+        if (b_index >= 0) transfer_done[b_index] = DROPPED;
+        if (r_index >= 0) transfer_done[r_index] = DROPPED;
+        b_index = -1;
+        r_index = -1;
+        aw_done = 1'b0;
+        w_done = 1'b0;
+      end
+
+      // Responses on the port
+      b_on = s_axi_bvalid === 1'b1;
+      r_on = s_axi_rvalid === 1'b1;
+      if (b_on && b_index >= 0 && transfer_answer[b_index] < 0) transfer_answer[b_index] = k;
+      if (r_on && r_index >= 0 && transfer_answer[r_index] < 0) begin
+        transfer_answer[r_index] = k;
+        if (transfer_from_model[r_index] && transfer_checked[r_index]) expect_from_model(r_index);
+      end
+
+      // Requests, each channel in the order of the list
+      while (write_next < transfer_count && !transfer_write[write_next]) write_next++;
+      if (write_index < 0 && write_next < transfer_count && transfer_due(write_next, k)) begin
+        write_index = write_next;
+        write_next++;
+        transfer_shown[write_index] = k;
+      end
+      while (read_next < transfer_count && transfer_write[read_next]) read_next++;
+      if (read_index < 0 && read_next < transfer_count && transfer_due(read_next, k)) begin
+        read_index = read_next;
+        read_next++;
+        transfer_shown[read_index] = k;
+      end
+      s_axi_awvalid = write_index >= 0 && !aw_done;
+      s_axi_wvalid = write_index >= 0 && !w_done && k >= transfer_shown[write_index] + transfer_w_lag[write_index];
+      if (write_index >= 0) begin
+        s_axi_awaddr = transfer_addr[write_index];
+        s_axi_wdata = transfer_data[write_index];
+      end
+      s_axi_awprot = 3'(random32());
+      s_axi_wstrb = 4'(random32());
+      s_axi_arvalid = read_index >= 0;
+      if (read_index >= 0) s_axi_araddr = transfer_addr[read_index];
+      s_axi_arprot = 3'(random32());
+      if (b_index < 0) s_axi_bready = 1'b1;
+      else if (transfer_answer[b_index] < 0) s_axi_bready = transfer_hold[b_index] == 0;
+      else s_axi_bready = k >= transfer_answer[b_index] + transfer_hold[b_index];
+      if (r_index < 0) s_axi_rready = 1'b1;
+      else if (transfer_answer[r_index] < 0) s_axi_rready = transfer_hold[r_index] == 0;
+      else s_axi_rready = k >= transfer_answer[r_index] + transfer_hold[r_index];
+
+      // Order and timing of the readies
+      readies = {s_axi_awready === 1'b1, s_axi_wready === 1'b1, s_axi_arready === 1'b1};
+      now_write = s_axi_awvalid && s_axi_wvalid;
+      now_read = s_axi_arvalid;
+      if (rst_cfg_n !== 1'b1) begin
+        state = PORT_FREE;
+        strict = 1'b0;
+      end else begin
+        if (b_on && r_on) sequence_fail(k, "bvalid and rvalid together");
+        if (state == PORT_FREE && !strict && readies != 3'b000) begin
+          if (readies == 3'b110 && last_write && now_write) begin
+            state = PORT_TAKE_WRITE;
+          end else if (readies == 3'b001 && last_read && now_read) begin
+            if (last_write) sequence_fail(k, "read taken while a write was waiting for the port");
+            state = PORT_TAKE_READ;
+          end
+        end
+        case (state)
+          PORT_FREE: begin
+            if (b_on || r_on) sequence_fail(k, "a response with no transfer taken");
+            if (readies != 3'b000) begin
+              sequence_fail(k, $sformatf("awready wready arready %b with no request taken at the edge before", readies));
+              state = readies == 3'b110 ? PORT_WRITE : readies == 3'b001 ? PORT_READ : PORT_FREE;
+            end else if (strict && now_write) begin
+              state = PORT_TAKE_WRITE;
+            end else if (strict && now_read) begin
+              state = PORT_TAKE_READ;
+            end
+            strict = 1'b0;
+          end
+          PORT_TAKE_WRITE: begin
+            if (readies != 3'b110)
+              sequence_fail(k, $sformatf("awready wready arready %b, 110 expected in the cycle after the write was taken",
+                                         readies));
+            if (b_on || r_on) sequence_fail(k, "a response in the cycle of the address handshake");
+            state = readies == 3'b110 ? PORT_WRITE : readies == 3'b001 ? PORT_READ : PORT_FREE;
+          end
+          PORT_TAKE_READ: begin
+            if (readies != 3'b001)
+              sequence_fail(k, $sformatf("awready wready arready %b, 001 expected in the cycle after the read was taken",
+                                         readies));
+            if (b_on || r_on) sequence_fail(k, "a response in the cycle of the address handshake");
+            state = readies == 3'b001 ? PORT_READ : readies == 3'b110 ? PORT_WRITE : PORT_FREE;
+          end
+          PORT_WRITE: begin
+            if (readies != 3'b000)
+              sequence_fail(k, $sformatf("awready wready arready %b while a write is served", readies));
+            if (r_on) sequence_fail(k, "rvalid while a write is served");
+            if (b_on && s_axi_bready) begin
+              state = PORT_FREE;
+              strict = 1'b1;
+            end
+          end
+          PORT_READ: begin
+            if (readies != 3'b000)
+              sequence_fail(k, $sformatf("awready wready arready %b while a read is served", readies));
+            if (b_on) sequence_fail(k, "bvalid while a read is served");
+            if (r_on && s_axi_rready) begin
+              state = PORT_FREE;
+              strict = 1'b1;
+            end
+          end
+          default: ;
+        endcase
+      end
+      last_write = now_write;
+      last_read = now_read;
+
+      // Handshakes at the coming edge
+      if (s_axi_awvalid && readies[2]) aw_done = 1'b1;
+      if (s_axi_wvalid && readies[1]) w_done = 1'b1;
+      if (write_index >= 0 && aw_done && w_done) begin
+        transfer_taken[write_index] = k;
+        b_index = write_index;
+        write_index = -1;
+        aw_done = 1'b0;
+        w_done = 1'b0;
+      end
+      if (read_index >= 0 && s_axi_arvalid && readies[0]) begin
+        transfer_taken[read_index] = k;
+        r_index = read_index;
+        read_index = -1;
+      end
+      if (b_on && s_axi_bready) begin
+        b_taken++;
+        last_write_cycle = cycle + 1;
+        if (b_index < 0) begin
+          sequence_fail(k, "a write response with no write taken");
+        end else begin
+          transfer_done[b_index] = k;
+          transfer_resp[b_index] = s_axi_bresp;
+          model_write_done(b_index);
+          b_index = -1;
+        end
+      end
+      if (r_on && s_axi_rready) begin
+        r_taken++;
+        if (r_index < 0) begin
+          sequence_fail(k, "a read response with no read taken");
+        end else begin
+          transfer_done[r_index] = k;
+          transfer_resp[r_index] = s_axi_rresp;
+          transfer_rdata[r_index] = s_axi_rdata;
+          r_index = -1;
+        end
+      end
+
+      // Reset inputs, taken up at the next clock edge of their side
+      if (cfg_fall_on >= 0 && transfer_taken[cfg_fall_on] == k) begin
+        cfg_fall_at = k;
+        cfg_rise_at = k + cfg_low_for;
+      end
+      if (k == core_fall_at) core_rst_req_n = 1'b0;
+      if (k == core_rise_at) core_rst_req_n = 1'b1;
+      if (k == cfg_fall_at) cfg_rst_req_n = 1'b0;
+      if (k == cfg_rise_at) cfg_rst_req_n = 1'b1;
+
+      k++;
+      finished = write_index < 0 && read_index < 0 && b_index < 0 && r_index < 0 && write_next >= transfer_count &&
+                 read_next >= transfer_count && k > core_fall_at && k > core_rise_at && k > cfg_fall_at && k > cfg_rise_at;
+    end
+    cfg_tick();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    if (!finished)
+      sequence_fail(k, $sformatf("unfinished after %0d cycles, next write %0d, next read %0d", k, write_next, read_next));
+
+    if ($test$plusargs("trace"))
+      for (int i = 0; i < transfer_count; i++)
+        $display("TRACE %s %0d %b %h shown %0d taken %0d answer %0d done %0d resp %b data %h", sequence_name, i,
+                 transfer_write[i], transfer_addr[i], transfer_shown[i], transfer_taken[i], transfer_answer[i], transfer_done[i],
+                 transfer_resp[i], transfer_rdata[i]);
+
+    // Responses and read data
+    for (int i = 0; i < transfer_count; i++) begin
+      if (!transfer_checked[i]) continue;
+      axi_checks++;
+      if (transfer_done[i] == DROPPED && transfer_may_drop[i]) continue;
+      if (transfer_done[i] < 0)
+        transfer_fail(i, "got no response");
+      else if (transfer_resp[i] !== transfer_want_resp[i])
+        transfer_fail(i, $sformatf("expected %b, got %b", transfer_want_resp[i], transfer_resp[i]));
+      else if (!transfer_write[i] && ((transfer_rdata[i] ^ transfer_want_data[i]) & transfer_want_mask[i]) !== 32'h0)
+        transfer_fail(i, $sformatf("expected %h, got %h (mask %h)", transfer_want_data[i], transfer_rdata[i],
+                                   transfer_want_mask[i]));
+    end
+  endtask
+
   // SETTINGS
   task automatic write_settings(input int zone, input int bank, input int lms_en, input int shift,
                                 input logic [63:0] taps);
@@ -1656,6 +2082,8 @@ module tsc_tb;
 
   task automatic test_core_reset();
     logic [63:0] taps;
+    logic [7:0] word;
+    logic [7:0] other;
     reset_all(2);
     read_id();
     taps = flat_taps();
@@ -1709,6 +2137,135 @@ module tsc_tb;
     wait_core(EST_LAG + 20);
     stats_check_all(0, est_blocks);
     reg_expect(A_BLOCKS, 32'(est_blocks), 32'hFFFF);
+
+    // CORE RESET DURING BACK-TO-BACK TRANSFERS
+    // The stream runs throughout, and the fall moves across four phases of the STATUS reads. A full-scale
+    // block sets stat_sat first, which the core resets must leave set.
+    word = coef_addr(3, 12, 1);
+    other = coef_addr(3, 12, 2);
+    coef_write(1'b1, word, 64'h0123_4567_89AB_CDEF);
+    coef_write(1'b1, other, 64'h0FED_CBA9_7654_3210);
+    coef_half(1'b1, other, 0, 32'hAAAA_0001, OKAY);
+    signal_dc = 1500.0;
+    stream_start(1);
+    wait_core(CTL_LAG + 10);
+    wait_core(2048 - block_pos_now() + EST_LAG + 60);
+    if (!stat_sat_model) setup_error("the full-scale block saturated no statistics field");
+    for (int offset = 0; offset < 4; offset++) begin
+      core_reset_traffic(8 + offset, word, other);
+      wait_core(READY_MAX + 20);
+      check_status(32'h7FF);
+      reg_expect(A_BLOCKS, 32'(est_blocks), 32'hFFFF);
+      wait_core(300);
+    end
+    stream_stop();
+    wait_core(EST_LAG + 20);
+
+    // The refused low half left the holding register as it was
+    coef_half(1'b1, other, 1, 32'hCCCC_0003, OKAY);
+    coef_check(1'b1, other, 1'b0);
+    coef_check(1'b1, word, 1'b0);
+    check_staged();
+    stats_check_all(0, est_blocks);
+    reg_expect(A_BLOCKS, 32'(est_blocks), 32'hFFFF);
+  endtask
+
+  // RUN 3, CONTINUED: CORE RESET DURING BACK-TO-BACK TRANSFERS
+  // A read may sample STATUS from the cycle before the edge that takes it to the cycle in which its response
+  // appears. Its core_reset bit is fixed only where that span lies wholly before the flag can be set (0), wholly
+  // inside the reset (1), or wholly after the latest clear (0). Any other read may return either value (2).
+  function automatic int flag_state(input int i);
+    int first;
+    int last;
+    first = transfer_taken[i] - 1;
+    last = transfer_answer[i];
+    if (first < 0 || last < 0) return 2;
+    if (last <= core_low_seen) return 0;
+    if (first >= core_low_seen + 1 && last <= core_high_seen - 1) return 1;
+    if (first >= core_high_seen + 3) return 0;
+    return 2;
+  endfunction
+
+  task automatic core_reset_traffic(input int fall, input logic [7:0] word, input logic [7:0] other);
+    int state;
+    logic [63:0] stored;
+    int last;
+    int counts [3];
+    int write_index;
+    int read_index;
+    clear_transfers("core reset during transfers");
+    core_fall_at = fall;
+    core_rise_at = fall + 90;
+    last = add_read(A_STATUS, AT_START, 0, 0, 0);
+    for (int n = 0; n < 7; n++) last = add_read(A_STATUS, AT_HANDSHAKE, last, 0, 0);
+    last = add_read(A_ID, AT_HANDSHAKE, last, 0, 0);
+    last = add_read(A_BLOCKS, AT_HANDSHAKE, last, 0, 0);
+    last = add_read(win_addr(W_COEF_A + 1, word, 0), AT_HANDSHAKE, last, 0, 0);
+    last = add_write(A_CTRL, 32'h0000_0093, AT_HANDSHAKE, last, 0, 0);
+    last = add_read(A_CTRL, AT_HANDSHAKE, last, 0, 0);
+    expect_transfer(last, OKAY, 32'h0000_0093, '1);
+    last = add_write(win_addr(W_COEF_A + 1, other, 0), 32'hBBBB_0002, AT_HANDSHAKE, last, 0, 0);
+    last = add_write(win_addr(W_COEF_A + 1, word, 1), 32'h5555_5555, AT_HANDSHAKE, last, 0, 0);
+    last = add_read(A_STATUS, AT_HANDSHAKE, last, 0, 0);
+    last = add_read(A_BLOCKS, AT_HANDSHAKE, last, 0, 0);
+
+    // A register write and a window read in the first clk_cfg cycle after rst_core_n rises
+    write_index = add_write(A_TAP_A, 32'h0102_0304 + 32'(fall), AT_CORE_RISE, 0, 0, 0);
+    read_index = add_read(win_addr(W_COEF_A + 1, word, 1), AT_CORE_RISE, 0, 0, 0);
+    last = read_index;
+    for (int n = 0; n < 6; n++) last = add_read(A_STATUS, AT_HANDSHAKE, last, 0, 0);
+    last = add_read(A_BLOCKS, AT_HANDSHAKE, last, 0, 0);
+    last = add_read(win_addr(W_COEF_A + 1, word, 0), AT_HANDSHAKE, last, 0, 0);
+    for (int i = 0; i < transfer_count; i++)
+      if (!transfer_write[i] && transfer_addr[i] != A_ID && transfer_addr[i] != A_CTRL) transfer_checked[i] = 1'b0;
+    for (int i = 0; i < transfer_count; i++)
+      if (transfer_write[i] && transfer_addr[i] >= 16'h0800) transfer_checked[i] = 1'b0;
+    run_sequence(400);
+
+    counts = '{0, 0, 0};
+    for (int i = 0; i < transfer_count; i++) begin
+      if (transfer_checked[i]) continue;
+      state = flag_state(i);
+      axi_checks++;
+      if (transfer_done[i] < 0) begin
+        transfer_fail(i, "got no response");
+        continue;
+      end
+      if (transfer_addr[i] == A_STATUS) begin
+        counts[state]++;
+        if (transfer_resp[i] !== OKAY) transfer_fail(i, $sformatf("response %b", transfer_resp[i]));
+        else if (state == 1 && transfer_rdata[i][11:0] !== {1'b0, stat_sat_model, 10'h002})
+          transfer_fail(i, $sformatf("taken at %0d and answered at %0d inside the core reset (%0d to %0d): %h",
+                                     transfer_taken[i], transfer_answer[i], core_low_seen, core_high_seen,
+                                     transfer_rdata[i]));
+        else if (state == 0 && transfer_rdata[i][1] !== 1'b0)
+          transfer_fail(i, $sformatf("taken at %0d and answered at %0d outside the core reset (%0d to %0d): core_reset set",
+                                     transfer_taken[i], transfer_answer[i], core_low_seen, core_high_seen));
+      end else if (transfer_addr[i] == A_BLOCKS) begin
+        if (i < read_index && state != 1)
+          setup_error($sformatf("%s: BLOCKS read %0d is not inside the core reset", sequence_name, i));
+        if (transfer_resp[i] !== OKAY || ((state == 1 || i > read_index) && transfer_rdata[i] !== 32'h0))
+          transfer_fail(i, $sformatf("during or after the core reset %b %h", transfer_resp[i], transfer_rdata[i]));
+      end else if (transfer_write[i]) begin
+        if (state != 1) setup_error($sformatf("%s: window write %0d is not inside the core reset", sequence_name, i));
+        if (transfer_resp[i] !== SLVERR)
+          transfer_fail(i, $sformatf("inside the core reset, expected SLVERR, got %b", transfer_resp[i]));
+      end else if (state == 1 || (state == 2 && transfer_resp[i] === SLVERR)) begin
+        if (transfer_resp[i] !== SLVERR || transfer_rdata[i] !== 32'h0)
+          transfer_fail(i, $sformatf("with core_reset set, expected SLVERR and 0, got %b %h", transfer_resp[i],
+                                     transfer_rdata[i]));
+      end else begin
+        stored = bank_mem[1][word];
+        if (transfer_resp[i] !== OKAY || transfer_rdata[i] !== (transfer_addr[i][2] ? stored[63:32] : stored[31:0]))
+          transfer_fail(i, $sformatf("with core_reset clear, expected OKAY and the stored half, got %b %h",
+                                     transfer_resp[i], transfer_rdata[i]));
+      end
+    end
+    $display("INFO core reset seen at sequence cycles %0d to %0d, STATUS reads outside %0d inside %0d either %0d",
+             core_low_seen, core_high_seen, counts[0], counts[1], counts[2]);
+    $display("INFO window read presented in the first cycle after the core reset taken at %0d, response %b",
+             transfer_taken[read_index], transfer_resp[read_index]);
+    if (counts[0] < 2 || counts[1] < 2) setup_error("too few STATUS reads on either side of the core reset flag");
   endtask
 
   // RUN 4: CONFIGURATION RESET ALONE IN MID-TRAFFIC
@@ -1718,6 +2275,12 @@ module tsc_tb;
     logic [1:0] resp;
     logic done;
     int b1;
+    logic [7:0] word;
+    int read_index;
+    int write_index;
+    int e;
+    int addr;
+    int saturated;
     reset_all(9);
     read_id();
     taps = flat_taps();
@@ -1813,6 +2376,120 @@ module tsc_tb;
     check_status(32'h7FF);
     stats_check_all(0, est_blocks);
     reg_expect(A_BLOCKS, 32'(est_blocks), 32'hFFFF);
+
+    // CFG RESET DURING TRANSFERS
+    word = coef_addr(3, 13, 0);
+    coef_write(1'b1, word, 64'h1122_3344_5566_7788);
+    signal_dc = 0.0;
+    stream_start(1);
+    wait_core(CTL_LAG + 10);
+    wait_until(ctl.last_bnd + 150);
+    cfg_reset_traffic(A_ID, word, 32'h0101_0000);
+    cfg_reset_traffic(A_STATUS, word, 32'h0202_0000);
+    cfg_reset_traffic(A_BLOCKS, word, 32'h0303_0000);
+    cfg_reset_traffic(win_addr(W_COEF_A + 1, word, 0), word, 32'h0404_0000);
+
+    // A register read and a window write in the first clk_cfg cycle after rst_cfg_n rises
+    clear_transfers("access in the first cycle after a cfg reset");
+    cfg_fall_at = 2;
+    cfg_rise_at = 12;
+    read_index = add_read(A_BLOCKS, AT_CFG_RISE, 0, 0, 0);
+    write_index = add_write(win_addr(W_COEF_A + 1, word, 0), 32'h1213_1415, AT_CFG_RISE, 0, 0, 0);
+    write_index = add_write(win_addr(W_COEF_A + 1, word, 1), 32'h1617_1819, AT_HANDSHAKE, read_index, 0, 0);
+    write_index = add_write(A_TAP_A, 32'h2468_1357, AT_HANDSHAKE, write_index, 0, 0);
+    read_index = add_read(A_CTRL, AT_HANDSHAKE, write_index, 0, 0);
+    read_index = add_read(A_TAP_A, AT_HANDSHAKE, read_index, 0, 0);
+    read_index = add_read(win_addr(W_COEF_A + 1, word, 0), AT_HANDSHAKE, read_index, 0, 0);
+    expect_transfer(read_index, OKAY, 32'h1213_1415, '1);
+    read_index = add_read(win_addr(W_COEF_A + 1, word, 1), AT_HANDSHAKE, read_index, 0, 0);
+    expect_transfer(read_index, OKAY, 32'h1617_1819, '1);
+    read_index = add_read(A_STATUS, AT_HANDSHAKE, read_index, 0, 0);
+    read_index = add_read(A_ID, AT_HANDSHAKE, read_index, 0, 0);
+    run_sequence(400);
+    if (block_pos_now() < 200 || block_pos_now() > 1000) setup_error("the cfg resets came too near a block end");
+    stream_stop_at_block_end();
+    wait_core(EST_LAG + 60);
+    coef_check(1'b1, word, 1'b0);
+    check_staged();
+    check_status(32'h7FF);
+    stats_check_all(0, est_blocks);
+    reg_expect(A_BLOCKS, 32'(est_blocks), 32'hFFFF);
+
+    // SATURATED BLOCK DURING A CFG RESET
+    // rst_cfg_n is low from 300 cycles before the last sample of a full-scale block to 300 after it, well
+    // around the statistics write
+    signal_dc = 1500.0;
+    reg_write(A_STATUS, 32'h400);
+    reg_expect(A_STATUS, 32'h0, 32'h400);
+    stream_start(1);
+    wait_core(CTL_LAG + 10);
+    e = ctl.last_bnd + 1023;
+    wait_until(e - 300);
+    cfg_rst_req_n = 1'b0;
+    wait_until(e + 300);
+    cfg_rst_req_n = 1'b1;
+    wait_core(20);
+    addr = (est_blocks - 1) & 255;
+    saturated = 0;
+    for (int c = 0; c < 4; c++) if (stat_mem[c][addr][62]) saturated = c + 1;
+    if (saturated == 0) setup_error("the block inside the cfg reset saturated no statistics field");
+    reg_expect(A_STATUS, 32'h0, 32'h400);
+    check_status(32'h7FF);
+    reg_expect(A_BLOCKS, 32'(est_blocks), 32'hFFFF);
+    if (saturated > 0) begin
+      reg_read(win_addr(W_STAT0 + saturated - 1, addr, 1), data);
+      if (data[30] !== 1'b1)
+        fail($sformatf("statistics channel %0d word %0d written during the cfg reset reads %h, saturated flag clear",
+                       saturated - 1, addr, data));
+    end
+    wait_until(e + 1024 + EST_LAG + 60);
+    reg_expect(A_STATUS, 32'h400, 32'h400);
+    check_status(32'h7FF);
+    stream_stop_at_block_end();
+    wait_core(EST_LAG + 60);
+    stats_check_all(0, est_blocks);
+    reg_expect(A_BLOCKS, 32'(est_blocks), 32'hFFFF);
+  endtask
+
+  // RUN 4, CONTINUED: CFG RESET DURING TRANSFERS
+  // Register writes follow each other, and rst_cfg_n falls as the last is taken, so that its response is dropped.
+  // The read and the window write presented during the reset stay presented until the port serves them.
+  task automatic cfg_reset_traffic(input logic [15:0] during, input logic [7:0] word, input logic [31:0] value);
+    logic [63:0] old_word;
+    int read_index;
+    int write_index;
+    int low_write;
+    int during_read;
+    int dropped;
+    old_word = bank_mem[1][word];
+    clear_transfers("cfg reset during transfers");
+    cfg_fall_on = 2;
+    cfg_low_for = 18;
+    for (int n = 0; n < 3; n++) begin
+      write_index = add_write(n % 2 == 0 ? A_TAP_A : A_CTRL, value + 32'(n), AT_START, 0, 0, 0);
+      transfer_may_drop[write_index] = 1'b1;
+    end
+    during_read = add_read(during, AT_CFG_FALL, 0, 3, 0);
+    if (during >= 16'h0800) expect_transfer(during_read, OKAY, during[2] ? old_word[63:32] : old_word[31:0], '1);
+    low_write = add_write(win_addr(W_COEF_A + 1, word, 0), value, AT_CFG_FALL, 0, 3, 0);
+    write_index = add_write(win_addr(W_COEF_A + 1, word, 1), ~value, AT_HANDSHAKE, during_read, 0, 0);
+    read_index = add_read(win_addr(W_COEF_A + 1, word, 1), AT_HANDSHAKE, write_index, 0, 0);
+    expect_transfer(read_index, OKAY, ~value, '1);
+    read_index = add_read(win_addr(W_COEF_A + 1, word, 0), AT_HANDSHAKE, read_index, 0, 0);
+    expect_transfer(read_index, OKAY, value, '1);
+    read_index = add_read(A_CTRL, AT_HANDSHAKE, read_index, 0, 0);
+    run_sequence(400);
+    dropped = 0;
+    for (int i = 0; i < transfer_count; i++) if (transfer_done[i] == DROPPED) dropped++;
+    $display("INFO cfg reset seen at sequence cycles %0d to %0d, %0d transfers dropped", cfg_low_seen, cfg_high_seen, dropped);
+    $display("INFO read of %h and window write presented at %0d and %0d, taken at %0d and %0d", during,
+             transfer_shown[during_read], transfer_shown[low_write], transfer_taken[during_read], transfer_taken[low_write]);
+    if (transfer_shown[during_read] < cfg_low_seen || transfer_shown[during_read] >= cfg_high_seen ||
+        transfer_shown[low_write] < cfg_low_seen || transfer_shown[low_write] >= cfg_high_seen)
+      setup_error($sformatf("%s: the read of %h or the window write was not presented during the reset", sequence_name,
+                            during));
+    if (transfer_done[2] != DROPPED)
+      setup_error($sformatf("%s: the write taken as rst_cfg_n fell was answered", sequence_name));
   endtask
 
   // RUN 5: COEFFICIENT SET CHANGES
@@ -2174,6 +2851,112 @@ module tsc_tb;
     wait_core(LAND_MAX + 100);
     check_set(1'b1, 0, 3);
     check_set(1'b0, 0, 3);
+    check_status(32'h7FF);
+    axi_order();
+  endtask
+
+  // RUN 6, CONTINUED: TRANSFERS THAT WAIT ON EACH OTHER
+  // Bank B is the shadow bank, and every sequence starts with the port idle
+  task automatic axi_order();
+    logic [15:0] low;
+    logic [15:0] high;
+    logic [31:0] ctrl;
+    logic [31:0] tap_a;
+    int write_index;
+    int read_index;
+    int last;
+    logic [63:0] mask;
+    mask = tap_mask();
+    low = win_addr(W_COEF_A + 1, 8'hE7, 0);
+    high = win_addr(W_COEF_A + 1, 8'hE7, 1);
+    ctrl = staged_ctrl;
+    tap_a = staged_tap_a;
+
+    clear_transfers("requests behind a write response");
+    write_index = add_write(A_CTRL, 32'h0000_0125, AT_START, 0, 0, 6);
+    read_index = add_read(A_CTRL, AT_RESPONSE, write_index, 0, 0);
+    expect_transfer(read_index, OKAY, 32'h0000_0125, '1);
+    write_index = add_write(A_TAP_A, 32'h5A0F_C3E1, AT_HANDSHAKE, read_index, 0, 4);
+    write_index = add_write(A_ID, 32'hFFFF_FFFF, AT_RESPONSE, write_index, 0, 3);
+    write_index = add_write(low, 32'h1357_2468, AT_RESPONSE, write_index, 1, 2);
+    read_index = add_read(A_ID, AT_RESPONSE, write_index, 0, 0);
+    write_index = add_write(high, 32'h0ACE_0BDF, AT_HANDSHAKE, read_index, 0, 5);
+    read_index = add_read(high, AT_RESPONSE, write_index, 1, 0);
+    expect_transfer(read_index, OKAY, 32'h0ACE_0BDF, '1);
+    read_index = add_read(A_TAP_A, AT_HANDSHAKE, read_index, 0, 0);
+    expect_transfer(read_index, OKAY, 32'h5A0F_C3E1 & mask[31:0], '1);
+    run_sequence(200);
+
+    // A low half waits in the holding register, so the read finds the word of the last sequence
+    clear_transfers("requests behind a read response");
+    read_index = add_read(A_STATUS, AT_START, 0, 0, 5);
+    last = add_read(A_TAP_A, AT_RESPONSE, read_index, 0, 4);
+    expect_transfer(last, OKAY, 32'h0F1E_2D3C & mask[31:0], '1);
+    write_index = add_write(A_TAP_A, 32'h0F1E_2D3C, AT_RESPONSE, read_index, 2, 0);
+    read_index = add_read(A_ID, AT_RESPONSE, last, 0, 2);
+    write_index = add_write(low, 32'h2222_1111, AT_RESPONSE, read_index, 0, 3);
+    read_index = add_read(low, AT_RESPONSE, read_index, 1, 3);
+    expect_transfer(read_index, OKAY, 32'h1357_2468, '1);
+    write_index = add_write(high, 32'h4444_3333, AT_HANDSHAKE, read_index, 0, 0);
+    read_index = add_read(high, AT_HANDSHAKE, write_index, 0, 0);
+    expect_transfer(read_index, OKAY, 32'h4444_3333, '1);
+    run_sequence(200);
+
+    // The write wins a tie, and the read returns what it wrote
+    clear_transfers("write and read in one cycle");
+    write_index = add_write(A_TAP_A, 32'h7788_99AA, AT_START, 0, 0, 5);
+    read_index = add_read(A_TAP_A, AT_START, 0, 0, 0);
+    expect_transfer(read_index, OKAY, 32'h7788_99AA & mask[31:0], '1);
+    write_index = add_write(low, 32'h3333_4444, AT_HANDSHAKE, read_index, 0, 4);
+    read_index = add_read(A_STATUS, AT_HANDSHAKE, read_index, 0, 0);
+    write_index = add_write(high, 32'h5555_6666, AT_HANDSHAKE, read_index, 0, 3);
+    read_index = add_read(high, AT_HANDSHAKE, read_index, 0, 2);
+    expect_transfer(read_index, OKAY, 32'h5555_6666, '1);
+    run_sequence(200);
+
+    clear_transfers("back to back");
+    last = add_write(A_CTRL, 32'h0000_00F3, AT_START, 0, 0, 0);
+    last = add_read(A_CTRL, AT_HANDSHAKE, last, 0, 0);
+    last = add_read(A_ID, AT_HANDSHAKE, last, 0, 0);
+    last = add_write(A_TAP_A, 32'h0BAD_CAFE, AT_HANDSHAKE, last, 0, 0);
+    last = add_write(low, 32'h6666_7777, AT_HANDSHAKE, last, 0, 0);
+    last = add_write(high, 32'h8888_9999, AT_HANDSHAKE, last, 0, 0);
+    last = add_read(low, AT_HANDSHAKE, last, 0, 0);
+    expect_transfer(last, OKAY, 32'h6666_7777, '1);
+    last = add_read(high, AT_HANDSHAKE, last, 0, 0);
+    expect_transfer(last, OKAY, 32'h8888_9999, '1);
+    last = add_read(A_STATUS, AT_HANDSHAKE, last, 0, 0);
+    last = add_write(A_ID, 32'h0000_0000, AT_HANDSHAKE, last, 0, 0);
+    last = add_write(A_BLOCKS, 32'hFFFF_FFFF, AT_HANDSHAKE, last, 0, 0);
+    last = add_read(A_BLOCKS, AT_HANDSHAKE, last, 0, 0);
+    last = add_read(A_ID, AT_HANDSHAKE, last, 0, 0);
+    last = add_read(A_TAP_A, AT_HANDSHAKE, last, 0, 0);
+    last = add_write(A_CTRL, ctrl, AT_HANDSHAKE, last, 0, 0);
+    last = add_write(A_TAP_A, tap_a, AT_HANDSHAKE, last, 0, 0);
+    last = add_read(A_CTRL, AT_HANDSHAKE, last, 0, 0);
+    run_sequence(300);
+
+    // Both wait when the read response is taken, and the read came first
+    clear_transfers("write and read waiting for the port");
+    read_index = add_read(A_ID, AT_START, 0, 0, 6);
+    last = add_read(A_CTRL, AT_RESPONSE, read_index, 0, 0);
+    expect_transfer(last, OKAY, 32'h0000_0031, '1);
+    write_index = add_write(A_CTRL, 32'h0000_0031, AT_RESPONSE, read_index, 3, 0);
+    write_index = add_write(A_CTRL, ctrl, AT_HANDSHAKE, last, 0, 0);
+    run_sequence(200);
+
+    clear_transfers("read while AW waits for W");
+    write_index = add_write(A_TAP_A, 32'h1111_2222, AT_START, 0, 0, 0);
+    transfer_w_lag[write_index] = 8;
+    read_index = add_read(A_TAP_A, AT_START, 0, 2, 0);
+    expect_transfer(read_index, OKAY, tap_a, '1);
+    read_index = add_read(A_TAP_A, AT_HANDSHAKE, write_index, 0, 0);
+    expect_transfer(read_index, OKAY, 32'h1111_2222 & mask[31:0], '1);
+    write_index = add_write(A_TAP_A, tap_a, AT_HANDSHAKE, read_index, 0, 0);
+    run_sequence(200);
+
+    check_staged();
+    coef_check(1'b1, 8'hE7, 1'b0);
     check_status(32'h7FF);
   endtask
 
@@ -2907,6 +3690,30 @@ module tsc_tb;
     if ($realtime - start > 6 * 40.0) fail($sformatf("first read after rst_cfg_n took %0.1f ns", $realtime - start));
     check_staged();
     reg_expect(A_STATUS, 32'h0, 32'h2);
+
+    // SHIFT, THEN FUNCTIONAL MODE AGAIN
+    // Shift opens every clock gate. Both resets are then asserted in functional mode before the port is used.
+    s_axi_rready = 1'b1;
+    scan_en = 1'b1;
+    for (int n = 0; n < 64; n++) begin
+      @(negedge clk_scan);
+      scan_in = 8'(random32());
+    end
+    @(negedge clk_scan);
+    scan_en = 1'b0;
+    scan_in = '0;
+    scan_core_reset(1'b0);
+    cfg_rst_req_n = 1'b0;
+    wait_scan(2);
+    scan_mode = 1'b0;
+    scan_run = 1'b0;
+    functional_clocks_off = 1'b0;
+    reset_all(0);
+    expect_slverr_write(A_ID, 32'h0000_0000);
+    expect_slverr_write(A_BLOCKS + 16'd2, 32'hFFFF_FFFF);
+    reg_expect(A_ID, id_word, '1);
+    reg_expect(A_BLOCKS, 32'h0, '1);
+    check_status(32'hFFF);
   endtask
 
   task automatic run_test();
