@@ -603,6 +603,7 @@ include scripts/checks.mk
 include scripts/paths.mk
 include scripts/power.mk
 include scripts/estimate.mk
+include scripts/gate_proof.mk
 
 # MASK LIST
 # The GDS of release 1.2 against that of release 1.1, layer by layer
@@ -616,7 +617,8 @@ include ci.mk
 # project's own checks of what it does not measure. At 133.3 MHz, make
 # signoff first holds eco/release-1.4.patch to the checkout, signs off
 # release 1.2, rebuilds release 1.3 and holds it to its hashes and masks, then
-# signs off the 150 MHz grade, release 1.4, in its own build folder.
+# signs off the 150 MHz grade, release 1.4, in its own build folder, and
+# last proves release 1.4's gated units against release 1.2's RTL.
 # SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-grade
@@ -624,6 +626,7 @@ ifeq ($(GRADE),133)
 signoff: check-release-1.4-patch signoff-grade
 	$(MAKE) --no-print-directory release-1.3
 	$(MAKE) --no-print-directory GRADE=150 signoff-grade
+	$(MAKE) --no-print-directory prove-gates check-bad-proof
 signoff-grade: release-1.1 release-1.2 eco-synth picture
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks path-classes check-bad-inputs check-bad-paths check-bad-bench masks check-bad-masks \
