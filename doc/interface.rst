@@ -324,7 +324,8 @@ time stays presented until the response's handshake, and is then taken at the
 next clk_cfg edge, unless a write is presented at that edge, which goes first.
 Its ready is 1 in the cycle after that edge, so the next address handshake is
 two edges after the response handshake. A register read returns the value
-that the register holds at the edge of its address handshake.
+that the edge of its address handshake samples, which is the value before
+that edge's own update.
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +499,9 @@ Accesses around a reset
 
 STATUS.core_reset is the core reset as seen in clk_cfg. It is set at the
 second clk_cfg edge after rst_core_n falls and clears within four clk_cfg edges
-after rst_core_n rises. The core's STATUS fields (core_ready, pending, zone,
+after rst_core_n rises, so a read whose address handshake is at the third edge
+after the fall sees it set, and one at the fifth edge after the rise sees it
+clear. The core's STATUS fields (core_ready, pending, zone,
 bank, temp, snap_done) and BLOCKS read 0 once it is set. Between the fall of
 rst_core_n and that edge their value is not defined.
 

@@ -1035,7 +1035,8 @@ module tsc_tb;
     staged_tap_a = '0;
     staged_tap_b = '0;
     applied = '0;
-    holding_known = 1'b0;
+    holding = '0;
+    holding_known = 1'b1;
     stat_sat_model = 1'b0;
   endfunction
 
@@ -1276,6 +1277,7 @@ module tsc_tb;
   int          core_high_seen = -1;
   int          cfg_low_seen = -1;
   int          cfg_high_seen = -1;
+  int          flag_edge_reads [3] = '{0, 0, 0};   // STATUS reads at edges 2 and 3 after rst_core_n falls, 5 after it rises
   logic        transfer_write [TRANSFER_MAX];
   logic [15:0] transfer_addr [TRANSFER_MAX];
   logic [31:0] transfer_data [TRANSFER_MAX];
@@ -1287,6 +1289,8 @@ module tsc_tb;
   logic        transfer_checked [TRANSFER_MAX];
   logic        transfer_may_drop [TRANSFER_MAX];
   logic        transfer_from_model [TRANSFER_MAX];
+  logic        transfer_prompt [TRANSFER_MAX];   // presented to an idle port, so taken at the first edge
+  int          transfer_behind [TRANSFER_MAX];   // held, and taken at the edge after this transfer's response handshake
   logic [1:0]  transfer_want_resp [TRANSFER_MAX];
   logic [31:0] transfer_want_data [TRANSFER_MAX];
   logic [31:0] transfer_want_mask [TRANSFER_MAX];
@@ -1327,6 +1331,8 @@ module tsc_tb;
     transfer_checked[i] = 1'b1;
     transfer_may_drop[i] = 1'b0;
     transfer_from_model[i] = !write;
+    transfer_prompt[i] = 1'b0;
+    transfer_behind[i] = -1;
     transfer_want_resp[i] = write && addr < 16'h0800 ? register_write_response(addr) : OKAY;
     transfer_want_data[i] = '0;
     transfer_want_mask[i] = '1;
@@ -1436,6 +1442,7 @@ module tsc_tb;
     logic b_on;
     logic r_on;
     logic finished;
+    int want;
     while (write_request !== 1'b0 || read_request !== 1'b0 || write_busy || read_busy) cfg_tick();
     for (int i = 0; i < transfer_count; i++) begin
       transfer_shown[i] = -1;
@@ -1656,6 +1663,19 @@ module tsc_tb;
         $display("TRACE %s %0d %b %h shown %0d taken %0d answer %0d done %0d resp %b data %h", sequence_name, i,
                  transfer_write[i], transfer_addr[i], transfer_shown[i], transfer_taken[i], transfer_answer[i], transfer_done[i],
                  transfer_resp[i], transfer_rdata[i]);
+
+    // Cycles of the address handshakes
+    // A request is taken at an edge, and its ready is 1 in the cycle that follows it.
+    for (int i = 0; i < transfer_count; i++) begin
+      if (transfer_prompt[i]) want = transfer_shown[i] + transfer_w_lag[i] + 1;
+      else if (transfer_behind[i] >= 0) want = transfer_done[transfer_behind[i]] + 2;
+      else continue;
+      axi_checks++;
+      if (transfer_shown[i] < 0 || (transfer_behind[i] >= 0 && transfer_done[transfer_behind[i]] < 0))
+        transfer_fail(i, "never presented, or the transfer ahead of it got no response");
+      else if (transfer_taken[i] != want)
+        transfer_fail(i, $sformatf("address handshake in sequence cycle %0d, expected in %0d", transfer_taken[i], want));
+    end
 
     // Responses and read data
     for (int i = 0; i < transfer_count; i++) begin
@@ -2168,6 +2188,17 @@ module tsc_tb;
     check_staged();
     stats_check_all(0, est_blocks);
     reg_expect(A_BLOCKS, 32'(est_blocks), 32'hFFFF);
+
+    // CORE RESET FLAG EDGES
+    // The fall moves across four phases of the read rhythm
+    for (int offset = 0; offset < 4; offset++) begin
+      core_flag_edges(6 + offset);
+      wait_core(READY_MAX + 20);
+      check_status(32'h7FF);
+    end
+    if (flag_edge_reads[0] == 0 || flag_edge_reads[1] == 0 || flag_edge_reads[2] == 0)
+      setup_error($sformatf("STATUS reads at the set and clear edges of the core reset flag: %0d %0d %0d", flag_edge_reads[0],
+                            flag_edge_reads[1], flag_edge_reads[2]));
   endtask
 
   // RUN 3, CONTINUED: CORE RESET DURING BACK-TO-BACK TRANSFERS
@@ -2184,6 +2215,27 @@ module tsc_tb;
     if (first >= core_low_seen + 1 && last <= core_high_seen - 1) return 1;
     if (first >= core_high_seen + 3) return 0;
     return 2;
+  endfunction
+
+  // A read returns STATUS as it stands in the cycle that its address handshake ends. The flag is set at the edge
+  // that starts cycle core_low_seen + 1 and is cleared at one of the edges that start cycles core_high_seen to
+  // core_high_seen + 3.
+  function automatic void check_flag_read(input int i);
+    int taken;
+    taken = transfer_taken[i];
+    if (core_low_seen < 0 || core_high_seen < 0 || taken < 0 || transfer_resp[i] !== OKAY) return;
+    if (taken == core_low_seen) flag_edge_reads[0]++;
+    if (taken == core_low_seen + 1) flag_edge_reads[1]++;
+    if (taken == core_high_seen + 3) flag_edge_reads[2]++;
+    if (taken <= core_low_seen && transfer_rdata[i][1] !== 1'b0)
+      transfer_fail(i, $sformatf("handshake at edge %0d after the fall of rst_core_n: core_reset set (%h)",
+                                 taken + 2 - core_low_seen, transfer_rdata[i]));
+    else if (taken > core_low_seen && taken < core_high_seen && transfer_rdata[i][11:0] !== {1'b0, stat_sat_model, 10'h002})
+      transfer_fail(i, $sformatf("handshake at edge %0d after the fall of rst_core_n: %h, core_reset alone expected",
+                                 taken + 2 - core_low_seen, transfer_rdata[i]));
+    else if (taken >= core_high_seen + 3 && transfer_rdata[i][1] !== 1'b0)
+      transfer_fail(i, $sformatf("handshake at edge %0d after the rise of rst_core_n: core_reset set (%h)",
+                                 taken + 2 - core_high_seen, transfer_rdata[i]));
   endfunction
 
   task automatic core_reset_traffic(input int fall, input logic [7:0] word, input logic [7:0] other);
@@ -2241,6 +2293,7 @@ module tsc_tb;
         else if (state == 0 && transfer_rdata[i][1] !== 1'b0)
           transfer_fail(i, $sformatf("taken at %0d and answered at %0d outside the core reset (%0d to %0d): core_reset set",
                                      transfer_taken[i], transfer_answer[i], core_low_seen, core_high_seen));
+        else check_flag_read(i);
       end else if (transfer_addr[i] == A_BLOCKS) begin
         if (i < read_index && state != 1)
           setup_error($sformatf("%s: BLOCKS read %0d is not inside the core reset", sequence_name, i));
@@ -2266,6 +2319,27 @@ module tsc_tb;
     $display("INFO window read presented in the first cycle after the core reset taken at %0d, response %b",
              transfer_taken[read_index], transfer_resp[read_index]);
     if (counts[0] < 2 || counts[1] < 2) setup_error("too few STATUS reads on either side of the core reset flag");
+  endtask
+
+  // RUN 3, CONTINUED: EDGES OF THE CORE RESET FLAG
+  // STATUS is read back to back from before the fall of rst_core_n to after its rise
+  task automatic core_flag_edges(input int fall);
+    int last;
+    clear_transfers("core reset flag edges");
+    core_fall_at = fall;
+    core_rise_at = fall + 24;
+    last = add_read(A_STATUS, AT_START, 0, 0, 0);
+    for (int n = 0; n < 17; n++) last = add_read(A_STATUS, AT_HANDSHAKE, last, 0, 0);
+    for (int i = 0; i < transfer_count; i++) transfer_checked[i] = 1'b0;
+    run_sequence(200);
+    for (int i = 0; i < transfer_count; i++) begin
+      axi_checks++;
+      if (transfer_done[i] < 0) transfer_fail(i, "got no response");
+      else if (transfer_resp[i] !== OKAY) transfer_fail(i, $sformatf("response %b", transfer_resp[i]));
+      else check_flag_read(i);
+    end
+    if (transfer_taken[transfer_count - 1] < core_high_seen + 3)
+      setup_error($sformatf("%s: the last read ends before the fifth edge after the rise", sequence_name));
   endtask
 
   // RUN 4: CONFIGURATION RESET ALONE IN MID-TRAFFIC
@@ -2414,6 +2488,23 @@ module tsc_tb;
     check_status(32'h7FF);
     stats_check_all(0, est_blocks);
     reg_expect(A_BLOCKS, 32'(est_blocks), 32'hFFFF);
+
+    // HOLDING REGISTER AFTER A CFG RESET
+    // A low half waits in the holding register when rst_cfg_n falls, and no low half is written after the release
+    word = coef_addr(3, 13, 1);
+    if (!coef_write_allowed(1'b1)) setup_error("bank B is not the shadow bank for the holding register check");
+    coef_half(1'b1, word, 0, 32'hA5A5_5A5A, OKAY);
+    clear_transfers("high half after a cfg reset");
+    cfg_fall_at = 2;
+    cfg_rise_at = 12;
+    write_index = add_write(win_addr(W_COEF_A + 1, word, 1), 32'h0C0C_3030, AT_CFG_RISE, 0, 2, 0);
+    read_index = add_read(win_addr(W_COEF_A + 1, word, 0), AT_HANDSHAKE, write_index, 0, 0);
+    expect_transfer(read_index, OKAY, 32'h0, '1);
+    read_index = add_read(win_addr(W_COEF_A + 1, word, 1), AT_HANDSHAKE, read_index, 0, 0);
+    expect_transfer(read_index, OKAY, 32'h0C0C_3030, '1);
+    run_sequence(400);
+    coef_check(1'b1, word, 1'b0);
+    check_staged();
 
     // SATURATED BLOCK DURING A CFG RESET
     // rst_cfg_n is low from 300 cycles before the last sample of a full-scale block to 300 after it, well
@@ -2953,6 +3044,54 @@ module tsc_tb;
     read_index = add_read(A_TAP_A, AT_HANDSHAKE, write_index, 0, 0);
     expect_transfer(read_index, OKAY, 32'h1111_2222 & mask[31:0], '1);
     write_index = add_write(A_TAP_A, tap_a, AT_HANDSHAKE, read_index, 0, 0);
+    run_sequence(200);
+
+    // IDLE PORT
+    // Each request follows the last response handshake by 0 to 3 cycles, so the port is idle when it comes
+    clear_transfers("requests to an idle port");
+    last = add_write(A_TAP_A, 32'h1357_9BDF, AT_START, 0, 0, 0);
+    last = add_read(A_TAP_A, AT_HANDSHAKE, last, 2, 0);
+    expect_transfer(last, OKAY, 32'h1357_9BDF & mask[31:0], '1);
+    last = add_write(A_CTRL, 32'h0000_0042, AT_HANDSHAKE, last, 1, 0);
+    transfer_w_lag[last] = 1;
+    last = add_read(A_CTRL, AT_HANDSHAKE, last, 3, 0);
+    expect_transfer(last, OKAY, 32'h0000_0042, '1);
+    last = add_write(low, 32'h0F0F_1E1E, AT_HANDSHAKE, last, 0, 0);
+    transfer_w_lag[last] = 3;
+    last = add_write(high, 32'h2D2D_3C3C, AT_HANDSHAKE, last, 2, 0);
+    transfer_w_lag[last] = 2;
+    last = add_read(high, AT_HANDSHAKE, last, 1, 0);
+    expect_transfer(last, OKAY, 32'h2D2D_3C3C, '1);
+    last = add_read(low, AT_HANDSHAKE, last, 0, 0);
+    expect_transfer(last, OKAY, 32'h0F0F_1E1E, '1);
+    write_index = add_write(A_TAP_A, 32'h2468_ACE0, AT_HANDSHAKE, last, 0, 0);
+    transfer_w_lag[write_index] = 9;
+    read_index = add_read(A_ID, AT_HANDSHAKE, last, 1, 0);
+    last = add_write(A_CTRL, ctrl, AT_HANDSHAKE, write_index, 3, 0);
+    last = add_write(A_TAP_A, tap_a, AT_HANDSHAKE, last, 0, 0);
+    // The read's response latency is not specified, so the write with the late W may find the port busy
+    for (int i = 0; i < transfer_count; i++) transfer_prompt[i] = i != write_index;
+    run_sequence(300);
+
+    // A write presented in the cycle after a response handshake goes ahead of the read held behind that response
+    clear_transfers("read behind a write response, then a new write");
+    write_index = add_write(A_TAP_A, 32'h2233_4455, AT_START, 0, 0, 4);
+    read_index = add_read(A_CTRL, AT_RESPONSE, write_index, 0, 0);
+    last = add_write(A_CTRL, 32'h0000_0107, AT_HANDSHAKE, write_index, 0, 0);
+    transfer_prompt[last] = 1'b1;
+    transfer_behind[read_index] = last;
+    expect_transfer(read_index, OKAY, 32'h0000_0107, '1);
+    last = add_write(A_CTRL, ctrl, AT_HANDSHAKE, read_index, 0, 0);
+    run_sequence(200);
+
+    clear_transfers("read behind a read response, then a new write");
+    read_index = add_read(A_ID, AT_START, 0, 0, 4);
+    last = add_read(A_TAP_A, AT_RESPONSE, read_index, 1, 0);
+    write_index = add_write(A_TAP_A, 32'h6677_8899, AT_HANDSHAKE, read_index, 0, 0);
+    transfer_prompt[write_index] = 1'b1;
+    transfer_behind[last] = write_index;
+    expect_transfer(last, OKAY, 32'h6677_8899 & mask[31:0], '1);
+    write_index = add_write(A_TAP_A, tap_a, AT_HANDSHAKE, last, 0, 0);
     run_sequence(200);
 
     check_staged();
