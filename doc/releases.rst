@@ -1,0 +1,170 @@
+Releases
+========
+
+Delaware-TSC ships as two products with the same function, outline and pins:
+the 133.3 MHz product (release 1.2) and the 150 MHz grade (release 1.4). Each
+release below was built and signed off from a clean checkout of the commit
+it names. The repository keeps every earlier layout buildable: make recovers
+the older sources from the checkout with the patches in eco/ and rebuilds
+each released layout to the DEF and netlist hashes of its release build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Product
+     - Change
+     - Record
+     - Rebuilt by
+   * - 1.0
+     - b0a0315
+     - 133.3 MHz
+     - First sign-off
+     - runs/release-1.0.rst
+     - not kept; release 1.1 replaces it
+   * - 1.1
+     - 8e81b5b
+     - 133.3 MHz
+     - Allowance of 0.15 ns between the clock pins
+     - runs/release-1.1.rst
+     - make release-1.1
+   * - 1.2
+     - dbb46c3
+     - 133.3 MHz, shipped
+     - Writes to ID and BLOCKS return SLVERR, as a metal-only ECO
+     - runs/release-1.2.rst
+     - make release-1.2
+   * - 1.3
+     - e16825c
+     - 150 MHz
+     - The 150 MHz grade's first layout
+     - runs/release-1.3.rst
+     - make release-1.3
+   * - 1.4
+     - f51e4b1
+     - 150 MHz, shipped
+     - Re-laid out for power with 17 more clock gates
+     - runs/release-1.4.rst
+     - make grade-150
+   * - 1.5
+     - see below
+     - both
+     - Bench cases, specification of the port's corner cases, proof of the release-1.4 clock gates
+     - runs/release-1.5.rst
+     - make, make signoff
+
+Release 1.0
+-----------
+
+Release 1.0 was the first sign-off of the block at 133.3 MHz. It was closed
+with the two clock pins aligned and takes only 0.068 ns of early clk_cfg at
+the fast corner, which release 1.1 replaces.
+
+Release 1.1
+-----------
+
+Release 1.1 gives the chip an allowance for skew between the clk_cfg and
+clk_core pins. Every path between the two clocks meets setup and hold with
+clk_cfg 0.15 ns early or late at every corner, and the layout takes 0.257 ns
+early and 0.338 ns late at fast, the binding corner (integration notes,
+section Clocks). RTL, port budgets, clocks and outline are those of release
+1.0. The flow repairs the crossing paths for that skew once the clock tree
+stands, takes routed resistance from the technology LEF as sign-off does, and
+repairs routed nets for capacitance and slew before each hold repair on
+routed parasitics (run crossing-1). The crossing check
+(scripts/check_crossings.tcl) times the routed layout with the sign-off run's
+parasitics and the clk_cfg pin moved.
+
+Its sources are recovered from release 1.2's by taking eco/release-1.2.patch
+back out of a copy, and its layout is held to eco/release-1.1.sha256.
+
+Release 1.2
+-----------
+
+A write to the read-only registers ID or BLOCKS returns SLVERR and changes
+nothing (interface, section Register responses). The change is metal-only.
+The base layers of release 1.1 are kept as fabricated, and three spare cells
+of group spare_control_0_3 (a MUX2, an AOI21 and an inverter) add the term to
+the write response flop (plan, section Metal-only ECO). No cell was added,
+removed, moved or resized, and ten nets changed their wiring, all on Metal1 to
+Metal3. The masks that change, from the two GDS files compared layer by layer
+(make masks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mask
+     - GDS layer
+     - Shapes that differ
+   * - Metal2
+     - 10/0
+     - 46
+   * - Via1
+     - 19/0
+     - 7
+   * - Via2
+     - 29/0
+     - 62
+   * - Metal3
+     - 30/0
+     - 30
+
+Every front-end layer, Metal1 (three new via enclosures lie inside existing
+shapes), Via3 to Metal5 and the grid layers are unchanged. The release-1.2
+sign-off configuration (signoff/delaware_tsc.toml) names the changed RTL, the
+release-1.1 layout as its frozen start, and the metal layers it may change.
+
+rtl/ now holds release 1.4, so release 1.2's RTL is recovered from it by
+eco/release-1.4-rtl.patch into build/release-1.2/src/, which design.json
+names. The layout is held to eco/release-1.2.sha256 and both rebuilt GDS
+files to the mask lists eco/release-1.1.masks and eco/release-1.2.masks.
+
+Release 1.3
+-----------
+
+Release 1.3 added the 150 MHz grade (plan, section 150 MHz grade) and left
+release 1.2 as it was. The grade is timed by the same constraints with
+CORE_PERIOD_NS at 6.666 ns and signed off by its own configuration
+(signoff/delaware_tsc_150.toml) with the same locked limits and two goals of
+its own (600 MS/s, 6.666 ns). Its layout keeps release 1.1's outline, die and
+pin positions. Inside, the control band is 37.8 um taller, the write-back
+registers stand with the coefficient banks' pin registers in a region under
+those banks, the flow's estimates take the technology LEF's via resistance,
+and each memory's clock pin leads its read capture registers. The runs that
+led there are in runs/grade.rst. It drew 66.7 mW on the workload.
+
+Its build files are recovered by eco/release-1.4.patch (written by make
+release-1.4-patch), and make release-1.3 rebuilds its layout with the hashes
+of eco/release-1.3.sha256 and its GDS on the masks of eco/release-1.3.masks.
+
+Release 1.4
+-----------
+
+Release 1.4 is the 150 MHz grade re-laid out for power (plan, section Power
+recovery): 55.4 mW on the workload at 6.666 ns against release 1.3's 66.7 mW,
+under the goal of 60.0 mW. Function, bench, latency, outline and pins are
+those of release 1.3.
+
+Seventeen new clock gates (tsc_clock_gate, scan_en as test enable) stop the
+clock of 1,423 registers that release 1.3 clocked every cycle while they held.
+Eight of them clock the memories' read registers only in the cycle after a
+read of their bank, and make check-read-gates shows on the bench's stimulus
+that each such register equals a register loading every cycle after its
+bank's first read. The rest keep each register's own load condition, with the
+core reset. In the layout the memories stay on their clock leaves, the
+coefficient banks' gates stand with their registers in the write-back region,
+the port buffers are held through the placement's setup repair, and the clock
+trees are built of buffers alone. Registers drew 33.1 mW (release 1.3: 41.3),
+the clock network 10.9 mW (13.9) and the rest 11.4 mW (11.5). The runs that
+led there are in runs/power.rst.
+
+Release 1.5
+-----------
+
+Release 1.5 changes no layout. It adds to the interface specification the
+port's transfer order under response back-pressure, the accesses around each
+reset, the saturation flag across a cfg-only reset and the port after scan,
+adds the matching cases to the bench, and proves the four units that release
+1.4 changed against release 1.2's RTL (make prove-gates). Its record is
+runs/release-1.5.rst.
