@@ -92,8 +92,8 @@ $(MACRO_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	mv $@.new $@
 
 # RELEASE 1.2 AND 1.1 SOURCES
-# rtl/ holds release 1.4 and tb/ the bench of release 1.2, which no later
-# release changed. Release 1.2's RTL is recovered in build/release-1.2/src,
+# rtl/ holds release 1.4 and tb/ the bench of release 1.5, which runs on
+# both RTLs. Release 1.2's RTL is recovered in build/release-1.2/src,
 # the folder that design.json names for the 133.3 MHz sign-off, by taking
 # eco/release-1.4-rtl.patch back out of a copy of rtl/. Release 1.1's
 # sources are recovered from those and tb/ by taking eco/release-1.2.patch

@@ -791,8 +791,8 @@ Metal-only ECO
 Release 1.2 answers a write to ID or BLOCKS with SLVERR (doc/interface.rst,
 section Register responses). The base layers of release 1.1 are kept as
 fabricated, so the change is made with its spare cells on metal and via
-layers alone. rtl/ and tb/ hold release 1.2, which is synthesized, simulated
-and signed off from them. eco/release-1.2.patch holds the change to the RTL
+layers alone. Release 1.2 was synthesized, simulated and signed off from
+rtl/ and tb/ as they then stood. eco/release-1.2.patch holds the change to the RTL
 and the testbench, and make takes it back out of a copy in the build folder
 to rebuild the layout of release 1.1.
 
@@ -1303,13 +1303,15 @@ Each gate is a tsc_clock_gate with scan_en as test enable, as in release
   loading every cycle would hold. Before that read both hold an undefined
   value that nothing reads. This is the one measure where a register keeps
   its old value in cycles where it used to load, so an assertion checker
-  runs with the locked bench from outside tb/ (make check-read-gates): it
+  runs with the bench from outside tb/ (make check-read-gates): it
   keeps a shadow register that loads every cycle and compares it with the
   gated register in every cycle after the first read, and it checks that no
   consumer (stat_rdata, coef_rdata, snap_rdata with their answers, the
   loader's pending words, the write-back's read) takes the value before a
   read. Eight gates cover u_stats' four banks, coef_a_q, coef_b_q, raw_q and
   corrected_q, 496 registers and 3.12 mW in release 1.3.
+  Release 1.5 also proves each of the four changed units equal to release
+  1.2's at its outputs and macro pins by k-induction (make prove-gates).
 - Write data and addresses. u_stats.bank_din, bank_addr and the block count,
   coef_a_din, coef_b_din, raw_din and corrected_din already load under an
   enable. Each group gets a gate whose enable is that load condition or the
