@@ -545,6 +545,8 @@ After scan
 
 Scan shift leaves the flip-flops with shifted data, so both rst_core_n and
 rst_cfg_n must be asserted with scan_mode and scan_en at 0, for four cycles of
-each clock, before the block is used again. Afterwards the port behaves as
+each clock, before the block is used again. Until then the port's outputs
+carry chain data, and a master must neither accept a response nor present a
+request. Afterwards the port behaves as
 after power-up: ID reads 0x545343nn, BLOCKS reads 0 until the first block is
 written, and a write to either returns SLVERR and changes nothing.

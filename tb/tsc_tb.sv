@@ -796,13 +796,17 @@ module tsc_tb;
   logic r_stalled = 1'b0;
   logic [1:0] b_held;
   logic [33:0] r_held;
+  logic port_shifted = 1'b0;          // the port carries chain data from a shift until both resets
 
   always @(negedge clk_core) if (clk_cfg === 1'b1 && !scan_run) axi_sample();
   always @(negedge clk_scan) if (scan_run) axi_sample();
 
   task automatic axi_sample();
     #0.01;
-    if (rst_cfg_n === 1'b0) begin
+    if (port_shifted) begin
+      b_stalled = 1'b0;
+      r_stalled = 1'b0;
+    end else if (rst_cfg_n === 1'b0) begin
       if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
         fail($sformatf("AXI ready or valid high during rst_cfg_n: aw %b w %b ar %b b %b r %b", s_axi_awready,
                        s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
@@ -3831,8 +3835,11 @@ module tsc_tb;
     reg_expect(A_STATUS, 32'h0, 32'h2);
 
     // SHIFT, THEN FUNCTIONAL MODE AGAIN
-    // Shift opens every clock gate. Both resets are then asserted in functional mode before the port is used.
-    s_axi_rready = 1'b1;
+    // Shift opens every clock gate, and in the netlist moves chain data through the port's registers, so the
+    // master accepts no response and the monitor ignores the port until both resets have been applied.
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    port_shifted = 1'b1;
     scan_en = 1'b1;
     for (int n = 0; n < 64; n++) begin
       @(negedge clk_scan);
@@ -3848,6 +3855,9 @@ module tsc_tb;
     scan_run = 1'b0;
     functional_clocks_off = 1'b0;
     reset_all(0);
+    port_shifted = 1'b0;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
     expect_slverr_write(A_ID, 32'h0000_0000);
     expect_slverr_write(A_BLOCKS + 16'd2, 32'hFFFF_FFFF);
     reg_expect(A_ID, id_word, '1);
