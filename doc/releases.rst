@@ -48,7 +48,7 @@ each released layout to the DEF and netlist hashes of its release build.
      - runs/release-1.4.rst
      - make grade-150
    * - 1.5
-     - see below
+     - efe1963
      - both
      - Bench cases, specification of the port's corner cases, proof of the release-1.4 clock gates
      - runs/release-1.5.rst
@@ -166,5 +166,8 @@ Release 1.5 changes no layout. It adds to the interface specification the
 port's transfer order under response back-pressure, the accesses around each
 reset, the saturation flag across a cfg-only reset and the port after scan,
 adds the matching cases to the bench, and proves the four units that release
-1.4 changed against release 1.2's RTL (make prove-gates). Its record is
-runs/release-1.5.rst.
+1.4 changed against release 1.2's RTL (make prove-gates). No new case found
+a fault of the design, so releases 1.2 and 1.4 stay the shipped layouts and
+rebuild to their hashes; the scan run's shift now takes the hold branches of
+the gated registers, and branch coverage at 150 MHz is 99.2% again. Its
+record is runs/release-1.5.rst.

@@ -271,3 +271,30 @@ unless the record says otherwise. Areas are standard cells without the macros.
      - 0
      - 919,467 (55.9%)
      - release-1.4.rst
+   * - gatesim-new (133.3 MHz)
+     - Sign-off netlist simulation of the new bench on release 1.2's netlists: the scan run failed on the routed netlist (a shift pulse counted as a write response), a fault of the bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.5.rst
+   * - release-1.5 (133.3 MHz)
+     - Clean-checkout make signoff and --release with the new bench; release 1.1 and the release-1.2 ECO rebuilt with their hashes
+     - +0.643
+     - 0.00
+     - +0.093 at fast
+     - none short of tracks
+     - 0
+     - 914,439 (55.7%)
+     - release-1.5.rst
+   * - release-1.5 (150 MHz)
+     - Clean-checkout make signoff and --release with the new bench; releases 1.3 and 1.4 rebuilt with their hashes; gate proof by k-induction
+     - +0.502
+     - 0.00
+     - +0.056 at fast
+     - 10 gcell edges at the first global route
+     - 0
+     - 919,467 (55.9%)
+     - release-1.5.rst

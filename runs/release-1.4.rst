@@ -62,7 +62,7 @@ rebuilt with the same hashes and its recorded figures stand.
      - 600 MS/s, 13 cycles in every lane
    * - Setup, func, slow / typ / fast
      - +0.480 / +1.712 / +2.259 ns
-     - +0.502 / +1.676 / +2.237 ns
+     - +0.502 / +1.676 / +2.229 ns (this record first gave +2.237, which the report does not hold)
    * - Hold, func, slow / typ / fast
      - +0.267 / +0.177 / +0.106 ns
      - +0.207 / +0.156 / +0.056 ns

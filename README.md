@@ -18,10 +18,11 @@ the same function, outline and pins:
 
 ![Placement with the eight SRAM macros labelled](doc/layout.png)
 
-Both products are signed off. Every figure below comes from run release-1.4
-(record in `runs/release-1.4.rst`), the release build of commit f51e4b1 from a
+Both products are signed off. Every figure below comes from run release-1.5
+(record in `runs/release-1.5.rst`), the release build of commit efe1963 from a
 clean checkout, which gave SIGNOFF PASS in both configurations, with and
-without `--release`.
+without `--release`, rebuilt every released layout to its hashes, and proved
+the clock gates of release 1.4 against release 1.2's RTL.
 
 ## Targets and results
 
@@ -29,7 +30,7 @@ without `--release`.
 |---|---|---|---|
 | Throughput on the workload run | at least 533 MS/s, 600 MS/s for the 150 MHz grade | 533 MS/s | 600 MS/s |
 | Port-to-port latency | at most 14 cycles, equal in every lane | 13 cycles in all four lanes | 13 cycles in all four lanes |
-| Setup slack, func, slow / typ / fast | at least 0 | +0.643 / +2.395 / +3.069 ns | +0.502 / +1.676 / +2.237 ns |
+| Setup slack, func, slow / typ / fast | at least 0 | +0.643 / +2.395 / +3.069 ns | +0.502 / +1.676 / +2.229 ns |
 | Hold slack, func, slow / typ / fast | at least 0 | +0.235 / +0.145 / +0.093 ns | +0.207 / +0.156 / +0.056 ns |
 | Hold slack, shift, slow / typ / fast | at least 0 | +0.351 / +0.187 / +0.098 ns | +0.317 / +0.204 / +0.106 ns |
 | clk_cfg pin skew against clk_core that every crossing path takes (make checks) | 0.15 ns early and late, every corner | early 0.257, late 0.338 ns at fast; 0.447 / 0.490 typ; 0.812 / 0.739 slow | early 0.331, late 0.312 ns at fast; 0.562 / 0.498 typ; 0.992 / 0.770 slow |
@@ -45,7 +46,7 @@ without `--release`.
 | Routing layers | signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | pass | pass |
 | DRC, LVS | clean, no waiver | 0 markers, LVS pass | 0 markers, LVS pass |
 | Power on the workload run | at most 60.0 mW for release 1.4 | 59.5 mW | 55.4 mW |
-| Coverage, lines and branches | at least 90% | 99.8%, 99.2% | 99.8%, 96.5% |
+| Coverage, lines and branches | at least 90% | 99.8%, 99.2% | 99.8%, 99.2% |
 | Mutants caught, all and control logic | at least 85% and 70% | 96.7%, 100% | 96.7%, 100% |
 | Mutants of the release-1.2 change (sign-off faults) | every one caught | 5 of 5 | 5 of 5 |
 | Metal-only change (sign-off frozen, against release 1.1) | same cells in the same places, tree, pins, outline, ports and grid | 0 cells added, removed, resized or moved; 10 nets rerouted | not applicable |
