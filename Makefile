@@ -278,6 +278,12 @@ check-release-1.2: $(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).v
 grade-150:
 	$(MAKE) --no-print-directory GRADE=150 all
 
+# Release 1.4 is the grade's layout: its DEF and netlist must match the
+# release build's hashes in eco/release-1.4.sha256.
+.PHONY: check-release-1.4
+check-release-1.4: $(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).v
+	cd $(FINAL) && sha256sum --check $(CURDIR)/eco/release-1.4.sha256
+
 # RELEASE 1.3
 # The 150 MHz grade as commit e16825c built it. Its sources are the files
 # under REL13_PATHS of that commit, recovered in build/release-1.3/src by
@@ -617,15 +623,15 @@ include ci.mk
 # project's own checks of what it does not measure. At 133.3 MHz, make
 # signoff first holds eco/release-1.4.patch to the checkout, signs off
 # release 1.2, rebuilds release 1.3 and holds it to its hashes and masks, then
-# signs off the 150 MHz grade, release 1.4, in its own build folder, and
-# last proves release 1.4's gated units against release 1.2's RTL.
+# signs off the 150 MHz grade, release 1.4, in its own build folder and holds
+# it to its hashes, and last proves release 1.4's gated units against release 1.2's RTL.
 # SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-grade
 ifeq ($(GRADE),133)
 signoff: check-release-1.4-patch signoff-grade
 	$(MAKE) --no-print-directory release-1.3
-	$(MAKE) --no-print-directory GRADE=150 signoff-grade
+	$(MAKE) --no-print-directory GRADE=150 signoff-grade check-release-1.4
 	$(MAKE) --no-print-directory prove-gates check-bad-proof
 signoff-grade: release-1.1 release-1.2 eco-synth picture
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS)
