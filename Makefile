@@ -276,7 +276,7 @@ check-release-1.2: $(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).v
 	$(MAKE) --no-print-directory check-masks-rebuilt
 
 grade-150:
-	$(MAKE) --no-print-directory GRADE=150 all
+	$(MAKE) --no-print-directory GRADE=150 all check-release-1.4
 
 # Release 1.4 is the grade's layout: its DEF and netlist must match the
 # release build's hashes in eco/release-1.4.sha256.
