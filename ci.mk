@@ -1,10 +1,11 @@
 # CONTINUOUS INTEGRATION
 # The function checks run on both configurations, the read gate checker with
-# every bench run and its bad inputs, and the 150 MHz grade's flow runs
-# through scan stitching with its checks, equivalence and the early sign-off.
+# every bench run and its bad inputs, and the flows of the 150 MHz grade and
+# of the compact derivative run through scan stitching with their checks and
+# early sign-off, the grade's with equivalence too.
 # Each step writes a pass file; the summary line counts them, so a step that
 # stops the run is counted as failed.
-CI_STEPS := function-133 function-150 read-gates flow-150 equivalence-150 early-150
+CI_STEPS := function-133 function-150 read-gates flow-150 equivalence-150 early-150 flow-compact early-compact
 CI_RESULT := build/ci-result
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
@@ -19,6 +20,8 @@ ci:
 	-$(MAKE) --no-print-directory GRADE=150 ci-flow && touch $(CI_RESULT)/flow-150
 	-$(MAKE) --no-print-directory GRADE=150 equivalence && touch $(CI_RESULT)/equivalence-150
 	-$(MAKE) --no-print-directory GRADE=150 ci-early && touch $(CI_RESULT)/early-150
+	-$(MAKE) --no-print-directory GRADE=compact ci-flow && touch $(CI_RESULT)/flow-compact
+	-$(MAKE) --no-print-directory GRADE=compact ci-early && touch $(CI_RESULT)/early-compact
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    if [ -e $(CI_RESULT)/$$step ]; then passed=$$((passed + 1)); echo "PASS $$step"; \

@@ -24,6 +24,8 @@ set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
 set cts_cluster_size 8
 set cts_max_skew 0.25
 set clock_buffer sg13g2_buf_8
+# The compact outline's sink clusters are driven by this cell.
+set cts_cluster_buffer sg13g2_buf_8
 set scan_split_offset 20.0
 # Clock branches are matched to this much at the slow corner.
 set clock_balance_tolerance 0.03
@@ -37,6 +39,11 @@ set setup_margin 0.05
 set hold_margin 0.1
 set hold_buffer_prefix hold_fix_
 set eco_hold_margin 0.05
+# Release 1.4 kept +0.056 ns at the memory write pins at fast. The compact
+# outline's ECO gives the memory clock pins this hold uncertainty in place
+# of the specification's 0.05 ns, so that their write pins are repaired to
+# 0.12 ns on routed parasitics.
+set memory_hold_uncertainty 0.12
 
 # ROUTING
 # Detailed routing starts only when setup on global routes misses by less.

@@ -21,26 +21,36 @@ place_inst -name u_cfg_clock_mux.u_mux -location [list $x [expr {$core_ury - 2 *
 
 # SCAN CLOCK SPLIT
 # clk_scan is split once beside its south pin into one branch for each mux.
-# The three cells are kept out of the tree builder's hands, and the branches
-# are matched below once both trees stand.
+# The cells are kept out of the tree builder's hands, and the branches are
+# matched below once both trees stand. On the compact outline the port
+# drives the two branch buffers itself, which saves a stage of insertion.
 lassign [port_centre clk_scan] x y
 set split_location [list $x [expr {[ord::dbu_to_microns [$core yMin]] + $scan_split_offset}]]
-insert_buffer -net clk_scan -buffer_cell $clock_buffer -location $split_location \
-    -buffer_name clk_scan_split -net_name clk_scan_trunk
+if {$flow_outline eq "compact"} {
+    set scan_feed_cells {clk_scan_core_branch* clk_scan_cfg_branch*}
+} else {
+    insert_buffer -net clk_scan -buffer_cell $clock_buffer -location $split_location \
+        -buffer_name clk_scan_split -net_name clk_scan_trunk
+    set scan_feed_cells {clk_scan_split* clk_scan_core_branch* clk_scan_cfg_branch*}
+}
 foreach branch {core cfg} {
     insert_buffer -load_pins [get_pins u_${branch}_clock_mux.u_mux/A1] -buffer_cell $clock_buffer \
         -location $split_location -buffer_name clk_scan_${branch}_branch -net_name clk_scan_${branch}_branch
 }
-set scan_feed [get_cells {clk_scan_split* clk_scan_core_branch* clk_scan_cfg_branch*}]
-if {[llength $scan_feed] != 3} {
-    error "expected three cells on the clk_scan feed, found [llength $scan_feed]"
+set scan_feed [get_cells $scan_feed_cells]
+if {[llength $scan_feed] != [llength $scan_feed_cells]} {
+    error "expected [llength $scan_feed_cells] cells on the clk_scan feed, found [llength $scan_feed]"
 }
 set_dont_touch $scan_feed
 
-# The net from the port to the split and the short trunk from the split to
-# the branch buffers are left out of the tree. Given them, the builder hangs
-# a slow two-level tree on one branch and leaves the other to be padded.
-set_cts_config -skip_nets [list clk_scan [get_full_name [get_nets clk_scan_trunk*]]]
+# The net from the port and the short trunk from the split to the branch
+# buffers are left out of the tree. Given them, the builder hangs a slow
+# two-level tree on one branch and leaves the other to be padded.
+if {$flow_outline eq "compact"} {
+    set_cts_config -skip_nets [list [get_full_name [get_nets -of_objects [get_pins clk_scan_core_branch*/A]]]]
+} else {
+    set_cts_config -skip_nets [list clk_scan [get_full_name [get_nets clk_scan_trunk*]]]
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -48,7 +58,15 @@ estimate_parasitics -placement
 # With the gated groups of release 1.4, the builder made 507 of its 1,532
 # cells inverters (run power-3), and inverters come in pairs where a buffer
 # does, so the 150 MHz grade builds its trees of buffers alone.
-if {$flow_grade == 150} {
+#
+# Left to choose, the builder drove most clusters of release 1.4's ungated
+# clk_core registers with an sg13g2_buf_2, whose drive held a cluster to about
+# five registers. The compact outline names the cluster driver, so that a
+# cluster takes the eight registers that the fanout limit allows.
+if {$flow_outline eq "compact"} {
+    clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_buffer $cts_cluster_buffer \
+        -max_skew $cts_max_skew -no_inverters
+} elseif {$flow_grade == 150} {
     clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -no_inverters
 } else {
     clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
@@ -107,21 +125,34 @@ proc delay_loads {loads measure name} {
 }
 
 # CONFIGURATION TREE DELAY
-# clk_cfg arrives with clk_core at the pins, so the cfg tree is delayed after
-# its mux until the bridge's registers of both clocks see the same mean
-# latency.
+# clk_cfg arrives with clk_core at the pins, so the cfg tree is delayed until
+# the bridge's registers of both clocks see the same mean latency. The delay
+# stands after the cfg mux, except on the compact outline, where it stands in
+# front of the mux on the clk_cfg side, so that clk_scan does not pass it.
 set bridge_core [get_pins [all_registers -clock clk_core -clock_pins] -filter "full_name =~ u_bridge.*"]
 set bridge_cfg [get_pins [all_registers -clock clk_cfg -clock_pins] -filter "full_name =~ u_bridge.*"]
-set cfg_root [get_pins -of_objects [get_nets -of_objects [get_pins u_cfg_clock_mux.u_mux/X]] -filter "direction == input"]
+if {$flow_outline eq "compact"} {
+    set cfg_root [get_pins u_cfg_clock_mux.u_mux/A0]
+} else {
+    set cfg_root [get_pins -of_objects [get_nets -of_objects [get_pins u_cfg_clock_mux.u_mux/X]] -filter "direction == input"]
+}
 delay_loads $cfg_root {expr {[mean_arrival $::bridge_core clk_core slow] - [mean_arrival $::bridge_cfg clk_cfg slow]}} clk_cfg_delay
 
 # SCAN BRANCH MATCHING
-# With both trees matched, the earlier clk_scan branch is delayed in front of
-# its mux.
+# The earlier clk_scan branch is delayed in front of its mux. Where the cfg
+# tree's delay stands after its mux, both trees are matched, and the branches
+# are matched at the mux pins. On the compact outline clk_scan passes the cfg
+# tree without that delay, so the branches are matched at the bridge's
+# registers of both domains, as the functional clocks are.
 set core_pin [get_pins u_core_clock_mux.u_mux/A1]
 set cfg_pin [get_pins u_cfg_clock_mux.u_mux/A1]
-set core_early {expr {[clock_arrival $::cfg_pin clk_scan slow] - [clock_arrival $::core_pin clk_scan slow]}}
-set cfg_early {expr {[clock_arrival $::core_pin clk_scan slow] - [clock_arrival $::cfg_pin clk_scan slow]}}
+if {$flow_outline eq "compact"} {
+    set core_early {expr {[mean_arrival $::bridge_cfg clk_scan slow] - [mean_arrival $::bridge_core clk_scan slow]}}
+    set cfg_early {expr {[mean_arrival $::bridge_core clk_scan slow] - [mean_arrival $::bridge_cfg clk_scan slow]}}
+} else {
+    set core_early {expr {[clock_arrival $::cfg_pin clk_scan slow] - [clock_arrival $::core_pin clk_scan slow]}}
+    set cfg_early {expr {[clock_arrival $::core_pin clk_scan slow] - [clock_arrival $::cfg_pin clk_scan slow]}}
+}
 if {[eval $core_early] > 0} {
     delay_loads [list $core_pin] $core_early clk_scan_core_delay
 } else {

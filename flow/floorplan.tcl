@@ -32,10 +32,8 @@ foreach inst [$block getInsts] {
 }
 
 # DIE
-# The outline is the one sized at the RTL freeze, die_aspect times as wide as
-# it is tall; the utilization that it gives is reported below.
-set die_width [expr {$die_aspect * $die_height}]
-
+# The outline of the settings; the utilization that it gives is reported
+# below.
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]] \
     -site $site

@@ -6,6 +6,18 @@ if {$flow_grade ni {133 150}} {
     error "FLOW_GRADE is $flow_grade, not 133 or 150"
 }
 
+# OUTLINE
+# release-1.1 is the outline of releases 1.1 to 1.4. compact is the outline of
+# the compact derivative of the 150 MHz grade, which builds with the grade's
+# settings elsewhere.
+set flow_outline $::env(FLOW_OUTLINE)
+if {$flow_outline ni {release-1.1 compact}} {
+    error "FLOW_OUTLINE is $flow_outline, not release-1.1 or compact"
+}
+if {$flow_outline eq "compact" && $flow_grade != 150} {
+    error "the compact outline is laid out at the 150 MHz grade only"
+}
+
 # PLATFORM
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
@@ -30,11 +42,20 @@ set thread_count 8
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # FLOORPLAN
-set target_utilization 0.53
 set die_aspect 2.0
-# The die height that gave 53% for the RTL frozen at 582e631; later RTL
-# changes keep this outline.
-set die_height 1239.84
+if {$flow_outline eq "release-1.1"} {
+    # The die height that gave 53% for the RTL frozen at 582e631; later RTL
+    # changes keep this outline.
+    set target_utilization 0.53
+    set die_height 1239.84
+    set die_width [expr {$die_aspect * $die_height}]
+} else {
+    # 295 rows and 4,646 sites, which give the grade's cells after scan and
+    # the macros 65.4% of the core on a die under 2.51 mm2
+    set target_utilization 0.65
+    set die_height 1115.10
+    set die_width 2230.08
+}
 # Margins are whole numbers of site widths and track pitches in x and of rows
 # in y, so that rows and tracks start in step at the core corner.
 set core_margin_x 16.8
@@ -44,8 +65,9 @@ set macro_halo 20.0
 # spine macros stand 4.8 um apart (ten sites) to meet NW.b1 and M2.b.
 set macro_spacing 4.8
 # The 150 MHz grade overflowed the global route in the control band, so its
-# band is taller and its datapath band lower.
-set control_band [dict get {133 135.0 150 175.0} $flow_grade]
+# band is taller and its datapath band lower. The compact outline's control
+# band is five rows taller again, for the statistics nets that cross it.
+set control_band [expr {$flow_outline eq "compact" ? 193.9 : [dict get {133 135.0 150 175.0} $flow_grade]}]
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 set signal_layers Metal2-Metal5
@@ -59,6 +81,12 @@ set release_pin_table eco/release-1.1.pins
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set pin_edge_clearance 10.0
+# The compact outline maps release 1.1's pins from these stretches of its
+# edges (um): side pins over the datapath band between its halos, north pins
+# between u_stat2 and u_stat3, south pins between the snapshot buffers, and
+# keeps adjacent pins at least this many tracks apart, as release 1.1 does.
+set release_pin_stretches {west {157.68 661.56} east {157.68 661.56} north {801.28 1678.08} south {613.28 1678.08}}
+set release_pin_pitch 2
 
 # SCAN
 # The first stage of each reset-state synchronizer stays a plain flop and off

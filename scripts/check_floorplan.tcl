@@ -25,8 +25,12 @@ proc microns {value} {
 }
 
 # FLOW SETTINGS
-if {$target_utilization != 0.53} {
-    fail "target utilization is $target_utilization, not 0.53"
+# Each outline's starting utilization and, for the compact outline, its die
+# area limit, from the specification
+set outline_limits {release-1.1 {0.53 {}} compact {0.65 2510000}}
+lassign [dict get $outline_limits $flow_outline] planned_utilization die_area_limit
+if {$target_utilization != $planned_utilization} {
+    fail "target utilization is $target_utilization, not $planned_utilization"
 }
 if {$die_aspect != 2.0} {
     fail "die aspect is $die_aspect, not 2"
@@ -64,9 +68,15 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "Die %.2f x %.2f um, core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
     [microns [$die dx]] [microns [$die dy]] [microns [$core dx]] [microns [$core dy]] $cell_area $macro_area [expr {100 * $utilization}]]
-# Repair and port buffers add a few points to the starting figure.
-if {$utilization < $target_utilization - 0.02 || $utilization > $target_utilization + 0.07} {
+# Repair and port buffers add a few points to the starting figure. The
+# compact outline's figure is a floor: its layouts never start below it.
+set utilization_floor [expr {$flow_outline eq "compact" ? $target_utilization : $target_utilization - 0.02}]
+if {$utilization < $utilization_floor || $utilization > $target_utilization + 0.07} {
     fail [format "utilization %.1f%% is not near %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+}
+set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+if {$die_area_limit ne "" && $die_area > $die_area_limit} {
+    fail [format "die of %.0f um2 is over %.0f um2" $die_area $die_area_limit]
 }
 
 # TRACKS
@@ -180,6 +190,7 @@ set stretch [dict create \
     east  [list y $band_low $spine_top] \
     north [list x [[[dict get $macros u_stat2] getBBox] xMax] [[[dict get $macros u_stat3] getBBox] xMin]] \
     south [list x [[[dict get $macros u_snap_raw] getBBox] xMax] [[[dict get $macros u_snap_cor] getBBox] xMin]]]
+set edge_positions [dict create]
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set box [$bterm getBBox]
@@ -212,12 +223,43 @@ foreach bterm [$block getBTerms] {
     if {$position < $low || $position > $high} {
         fail "pin $name lies outside its stretch of the $side edge"
     }
+    dict lappend edge_positions $side [list $name $position]
     foreach pin [$bterm getBPins] {
         foreach shape [$pin getBoxes] {
             if {![regexp {^Metal[1-5]$} [[$shape getTechLayer] getName]]} {
                 fail "pin $name is on [[$shape getTechLayer] getName]"
             }
         }
+    }
+}
+
+# PIN ORDER
+# Along each edge, the signal pins stand in the order of release 1.1's table.
+set table [open $release_pin_table]
+set release_edges [dict create]
+foreach line [split [read $table] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line name layer x y
+    set edge ""
+    dict for {candidate patterns} $edge_patterns {
+        foreach pattern $patterns {
+            if {$edge eq "" && [string match $pattern $name]} {
+                set edge $candidate
+            }
+        }
+    }
+    dict lappend release_edges $edge [list $name [expr {$edge in {west east} ? $y : $x}]]
+}
+close $table
+dict for {edge pins} $release_edges {
+    set expected [lmap pin [lsort -real -index 1 $pins] {lindex $pin 0}]
+    set found [expr {[dict exists $edge_positions $edge] ? [lmap pin [lsort -integer -index 1 [dict get $edge_positions $edge]] {lindex $pin 0}] : {}}]
+    if {$found ne $expected} {
+        set index 0
+        while {[lindex $found $index] eq [lindex $expected $index]} {
+            incr index
+        }
+        fail "pins of the $edge edge leave release 1.1's order at position $index: [lindex $found $index] where [lindex $expected $index] stands"
     }
 }
 

@@ -161,14 +161,16 @@ $(CHECKS)/floorplan_final.pass: $(FINAL_DEF) $(ECO_SPARES_USED) $(FLOORPLAN_CHEC
 	touch $@
 
 # PIN POSITIONS
-# Every signal pin of the final layout must lie where release 1.1 has it, as
-# eco/release-1.1.pins lists, in either grade.
-PIN_CHECK_INPUTS := scripts/pin_table.py eco/release-1.1.pins
+# Every signal pin of the final layout must lie where its release's table
+# has it: release 1.1's in either grade, and the compact floorplan's own,
+# eco/release-1.6.pins, in the compact derivative.
+PIN_TABLE := $(if $(filter compact,$(GRADE)),eco/release-1.6.pins,eco/release-1.1.pins)
+PIN_CHECK_INPUTS := scripts/pin_table.py $(PIN_TABLE)
 
 $(CHECKS)/pins.pass: $(FINAL_DEF) $(PIN_CHECK_INPUTS)
 	@mkdir -p $(@D) $(CHECK_LOGS)
 	rm -f $@
-	python3 scripts/pin_table.py $(FINAL_DEF) --check eco/release-1.1.pins | tee $(CHECK_LOGS)/pins.log
+	python3 scripts/pin_table.py $(FINAL_DEF) --check $(PIN_TABLE) | tee $(CHECK_LOGS)/pins.log
 	touch $@
 
 # BAD INPUTS
@@ -284,8 +286,9 @@ $(CHECKS)/bad/pins.pass: $(FINAL_DEF) tests/cases/def_move_pin.awk $(PIN_CHECK_I
 	@mkdir -p $(@D) $(CHECK_LOGS)
 	rm -f $@
 	awk -f tests/cases/def_move_pin.awk $< > $(@D)/moved_pin.def
-	if python3 scripts/pin_table.py $(@D)/moved_pin.def --check eco/release-1.1.pins > $(CHECK_LOGS)/bad_pins.log; then \
+	if python3 scripts/pin_table.py $(@D)/moved_pin.def --check $(PIN_TABLE) > $(CHECK_LOGS)/bad_pins.log; then \
 	    echo "pin check passed a moved pin"; exit 1; \
 	fi
-	grep -q '^FAIL pin adc_data\[0\] at Metal3 0.360 193.200' $(CHECK_LOGS)/bad_pins.log
+	moved=$$(awk '$$1 == "adc_data[0]" { printf "%.3f", $$4 + 0.42 }' $(PIN_TABLE)); \
+	grep -qF "FAIL pin adc_data[0] at Metal3 0.360 $$moved" $(CHECK_LOGS)/bad_pins.log
 	touch $@
