@@ -4,7 +4,7 @@ Routed run with shift-mode ports in the flow constraints
 route-2 follows route-1d with one cause fixed at its source. The flow's
 constraints now free scan_in and time every data port against clk_scan as
 well as against its functional clock, so hold repair at the clock tree stage
-already sees the shift-mode port paths that route-1a missed. The laypnr-only
+already sees the shift-mode port paths that route-1a missed. The router's own
 extraction command moved into the tool layer at the same time, which reran
 every stage from the floorplan. The run takes about eight minutes from
 synthesis to the hand-off views on 8 threads.
