@@ -9,7 +9,8 @@ fourth read release 1.0 for what the chip can hold at the block's clock pins
 (R4-1 to R4-3). A fifth read release 1.1 (R5-1), and a sixth read the plan
 of the 150 MHz grade by working concrete cases through it (R6-1 to R6-13),
 and a seventh read the plan of the power recovery in the same way (R7-1 to
-R7-14). Each row
+R7-14), and an eighth the plan of the compact derivative (R8-1 to R8-13).
+Each row
 gives the failing case, its severity, the fix now in the plan, and the bench
 run or flow run that shows it. Bench runs are named by their plusargs (for
 example test=workload).
@@ -385,3 +386,80 @@ Review of the power recovery plan
      - Five RTL patches break a read gate and each fails the checker with its own message, and a sixth fails the reset bench
      - make check-bad-read-gates and check-bad-read-gate-reset
 
+Review of the compact derivative's plan
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - R8-1
+     - The plan moves to 65% on 2.49 mm2 without naming where the target comes from, while the specification's outline is 53%
+     - high
+     - The plan names the derivative's own sign-off limits (die at most 2,510,000 um2, with the grade's clocks, budgets and 600 MS/s) and keeps the specification's 53% outline for releases 1.2 and 1.4, which are only rebuilt
+     - Sign-off of the compact configuration: lock and die_area_um2 (runs/release-1.6.rst)
+   * - R8-2
+     - The density forecast leaves out the 94,445 um2 write-back region, which is closed to other cells, and its band figures do not add up to the placed cells
+     - high
+     - The plan derives the datapath band's need with the region closed (75% of what the band leaves), expects the 0.62 cap to bind everywhere, and gives the densities measured on the compact placement: 58 to 61% in every part
+     - scripts/cut_demand.py on compact-4's placement (runs/compact.rst)
+   * - R8-3
+     - The track demand was measured on release 1.4's placement, the compact control band's worst cut is left at 92% with no margin, and the cut's location is misnamed
+     - medium
+     - Cut counts measured on the compact placements: 572 nets (102%) at 173.86 um in compact-2. The control band takes five rows from the datapath band (192.76 um, 95%; datapath 66%). The first global route overflowed 96 edges against 235 with the taller datapath band, and setup on global routes came to +0.315 against +0.015 ns
+     - compact-2, compact-3a and compact-4 placements and global routes, runs/compact.rst
+   * - R8-4
+     - The leaf fix is judged by leaf count alone, a buf_8 leaf loads the level above about four times a buf_2's, the aim of 880 does not follow from 499 ungated and 328 gated leaves, and release 1.3's count is given as 839 and 878
+     - medium
+     - Measured: with sg13g2_buf_8 leaves (compact-2) the clock network drew 15.05 mW against 10.88 mW and the block 60.514 mW, over its goal; with the builder's own leaves (compact-5) clk_scan's insertion came to 2.762 ns. The compact flow drives the clusters with sg13g2_buf_4 (compact-6: 929 leaves, 10.97 mW, 56.62 mW in all), and the aim is clock power, not leaf count. The two recorded counts of release 1.3 are both stated; neither was recounted
+     - Sign-off power and make power-breakdown of compact-2 (runs/compact.rst) and of the release (runs/release-1.6.rst)
+   * - R8-5
+     - Repairing the memory write pins to exactly 0.1 ns on the flow's extraction leaves them near +0.086 ns on sign-off, under the aim
+     - medium
+     - The compact ECO gives the memory clock pins a hold uncertainty of 0.12 ns, so their write pins are repaired to 0.12 ns on routed parasitics, 0.02 ns over the aim
+     - Sign-off hold at fast and make path-classes (memory write pins), runs/release-1.6.rst
+   * - R8-6
+     - A routed hold margin of 0.1 ns applies to every endpoint, and its cost is not estimated
+     - medium
+     - Measured: 0.1 ns at every endpoint (compact-2) took the hold-fix share from 2.41% to 3.46%. The larger margin is kept to the memory clock pins, and every other endpoint keeps 0.05 ns (compact-6: 2.58%)
+     - compact-2 and compact-6 area checks, runs/compact.rst
+   * - R8-7
+     - The cfg delay moved ahead of the mux is outside the builder's balancing; nothing says how it is sized or what it does to crossing skew and the clk_cfg pin allowance
+     - medium
+     - The delay is built after the tree from sg13g2_buf_4, buf_2 and buf_1 at the mux until the bridge's registers of both clocks agree within 0.03 ns at slow. Crossing skew stays aimed at 0.25 ns, and the allowance of 0.15 ns each way is judged at every corner
+     - CTS log of compact-6 (six buffers, 0.057 ns left); make checks (clocks, crossings), runs/release-1.6.rst
+   * - R8-8
+     - The clk_scan aim of 2.5 ns has no estimate behind it; from the plan's figures about 2.54 ns is expected
+     - medium
+     - The plan gives the estimate (core branch of 0.33 ns without the split buffer, plus the clk_core tree) and a flow target of 2.4 ns on estimates
+     - make checks (clocks) on compact-6: 2.411 ns at slow (2.350 ns on estimates); sign-off clocks check
+   * - R8-9
+     - A 13-column grid of spares at 190 um does not fit the 2,196 um core, nor three rows the 341 um datapath band
+     - low
+     - The spare grid is derived from the core (12 columns, two rows in the datapath band and one in the control band): 36 groups, 468 cells, 0.60%
+     - Floorplan check on compact-6's final layout (0.57% of the standard-cell area there)
+   * - R8-10
+     - The 60 mW figure is called the specification's, and sign-off's IR drop is said to stay near 1.44 mV although the same current passes through 28% less row area
+     - low
+     - The plan calls it the power goal and expects about 2 mV
+     - Sign-off IR check, runs/release-1.6.rst
+   * - R8-11
+     - The die height for 65% is 1,118.43 um, not 1,118.1, and 295 rows is not the largest die that keeps 65% once the width is free
+     - low
+     - Corrected; the plan lists the 296-row die of 4,658 sites (65.003%) and takes 295 rows for its 0.4 points of margin
+     - Arithmetic in the plan
+   * - R8-12
+     - The check's 72% bound has no derivation, and CI and the hand-off views of the derivative are not stated
+     - low
+     - The bound is release 1.4's (the target plus 7 points), against about 69% expected; the plan states the CI steps and the views
+     - Floorplan and area checks (69.8% final on compact-6); CI steps flow-compact and early-compact; make compact
+   * - R8-13
+     - Wording differs between releases 1.1, 1.2 and 1.4, and the compact north and south stretches end at the unsnapped macro edge
+     - low
+     - Wording made uniform; the pins use the placed, site-snapped edge (1,428.48 um)
+     - eco/release-1.6.pins

@@ -1461,3 +1461,375 @@ runs/power.rst.
 
 Power-6's flow is the release's.
 
+
+Compact derivative
+------------------
+
+The chip carries four of these blocks, and release 1.4 takes 3.074 mm2 at
+53% starting utilization. The chip floorplan wants area back, so release 1.6
+is the 150 MHz grade (rtl/, release 1.4's RTL) laid out again on a 2:1
+outline of at most 2.51 mm2, at 65% or more starting utilization. The die
+limit is the derivative's own sign-off limit
+(signoff/delaware_tsc_compact.limits.toml), which carries the grade's
+clocks, uncertainties, port budgets and 600 MS/s; the 53% outline of the
+specification stays that of releases 1.2 and 1.4, which are only rebuilt.
+Every other target of the grade is kept: the same RTL, bench, constraints,
+spares, memories, checks and power goal (release 1.4's 60.0 mW on the
+workload). Utilization is the project's own measure, cells after scan plus
+macros over the core, as the floorplan stage reports it. The derivative is
+built by make GRADE=compact (make compact) in build/compact, with the grade's
+settings and its own outline (FLOW_OUTLINE=compact), and signed off by
+signoff/delaware_tsc_compact.toml. Its runs are recorded in runs/compact.rst
+and the release in runs/release-1.6.rst.
+
+This section was first written from release 1.4's placement and the first
+compact runs (compact-0 to compact-2), then reviewed by working concrete
+cases through it (R8-1 to R8-13 in doc/design_review.rst) before the
+release layout, compact-6.
+
+Outline
+~~~~~~~
+
+The floorplan stage of release 1.4's synthesis counts 824,474 um2 of cells
+after scan and 723,114 um2 of macros, 1,547,588 um2 in all. The margins stay
+16.8 um (35 sites) west and east and 18.9 um (five rows) north and south;
+five rows are the fewest whole rows that clear 16.8 um. So the core is
+W - 33.6 by H - 37.8 um, and the die height is a whole number of 3.78 um
+rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+   * - Core area for 65%
+     - 1,547,588 / 0.65 = 2,380,905 um2
+   * - Die height from (2H - 33.6) (H - 37.8) = 2,380,905
+     - 1,118.43 um
+   * - 296 rows (1,118.88 um), 4,662 sites wide (2,237.76 um)
+     - die 2,503,785 um2, core 2,204.16 x 1,081.08 um, 64.95%: under 65%
+   * - 296 rows, 4,658 sites wide (2,235.84 um, aspect 1.9983)
+     - 65.003%, 107 um2 of core over the target
+   * - 295 rows (1,115.10 um), 4,646 sites wide (2,230.08 um, aspect 1.99989)
+     - die 2,486,762 um2, core 2,196.48 x 1,077.30 um = 2,366,268 um2, 65.40%
+   * - Release 1.4 for comparison
+     - die 3,074,406 um2 (2,479.68 x 1,239.84 um), core 2,940,286 um2, 52.6%
+
+We take 295 rows. It keeps 0.4 points over 65%, where a 296-row die keeps
+none, and it leaves 23,238 um2 under the 2.51 mm2 limit. The outline saves
+587,644 um2 (19.1%), 249.60 um of width and 124.74 um of height.
+
+Bands
+~~~~~
+
+The macro arrangement of release 1.1 is kept: u_stat2 and u_stat3 in the
+north corners facing south, the spine (u_stat0 and u_stat1 facing north over
+u_coef_a and u_coef_b facing south) centred, u_snap_raw and u_snap_cor in the
+south corners facing north, with 20 um halos and 4.8 um between spine
+memories. The data flow stays west to east in the datapath band, and every
+signal that passes a spine end stays registered on both sides. The rows
+snap the control band setting of 193.9 um to 192.76 um, five rows more than
+release 1.4's 173.86 um, for the reason under Track demand. The datapath band
+takes the rest of the saving.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (south to north)
+     - Release 1.4 (um)
+     - Compact (um)
+   * - u_snap_raw, u_snap_cor
+     - 118.78
+     - 118.78
+   * - Halo
+     - 20.00
+     - 20.00
+   * - Datapath band
+     - 466.08
+     - 322.44
+   * - Halo, spine, halo
+     - 282.36
+     - 282.36
+   * - Control band
+     - 173.86
+     - 192.76
+   * - Halo, u_stat2 and u_stat3
+     - 138.78
+     - 138.78
+   * - Above the north row
+     - 2.18
+     - 2.18
+   * - Core
+     - 1,202.04
+     - 1,077.30
+
+Across the width, the spine of 1,574.08 um (two memories and the 4.8 um gap,
+each memory on the site grid) leaves 311.04 um at its west end and 311.36 um
+at its east end (436.16 in release 1.4). The north gap between u_stat2 and
+u_stat3 is 627.20 um (876.80) and the south gap between the snapshot buffers
+815.20 um (1,064.80).
+
+Track demand
+~~~~~~~~~~~~
+
+scripts/cut_demand.py counts, on a placed layout, the signal nets whose box
+of pins crosses a cut line; a net that crosses a vertical cut in a band needs
+at least one horizontal track there. The horizontal layers are Metal3 and
+Metal5, at 0.42 um pitch, with the router's adjustments of 0.5 and 0.15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Worst cut
+     - Tracks (Metal3 + Metal5 after adjustment)
+     - Share
+   * - Control, release 1.4 (run compact-0)
+     - 516 nets (x = 1,400 um, over u_stat1)
+     - 173.86 um: 414 a layer, 207 + 352 = 559
+     - 92%
+   * - Control, compact at 173.86 um (run compact-2)
+     - 572 nets (x = 1,500 um, under the west end of u_stat3)
+     - 559
+     - 102%
+   * - Control, compact at 192.76 um (run compact-4)
+     - 587 nets (x = 1,500 um)
+     - 459 a layer: 229 + 390 = 619
+     - 95%
+   * - Datapath, release 1.4
+     - 790 nets (x = 1,600 um)
+     - 466.08 um: 1,109 a layer, 555 + 943 = 1,498
+     - 53%
+   * - Datapath, compact at 341.34 um (run compact-2)
+     - 705 nets (x = 1,300 um)
+     - 812 a layer: 406 + 690 = 1,096
+     - 64%
+   * - Datapath, compact at 322.44 um (run compact-4)
+     - 686 nets (x = 1,300 um)
+     - 767 a layer: 383 + 652 = 1,035
+     - 66%
+
+The nets across the control band's worst cut join the statistics banks'
+pins, the read mux and the AXI logic. A narrower die brings the facing pins
+of u_stat2 and u_stat0 (and of u_stat3 and u_stat1) into 473 um of overlap
+on each side, where release 1.4 had 348 um, and the placer moved more cells
+into the band (see below), so the compact placement put more nets across the
+cut than release 1.4's. At 135 um (437 tracks) grade-1 overflowed there. The
+first compact floorplan kept the control band at 173.86 um and gave the
+whole saving to the datapath band; its worst control cut took 102% of the
+tracks. Five rows move from the datapath band to the control band (run
+compact-4), which brings the control cut to 95% and leaves the datapath band
+at 66%. On the same clock and repair flow, the first global route
+overflowed 235 gcell edges with the taller datapath band (run compact-3a)
+and 96 with the taller control band (run compact-4), and setup on global
+routes after repair was +0.015 ns against +0.315 ns. Neither floorplan left
+a violation after detailed routing.
+
+Vertically, the spine ends hold about 291 um of rows each, 607 tracks a
+layer on Metal2 and Metal4, or 212 + 515 = 727 after the adjustments of
+0.65 and 0.15, against 152 nets that crossed both spine ends of release 1.4
+at the spine's middle height. The tightest spot of compact-6's global route
+after repair, 103% of what detailed routing can fill, lies in the west spine
+end at x = 259 to 288 um.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+Release 1.4's placement holds 873,086 um2 of cells (after scan, port and
+repair buffers and spares) in 2,058,000 um2 of rows clear of the macros and
+halos, 42%: 49% in the datapath band, 40% in the south gap, 8% and 18% in
+the spine ends, 43% in the control band and 36% in the north gap. The
+compact rows clear of the macros and halos hold 1,488,000 um2, so the same
+cells fill 58.7% of them. The write-back region, 60 um under the coefficient
+banks across both (94,445 um2), is closed to every other cell, and outside
+it the datapath band's own cells (release 1.4: 616,000 um2 with the south
+gap) need 75% of what the band leaves. The global placement density of
+0.62 therefore binds in the datapath band, and its surplus goes into the
+spine ends and, past them, the control band. We expected every part of the
+core to come out near the cap. The placement of compact-4, which compact-5
+and compact-6 share (scripts/cut_demand.py on its placed layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Rows clear of macros and halos (um2)
+     - Cells (um2)
+     - Density
+   * - Datapath band with the write-back region
+     - 708,233
+     - 412,099
+     - 58.2%
+   * - South gap
+     - 107,627
+     - 64,556
+     - 60.0%
+   * - West and east spine ends
+     - 82,178 and 83,579
+     - 49,464 and 48,212
+     - 60.2% and 57.7%
+   * - Control band
+     - 423,393
+     - 258,195
+     - 61.0%
+   * - North gap
+     - 82,817
+     - 48,232
+     - 58.2%
+
+Spares keep their 190 um grid, which on this core gives 12 columns, two rows
+in the datapath band and one in the control band: 36 groups and 468 cells,
+0.57% of the standard-cell area on the final layout of compact-6.
+
+Pins
+~~~~
+
+The pins keep release 1.1's edges, layers, sizes and order: adc_*, clk_core
+and rst_core_n west, cor_* east, AXI, temp_bin, clk_cfg and rst_cfg_n north,
+scan pins and clk_scan south. flow/pins.tcl maps each pin's position along
+its edge linearly from release 1.1's stretch of that edge to the same
+stretch of the compact floorplan: side pins over the datapath band between
+its halos (release 1.1 157.68 to 661.56 um, compact 157.68 to 480.12 um),
+north pins between u_stat2 and u_stat3 (801.28 to 1,678.08 um, compact
+801.28 to 1,428.48 um), south pins between the snapshot buffers (613.28 to
+1,678.08 um, compact 613.28 to 1,428.48 um). Each centre then goes on a
+track, 10 um clear of the stretch's ends and at least two tracks after its
+neighbour, as in release 1.1. make release-1.6-pins writes the result from
+the compact floorplan to eco/release-1.6.pins (scripts/pin_table.py), which
+is committed, and make checks holds the final layout to it; the floorplan
+check holds every layout to release 1.1's order on each edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Stretch used, compact (release 1.1)
+     - Closest pitch
+   * - West, Metal3
+     - 51
+     - y 174.72 to 469.98 um (184.38 to 651.42)
+     - 0.84 um
+   * - East, Metal3
+     - 57
+     - y 228.90 to 297.36 um (269.22 to 375.90)
+     - 0.84 um
+   * - North, Metal2
+     - 126
+     - x 811.68 to 1,418.40 um (811.68 to 1,668.00)
+     - 0.96 um
+   * - South, Metal2
+     - 19
+     - x 623.52 to 1,418.40 um (623.52 to 1,668.00)
+     - 0.96 um
+
+clk_core stands at y 469.98 um west, clk_cfg at x 811.68 um north and
+clk_scan at x 636.48 um south.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps release 1.4's straps: 2.2 um on TopMetal1 and TopMetal2 at a
+pitch of 75.6 um, Metal1 rails, and Metal5 straps over the memories. On the
+1,077.30 um core that gives 29 TopMetal2 straps, 14 on VDD and 15 on VSS (16
+each in release 1.4), each 2,196.48 um long. At the power goal of 60 mW,
+50 mA at 1.2 V, spread evenly and fed at both strap ends only, the worst
+rail's 14 straps carry 3.6 mA each over 0.0145 ohm/sq x 2,196.48 / 2.2 =
+14.5 ohm, which drops I R / 8 = 6.5 mV at the middle; the vias and lower
+straps add about 0.4 mV (section Static IR drop), so 6.9 mV or 0.57%, under
+the block's own 1.5% and the specification's 3%. Sign-off feeds every
+TopMetal2 pin shape along its length, which gave 1.44 mV on release 1.4.
+The same power now reaches the rows through 1,488,000 um2 instead of
+2,058,000 um2, so about 1.38 times the current flows in each via stack and
+rail, and we expect about 2 mV.
+
+Clock trees
+~~~~~~~~~~~
+
+Release 1.4 left three clock figures thin or unexplained. Each is fixed at
+its cause on the compact outline alone, so that releases 1.1 to 1.4 rebuild
+with their own hashes.
+
+- clk_core leaves. Release 1.4's clk_core tree had 1,117 leaf buffers
+  (release 1.3's is given as 839 in runs/power.rst and 878 in section Power
+  recovery; neither was recounted). On release 1.4's placement rebuilt here
+  (run compact-0), the 32 gated groups cluster close to eight registers a
+  leaf (u_stats.u_block_gate: 35 leaves for 273 registers), but the ungated
+  registers under the clk_core mux take 789 leaves for 3,988 registers, 5.1
+  a leaf, where 499 serve. Their leaves are mostly sg13g2_buf_2 (457 leaves
+  of five registers, 235 of six). A wider cluster diameter did not change
+  it (80 um: 823 leaves; 150 um: 795); a named cluster driver did
+  (sg13g2_buf_4: 647; sg13g2_buf_8: 525). Left to choose, the builder sizes
+  each cluster to the drive of the small buffer that it picks. Named as
+  cluster driver on the compact outline (run compact-2), sg13g2_buf_8 gave
+  885 leaves in all, but the clock network drew 15.05 mW on the workload
+  against release 1.4's 10.88 mW, and the block 60.514 mW, over the goal of
+  60.0 mW: a buf_8 loads the level above about four times as much as a
+  buf_2, and draws more itself. With the builder's own drivers (run
+  compact-5) the weak leaves made the routed clk_core tree 0.33 ns slower
+  than compact-4's, and clk_scan's insertion 2.762 ns, over the limit. The
+  compact flow therefore names sg13g2_buf_4 (run compact-6): 929 leaves,
+  532 of them under the clk_core mux (7.5 registers a leaf). Aim: clock
+  network power within about 0.1 mW of release 1.4's 10.88 mW, and the
+  block at least 3 mW under its goal, because the workload's power binds
+  and leaf count is no limit; compact-6 drew 10.97 mW in its clock network
+  and 56.62 mW in all.
+- clk_scan insertion. clk_scan enters at the south edge, is split beside its
+  pin into one branch for each clock mux (clk_core's at the west pin,
+  clk_cfg's at the north pin), and then passes the functional trees. In
+  release 1.4 the cfg tree is delayed after its mux until the bridge's
+  registers of both clocks see the same latency (seven buffers), and the
+  scan branches were matched at the mux pins, so clk_scan passed the cfg
+  tree's delay and the core branch was padded to the cfg branch, whose route
+  around the spine is the longer. Its insertion came to 2.563 ns on
+  estimates and 2.660 ns on sign-off. On the compact outline with release
+  1.4's flow (run compact-1) the cfg branch runs about 1,900 um round the
+  west spine end and reaches its mux 0.88 ns after the pin, and insertion
+  reached 2.989 ns on estimates. The compact flow builds the cfg delay after
+  the tree, from sg13g2_buf_4, buf_2 and buf_1 at the mux, until the
+  bridge's registers of both clocks agree within 0.03 ns at slow, and puts
+  it in front of the cfg mux on the clk_cfg side, so that clk_scan does not
+  pass it. The scan branches are then matched at the bridge's registers of
+  both domains, as the functional clocks are, and the port drives the two
+  branch buffers without the split buffer of release 1.4. After the tree,
+  clk_scan's insertion is about its core branch (0.33 ns at slow) plus the
+  clk_core tree. Aim: 2.5 ns or less at slow on the routed layout, 0.2 ns
+  under the limit, since routing added 0.10 ns to the estimate in release
+  1.4; a flow target of 2.4 ns on estimates. Compact-6 came to 2.350 ns on
+  estimates and 2.411 ns routed (make checks). Crossing skew stays aimed at
+  0.25 ns, and the clk_cfg pin allowance at 0.15 ns each way at every corner
+  is judged by make checks.
+- Memory write-pin hold. Release 1.4's worst hold, +0.056 ns at fast, is
+  coef_b_addr[1] into the coefficient bank, one of 17 memory write pins
+  under 0.1 ns. Hold repair keeps 0.1 ns on global-route estimates, and the
+  ECO on routed parasitics kept only 0.05 ns, so routing took the rest. The
+  compact ECO gives the memory clock pins a hold uncertainty of 0.12 ns in
+  place of the specification's 0.05 ns, so that their write pins are
+  repaired to 0.12 ns on routed parasitics, and every other endpoint keeps
+  the ECO's 0.05 ns. Aim: +0.1 ns or more at every memory write pin at fast
+  on sign-off, which leaves 0.02 ns for the difference between the flow's
+  extraction and sign-off's (0.014 to 0.018 ns on the worst crossing,
+  section Crossing allowance). The first compact run with 0.1 ns at every
+  endpoint (run compact-2) took the hold-fix share from release 1.4's 2.41%
+  to 3.46%, which is why the margin is kept to the memories; compact-6 came
+  to 2.58%.
+
+The other clock settings stay: buffers alone, clusters of at most eight,
+0.25 ns of skew aimed at by the builder, the write-back region and the
+memories on their leaves.
+
+Checks
+~~~~~~
+
+scripts/check_floorplan.tcl holds the compact layouts to their own outline:
+the die at most 2,510,000 um2, utilization from 65% up to 72% (release 1.3
+grew by 3.1 points from floorplan to final, so about 69% is expected, and
+the same 7 points over the target as release 1.4's check allow), keep-outs,
+pin edges, stretches and release 1.1's order on each edge, the macros'
+corners and orientations, the chains and the layers. The crossing
+allowance, the clock checks, the hold-fix share (under 8%, the
+specification's limit), the pin table and the other checks of make checks
+run on its final layout as on release 1.4's. make compact also writes the
+derivative's hand-off views (GDS, LEF, Liberty at three corners, SPEF,
+netlist, func and shift SDC) into build/compact/views, and CI runs its flow
+through scan stitching with the floorplan check and the early sign-off.

@@ -298,3 +298,66 @@ unless the record says otherwise. Areas are standard cells without the macros.
      - 0
      - 919,467 (55.9%)
      - release-1.5.rst
+   * - compact-0
+     - Release 1.4's flow and outline rebuilt through the clock tree; cut counts, band densities, leaf clustering
+     - +0.45 (placement, ideal clocks)
+     - 0.00
+     - -
+     - -
+     - -
+     - 824,474 after scan at the floorplan (52.6%)
+     - compact.rst
+   * - compact-1
+     - Global route, compact outline with release 1.4's flow; clk_scan insertion 2.989 ns on estimates
+     - +0.425 (global routes, flow)
+     - 0.00
+     - +0.100 at fast (global routes, flow)
+     - 88 gcell edges at the first global route
+     - 0 (router)
+     - (65.4% at the floorplan)
+     - compact.rst
+   * - compact-2
+     - GDS; sign-off failed the power goal (60.514 mW) with sg13g2_buf_8 leaves
+     - +0.236
+     - 0.00
+     - +0.111
+     - 160 gcell edges at the first global route
+     - 0
+     - 938,620, 3.46% hold-fix
+     - compact.rst
+   * - compact-3a
+     - Global route, no split buffer on clk_scan
+     - +0.015 (global routes, flow)
+     - 0.00
+     - +0.099 at fast (global routes, flow)
+     - 235 gcell edges at the first global route
+     - 0 (router)
+     - -
+     - compact.rst
+   * - compact-4
+     - GDS, control band five rows taller, memory write pins to 0.12 ns; own checks pass
+     - +0.368 (flow)
+     - 0.00
+     - +0.102 at fast (flow)
+     - 96 gcell edges at the first global route
+     - 0 (router)
+     - 941,262, 3.11% hold-fix
+     - compact.rst
+   * - compact-5
+     - GDS, the builder's own leaves; clk_scan insertion 2.762 ns over 2.7 ns
+     - +0.408 (flow)
+     - 0.00
+     - +0.111 at fast (flow)
+     - 99 gcell edges at the first global route
+     - 0 (router)
+     - 933,315, 3.12% hold-fix
+     - compact.rst
+   * - compact-6
+     - GDS, sg13g2_buf_4 leaves; clk_scan 2.411 ns, power 56.62 mW (sign-off power only)
+     - +0.333 (flow)
+     - 0.00
+     - +0.107 at fast (flow)
+     - 85 gcell edges at the first global route
+     - 0 (router)
+     - 927,372 (69.8%), 2.58% hold-fix
+     - compact.rst
