@@ -24,8 +24,7 @@ set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
 set cts_cluster_size 8
 set cts_max_skew 0.25
 set clock_buffer sg13g2_buf_8
-# The compact outline's sink clusters are driven by this cell.
-set cts_cluster_buffer sg13g2_buf_8
+set cts_cluster_buffer sg13g2_buf_4
 set scan_split_offset 20.0
 # Clock branches are matched to this much at the slow corner.
 set clock_balance_tolerance 0.03

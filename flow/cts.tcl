@@ -59,10 +59,11 @@ estimate_parasitics -placement
 # cells inverters (run power-3), and inverters come in pairs where a buffer
 # does, so the 150 MHz grade builds its trees of buffers alone.
 #
-# Left to choose, the builder drove most clusters of release 1.4's ungated
-# clk_core registers with an sg13g2_buf_2, whose drive held a cluster to about
-# five registers. The compact outline names the cluster driver, so that a
-# cluster takes the eight registers that the fanout limit allows.
+# Left to choose, the builder drives most clusters of ungated registers with
+# an sg13g2_buf_2, whose drive holds a cluster to about five registers. On
+# the compact outline such weak leaves left clk_scan's insertion over 2.7 ns,
+# and leaves of sg13g2_buf_8 cost 4 mW of clock power, so its clusters are
+# driven by the cell between.
 if {$flow_outline eq "compact"} {
     clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_buffer $cts_cluster_buffer \
         -max_skew $cts_max_skew -no_inverters
