@@ -400,6 +400,7 @@ set hold_classes {
     macro_write "macro write pins"
     axi_output  "AXI outputs (s_axi_*)"
     cor_output  "cor_* outputs"
+    scan_output "scan outputs (scan_out*), timed in shift mode only"
     other_port  "other ports"
     crossing    "clk_cfg and clk_core crossings"
     one_clock   "register to register in one clock"
@@ -408,7 +409,11 @@ set hold_classes {
     scan        "scan inputs only (SCD, SCE)"
     gate_enable "clock gate enables"
 }
-set hold_optional {other_port reset unclocked gate_enable}
+set hold_optional {scan_output other_port reset unclocked gate_enable}
+# The functional constraints hold scan_out at 0 by scan_mode and give it no
+# output delay, so cells that feed only scan_out have no late path in func
+# mode: the shift mode's hold repair puts them there.
+set hold_untimed {scan_output}
 set hold_cells [get_cells -quiet ${hold_buffer_prefix}*]
 if {![llength $hold_cells]} {
     fail "no cell named ${hold_buffer_prefix}*, so the hold repair's cells cannot be counted"
@@ -477,6 +482,9 @@ proc endpoint_class {endpoint through} {
         }
         if {[string match cor_* $endpoint]} {
             return cor_output
+        }
+        if {[string match scan_out* $endpoint]} {
+            return scan_output
         }
         return other_port
     }
@@ -583,6 +591,10 @@ dict for {class outputs} $hold_outputs {
             set worst $slack
         }
     }
+    if {$worst eq "" && $class in $hold_untimed} {
+        dict set hold_setup $class untimed
+        continue
+    }
     if {$worst eq ""} {
         fail "no late path through the hold-fix cells of class $class"
         continue
@@ -638,7 +650,10 @@ foreach {class label} $hold_classes {
     set area [dict get $hold_area $class]
     set setup -
     if {[dict exists $hold_setup $class]} {
-        set setup [format %+.3f [dict get $hold_setup $class]]
+        set setup [dict get $hold_setup $class]
+        if {[string is double -strict $setup]} {
+            set setup [format %+.3f $setup]
+        }
     }
     puts $report [format "%-36s %6d %10.1f %7.2f %12s" $label [dict get $hold_count $class] $area [expr {100.0 * $area / $standard_area}] $setup]
 }
@@ -651,7 +666,7 @@ puts $report "$shared cells feed pins of more than one class and are counted in 
 puts $report "$via_logic cells reach some of their pins through logic gates"
 puts $report "other ports fed: [expr {[dict size $other_ports] ? [join [dict keys $other_ports] {, }] : {none}}]"
 puts $report "register data pins take the class of the worst hold path through the cell at this corner"
-puts $report "worst setup: the worst late path through any hold-fix cell of the class at this corner"
+puts $report "worst setup: the worst late path through any hold-fix cell of the class at this corner; untimed: no late path in these constraints"
 foreach failure $failures {
     puts $report "FAIL $failure"
 }
