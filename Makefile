@@ -291,10 +291,15 @@ grade-150:
 # The compact derivative is built from rtl/ by a third make in its own folder.
 # Its pins are placed by the floorplan; eco/release-1.6.pins is written from
 # the compact floorplan by make release-1.6-pins and committed, and make
-# checks holds the final layout to it.
-.PHONY: compact release-1.6-pins
+# checks holds the final layout to it. Its DEF and netlist must match the
+# release build's hashes in eco/release-1.6.sha256.
+.PHONY: compact release-1.6-pins check-release-1.6
 compact:
-	$(MAKE) --no-print-directory GRADE=compact all
+	$(MAKE) --no-print-directory GRADE=compact all check-release-1.6
+
+check-release-1.6:
+	$(MAKE) --no-print-directory GRADE=compact final
+	cd $(COMPACT_BUILD)/final && sha256sum --check $(CURDIR)/eco/release-1.6.sha256
 
 release-1.6-pins:
 	$(MAKE) --no-print-directory GRADE=compact floorplan
@@ -661,7 +666,7 @@ ifeq ($(GRADE),133)
 signoff: check-release-1.4-patch signoff-grade
 	$(MAKE) --no-print-directory release-1.3
 	$(MAKE) --no-print-directory GRADE=150 signoff-grade check-release-1.4
-	$(MAKE) --no-print-directory GRADE=compact signoff-grade
+	$(MAKE) --no-print-directory GRADE=compact signoff-grade check-release-1.6
 	$(MAKE) --no-print-directory prove-gates check-bad-proof
 signoff-grade: release-1.1 release-1.2 eco-synth picture
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS)
