@@ -7,18 +7,22 @@ copy per scope input. These notes give what the chip level needs to place,
 feed, clock and time a copy. Ports and registers are described in the
 Delaware-TSC interface note, section Ports.
 
-The block comes in two speed grades with the same function, ports, outline
-and pin positions: the 133.3 MHz product (release 1.2, clk_core 7.5 ns) and
-the 150 MHz grade (release 1.4, clk_core 6.666 ns). Both need clk_cfg at half
-the clk_core rate. A chip takes either grade into the same floorplan, but
-their timing views and the figures below differ.
+The block comes as three products with the same function and ports: the
+133.3 MHz product (release 1.2, clk_core 7.5 ns) and the 150 MHz grade
+(release 1.4, clk_core 6.666 ns), with the same outline and pin positions,
+and the compact derivative of the 150 MHz grade (release 1.6, clk_core
+6.666 ns), on a smaller outline with the same pins on the same edges in the
+same order at positions of its own. All need clk_cfg at half the clk_core
+rate. A chip takes release 1.2 or 1.4 into the same floorplan; release 1.6
+needs its own footprint. Their timing views and the figures below differ.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of release 1.2 into
-``build/views/``, and ``make grade-150`` those of the 150 MHz grade into
-``build/grade-150/views/``, from each final layout. None of them is
+``build/views/``, ``make grade-150`` those of the 150 MHz grade into
+``build/grade-150/views/``, and ``make compact`` those of release 1.6 into
+``build/compact/views/``, from each final layout. None of them is
 committed, and each is rebuilt from the repository.
 
 .. list-table::
@@ -33,7 +37,8 @@ committed, and each is rebuilt from the repository.
        (seven 256x64, one 256x48)
    * - Abstract
      - delaware_tsc.lef
-     - CLASS BLOCK, 2,479.68 x 1,239.84 um, 253 signal pins and the VDD and
+     - CLASS BLOCK, 2,479.68 x 1,239.84 um (releases 1.2 and 1.4) or
+       2,230.08 x 1,115.10 um (release 1.6), 253 signal pins and the VDD and
        VSS pins, obstructions as below
    * - Netlist
      - delaware_tsc.v
@@ -52,7 +57,8 @@ committed, and each is rebuilt from the repository.
        derives both clock periods
 
 The abstract obstructs Metal1 to Metal5 over the whole block. On TopMetal1 it
-obstructs only the 65 supply straps that run north to south, and on TopMetal2
+obstructs only the supply straps that run north to south (65 in releases 1.2
+and 1.4, 58 in release 1.6), and on TopMetal2
 only the VDD and VSS pins lie, so the chip can route across the block on both
 top layers between the straps. Signal pins sit on Metal3 on the west and east
 edges and on Metal2 on the north and south edges.
@@ -77,12 +83,23 @@ Placement and pins
   north corner macros, and the scan ports and clk_scan in the south gap.
 - Every signal pin of the 150 MHz grade has the layer, centre and size that
   it has in release 1.1 and 1.2 (eco/release-1.1.pins, held by make checks).
+- Release 1.6 keeps every pin's edge, layer and size and release 1.1's order
+  along each edge. Each centre is mapped linearly from release 1.1's stretch
+  of its edge to the same stretch of the compact floorplan and put on a
+  track (Delaware-TSC plan, section Compact derivative): the west pins lie
+  between y 174.72 and 469.98 um, the east pins between y 228.90 and
+  297.36 um, the north pins between x 811.68 and 1,418.40 um and the south
+  pins between x 623.52 and 1,418.40 um. clk_core stands at y 469.98 um on
+  the west edge, clk_cfg at x 811.68 um on the north edge and clk_scan at
+  x 636.48 um on the south edge. eco/release-1.6.pins lists every pin, and
+  make checks holds the layout to it.
 
 Supplies
 --------
 
-- The supply pins are the 16 TopMetal2 straps of each rail, VDD and VSS, 2.2
-  um wide at a pitch of 75.6 um. The chip grid must land on every one of
+- The supply pins are the TopMetal2 straps of each rail, VDD and VSS, 2.2
+  um wide at a pitch of 75.6 um: 16 of each in releases 1.2 and 1.4, and
+  14 of VDD and 15 of VSS in release 1.6. The chip grid must land on every one of
   them. TopMetal1 straps of the same width and pitch run north to south below
   them, Metal1 rails feed the rows, and Metal5 straps cross each macro's
   Metal4 supply pins.
@@ -92,14 +109,15 @@ Supplies
   other 1.5% (18 mV at 1.2 V). Run release-1.4 measured the block at
   1.59 mV (0.13%) on the worst rail at 59.5 mW on the workload in release
   1.2, and at 1.44 mV (0.12%) at 55.4 mW in the 150 MHz grade, fed at all 16
-  straps of each rail.
+  straps of each rail. Run release-1.6 measured release 1.6 at 2.31 mV (0.19%)
+  on VSS at 56.6 mW, fed at all its straps.
 
 Clocks
 ------
 
 - clk_cfg must be clk_core divided by two from the same generator, with rising
   edges aligned at the block's pins: 7.5 and 15.0 ns in release 1.2, 6.666
-  and 13.332 ns in the 150 MHz grade. Every path between the two domains is
+  and 13.332 ns in the 150 MHz grade and release 1.6. Every path between the two domains is
   timed for one clk_core period, with no synchronizer, so the timing models
   carry none of them and the chip's timing never sees them.
 - Skew between the two pins comes out of those paths: a late clk_cfg costs
@@ -108,9 +126,9 @@ Clocks
   late against clk_core, with the specification's 0.05 ns hold uncertainty and
   5% derates still applied.
 - The crossing check of make checks times the routed block with sign-off's
-  parasitics and the clk_cfg pin moved. In run release-1.4 every crossing path
-  of both grades met setup and hold at -0.15 and +0.15 ns at all three
-  corners, and the largest skew each grade takes is:
+  parasitics and the clk_cfg pin moved. In runs release-1.4 and release-1.6
+  every crossing path of each product met setup and hold at -0.15 and
+  +0.15 ns at all three corners, and the largest skew each takes is:
 
   .. list-table::
      :header-rows: 1
@@ -118,19 +136,24 @@ Clocks
      * - Corner
        - Release 1.2, clk_cfg early / late by up to
        - 150 MHz grade, clk_cfg early / late by up to
+       - Release 1.6, clk_cfg early / late by up to
      * - Slow (1.08 V, 125 C)
        - 0.812 / 0.739 ns
        - 0.992 / 0.770 ns
+       - 1.009 / 0.657 ns
      * - Typical (1.20 V, 25 C)
        - 0.447 / 0.490 ns
        - 0.562 / 0.498 ns
+       - 0.580 / 0.449 ns
      * - Fast (1.32 V, -40 C, memories at -55 C)
        - 0.257 / 0.338 ns
        - 0.331 / 0.312 ns
+       - 0.337 / 0.301 ns
 
   The chip must keep the clk_cfg pin within 0.257 ns early and 0.338 ns late
-  of the clk_core pin for release 1.2, and within 0.331 ns early and 0.312 ns
-  late for the 150 MHz grade, at every corner of its own trees. The crossing slacks in
+  of the clk_core pin for release 1.2, within 0.331 ns early and 0.312 ns
+  late for the 150 MHz grade, and within 0.337 ns early and 0.301 ns late
+  for release 1.6, at every corner of its own trees. The crossing slacks in
   the last table below come from the flow's own extraction: they read the
   worst crossing holds within 0.018 ns of sign-off's at fast and up to
   0.052 ns higher at slow, so the figures above are the ones to hold to.
@@ -145,7 +168,7 @@ Resets and test
   is synchronized inside the block. Each must stay low for at least four
   cycles of its domain's clock with the clock running: 30 ns for rst_core_n
   and 60 ns for rst_cfg_n in release 1.2, 26.7 and 53.3 ns in the 150 MHz
-  grade. What each reset does alone is given in the
+  grade and release 1.6. What each reset does alone is given in the
   interface note, section Resets.
 - The timing models carry each reset as a setup check against its own clock,
   from the bound of one clk_core period on assertion inside the block, and
@@ -158,12 +181,12 @@ Resets and test
   synchronizers and disables every macro. scan_en shifts the eight chains,
   six on the clk_core tree and two on the clk_cfg tree. They hold 1,058 or
   1,059 flops and 148 and 149 flops in release 1.2, and 1,060 or 1,061 flops
-  and 148 and 149 flops in release 1.4.
+  and 148 and 149 flops in releases 1.4 and 1.6.
 
 Port timing
 -----------
 
-The tables give, for each grade and at each corner, what the chip times at
+The tables give, for each product and at each corner, what the chip times at
 the block's ports.
 ``make integration-ports`` times each Liberty model inside a top whose ports
 carry the block's names, in the block's func constraints, and sets it beside
