@@ -27,3 +27,17 @@ delaware_tsc_150,setup_slack_ns,0.501836
 delaware_tsc_150,synth_cells,49159
 delaware_tsc_150,timed_endpoints,31018
 delaware_tsc_150,wire_length_um,3.67917e+06
+delaware_tsc_compact,bench_msps,600
+delaware_tsc_compact,cell_area_um2,927383
+delaware_tsc_compact,core_area_um2,2.36627e+06
+delaware_tsc_compact,die_area_um2,2.48676e+06
+delaware_tsc_compact,excepted_endpoints,5406
+delaware_tsc_compact,exceptions,9
+delaware_tsc_compact,hold_slack_ns,0.056536
+delaware_tsc_compact,max_delays_ns,26.666
+delaware_tsc_compact,period_ns,6.666
+delaware_tsc_compact,power_mw,56.62
+delaware_tsc_compact,setup_slack_ns,0.442312
+delaware_tsc_compact,synth_cells,49159
+delaware_tsc_compact,timed_endpoints,31018
+delaware_tsc_compact,wire_length_um,3.9222e+06
