@@ -361,3 +361,30 @@ unless the record says otherwise. Areas are standard cells without the macros.
      - 0 (router)
      - 927,372 (69.8%), 2.58% hold-fix
      - compact.rst
+   * - release-1.6 (133.3 MHz)
+     - Clean-checkout make signoff and --release; release 1.1 and the release-1.2 ECO rebuilt with their hashes
+     - +0.643
+     - 0.00
+     - +0.093 at fast
+     - none short of tracks
+     - 0
+     - 914,439 (55.7%)
+     - release-1.6.rst
+   * - release-1.6 (150 MHz)
+     - Clean-checkout make signoff and --release; releases 1.3 and 1.4 rebuilt with their hashes; gate proof by k-induction
+     - +0.502
+     - 0.00
+     - +0.056 at fast
+     - 10 gcell edges at the first global route
+     - 0
+     - 919,467 (55.9%)
+     - release-1.6.rst
+   * - release-1.6 (compact)
+     - Clean-checkout make signoff and --release of the compact derivative, compact-6's flow; DEF and netlist hashes recorded
+     - +0.442
+     - 0.00
+     - +0.057 at fast
+     - 82 gcell edges over the adjusted capacity at the route stage's global route, none short of tracks
+     - 0
+     - 927,383 (69.8%), 2.58% hold-fix
+     - release-1.6.rst
