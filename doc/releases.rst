@@ -1,8 +1,11 @@
 Releases
 ========
 
-Delaware-TSC ships as two products with the same function, outline and pins:
-the 133.3 MHz product (release 1.2) and the 150 MHz grade (release 1.4). Each
+Delaware-TSC ships as three products with the same function: the 133.3 MHz
+product (release 1.2) and the 150 MHz grade (release 1.4), with the same
+outline and pins, and the compact derivative of the 150 MHz grade (release
+1.6), on a smaller outline with the same pins on the same edges in the same
+order. Each
 release below was built and signed off from a clean checkout of the commit
 it names. The repository keeps every earlier layout buildable: make recovers
 the older sources from the checkout with the patches in eco/ and rebuilds
@@ -53,6 +56,12 @@ each released layout to the DEF and netlist hashes of its release build.
      - Bench cases, specification of the port's corner cases, proof of the release-1.4 clock gates
      - runs/release-1.5.rst
      - make, make signoff
+   * - 1.6
+     - 87d0e15
+     - 150 MHz compact, shipped
+     - The 150 MHz grade laid out again on a 2.487 mm2 outline at 65.4% starting utilization
+     - runs/release-1.6.rst
+     - make compact
 
 Release 1.0
 -----------
@@ -171,3 +180,31 @@ a fault of the design, so releases 1.2 and 1.4 stay the shipped layouts and
 rebuild to their hashes; the scan run's shift now takes the hold branches of
 the gated registers, and branch coverage at 150 MHz is 99.2% again. Its
 record is runs/release-1.5.rst.
+
+Release 1.6
+-----------
+
+Release 1.6 is the 150 MHz grade (rtl/, release 1.4's RTL, with release
+1.5's bench) laid out again on a 2:1 outline of 2,230.08 x 1,115.10 um
+(2,486,762 um2, 19.1% less than release 1.4's 3,074,406 um2) at 65.4%
+starting utilization (plan, section Compact derivative). It keeps the
+macro arrangement, the pins' edges, layers and order of release 1.1 at
+positions that the floorplan derives (eco/release-1.6.pins), the spares'
+grid, the power grid's straps and every target of the grade; its own
+sign-off limits (signoff/delaware_tsc_compact.limits.toml) hold the die to
+2.51 mm2. The control band is five rows taller than release 1.4's (192.76
+um) to carry the statistics banks' nets, and the datapath band takes the
+saving.
+
+The layout also fixes at their cause the three clock figures that release
+1.4 left thin: clk_scan no longer passes the cfg tree's delay or a split
+buffer (insertion 2.411 ns against 2.660 ns), the memories' write pins are
+repaired to 0.12 ns on routed parasitics (+0.141 ns at fast against
++0.056 ns), and sg13g2_buf_4 drives the sink clusters (929 leaves against
+1,117, clock network 10.97 mW). It draws 56.6 mW on the workload against
+release 1.4's 55.4 mW. The runs that led there are in runs/compact.rst.
+
+make compact builds it from rtl/ in build/compact with the grade's settings
+and FLOW_OUTLINE=compact, writes its views into build/compact/views, and
+holds its DEF and netlist to eco/release-1.6.sha256. Releases 1.2 and 1.4
+rebuild to their own hashes with the same flow files.
