@@ -211,9 +211,9 @@ The route stage's global route on the repaired placement left 82 gcell
 edges over the adjusted capacity by 85 tracks in all, each with free
 physical tracks (none short of tracks); its tightest area, 103% of what
 detailed routing can fill, lies in the west spine end at x = 259 to 288 um,
-y = 590 to 619 um, and no part of the die is over 100%. After the routed
-repair's incremental route, 75 edges were over the adjusted capacity by 79
-tracks, again all with free tracks, and detailed routing finished with no
+y = 590 to 619 um, and no part of the die is over 100%. After the repair
+on global routes and its incremental route, 75 edges were over the adjusted
+capacity by 79 tracks, again all with free tracks, and detailed routing finished with no
 violation (router's report and the sign-off's DRC). Setup on global routes
 was -0.637 ns before repair and +0.220 ns after; hold-fix cells stood at
 1,357 (2.03%) there.
