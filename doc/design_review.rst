@@ -9,7 +9,8 @@ fourth read release 1.0 for what the chip can hold at the block's clock pins
 (R4-1 to R4-3). A fifth read release 1.1 (R5-1), and a sixth read the plan
 of the 150 MHz grade by working concrete cases through it (R6-1 to R6-13),
 and a seventh read the plan of the power recovery in the same way (R7-1 to
-R7-14), and an eighth the plan of the compact derivative (R8-1 to R8-13).
+R7-14), an eighth the plan of the compact derivative (R8-1 to R8-13), and
+a ninth the plan of the statistics memory derivative (R9-1 to R9-9).
 Each row
 gives the failing case, its severity, the fix now in the plan, and the bench
 run or flow run that shows it. Bench runs are named by their plusargs (for
@@ -463,3 +464,66 @@ Review of the compact derivative's plan
      - low
      - Wording made uniform; the pins use the placed, site-snapped edge (1,428.48 um)
      - eco/release-1.6.pins
+
+Ninth review
+------------
+
+The section Statistics memory derivative of the plan, read with the
+sections it relies on and the interface's memory windows, meetings and
+resets, before the derivative's RTL and layout were frozen. Cases were
+worked cycle by cycle and um by um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - R9-1
+     - A read in the block end's cycle returns the old word where release 1.6 returned the new one, a read one to four cycles later waits up to four clk_core cycles where release 1.6 did not wait, and the interface still says the write goes first
+     - high
+     - Kept as designed: the grant may not depend on blk_write, a register with an asynchronous reset, or a memory pin could change between edges. The interface now gives the word returned, the answer cycle and the longest wait (4 clk_core cycles) for each case, and notes release 1.6's behaviour. Reads that meet no block end keep their cycle. Bypassing the write data register was weighed and not done, because it adds a comparison and a second read source to the exception's endpoint
+     - doc/interface.rst, section Statistics memory of release 1.7; bench run test=meet (reads across a block's write, old words then new); make prove-stat-read
+   * - R9-2
+     - The datasheet states no cycle time, yet words are written at consecutive edges; A_DOUT's behaviour at an idle edge is assumed
+     - high
+     - The plan quotes the Liberty: a 0.4 ns minimum pulse width on A_CLK and no minimum period at any corner, so sign-off's minimum-period check has nothing to judge; A_DOUT changes only on a read in the kit's model. The proof takes A_DOUT as free and relies on no access at the edge between. The missing cycle time stays an open item of the kit
+     - Plan, section Read and write sequences; sign-off timing of the derivative
+   * - R9-3
+     - The outcome of a core reset during the write sequence was stated as old or new words per channel, which ignores the one- or two-edge lag of the synchronous reset copy and a reset in the block end's own cycle
+     - high
+     - Write data, write block and sequence registers take the synchronous copy, so the remaining words go to the right block or not at all. The interface states block k's words as not defined after a core reset from its block end's cycle to its last word, and every other block's as kept
+     - doc/interface.rst; RTL rtl/tsc_stats_1k.v; make prove-stat-read with both resets from one raw reset
+   * - R9-4
+     - The plan did not say which clock and reset drive the registers in the fan-in of the memory pins, and scan entry changes A_MEN between edges
+     - medium
+     - The plan lists them: all clk_core registers with the synchronous core reset or none, the bridge's core-side request registers among them, and notes that the grant needs the bridge's request to fall with that reset. Scan entry is as in release 1.6: the word on the pins when scan_mode rises is not defined, and both resets follow
+     - Plan, section RTL; make prove-stat-read (its reset and request model); doc/interface.rst
+   * - R9-5
+     - The proof was not in CI and the new meetings have no directed test
+     - medium
+     - make prove-stat-read and make check-bad-stat-read run in CI and in make signoff. The locked bench runs unchanged; its meet run reads one word across its write. No new bench case was written, since the bench is the locked release-1.5 bench; this stays an open item
+     - CI step stat-read-proof; make signoff
+   * - R9-6
+     - The write-pin setup omitted the memory's own setup and took 700 um from the bridge; the read hold ignored the read gate's delay
+     - low
+     - Corrected to about +4.0 ns with 0.48 ns of setup and the bridge within about 500 um in the middle position; the read gate's 0.6 ns is added to the hold margin
+     - Sign-off timing of the derivative, path class statistics read
+   * - R9-7
+     - The datapath band of 264.58 um cannot hold release 1.6's 412,099 um2 of datapath cells at the 0.62 cap, and the outline cannot grow under the 2.36 mm2 goal at 65%
+     - medium
+     - The plan gives the densities measured on stat1k-4's placement (57% to 62% in every part) and the cut counts there, and keeps the outline
+     - scripts/cut_demand.py on stat1k-4 (runs/stat1k.rst)
+   * - R9-8
+     - The memory grid's Metal5 straps were said to cross the memory's height, which contradicts the 20% of Metal5 they were said to take
+     - low
+     - Corrected: 37 horizontal Metal5 straps, each 784 um long, leave 80% of Metal5 over the memory
+     - Plan, section Power grid
+   * - R9-9
+     - Slips: three fewer memory clock pins, not four; write pin counts; the memory's power not derived; the spare grid's columns and a point on the spine; the gap above u_stat not in the bands table
+     - low
+     - Corrected: 77 write pins against 300, about 0.25 mW of memory write power against 0.15 mW, 11 columns and at least two datapath rows (39 groups), the 3.74 um gap in the table. Grid points lie in the bands, never on the spine
+     - Plan; floorplan check on the final layout

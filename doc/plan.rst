@@ -1833,3 +1833,532 @@ run on its final layout as on release 1.4's. make compact also writes the
 derivative's hand-off views (GDS, LEF, Liberty at three corners, SPEF,
 netlist, func and shift SDC) into build/compact/views, and CI runs its flow
 through scan stitching with the floorplan check and the early sign-off.
+
+Statistics memory derivative
+----------------------------
+
+The chip carries four blocks, and every memory instance brings its own BIST
+collar, test time and halo. Release 1.7 is the compact derivative (release
+1.6) with the four 256 x 64 statistics banks replaced by one
+RM_IHPSG13_1P_1024x64_c2_bm_bist (784.48 x 336.46 um). The coefficient banks
+and the snapshot buffers stay. Five macros take 614,338 um2 where eight took
+723,114 um2. The derivative's limits are its own
+(signoff/delaware_tsc_stat1k.limits.toml): release 1.6's clocks,
+uncertainties, port budgets, 600 MS/s and 60.0 mW, and a die of at most
+2,360,000 um2. It is built by make GRADE=stat1k (make stat1k) in build/stat1k
+with the compact derivative's clock and closure settings and its own outline
+(FLOW_OUTLINE=stat1k), and signed off by signoff/delaware_tsc_stat1k.toml.
+Its runs are recorded in runs/stat1k.rst.
+
+RTL
+~~~
+
+Only the statistics unit changes. Its derivative, rtl/tsc_stats_1k.v,
+defines module tsc_stats with the ports of rtl/tsc_stats.v, and
+design_stat1k.json names it in place of rtl/tsc_stats.v, with the memory's
+wrapper rtl/tsc_sram_1024x64.v. No file that releases 1.1 to 1.6 read
+changes in the RTL, so their netlists cannot move. The flow files that all
+products share (constraints/func.sdc, flow/, tools/) gain lines that act on
+the stat1k outline or the 1024 x 64 memory alone, and releases 1.2, 1.4 and
+1.6 are rebuilt to their hashes by make signoff to show it. tb/ is the locked
+bench of release 1.5 and runs unchanged on the derivative.
+
+The words, the block count, STATUS and the AXI request handshake are those of
+release 1.6. What changes:
+
+- One memory, word address {channel, block}: bits 9:8 the channel, bits 7:0
+  the block number mod 256, as the window's address.
+- One write data register of four words (256 bits, loaded at the block end as
+  before), a write block register of 8 bits in place of the 32 address bits,
+  and a write sequence of three registers.
+- One read register of 64 bits behind one clock gate, in place of four.
+- The memory's enable, read enable and address come from the grant
+  combinationally. Every register in the fan-in of a memory pin is a
+  clk_core register that takes the core reset synchronously or not at all:
+  the bridge's core-side request registers (mreq_valid, mreq_write,
+  mreq_sel, mreq_addr), the grant's busy and wait registers, the write
+  sequence, the write block and write data registers, and the two read
+  sequence registers, which have no reset. So a memory pin changes only at
+  a clock edge, as section Resets of the interface requires, also while the
+  asynchronous core reset is asserted. The answer registers keep their
+  asynchronous reset. Note that the grant also needs the bridge's request to
+  fall with the same synchronous reset: a request held through a core reset
+  would otherwise be granted in every cycle of it, with reads back to back.
+
+Read and write sequences
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The datasheet of the 1024 x 64 memory (Timing Characteristics) gives a
+clock-to-output of 7.35 ns at the slow corner, 4.38 ns typical and 2.70 ns
+fast, and states no cycle time. Its Liberty gives A_CLK a minimum pulse
+width of 0.4 ns and no minimum period, so an access at every edge is within
+its views, and the kit's model changes A_DOUT only on a read. At 6.666 ns a
+read therefore takes two cycles. Edges are counted from the grant's cycle,
+which ends at edge 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle (ends at edge)
+     - Release 1.6
+     - Release 1.7
+   * - 0 (1): grant
+     - bank enable registered
+     - memory takes the read at edge 1
+   * - 1 (2)
+     - bank takes the read
+     - memory idle, no access at edge 2
+   * - 2 (3)
+     - read register loads
+     - read register loads
+   * - 3
+     - answer to the bridge
+     - answer to the bridge
+
+The read register loads exactly at the second edge after the read and holds
+otherwise, and the memory takes nothing at the edge between, so the data it
+loads left the memory two periods earlier and was not disturbed. The answer
+comes in the same cycle as in release 1.6, so every AXI answer at an idle
+port keeps its cycle.
+
+At a block end the four words load into the write data register at edge 1
+and are written one a cycle, channel 0 first, at edges 2 to 5. A word waits
+one cycle when the memory took a read at the edge before (a read granted in
+the block end's own cycle), so the sequence ends at edge 6 at the latest. A
+read is not granted while words remain, so it never meets the sequence on
+the memory. A word can wait only behind a read granted in the block end's
+cycle, and the port then has that read outstanding, so no second read can
+arrive before the sequence ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read request reaches the statistics unit
+     - Release 1.6
+     - Release 1.7
+   * - Before the block end's cycle
+     - Old word
+     - Old word
+   * - In the block end's cycle
+     - Waits one cycle, new word
+     - Granted at once, old word
+   * - In the four cycles after it (five if a word waited)
+     - Granted at once, new word
+     - Waits until the fourth word is written, new word
+   * - Longest wait
+     - 1 clk_core cycle
+     - 4 clk_core cycles
+
+The block end's own cycle gives the old word because the grant may not depend
+on blk_write, the estimator's register with an asynchronous reset. BLOCKS
+counts at edge 1 as before and reaches clk_cfg through its synchronizer
+later, and every window read passes the bridge after that, so a read that
+software issues after it sees BLOCKS = k + 1 always returns block k's new
+words. A core reset stops the sequence at the first edge at which its
+synchronous copy is low, one or two edges after rst_core_n falls. The
+channels written before that hold the new words and the others the old
+ones; a core reset asserted in the block end's own cycle can also stop the
+words from loading, or load sums that the reset has partly cleared. So
+block k's four words are not defined after a core reset asserted between
+its block end's cycle and the end of its sequence, and every other block's
+words keep their values. BLOCKS and STATUS read as after any core reset. A
+cfg reset does not touch the sequence. Scan entry disables the memory
+(scan_mode), so words not yet written are not written; the word on the
+memory pins when scan_mode rises is not defined either, as in release 1.6,
+and both resets are required after scan as before.
+
+The multicycle exception
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+constraints/func.sdc gives the path from the memory's clock pin to the read
+register two cycles for setup and keeps hold at the read's own edge
+(set_multicycle_path 2 -setup, 1 -hold, from u_stats.u_stat.u_macro/A_CLK to
+u_stats.read_data), and nothing else. The lines act only where that memory
+exists. make prove-stat-read proves by k-induction on the statistics unit,
+for every input sequence with core resets in functional mode, that the
+memory takes no access in the cycle after a read and that the read register
+loads exactly in the second cycle after a read and at no other time. The
+proof drives both core resets from one raw reset through the top's own
+synchronizers and the bridge's request register with the synchronous
+reset, leaves every other input and the memory's read data free in every
+step, and closes at three cycles (16 are run, so that the base case
+reaches answers and block-end writes). make check-bad-stat-read shows it
+failing on the unit with the read register loading one cycle early, and on
+the unit with a block-end word allowed in the cycle after a read. Both run
+in CI.
+
+Read and write budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The read path has two periods less the setup uncertainty, 13.112 ns, from
+the memory's clock pin. Its clock-to-output carries the late derate of 5%.
+Hold is judged at the launch edge, where the next access can change the
+output, against the fast corner's clock-to-output with the early derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock-to-output, derated
+     - Register setup and wire
+     - Setup slack (estimate)
+     - Hold slack at the launch edge (estimate)
+   * - Slow
+     - 7.35 x 1.05 = 7.72 ns
+     - 0.35 + 0.2 ns
+     - 13.112 - 8.27 = +4.8 ns
+     - 
+   * - Typical
+     - 4.38 x 1.05 = 4.60 ns
+     - 0.25 + 0.15 ns
+     - +8.1 ns
+     - 
+   * - Fast
+     - 2.70 x 0.95 = 2.57 ns (early)
+     - 
+     - 
+     - 2.57 - 0.05 uncertainty - 0.1 hold = +2.4 ns
+
+The read register's clock passes its read gate, which adds about 0.6 ns at
+slow (0.58 ns on release 1.6's snapshot read), so hold at fast gains about
+0.3 ns over the table, and setup loses less than that to the memory's
+later clock. The write pins (enable, read and write enables, address, data)
+are a one-cycle path. Enable and address now come from the bridge's request
+registers through the grant and an address multiplexer: about 0.4 ns
+clock-to-output, three levels of logic and the wire from the bridge, which
+the floorplan puts within about 500 um of the memory's control pins,
+1.0 to 1.5 ns in all, against 6.666 - 0.22 ns of uncertainty and 0.48 ns
+of the memory's worst address and enable setup at slow, so about +4.0 ns. Write data come from the write data register
+through a four-way multiplexer, as short. Hold at the write pins is set by
+the clock pin's latency against the register's; the compact ECO's hold
+uncertainty of 0.12 ns at the memory clock pins stays, so every write pin is
+repaired to +0.12 ns on routed parasitics. Aim: +0.1 ns or more at fast on
+sign-off, as in release 1.6 (+0.141 ns).
+
+Release 1.6's worst memory read, +0.460 ns at slow on sign-off of the
+release build (u_snapshot.u_snap_cor.u_macro/A_DOUT[31] to
+u_snapshot.corrected_q[31]), is set by the 256 x 64 memory itself: its clock
+pin on the clk_core tree at 1.798 ns, 5.495 ns clock-to-output (5.22 ns
+derated, into a 24.6 fF net), two rebuffers of 0.18 ns, against the read
+register's clock behind the snapshot's read gate at 8.382 ns, less 0.22 ns
+of uncertainty and 0.315 ns of scan flop setup. The read gate delays the
+capture clock by about 0.58 ns, which the path needs. The snapshot buffers
+keep their corners, orientation and read gates on the new outline, so the
+floorplan does not move this path; only the clock tree's leaves can, by tens
+of picoseconds.
+
+Outline
+~~~~~~~
+
+The floorplan stage of the derivative's first synthesis (run stat1k-1)
+counts 817,104 um2 of cells after scan, 7,370 um2 under release 1.4's
+824,474 um2: three read registers, 24 address bits and their multiplexer go,
+and a write data multiplexer and the write sequence come. With 614,338 um2
+of macros that is 1,431,442 um2. The margins stay those of release 1.6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+   * - Core area for 65%
+     - 1,431,442 / 0.65 = 2,202,218 um2
+   * - Die height from (2H - 33.6) (H - 37.8) = 2,202,218
+     - 1,076.7 um
+   * - 285 rows (1,077.30 um), 4,489 sites wide (2,154.72 um)
+     - core 2,204,904 um2, 64.92%: under 65%
+   * - 284 rows (1,073.52 um), 4,473 sites wide (2,147.04 um, aspect 2.00000)
+     - die 2,304,890 um2, core 2,113.44 x 1,035.72 um = 2,188,932 um2, 65.39%
+   * - Release 1.6 for comparison
+     - die 2,486,762 um2 (2,230.08 x 1,115.10 um), 65.40%
+
+We take 284 rows and 4,473 sites: 65.39% and 55,110 um2 under the 2.36 mm2
+goal. The outline saves 181,872 um2 (7.3%) against release 1.6.
+
+Floorplan
+~~~~~~~~~
+
+The memory goes where its data flow and the other four macros leave room.
+The estimator, which writes it, sits at the east end of the datapath band
+and the spine in release 1.6; the bridge, which reads it, sits in the
+control region under the north pins. The 336 um tall memory cannot stand in
+the spine, which would then cut the core in two for 455 um. It stands on
+the north edge with its pins facing south (R0), over the spine, and the
+coefficient banks stay side by side in the spine facing south over the
+datapath band, centred, with the snapshot buffers in the south corners. The
+north pins take a stretch of the north edge beside the memory.
+
+Two positions on the north edge were laid out (runs stat1k-1 to stat1k-5,
+runs/stat1k.rst):
+
+- North-east corner, over the east coefficient bank. The north-west corner
+  becomes control region up to the core's top edge, with the bridge, the
+  AXI logic and the registers at the north pins. The east spine end then
+  opens only into the channel under the memory, so every net from the east
+  end of the datapath band to the control region, the estimator's write
+  data and the snapshot's corrected read data to the bridge among them,
+  runs west through that channel.
+- Middle of the north edge, the north pins west of it. Both spine ends open
+  into a north corner region of 664 um by 474 um: the estimator and the
+  write data register rise from the datapath band's east end into the
+  north-east one, and the bridge and the AXI logic take the north-west one
+  at the pins. The channel under the memory carries only what joins the two
+  corner regions and the memory's own pins.
+
+We take the middle position (run stat1k-4): the same split of bands left
+108 gcell edges over the global router's adjusted capacity against 799 in
+the north-east corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (south to north)
+     - Release 1.6 (um)
+     - Release 1.7 (um)
+   * - u_snap_raw, u_snap_cor
+     - 118.78
+     - 118.78
+   * - Halo
+     - 20.00
+     - 20.00
+   * - Datapath band
+     - 322.44
+     - 264.58
+   * - Halo, spine, halo
+     - 282.36 (two rows of memories)
+     - 158.78 (coefficient banks alone)
+   * - Control band (release 1.6), control channel under u_stat (release 1.7)
+     - 192.76
+     - 113.38
+   * - Halo, north row
+     - 138.78
+     - 356.46 (u_stat, x = 661.12 to 1,485.60 um with its halo)
+   * - Above the north row
+     - 2.18
+     - 3.74
+   * - Core
+     - 1,077.30
+     - 1,035.72
+
+Beside the memory's halo the corner regions run from the spine's halo to
+the core's top edge, 473.58 um with the datapath band of 264.58 um. Under
+the memory the datapath band and the control channel share 377.96 um.
+
+Track demand
+~~~~~~~~~~~~
+
+scripts/cut_demand.py counts the nets across cut lines of a placement, as
+for release 1.6. On the first placement (run stat1k-1: memory in the
+north-east corner, datapath band 302.38 um, channel under the memory
+75.58 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Nets (worst)
+     - Tracks (Metal3 + Metal5 after adjustment)
+     - Share
+   * - Datapath band, vertical cuts x = 300 to 1,900 um
+     - 555 (x = 700 um)
+     - 302.38 um: 719 a layer, 359 + 611 = 970
+     - 57%
+   * - Control region west of u_stat, x = 300 to 1,300 um
+     - 570 (x = 500 um)
+     - 435.78 um: 1,037 a layer, 518 + 881 = 1,399
+     - 41%
+   * - Control channel under u_stat, x = 1,400 to 2,000 um
+     - 258 (x = 1,700 um)
+     - 75.58 um: 180 a layer, 90 + 153 = 243
+     - 106%
+   * - Spine ends, horizontal cut y = 540 um (vertical demand)
+     - 267 west, 272 east
+     - 249.76 um: 520 a layer on Metal2 and Metal4, 182 + 442 = 624
+     - 43% and 44%
+
+The channel was the bottleneck, and its global route overflowed by 3,205
+tracks, mostly on Metal3 at the channel's east end, where it meets the east
+spine end, and in the die margin beside the memory, which the router took
+to go round it. The memory blocks Metal1 to Metal4, and over it the memory
+grid's horizontal Metal5 straps (1.8 um at 9 um) leave 80% of Metal5. Ten
+rows moved from the datapath band to the channel (stat1k-2) took the
+overflow to 799 tracks, and ten more (stat1k-3) to 310, with the datapath
+band then at 226.78 um. The position in the middle of the north edge with
+the split of stat1k-2 (stat1k-4) left 121 tracks on 108 gcell edges, none
+of them short of physical tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - u_stat
+     - Datapath band / channel (um)
+     - Global route overflow after repair (tracks)
+     - Tightest spot
+     - Setup at slow on global routes
+   * - stat1k-1
+     - north-east
+     - 302.38 / 75.58
+     - 3,205 (39 edges short of physical tracks)
+     - 130%, die margin east of u_stat
+     - -0.001 ns
+   * - stat1k-2
+     - north-east
+     - 264.58 / 113.38
+     - 799
+     - 104%, over the north-east corner of u_coef_b
+     - -0.351 ns
+   * - stat1k-3
+     - north-east
+     - 226.78 / 151.18
+     - 310
+     - 101%, west spine end
+     - +0.254 ns
+   * - stat1k-4
+     - middle
+     - 264.58 / 113.38
+     - 121
+     - 104%, west spine end
+     - +0.202 ns
+   * - stat1k-5
+     - middle, spine 60 um east
+     - 264.58 / 113.38
+     - 308
+     - 105%, west spine end
+     - +0.153 ns
+
+On stat1k-4's placement the worst cuts are 725 nets in the datapath band
+(x = 1,300 um, 850 tracks, 85%), 333 in the channel (x = 700 um, 364
+tracks, 91%, with Metal5 over the memory not counted), 571 and 479 in the
+north-west and north-east regions (473.58 um, 1,521 tracks, 38% and 31%),
+and 318 and 123 nets across the west and east spine ends (51% and 20%).
+The west spine end carries the most nets between the bands, as in release
+1.6, and the remaining overflow lies there. Widening it by moving the spine
+60 um east (stat1k-5) drew more cells into it and raised the overflow, so
+the spine stays centred.
+
+Release 1.6 began detailed routing with 82 gcell edges over the adjusted
+capacity. That capacity is the physical track count less the router's
+reductions (Metal2 65%, Metal3 50%, Metal4 and Metal5 15%), which keep room
+for pin access and vias in dense rows; an edge over it with physical tracks
+left is not a short. The derivative starts detailed routing from stat1k-4's
+global route, in which every edge over the adjusted capacity keeps free
+physical tracks (runs/stat1k.rst lists them), and detailed routing must end
+with no violation.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The global placement density stays 0.62, and the write-back region under
+the coefficient banks is kept. The datapath band of 264.58 um holds
+559,174 um2 of rows clear of the halos, where release 1.6's band held
+412,099 um2 of cells, so about a sixth of those cells move into the spine
+ends and the corner regions. On stat1k-4's placement every part came out
+between 57% and 62%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Rows clear of macros and halos (um2)
+     - Cells (um2)
+     - Density
+   * - Datapath band with the write-back region
+     - 559,174
+     - 320,316
+     - 57.3%
+   * - West and east spine ends
+     - 39,657 and 39,631
+     - 22,970 and 23,836
+     - 57.9% and 60.1%
+   * - North-west and north-east regions
+     - 305,213 each
+     - 186,776 and 187,475
+     - 61.2% and 61.4%
+   * - Channel under u_stat
+     - 93,480
+     - 56,065
+     - 60.0%
+
+Pins
+~~~~
+
+The pins keep release 1.1's edges, layers, sizes and order, mapped as in
+release 1.6: side pins onto the datapath band between its halos, south pins
+between the snapshot buffers, and north pins onto a stretch of 627.20 um
+(release 1.6's north gap) that ends at the west edge of u_stat, x = 53.92
+to 681.12 um. make release-1.7-pins writes the result to
+eco/release-1.7.pins, and make checks holds the final layout to it.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps release 1.6's straps: 2.2 um on TopMetal1 and TopMetal2 at
+75.6 um, Metal1 rails, and horizontal Metal5 straps of 1.8 um at 9 um over
+every memory, joined to the memories' Metal4 supply pins and to TopMetal1. The
+1,035.72 um core takes 27 TopMetal2 straps, 13 on one net and 14 on the
+other, each 2,113.44 um long. At 60 mW, 50 mA at 1.2 V, spread evenly and
+fed at both strap ends only, the worst net's 13 straps carry 3.85 mA each
+over 0.0145 ohm/sq x 2,113.44 / 2.2 = 13.9 ohm, which drops I R / 8 =
+6.7 mV at the middle, with about 0.4 mV in the vias and lower straps, so
+7.1 mV or 0.59% under the block's own 1.5%. The tall memory is fed by 37
+of its own Metal5 straps, each 784 um long across it and joined to the
+vertical TopMetal1 straps above. At the workload's rate of one block end in
+about 1,200 cycles it takes about 0.5 million words a second in writes, and
+its datasheet's 118.1 uW/MHz typical gives about 0.25 mW, against about
+0.15 mW for four 256 x 64 banks written once each (72.56 uW/MHz); its
+typical leakage is 0.79 uW. Sign-off's power run gives the figure with the
+memory's own Liberty. Sign-off feeds
+every TopMetal2 pin shape along its length, which gave 2.31 mV on release
+1.6; with 7% less core and about the same current, we expect about 2.4 mV.
+
+Clock trees
+~~~~~~~~~~~
+
+The compact derivative's clock flow stays: sg13g2_buf_4 as cluster driver,
+the cfg delay in front of the cfg mux, the scan branches matched at the
+bridge's registers, and the ECO's 0.12 ns hold uncertainty at the memory
+clock pins. One statistics clock pin replaces four and one read gate four,
+so the tree has three fewer memory clock pins and three fewer gated
+groups.
+
+- clk_core: insertion about release 1.6's 2.048 ns, skew under 0.35 ns.
+  The memory's clock pin lies in the middle of its south edge (x about
+  1,067 um, y 714 um), near the read register and the bridge.
+- clk_scan: 2.5 ns or less at slow on the routed layout (release 1.6:
+  2.411 ns).
+- Memory write pins: +0.1 ns or more of hold at fast (release 1.6:
+  +0.141 ns, at the cost of 455 hold-fix cells over release 1.4, which the
+  0.12 ns uncertainty brings). One statistics memory has 77 write pins
+  (data, address and the three enables) where four banks had 300, so fewer
+  pins take that repair.
+- Clock power: about release 1.6's 10.97 mW less three memory clock pins
+  and three read gates; about 10.8 mW.
+
+Spares
+~~~~~~
+
+Spares keep their 190 um grid, 11 columns on this core (2,113.44 / 190),
+and two rows over the 473.58 um above the spine. The datapath band of
+264.58 um would take one row by the same rule; it holds most of the cells,
+so it takes at least two, as every other outline's datapath band has. A
+grid point that falls on u_stat or its halo moves down to the middle of the
+channel under it, and points that land on one spot are taken once: 39
+groups and 507 cells, 5,732 um2 (28 groups and 0.46% with one datapath
+row, under the 0.5% floor). The share stays near release 1.6's 0.57% of the
+standard-cell area.
+
+Checks
+~~~~~~
+
+scripts/check_floorplan.tcl holds the derivative to its outline (die at
+most 2,360,000 um2, utilization from 65% up to 72%), the keep-outs, pin
+edges, stretches and order, the five macros' corners and orientations,
+chains and layers. The crossing allowance, the clock checks, the hold-fix
+share, the pin table and the scan shift run on its final layout, and make
+stat1k writes its hand-off views into build/stat1k/views. CI runs the
+derivative's lock, design, bench, coverage and mutants, the statistics read
+proof with its bad inputs, and its flow through scan stitching with the
+floorplan check and the early sign-off. Early sign-off reads the
+constraints on the stitched layout, where a constraint that matches
+nothing would show.
