@@ -7,7 +7,10 @@ TOOL_VERSIONS := $(shell $(SYNTHESIS) --version | head -n 1; $(LAYOUT) -version;
 # KIT FILES
 export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-MACRO_MASTERS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+# The statistics-memory derivative adds the 1024 x 64 memory; the other
+# grades read the two memories they use, as they always have.
+MACRO_MASTERS := $(if $(filter stat1k,$(GRADE)),RM_IHPSG13_1P_1024x64_c2_bm_bist) \
+    RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 STDCELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MACRO_LIBS_SLOW := $(foreach master,$(MACRO_MASTERS),$(MACRO_VIEWS)/$(master)_slow_1p08V_125C.lib)
 

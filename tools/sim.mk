@@ -15,7 +15,7 @@ KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SIM_MODELS := $(KIT_CELLS)/sg13g2_udp.v $(KIT_CELLS)/sg13g2_stdcell.v \
     $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-    $(KIT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist.v
+    $(foreach master,$(MACRO_MASTERS),$(KIT_SRAM)/$(master).v)
 
 # $(call simulate_files,RUN,FILES,LOG): one testbench run in four states
 simulate_files = $(SIMULATOR) sim -D FUNCTIONAL $(SIM_MODELS) $(2) --top $(SIM_TOP) --seed $(SIM_SEED) \
