@@ -70,6 +70,18 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 # of their delay tables, instead.
 set_max_capacitance 0.064 [get_pins */A_DOUT[*]]
 
+# STATISTICS MEMORY READ
+# The statistics-memory derivative's 1024 x 64 memory gives its read data
+# 7.35 ns after the clock at slow, more than a period. Its read register loads
+# only at the second edge after the read, and the memory takes no access at
+# the edge between, so the path has two cycles for setup. Hold stays at the
+# read's own edge, where the next access can come. The other grades have no
+# such memory, and the lines do nothing there.
+set stat_clock_pin [get_pins -quiet {u_stats.u_stat.u_macro/A_CLK}]
+set stat_read_registers [get_cells -quiet {u_stats.read_data*}]
+if {[llength $stat_clock_pin] && [llength $stat_read_registers]} { set_multicycle_path 2 -setup -from $stat_clock_pin -to $stat_read_registers }
+if {[llength $stat_clock_pin] && [llength $stat_read_registers]} { set_multicycle_path 1 -hold -from $stat_clock_pin -to $stat_read_registers }
+
 # RESETS
 # Both resets are asserted asynchronously and released through the block's own
 # synchronizers. The bound keeps assertion within one clk_core period of every

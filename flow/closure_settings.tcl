@@ -39,7 +39,7 @@ set hold_margin 0.1
 set hold_buffer_prefix hold_fix_
 set eco_hold_margin 0.05
 # Release 1.4 kept +0.056 ns at the memory write pins at fast. The compact
-# outline's ECO gives the memory clock pins this hold uncertainty in place
+# outlines' ECO gives the memory clock pins this hold uncertainty in place
 # of the specification's 0.05 ns, so that their write pins are repaired to
 # 0.12 ns on routed parasitics.
 set memory_hold_uncertainty 0.12

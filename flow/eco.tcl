@@ -12,7 +12,7 @@ file mkdir $report_dir $scratch_dir
 # pass with the shift constraints repairs port hold against clk_scan.
 set stage $::env(STAGE)
 read_routed_parasitics $scratch_dir/$stage
-if {$flow_outline eq "compact"} {
+if {$compact_flow} {
     set memory_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
     set_clock_uncertainty -hold $memory_hold_uncertainty $memory_clock_pins
 }

@@ -49,24 +49,33 @@ if {$flow_grade == 150 && $flow_outline eq "release-1.1"} {
         lassign $pin layer x y width height
         place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
     }
-} elseif {$flow_outline eq "compact"} {
-    # COMPACT OUTLINE
+} elseif {$compact_flow} {
+    # COMPACT OUTLINES
     # Each edge keeps release 1.1's pins in their order. A pin's position
     # along its edge is mapped linearly from release 1.1's stretch of that
     # edge onto the same stretch of this floorplan: side pins over the
-    # datapath band between its halos, north pins between u_stat2 and
-    # u_stat3, south pins between the snapshot buffers. Each centre is then
-    # put on a routing track, at least release_pin_pitch tracks after the pin
-    # before it; a pin pushed past the stretch's end pushes its neighbours
-    # back.
+    # datapath band between its halos, north pins between the north corner
+    # memories (u_stat2 and u_stat3, or on the stat1k outline the
+    # coefficient banks), south pins between the snapshot buffers. Each
+    # centre is then put on a routing track, at least release_pin_pitch
+    # tracks after the pin before it; a pin pushed past the stretch's end
+    # pushes its neighbours back.
     set die [$block getDieArea]
     set die_urx [ord::dbu_to_microns [$die xMax]]
     set die_ury [ord::dbu_to_microns [$die yMax]]
     set band_low [expr {[macro_edge [dict get $macros u_snap_raw] yMax] + $macro_halo}]
-    set band_high [expr {[macro_edge [dict get $macros u_coef_a] yMin] - $macro_halo}]
+    set spine_role [expr {$flow_outline eq "stat1k" ? "u_stat" : "u_coef_a"}]
+    set band_high [expr {[macro_edge [dict get $macros $spine_role] yMin] - $macro_halo}]
+    if {$flow_outline eq "stat1k"} {
+        set north_low [macro_edge [dict get $macros u_coef_a] xMax]
+        set north_high [macro_edge [dict get $macros u_coef_b] xMin]
+    } else {
+        set north_low [macro_edge [dict get $macros u_stat2] xMax]
+        set north_high [macro_edge [dict get $macros u_stat3] xMin]
+    }
     set new_stretches [dict create \
         west [list $band_low $band_high] east [list $band_low $band_high] \
-        north [list [macro_edge [dict get $macros u_stat2] xMax] [macro_edge [dict get $macros u_stat3] xMin]] \
+        north [list $north_low $north_high] \
         south [list [macro_edge [dict get $macros u_snap_raw] xMax] [macro_edge [dict get $macros u_snap_cor] xMin]]]
     set placed 0
     dict for {edge names} $edge_ports {

@@ -9,20 +9,26 @@ if {$flow_grade ni {133 150}} {
 # OUTLINE
 # release-1.1 is the outline of releases 1.1 to 1.4. compact is the outline of
 # the compact derivative of the 150 MHz grade, which builds with the grade's
-# settings elsewhere.
+# settings elsewhere. stat1k is the outline of the statistics-memory
+# derivative, the compact derivative with one 1024 x 64 statistics memory,
+# which builds with the compact derivative's clock and closure settings.
 set flow_outline $::env(FLOW_OUTLINE)
-if {$flow_outline ni {release-1.1 compact}} {
-    error "FLOW_OUTLINE is $flow_outline, not release-1.1 or compact"
+if {$flow_outline ni {release-1.1 compact stat1k}} {
+    error "FLOW_OUTLINE is $flow_outline, not release-1.1, compact or stat1k"
 }
-if {$flow_outline eq "compact" && $flow_grade != 150} {
-    error "the compact outline is laid out at the 150 MHz grade only"
+if {$flow_outline ne "release-1.1" && $flow_grade != 150} {
+    error "the $flow_outline outline is laid out at the 150 MHz grade only"
 }
+set compact_flow [expr {$flow_outline in {compact stat1k}}]
 
 # PLATFORM
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set stdcell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+if {$flow_outline eq "stat1k"} {
+    set macro_masters [linsert $macro_masters 0 RM_IHPSG13_1P_1024x64_c2_bm_bist]
+}
 # The memories' Liberty states the A_DOUT load limit as 6.4e-14 in a library
 # counted in pF, so repairs would buffer every read bit. The flow reads copies
 # in the build folder with the limit at 0.064 pF, the end of the delay tables.
@@ -49,12 +55,18 @@ if {$flow_outline eq "release-1.1"} {
     set target_utilization 0.53
     set die_height 1239.84
     set die_width [expr {$die_aspect * $die_height}]
-} else {
+} elseif {$flow_outline eq "compact"} {
     # 295 rows and 4,646 sites, which give the grade's cells after scan and
     # the macros 65.4% of the core on a die under 2.51 mm2
     set target_utilization 0.65
     set die_height 1115.10
     set die_width 2230.08
+} else {
+    # 284 rows and 4,473 sites, which give the derivative's cells after scan
+    # and its five macros 65% or more of the core on a die under 2.36 mm2
+    set target_utilization 0.65
+    set die_height 1073.52
+    set die_width 2147.04
 }
 # Margins are whole numbers of site widths and track pitches in x and of rows
 # in y, so that rows and tracks start in step at the core corner.
@@ -68,6 +80,10 @@ set macro_spacing 4.8
 # band is taller and its datapath band lower. The compact outline's control
 # band is five rows taller again, for the statistics nets that cross it.
 set control_band [expr {$flow_outline eq "compact" ? 193.9 : [dict get {133 135.0 150 175.0} $flow_grade]}]
+# The stat1k outline sets its datapath band, between the halos of the
+# snapshot buffers and of the statistics memory, and gives the rest of the
+# height under the coefficient banks to the control band.
+set stat1k_datapath_band 188.0
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 set signal_layers Metal2-Metal5

@@ -25,16 +25,21 @@ set halo [ord::microns_to_dbu $macro_halo]
 
 # BANDS FROM THE MACRO ROWS
 # The north row touches the core's top edge and the south row its bottom
-# edge; the other macros form the spine between the two bands.
+# edge; the other macros form the spine between the two bands. On the stat1k
+# outline the spine is the statistics memory alone, and the control band
+# reaches down beside it to the datapath band.
 set north_bottom [$core yMax]
 set south_top [$core yMin]
 set spine_bottom [$core yMax]
 set spine_top [$core yMin]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set north_edges {}
+set keep_outs {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
+    lappend keep_outs [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     if {[$box yMax] > [$core yMax] - $row_height} {
         set north_bottom [expr {min($north_bottom, [$box yMin])}]
         lappend north_edges [$box xMin] [$box xMax]
@@ -50,9 +55,23 @@ if {$spine_top <= $spine_bottom || [llength $north_edges] != 4} {
 }
 set north_edges [lsort -integer $north_edges]
 set north_gap [lrange $north_edges 1 2]
+set control_bottom [expr {$flow_outline eq "stat1k" ? $spine_bottom - $halo : $spine_top + $halo}]
 set bands [list \
     datapath [list [expr {$south_top + $halo}] [expr {$spine_bottom - $halo}]] \
-    control  [list [expr {$spine_top + $halo}] [expr {$north_bottom - $halo}]]]
+    control  [list $control_bottom [expr {$north_bottom - $halo}]]]
+
+# A grid point inside a macro or its halo takes no group; only the stat1k
+# outline's control band reaches over a macro.
+proc clear_of_macros {x y} {
+    global keep_outs
+    foreach box $keep_outs {
+        lassign $box llx lly urx ury
+        if {$llx <= $x && $x < $urx && $lly <= $y && $y < $ury} {
+            return ""
+        }
+    }
+    return $y
+}
 
 # CLOCK ROOTS
 # Spare flops hang on the net behind each clock mux, where the tree starts.
@@ -91,13 +110,22 @@ set core_width [expr {[$core xMax] - [$core xMin]}]
 set columns [expr {max(1, round([ord::dbu_to_microns $core_width] / $spare_pitch))}]
 set spare_gate_cells {}
 set spare_flops {}
+# The datapath band holds most of the cells, so it takes at least two rows
+# of groups, as every outline's datapath band but stat1k's would anyway.
 foreach {band range} $bands {
     lassign $range band_low band_high
     set band_rows [expr {max(1, round([ord::dbu_to_microns [expr {$band_high - $band_low}]] / $spare_pitch))}]
+    if {$band eq "datapath"} {
+        set band_rows [expr {max(2, $band_rows)}]
+    }
     for {set row_index 0} {$row_index < $band_rows} {incr row_index} {
-        set y [expr {$band_low + ($row_index + 0.5) * ($band_high - $band_low) / $band_rows}]
+        set band_y [expr {$band_low + ($row_index + 0.5) * ($band_high - $band_low) / $band_rows}]
         for {set column 0} {$column < $columns} {incr column} {
             set x [expr {[$core xMin] + ($column + 0.5) * $core_width / $columns}]
+            set y [clear_of_macros $x $band_y]
+            if {$y eq ""} {
+                continue
+            }
             set row ""
             foreach candidate [$block getRows] {
                 set box [$candidate getBBox]
