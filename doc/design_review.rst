@@ -510,13 +510,13 @@ worked cycle by cycle and um by um.
    * - R9-6
      - The write-pin setup omitted the memory's own setup and took 700 um from the bridge; the read hold ignored the read gate's delay
      - low
-     - Corrected to about +4.0 ns with 0.48 ns of setup and the bridge within about 500 um in the middle position; the read gate's 0.6 ns is added to the hold margin
+     - Corrected to about +4.0 ns with 0.48 ns of setup and the bridge within about 500 um of the memory's control pins; the read gate's 0.6 ns is added to the hold margin
      - Sign-off timing of the derivative, path class statistics read
    * - R9-7
      - The datapath band of 264.58 um cannot hold release 1.6's 412,099 um2 of datapath cells at the 0.62 cap, and the outline cannot grow under the 2.36 mm2 goal at 65%
      - medium
-     - The plan gives the densities measured on stat1k-4's placement (57% to 62% in every part) and the cut counts there, and keeps the outline
-     - scripts/cut_demand.py on stat1k-4 (runs/stat1k.rst)
+     - The plan gives the densities measured on stat1k-13's placement (56% to 62% in every part), with part of the datapath beside the memory, and the cut counts there, and keeps the outline
+     - scripts/cut_demand.py on stat1k-13 (runs/stat1k.rst)
    * - R9-8
      - The memory grid's Metal5 straps were said to cross the memory's height, which contradicts the 20% of Metal5 they were said to take
      - low

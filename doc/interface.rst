@@ -452,7 +452,8 @@ the datapath or the estimator; it waits.
    * - LMS write-back read-modify-write
      - Its read and write are back to back on the macro with nothing between them; only tau and sigma change
    * - Statistics write and AXI read of the same word
-     - The write goes first; the read returns the new word
+     - The write goes first; the read returns the new word. Release 1.7
+       differs; see Statistics memory of release 1.7
    * - Capture write and AXI read of a snapshot word
      - The write goes first; a read during a capture waits up to 256 cycles and returns what is stored at its turn
    * - AXI write and AXI read presented in the same clk_cfg cycle
@@ -469,6 +470,57 @@ the datapath or the estimator; it waits.
      - Cancelled in the core, nothing written; a response that arrives is discarded
    * - AXI access in the first cycle after rst_cfg_n rises
      - Held (awready, wready and arready low) until the reset synchronizer releases and the bridge is empty, then served normally
+
+Statistics memory of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 keeps the statistics windows, their addresses and their words,
+but holds all four channels in one memory, so the four words of a block end
+are written one a clk_core cycle, channel 0 first. A read of a statistics
+window that meets no block end is answered in the same cycle as in every
+other release. Count the block end's cycle as cycle 0: the cycle in which
+the estimator presents block k's sums and BLOCKS starts to count it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - The read reaches the statistics memory in
+     - Word returned
+     - Answer
+   * - Cycle 0 or before
+     - The word as stored before block k's words; for block k's own address, the old word
+     - At the usual cycle
+   * - Cycles 1 to 4 (cycles 1 to 5 when a read was taken in cycle 0)
+     - The word after block k's four words; for block k's own address, the new word
+     - Delayed until the cycle after the last word is written, by at most 4 clk_core cycles
+   * - Later
+     - The stored word
+     - At the usual cycle
+
+The window's read passes the bridge after software has seen BLOCKS, so a
+read issued after BLOCKS reads k + 1 always returns block k's new words.
+Release 1.6 and earlier delay a read that arrives in cycle 0 by one cycle
+and return the new word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event between cycle 0 and the last word of block k
+     - Statistics memory
+     - BLOCKS and STATUS
+   * - rst_core_n falls
+     - Block k's four words are not defined (each is the old word, the new
+       word, or, when the reset falls in cycle 0, a word with partly cleared
+       sums). Every other block's words keep their values
+     - As after any core reset: BLOCKS reads 0 once core_reset is set
+   * - rst_cfg_n falls
+     - Written as usual
+     - BLOCKS counts the block; stat_sat is not set by it (section Memory
+       windows)
+   * - Scan entry (scan_mode rises)
+     - The words not yet written are not written, and the word on the
+       memory's pins when scan_mode rises is not defined
+     - As after scan: both resets are required
 
 Resets
 ------
