@@ -26,8 +26,8 @@ stage = "layout"
 reason = "scan flops and the eight chains are added after synthesis; the RTL carries the scan ports with scan_out tied low"
 
 [[timing.macro_pin]]
-name = ["u_coef.u_coef_a.u_macro/A_DOUT*", "u_coef.u_coef_b.u_macro/A_DOUT*", "u_stats.u_stat0.u_macro/A_DOUT*", "u_stats.u_stat1.u_macro/A_DOUT*", "u_stats.u_stat2.u_macro/A_DOUT*", "u_stats.u_stat3.u_macro/A_DOUT*", "u_snapshot.u_snap_raw.u_macro/A_DOUT*", "u_snapshot.u_snap_cor.u_macro/A_DOUT*"]
-reason = "the macro Liberty gives A_DOUT a maximum capacitance of 6.4e-14 in a library whose unit is 1 pF, which no wire meets; the delay tables reach 0.064 pF, and the constraints hold these pins to that value"
+name = ["u_coef.u_coef_a.u_macro/A_DOUT*", "u_coef.u_coef_b.u_macro/A_DOUT*", "u_stats.u_stat*.u_macro/A_DOUT*", "u_snapshot.u_snap_raw.u_macro/A_DOUT*", "u_snapshot.u_snap_cor.u_macro/A_DOUT*"]
+reason = "the macro Liberty gives A_DOUT a maximum capacitance of 6.4e-14 in a library whose unit is 1 pF, which no wire meets; the delay tables reach 0.064 pF, and the constraints hold these pins to that value; u_stats.u_stat* names the four statistics banks, or the one statistics memory of the statistics-memory derivative"
 
 # Mutants of the release-1.2 change, planted in rtl/; the bench must catch each.
 # Release 1.2's RTL, which the 133.3 MHz configuration names, is recovered

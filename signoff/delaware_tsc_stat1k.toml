@@ -17,10 +17,6 @@ gds = "$build/final/delaware_tsc.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
-[[timing.macro_pin]]
-name = ["u_stats.u_stat.u_macro/A_DOUT*"]
-reason = "the 1024 x 64 memory's Liberty gives A_DOUT the same 6.4e-14 maximum capacitance in a library whose unit is 1 pF; the constraints hold these pins to 0.064 pF, the end of its delay tables"
-
 [[goal]]
 figure = "period_ns"
 max = 6.666
