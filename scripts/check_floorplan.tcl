@@ -25,9 +25,9 @@ proc microns {value} {
 }
 
 # FLOW SETTINGS
-# Each outline's starting utilization and, for the compact outline, its die
+# Each outline's starting utilization and, for the compact outlines, its die
 # area limit, from the specification
-set outline_limits {release-1.1 {0.53 {}} compact {0.65 2510000}}
+set outline_limits {release-1.1 {0.53 {}} compact {0.65 2510000} stat1k {0.65 2360000}}
 lassign [dict get $outline_limits $flow_outline] planned_utilization die_area_limit
 if {$target_utilization != $planned_utilization} {
     fail "target utilization is $target_utilization, not $planned_utilization"
@@ -69,8 +69,8 @@ set utilization [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "Die %.2f x %.2f um, core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
     [microns [$die dx]] [microns [$die dy]] [microns [$core dx]] [microns [$core dy]] $cell_area $macro_area [expr {100 * $utilization}]]
 # Repair and port buffers add a few points to the starting figure. The
-# compact outline's figure is a floor: its layouts never start below it.
-set utilization_floor [expr {$flow_outline eq "compact" ? $target_utilization : $target_utilization - 0.02}]
+# compact outlines' figure is a floor: their layouts never start below it.
+set utilization_floor [expr {$compact_flow ? $target_utilization : $target_utilization - 0.02}]
 if {$utilization < $utilization_floor || $utilization > $target_utilization + 0.07} {
     fail [format "utilization %.1f%% is not near %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 }
@@ -95,17 +95,32 @@ foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 
 # MACROS
+# The stat1k outline has one statistics memory in place of four banks.
+if {$flow_outline eq "stat1k"} {
+    set macro_roles {u_stat u_coef_a u_coef_b u_snap_raw u_snap_cor}
+} else {
+    set macro_roles {u_stat0 u_stat1 u_stat2 u_stat3 u_coef_a u_coef_b u_snap_raw u_snap_cor}
+}
 set macros [dict create]
+set other_macros {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    foreach role {u_stat0 u_stat1 u_stat2 u_stat3 u_coef_a u_coef_b u_snap_raw u_snap_cor} {
+    set matched 0
+    foreach role $macro_roles {
         if {[regexp "(^|\[./\])${role}(\[./\]|\$)" [$inst getName]]} {
             dict set macros $role $inst
+            set matched 1
         }
     }
+    if {!$matched} {
+        lappend other_macros [$inst getName]
+    }
 }
-if {[dict size $macros] != 8} {
-    fail "found macros [dict keys $macros], not all eight"
+if {[dict size $macros] != [llength $macro_roles]} {
+    fail "found macros [dict keys $macros], not all of [join $macro_roles {, }]"
+}
+if {[llength $other_macros]} {
+    fail "macros [join $other_macros {, }] have no role on the $flow_outline outline"
 }
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
@@ -114,16 +129,30 @@ proc near {a b tolerance} {
     expr {abs([microns $a] - [microns $b]) <= $tolerance}
 }
 
-# Role, orientation, and the corner or neighbour it must touch.
-set arrangement {
-    u_stat2    R0 {xMin core xMin  yMax core yMax}
-    u_stat3    R0 {xMax core xMax  yMax core yMax}
-    u_stat0    MX {}
-    u_stat1    MX {xMin u_stat0 xMax  yMin u_stat0 yMin}
-    u_coef_a   R0 {xMin u_stat0 xMin  yMax u_stat0 yMin}
-    u_coef_b   R0 {xMin u_stat1 xMin  yMax u_stat1 yMin}
-    u_snap_raw MX {xMin core xMin  yMin core yMin}
-    u_snap_cor MX {xMax core xMax  yMin core yMin}
+# Role, orientation, and the corner or neighbour it must touch. On the
+# stat1k outline the coefficient banks take the north corners and the
+# statistics memory alone forms the spine, facing north.
+if {$flow_outline eq "stat1k"} {
+    set arrangement {
+        u_coef_a   R0 {xMin core xMin  yMax core yMax}
+        u_coef_b   R0 {xMax core xMax  yMax core yMax}
+        u_stat     MX {}
+        u_snap_raw MX {xMin core xMin  yMin core yMin}
+        u_snap_cor MX {xMax core xMax  yMin core yMin}
+    }
+    set spine_ends {u_stat u_stat}
+} else {
+    set arrangement {
+        u_stat2    R0 {xMin core xMin  yMax core yMax}
+        u_stat3    R0 {xMax core xMax  yMax core yMax}
+        u_stat0    MX {}
+        u_stat1    MX {xMin u_stat0 xMax  yMin u_stat0 yMin}
+        u_coef_a   R0 {xMin u_stat0 xMin  yMax u_stat0 yMin}
+        u_coef_b   R0 {xMin u_stat1 xMin  yMax u_stat1 yMin}
+        u_snap_raw MX {xMin core xMin  yMin core yMin}
+        u_snap_cor MX {xMax core xMax  yMin core yMin}
+    }
+    set spine_ends {u_stat0 u_stat1}
 }
 foreach {role orientation touches} $arrangement {
     if {![dict exists $macros $role]} continue
@@ -147,11 +176,21 @@ foreach {role orientation touches} $arrangement {
         }
     }
 }
-if {[dict exists $macros u_stat0] && [dict exists $macros u_stat1]} {
-    set spine_west [expr {[microns [[[dict get $macros u_stat0] getBBox] xMin]] - [microns [$core xMin]]}]
-    set spine_east [expr {[microns [$core xMax]] - [microns [[[dict get $macros u_stat1] getBBox] xMax]]}]
+lassign $spine_ends spine_west_role spine_east_role
+if {[dict exists $macros $spine_west_role] && [dict exists $macros $spine_east_role]} {
+    set spine_west [expr {[microns [[[dict get $macros $spine_west_role] getBBox] xMin]] - [microns [$core xMin]]}]
+    set spine_east [expr {[microns [$core xMax]] - [microns [[[dict get $macros $spine_east_role] getBBox] xMax]]}]
     if {abs($spine_west - $spine_east) > 2 * $site_width} {
         fail [format "spine is off centre: %.2f um west, %.2f um east" $spine_west $spine_east]
+    }
+}
+
+# The stat1k outline sets its datapath band, which the row grid rounds up.
+if {$flow_outline eq "stat1k" && [dict exists $macros u_stat] && [dict exists $macros u_snap_raw]} {
+    set datapath_band [expr {[microns [[[dict get $macros u_stat] getBBox] yMin]]
+        - [microns [[[dict get $macros u_snap_raw] getBBox] yMax]] - 2 * $macro_halo}]
+    if {$datapath_band < $stat1k_datapath_band - 0.001 || $datapath_band > $stat1k_datapath_band + $row_height} {
+        fail [format "datapath band is %.2f um, not %.2f um rounded up to a row" $datapath_band $stat1k_datapath_band]
     }
 }
 
@@ -181,14 +220,20 @@ set edge_patterns {
 }
 # Side pins lie level with the datapath band or the spine ends. The 150 MHz
 # grade keeps release 1.1's pins on a lower spine, so its topmost side pins
-# stand level with the spine ends' rows.
+# stand level with the spine ends' rows. North pins lie between the north
+# corner memories.
+if {$flow_outline eq "stat1k"} {
+    lassign {u_stat u_stat u_coef_a u_coef_b} spine_low_role spine_high_role north_west_role north_east_role
+} else {
+    lassign {u_coef_a u_stat0 u_stat2 u_stat3} spine_low_role spine_high_role north_west_role north_east_role
+}
 set band_low [expr {[[[dict get $macros u_snap_raw] getBBox] yMax] + $halo}]
-set band_high [expr {[[[dict get $macros u_coef_a] getBBox] yMin] - $halo}]
-set spine_top [[[dict get $macros u_stat0] getBBox] yMax]
+set band_high [expr {[[[dict get $macros $spine_low_role] getBBox] yMin] - $halo}]
+set spine_top [[[dict get $macros $spine_high_role] getBBox] yMax]
 set stretch [dict create \
     west  [list y $band_low $spine_top] \
     east  [list y $band_low $spine_top] \
-    north [list x [[[dict get $macros u_stat2] getBBox] xMax] [[[dict get $macros u_stat3] getBBox] xMin]] \
+    north [list x [[[dict get $macros $north_west_role] getBBox] xMax] [[[dict get $macros $north_east_role] getBBox] xMin]] \
     south [list x [[[dict get $macros u_snap_raw] getBBox] xMax] [[[dict get $macros u_snap_cor] getBBox] xMin]]]
 set edge_positions [dict create]
 foreach bterm [$block getBTerms] {
@@ -445,9 +490,12 @@ if {$::env(SPARES) eq "none"} {
         fail "[llength $spares] spares are placed before detailed placement"
     }
 } else {
+    # The stat1k outline's control band reaches down beside the one spine
+    # memory to the datapath band.
+    set control_low [expr {$flow_outline eq "stat1k" ? $band_high : $spine_top + $halo}]
     set bands [list \
         datapath [list $band_low $band_high] \
-        control [list [expr {[[[dict get $macros u_stat0] getBBox] yMax] + $halo}] [expr {[[[dict get $macros u_stat2] getBBox] yMin] - $halo}]]]
+        control [list $control_low [expr {[[[dict get $macros $north_west_role] getBBox] yMin] - $halo}]]]
     set groups [dict create]
     set kind_count [dict create]
     set band_kinds [dict create datapath {} control {}]

@@ -45,6 +45,12 @@ ifeq ($(GRADE),133)
 check-bad-inputs: $(CHECKS)/bad/floorplan_undeclared.pass
 endif
 
+# The statistics memory off the middle of the spine is a bad input of the
+# statistics-memory derivative alone.
+ifeq ($(GRADE),stat1k)
+check-bad-inputs: $(CHECKS)/bad/floorplan_macro.pass
+endif
+
 # SCAN SHIFT
 # Each chain is flushed with zeros, then carries its own pattern, which must
 # leave scan_out after exactly the number of flops in the chain record.
@@ -162,9 +168,16 @@ $(CHECKS)/floorplan_final.pass: $(FINAL_DEF) $(ECO_SPARES_USED) $(FLOORPLAN_CHEC
 
 # PIN POSITIONS
 # Every signal pin of the final layout must lie where its release's table
-# has it: release 1.1's in either grade, and the compact floorplan's own,
-# eco/release-1.6.pins, in the compact derivative.
-PIN_TABLE := $(if $(filter compact,$(GRADE)),eco/release-1.6.pins,eco/release-1.1.pins)
+# has it: release 1.1's in either grade, and the floorplan's own table in
+# each derivative, eco/release-1.6.pins in the compact one and
+# eco/release-1.7.pins in the statistics-memory one.
+ifeq ($(GRADE),compact)
+PIN_TABLE := eco/release-1.6.pins
+else ifeq ($(GRADE),stat1k)
+PIN_TABLE := eco/release-1.7.pins
+else
+PIN_TABLE := eco/release-1.1.pins
+endif
 PIN_CHECK_INPUTS := scripts/pin_table.py $(PIN_TABLE)
 
 $(CHECKS)/pins.pass: $(FINAL_DEF) $(PIN_CHECK_INPUTS)
@@ -193,7 +206,7 @@ $(CHECKS)/bad/four_state.pass: $(GRADE_RTL_FILES) tests/cases/four_state_no_bval
 	mkdir -p $(@D)/four_state_rtl/rtl
 	cp $(GRADE_RTL_FILES) $(@D)/four_state_rtl/rtl/
 	patch -s -d $(@D)/four_state_rtl -p1 < tests/cases/four_state_no_bvalid_reset.patch
-	if $(call simulate_rtl,$(addprefix $(@D)/four_state_rtl/,$(RTL_FILES)),scripts/four_state_tb.sv,four_state_tb,$(CHECK_LOGS)/bad_four_state.log); then \
+	if $(call simulate_rtl,$(addprefix $(@D)/four_state_rtl/rtl/,$(notdir $(GRADE_RTL_FILES))),scripts/four_state_tb.sv,four_state_tb,$(CHECK_LOGS)/bad_four_state.log); then \
 	    echo "four-state run passed without the bvalid reset"; exit 1; \
 	fi
 	grep -q 'FOUR STATE FAIL' $(CHECK_LOGS)/bad_four_state.log
@@ -268,6 +281,17 @@ $(CHECKS)/bad/floorplan_undeclared.pass: $(FINAL_DEF) $(FLOORPLAN_CHECK_INPUTS)
 	    echo "floorplan check passed connected spares that were not declared"; exit 1; \
 	fi
 	grep -q 'FAIL spare output spare_.* drives ' $(CHECK_LOGS)/bad_floorplan_undeclared.log
+	touch $@
+
+# The statistics memory, the whole spine, 60 um east of the middle
+$(CHECKS)/bad/floorplan_macro.pass: $(FINAL_DEF) $(ECO_SPARES_USED) tests/cases/def_move_macro.awk $(FLOORPLAN_CHECK_INPUTS)
+	@mkdir -p $(@D) $(CHECK_LOGS)
+	rm -f $@
+	awk -v instance=u_stats.u_stat.u_macro -v east_um=60 -f tests/cases/def_move_macro.awk $< > $(@D)/macro_moved.def
+	if SPARES_USED="$$(cat $(ECO_SPARES_USED))" $(call check_floorplan,$(@D)/macro_moved.def,$(CHECK_LOGS)/bad_floorplan_macro.log); then \
+	    echo "floorplan check passed a spine 60 um off the middle"; exit 1; \
+	fi
+	grep -q '^FAIL spine is off centre' $(CHECK_LOGS)/bad_floorplan_macro.log
 	touch $@
 
 # The final layout cut off halfway

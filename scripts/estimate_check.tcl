@@ -47,30 +47,50 @@ source flow/closure_procs.tcl
 # SINKS
 # Registers near the root and at the far east edge on plain branches, the
 # latest plain register, registers behind clock gates, and memory clock pins.
-set sinks {
-    {u_trim.s1_data[28]$_DFF_P_/CLK}                    "west, next to the root buffer"
-    {u_corrector.cor_data[53]$_DFF_PN0_/CLK}            "east edge"
-    {u_bridge.mreq_wdata[59]$_DFFE_PP_/CLK}             "control band, latest plain branch"
-    {u_coef.set_sigma[0]$_DFFE_PN0P_/CLK}               "commit gate"
-    {u_coef.coef_a_din[0]$_SDFFE_PP0P_/CLK}             "coefficient write gate"
-    {u_coef.coef_b_q[44]$_DFF_P_/CLK}                   "coefficient read gate"
-    {u_stats.read_gates[2].read_data[0]$_DFF_P_/CLK}    "statistics read gate, west"
-    {u_stats.read_gates[3].read_data[63]$_DFF_P_/CLK}   "statistics read gate, east edge"
-    {u_estimator.lms_step[0]$_DFFE_PN0P_/CLK}           "LMS step gate"
-    {u_fir.taps[27]$_DFF_P_/CLK}                        "tap gate"
-    {u_stats.u_stat2.u_macro/A_CLK}                     "memory, north-west"
-    {u_coef.u_coef_b.u_macro/A_CLK}                     "memory, centre"
-    {u_snapshot.u_snap_raw.u_macro/A_CLK}               "memory, south-west"
+# The stat1k outline has one statistics read gate and one statistics memory,
+# which forms the spine, with the coefficient banks in the north corners.
+if {$flow_outline eq "stat1k"} {
+    set stat_sinks {
+        {u_stats.read_data[0]$_DFF_P_/CLK}                  "statistics read gate, bit 0"
+        {u_stats.read_data[63]$_DFF_P_/CLK}                 "statistics read gate, bit 63"
+    }
+    set memory_sinks {
+        {u_stats.u_stat.u_macro/A_CLK}                      "memory, centre"
+        {u_coef.u_coef_b.u_macro/A_CLK}                     "memory, north-east"
+        {u_snapshot.u_snap_raw.u_macro/A_CLK}               "memory, south-west"
+    }
+    set stat_write_pin {u_stats.u_stat.u_macro/A_DIN[0]}
+} else {
+    set stat_sinks {
+        {u_stats.read_gates[2].read_data[0]$_DFF_P_/CLK}    "statistics read gate, west"
+        {u_stats.read_gates[3].read_data[63]$_DFF_P_/CLK}   "statistics read gate, east edge"
+    }
+    set memory_sinks {
+        {u_stats.u_stat2.u_macro/A_CLK}                     "memory, north-west"
+        {u_coef.u_coef_b.u_macro/A_CLK}                     "memory, centre"
+        {u_snapshot.u_snap_raw.u_macro/A_CLK}               "memory, south-west"
+    }
+    set stat_write_pin {u_stats.u_stat2.u_macro/A_DIN[0]}
 }
+set sinks [list \
+    {u_trim.s1_data[28]$_DFF_P_/CLK}                    "west, next to the root buffer" \
+    {u_corrector.cor_data[53]$_DFF_PN0_/CLK}            "east edge" \
+    {u_bridge.mreq_wdata[59]$_DFFE_PP_/CLK}             "control band, latest plain branch" \
+    {u_coef.set_sigma[0]$_DFFE_PN0P_/CLK}               "commit gate" \
+    {u_coef.coef_a_din[0]$_SDFFE_PP0P_/CLK}             "coefficient write gate" \
+    {u_coef.coef_b_q[44]$_DFF_P_/CLK}                   "coefficient read gate" \
+    {*}$stat_sinks \
+    {u_estimator.lms_step[0]$_DFFE_PN0P_/CLK}           "LMS step gate" \
+    {u_fir.taps[27]$_DFF_P_/CLK}                        "tap gate" \
+    {*}$memory_sinks]
 
 # NAMED PATHS
 # Setup at slow, hold at fast
-set paths {
-    {u_coef.coef_b_q[44]$_DFF_P_/D}     max slow
-    {u_coef.set_sigma[0]$_DFFE_PN0P_/D} max slow
-    {u_stats.u_stat2.u_macro/A_DIN[0]}  min fast
-    {u_fir.taps[27]$_DFF_P_/D}          min fast
-}
+set paths [list \
+    {u_coef.coef_b_q[44]$_DFF_P_/D}     max slow \
+    {u_coef.set_sigma[0]$_DFFE_PN0P_/D} max slow \
+    $stat_write_pin                     min fast \
+    {u_fir.taps[27]$_DFF_P_/D}          min fast]
 
 foreach {name kind} $sinks {
     if {![llength [get_pins -quiet $name]]} {

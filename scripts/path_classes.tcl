@@ -189,8 +189,14 @@ set macro_names [dict create]
 foreach macro $macros {
     dict set macro_names [get_full_name $macro] 1
 }
-if {[llength $macros] != 8} {
-    fail "[llength $macros] instances of RM_IHPSG13_* where the block has eight memories"
+# The stat1k outline has one statistics memory in place of four banks.
+set memory_count [dict get {release-1.1 8 compact 8 stat1k 5} $flow_outline]
+if {[llength $macros] != $memory_count} {
+    fail "[llength $macros] instances of RM_IHPSG13_* where the block has $memory_count memories"
+}
+set stat_memory [get_cells -quiet u_stats.u_stat.u_macro]
+if {$flow_outline eq "stat1k" && ![llength $stat_memory]} {
+    fail "no statistics memory u_stats.u_stat.u_macro on the stat1k outline"
 }
 set write_pin_pattern {^(A_DIN|A_ADDR)\[[0-9]+\]$|^(A_WEN|A_MEN|A_REN)$}
 set write_pin_count 0
@@ -259,6 +265,12 @@ set classes {
 }
 set optional_classes {other}
 
+# The 1024 x 64 statistics memory's reads into u_stats.read_data have two
+# cycles for setup, so they are kept apart from the one-cycle macro reads.
+if {[llength $stat_memory]} {
+    set classes [linsert $classes 0 stat_read "statistics read"]
+}
+
 proc clock_name {clock} {
     expr {$clock eq "" ? "" : [get_name $clock]}
 }
@@ -271,10 +283,13 @@ proc split_pin {name} {
 }
 
 proc path_class {start_kind start_clock endpoint end_clock} {
-    if {$start_kind eq "macro"} {
+    lassign [split_pin $endpoint] instance pin
+    if {$start_kind eq "statistics" && [regexp {^u_stats\.read_data\[} $instance]} {
+        return stat_read
+    }
+    if {$start_kind in {macro statistics}} {
         return macro_read
     }
-    lassign [split_pin $endpoint] instance pin
     if {$instance eq ""} {
         return [expr {$start_kind eq "register" ? "output" : "other"}]
     }
@@ -312,7 +327,15 @@ proc path_class {start_kind start_clock endpoint end_clock} {
 # Worst paths are taken per endpoint and group of startpoints. A group has one
 # start kind and clock, so that no path can hide behind a worse one of
 # another class at the same endpoint.
-set start_groups [list macro "" $macros port "" [all_inputs]]
+set read_memories $macros
+if {[llength $stat_memory]} {
+    set stat_name [get_full_name $stat_memory]
+    set read_memories [lmap macro $macros {expr {[get_full_name $macro] eq $stat_name ? [continue] : $macro}}]
+}
+set start_groups [list macro "" $read_memories port "" [all_inputs]]
+if {[llength $stat_memory]} {
+    lappend start_groups statistics "" $stat_memory
+}
 foreach clock [all_clocks] {
     set registers {}
     foreach register [all_registers -clock $clock] {
@@ -615,6 +638,9 @@ puts $report "layout $::env(DEF)"
 puts $report "parasitics $::env(SPEF)"
 puts $report "constraints $sdc_path"
 puts $report "write-back registers: u_coef.wb_* and u_coef.coef_\[ab\]_* ([dict get $unit_registers write_back] of them)"
+if {[llength $stat_memory]} {
+    puts $report "statistics read: u_stats.u_stat.u_macro/A_CLK to u_stats.read_data\[*\], two cycles for setup"
+}
 puts $report [format "endpoints counted under %+.3f ns" $threshold]
 
 foreach delay $delays {

@@ -43,7 +43,8 @@ $(CHECKS)/bad/paths_parasitics.pass: $(FINAL_NETLIST) $(FINAL_DEF) $(FAST_SIGNOF
 	grep -q '^FAIL 1 loaded drivers without parasitics' $(CHECK_LOGS)/bad_paths_parasitics.log
 	touch $@
 
-# Constraints that take every path out of the memories
+# Constraints that take every path out of the memories, which in the
+# statistics-memory derivative also empties the statistics read class
 $(CHECKS)/bad/paths_macro_reads.pass: $(FINAL_NETLIST) $(FINAL_DEF) $(FAST_SIGNOFF_SPEF) tests/cases/false_path_macro_reads.sdc $(PATH_CLASS_INPUTS)
 	@mkdir -p $(@D) $(CHECK_LOGS)
 	rm -f $@
@@ -51,4 +52,7 @@ $(CHECKS)/bad/paths_macro_reads.pass: $(FINAL_NETLIST) $(FINAL_DEF) $(FAST_SIGNO
 	    echo "path classes passed without a macro read path"; exit 1; \
 	fi
 	grep -q '^FAIL no min path in class macro read' $(CHECK_LOGS)/bad_paths_macro_reads.log
+ifeq ($(GRADE),stat1k)
+	grep -q '^FAIL no min path in class statistics read' $(CHECK_LOGS)/bad_paths_macro_reads.log
+endif
 	touch $@
