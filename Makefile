@@ -648,6 +648,31 @@ $(BUILD)/picture/congestion.png: $(PNR)/9_route.def $(PNR)/8_repair.def scripts/
 	python3 scripts/congestion_map.py --def $(PNR)/8_repair.def --congestion $(REPORTS)/route_congestion.rpt --image $@ \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
 
+# EDGES OVER THE ADJUSTED CAPACITY
+# The gcells of that global route over the router's adjusted capacity, each
+# with the physical tracks left on it; a gcell short of physical tracks
+# fails. The bad input raises one gcell's usage past its tracks.
+MEMORY_LEFS := $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+.PHONY: over-capacity check-bad-over-capacity
+over-capacity: $(BUILD)/picture/over_capacity.txt
+check-bad-over-capacity: $(BUILD)/picture/bad/over_capacity.pass
+$(BUILD)/picture/over_capacity.txt: $(PNR)/9_route.def $(PNR)/8_repair.def scripts/over_capacity.py
+	@mkdir -p $(@D)
+	python3 scripts/over_capacity.py --congestion $(REPORTS)/route_congestion.rpt --def $(PNR)/8_repair.def \
+	    --lef $(MEMORY_LEFS) --list $@.new
+	mv $@.new $@
+
+$(BUILD)/picture/bad/over_capacity.pass: $(PNR)/9_route.def $(PNR)/8_repair.def scripts/over_capacity.py tests/cases/congestion_overfill.awk
+	@mkdir -p $(@D)
+	rm -f $@
+	awk -f tests/cases/congestion_overfill.awk $(REPORTS)/route_congestion.rpt > $(@D)/route_congestion.rpt
+	if python3 scripts/over_capacity.py --congestion $(@D)/route_congestion.rpt --def $(PNR)/8_repair.def \
+	    --lef $(MEMORY_LEFS) > $(@D)/over_capacity.log; then \
+	    echo "a gcell used past its physical tracks passed"; exit 1; \
+	fi
+	grep -q '; 1 short of physical tracks' $(@D)/over_capacity.log
+	touch $@
+
 doc/layout.png: $(STAMPS)/picture
 	@mkdir -p $(LOGS)
 	DEF=$(FINAL)/$(DESIGN_TOP).def IMAGE=$@ IMAGE_WIDTH=720 SHOW_ROUTING=0 QT_QPA_PLATFORM=offscreen \
@@ -710,4 +735,7 @@ signoff-grade: final views picture congestion-map
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks path-classes check-bad-inputs check-bad-paths \
 	    power-breakdown check-bad-power estimate-check check-bad-estimate
+ifeq ($(GRADE),stat1k)
+	$(MAKE) --no-print-directory over-capacity check-bad-over-capacity
+endif
 endif
