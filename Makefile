@@ -380,7 +380,9 @@ check-release-1.3: release-1.3-layout
 # RELEASE 1.4 PATCH
 # eco/release-1.4.patch is written from git and committed. It must be written
 # again whenever a file under REL13_PATHS changes, and a file that is new
-# must be added to git first. The check writes it again from the checkout,
+# must be added to git first. eco/release-1.4-rtl.patch covers the files of
+# design_150.json alone, since release 1.2's RTL is recovered from a copy of
+# those; the derivative's own RTL files are not in it. The check writes it again from the checkout,
 # then takes it out of a copy and compares that with the files of the commit.
 .PHONY: release-1.4-patch check-release-1.4-patch
 REL13_PATCH_CHECK := $(REL13)/patch-check
@@ -388,7 +390,7 @@ REL13_PATCH_CHECK := $(REL13)/patch-check
 release-1.4-patch:
 	bash scripts/release_patch.sh $(REL13_COMMIT) $(REL13_PATHS) > $(REL13_PATCH).new
 	mv $(REL13_PATCH).new $(REL13_PATCH)
-	bash scripts/release_patch.sh $(REL13_COMMIT) rtl > $(REL12_PATCH).new
+	bash scripts/release_patch.sh $(REL13_COMMIT) $(RTL_FILES) > $(REL12_PATCH).new
 	mv $(REL12_PATCH).new $(REL12_PATCH)
 
 check-release-1.4-patch:
@@ -402,7 +404,7 @@ check-release-1.4-patch:
 	bash scripts/recover_release.sh $(REL13_PATCH) $(REL13_PATCH_CHECK)/src
 	git archive $(REL13_COMMIT) -- $(REL13_PATHS) | tar -x -C $(REL13_PATCH_CHECK)/commit
 	diff -r $(REL13_PATCH_CHECK)/commit $(REL13_PATCH_CHECK)/src
-	bash scripts/release_patch.sh $(REL13_COMMIT) rtl > $(REL13_PATCH_CHECK)/release-1.4-rtl.patch
+	bash scripts/release_patch.sh $(REL13_COMMIT) $(RTL_FILES) > $(REL13_PATCH_CHECK)/release-1.4-rtl.patch
 	cmp $(REL12_PATCH) $(REL13_PATCH_CHECK)/release-1.4-rtl.patch
 	$(MAKE) --no-print-directory release-1.2-sources
 	diff -r $(REL13_PATCH_CHECK)/commit/rtl $(REL12_SRC)/rtl
