@@ -2033,7 +2033,10 @@ through a four-way multiplexer, as short. Hold at the write pins is set by
 the clock pin's latency against the register's; the compact ECO's hold
 uncertainty of 0.12 ns at the memory clock pins stays, so every write pin is
 repaired to +0.12 ns on routed parasitics. Aim: +0.1 ns or more at fast on
-sign-off, as in release 1.6 (+0.141 ns).
+sign-off, as in release 1.6 (+0.141 ns). On run stat1k-14 the path classes,
+with the sign-off run's parasitics, gave the statistics read +4.958 ns of
+setup at slow and +2.468 ns of hold at fast, and the memory write pins
++0.100 ns of hold at fast (u_coef_b's A_DIN[44]).
 
 Release 1.6's worst memory read, +0.460 ns at slow on sign-off of the
 release build (u_snapshot.u_snap_cor.u_macro/A_DOUT[31] to
@@ -2078,36 +2081,46 @@ goal. The outline saves 181,872 um2 (7.3%) against release 1.6.
 Floorplan
 ~~~~~~~~~
 
-The memory goes where its data flow and the other four macros leave room.
-The estimator, which writes it, sits at the east end of the datapath band
-and the spine in release 1.6; the bridge, which reads it, sits in the
-control region under the north pins. The 336 um tall memory cannot stand in
-the spine, which would then cut the core in two for 455 um. It stands on
-the north edge with its pins facing south (R0), over the spine, and the
-coefficient banks stay side by side in the spine facing south over the
-datapath band, centred, with the snapshot buffers in the south corners. The
-north pins take a stretch of the north edge beside the memory.
+The 336 um tall memory is the new constraint. Release 1.6's spine, two
+rows of banks across 1,574 um of the core's width, leaves the nets between
+the datapath band and the control logic two spine ends of 270 um on this
+narrower core (311 um on release 1.6's), and a memory on top of that spine
+or beside it in a corner narrows what is left. We laid out three
+arrangements, each judged at placement and at the route stage's global
+route after repair (runs stat1k-1 to stat1k-13, runs/stat1k.rst):
 
-Two positions on the north edge were laid out (runs stat1k-1 to stat1k-5,
-runs/stat1k.rst):
+- Memory in the north-east corner over the spine's east end, with release
+  1.6's spine of coefficient banks. The east spine end then opens only into
+  the channel under the memory, so every net from the east of the datapath
+  band to the control logic, the estimator's write data and the corrected
+  snapshot's read data to the bridge among them, runs west through that
+  channel. Its global route overflowed by 3,205 tracks with a 75.58 um
+  channel and still by 310 with 151.18 um.
+- Memory in the middle of the north edge over the spine, both spine ends
+  open into the north corners. 121 tracks over on the best split, but
+  setup on global routes swung from +0.202 to -0.755 ns with the spare
+  grid alone changed, on snapshot read paths that the placer put on both
+  sides of the spine and that the router took round a spine end. A 40 um
+  passage through the spine fixed those paths (+0.251 ns, +0.243 ns routed)
+  but filled to 135% of its adjusted capacity at every width tried.
+- Coefficient banks in the north corners, the memory alone as the spine.
+  This is release 1.6's arrangement with the two north corner banks taken
+  by the coefficient banks and the spine by the one memory: 784 um wide
+  instead of 1,574 um, so each spine end is 664 um. The wire length fell by
+  17% against the first arrangement, setup on global routes came to
+  +0.435 ns, and 51 tracks on 43 gcell edges stayed over the adjusted
+  capacity, at the memory's north-east corner and under u_coef_a's
+  south-east corner, with the tightest spot at 98% of what detailed routing
+  can fill.
 
-- North-east corner, over the east coefficient bank. The north-west corner
-  becomes control region up to the core's top edge, with the bridge, the
-  AXI logic and the registers at the north pins. The east spine end then
-  opens only into the channel under the memory, so every net from the east
-  end of the datapath band to the control region, the estimator's write
-  data and the snapshot's corrected read data to the bridge among them,
-  runs west through that channel.
-- Middle of the north edge, the north pins west of it. Both spine ends open
-  into a north corner region of 664 um by 474 um: the estimator and the
-  write data register rise from the datapath band's east end into the
-  north-east one, and the bridge and the AXI logic take the north-west one
-  at the pins. The channel under the memory carries only what joins the two
-  corner regions and the memory's own pins.
-
-We take the middle position (run stat1k-4): the same split of bands left
-108 gcell edges over the global router's adjusted capacity against 799 in
-the north-east corner.
+We take the third (run stat1k-13). The coefficient banks face south
+(R0) over the control band, with the write-back region under each. The
+memory faces north (MX) into the control band, where the bridge reads it
+and the estimator's write data arrive from the east region; its clock,
+enable and address pins lie in the middle of that edge, under the north
+gap where the bridge and the AXI logic sit at the north pins. The
+datapath band runs under the memory from the west pins to the east pins as
+before, and the snapshot buffers keep the south corners.
 
 .. list-table::
    :header-rows: 1
@@ -2123,138 +2136,85 @@ the north-east corner.
      - 20.00
    * - Datapath band
      - 322.44
-     - 264.58
+     - 188.98
    * - Halo, spine, halo
-     - 282.36 (two rows of memories)
-     - 158.78 (coefficient banks alone)
-   * - Control band (release 1.6), control channel under u_stat (release 1.7)
+     - 282.36 (two rows of banks)
+     - 376.46 (u_stat)
+   * - Control band
      - 192.76
-     - 113.38
+     - 190.54
    * - Halo, north row
-     - 138.78
-     - 356.46 (u_stat, x = 661.12 to 1,485.60 um with its halo)
+     - 138.78 (u_stat2, u_stat3)
+     - 138.78 (u_coef_a, u_coef_b)
    * - Above the north row
      - 2.18
-     - 3.74
+     - 2.18
    * - Core
      - 1,077.30
      - 1,035.72
 
-Beside the memory's halo the corner regions run from the spine's halo to
-the core's top edge, 473.58 um with the datapath band of 264.58 um. Under
-the memory the datapath band and the control channel share 377.96 um.
+Beside the memory the regions run from the datapath band to the control
+band, 644.32 um wide on each side and 566.98 um tall. The north gap between
+the coefficient banks is 544.16 um (release 1.6: 627.20 um), the south gap
+732.48 um.
 
 Track demand
 ~~~~~~~~~~~~
 
 scripts/cut_demand.py counts the nets across cut lines of a placement, as
-for release 1.6. On the first placement (run stat1k-1: memory in the
-north-east corner, datapath band 302.38 um, channel under the memory
-75.58 um):
+for release 1.6. On stat1k-13's placement:
 
 .. list-table::
    :header-rows: 1
 
    * - Cut
      - Nets (worst)
-     - Tracks (Metal3 + Metal5 after adjustment)
+     - Tracks (after the router's adjustment)
      - Share
    * - Datapath band, vertical cuts x = 300 to 1,900 um
-     - 555 (x = 700 um)
-     - 302.38 um: 719 a layer, 359 + 611 = 970
-     - 57%
-   * - Control region west of u_stat, x = 300 to 1,300 um
-     - 570 (x = 500 um)
-     - 435.78 um: 1,037 a layer, 518 + 881 = 1,399
-     - 41%
-   * - Control channel under u_stat, x = 1,400 to 2,000 um
-     - 258 (x = 1,700 um)
-     - 75.58 um: 180 a layer, 90 + 153 = 243
-     - 106%
-   * - Spine ends, horizontal cut y = 540 um (vertical demand)
-     - 267 west, 272 east
-     - 249.76 um: 520 a layer on Metal2 and Metal4, 182 + 442 = 624
-     - 43% and 44%
+     - 397 (x = 1,300 um)
+     - 188.98 um: 449 a layer, Metal3 224 + Metal5 381 = 605
+     - 66%
+   * - Control band, x = 700 to 1,400 um
+     - 548 (x = 800 um)
+     - 190.54 um: 453 a layer, 226 + 385 = 611
+     - 90%
+   * - Regions beside the memory, x = 300, 500, 1,600, 1,800 um
+     - 724 (x = 500 um)
+     - 566.98 um: 1,349 a layer, 674 + 1,146 = 1,820
+     - 40%
+   * - Spine ends, horizontal cut y = 550 um (vertical demand)
+     - 603 west, 557 east
+     - 644.32 um: 1,342 a layer, Metal2 469 + Metal4 1,140 = 1,609
+     - 37% and 35%
 
-The channel was the bottleneck, and its global route overflowed by 3,205
-tracks, mostly on Metal3 at the channel's east end, where it meets the east
-spine end, and in the die margin beside the memory, which the router took
-to go round it. The memory blocks Metal1 to Metal4, and over it the memory
-grid's horizontal Metal5 straps (1.8 um at 9 um) leave 80% of Metal5. Ten
-rows moved from the datapath band to the channel (stat1k-2) took the
-overflow to 799 tracks, and ten more (stat1k-3) to 310, with the datapath
-band then at 226.78 um. The position in the middle of the north edge with
-the split of stat1k-2 (stat1k-4) left 121 tracks on 108 gcell edges, none
-of them short of physical tracks:
+The band heights come from the global routes. With a datapath band of
+264.58 um and a control band of 114.94 um (stat1k-11), the control band's
+worst cut held 535 nets on 368 tracks (145%) and its two ends, between the
+coefficient banks' inner corners and the memory's top corners, overflowed
+by 1,074 tracks. Ten rows more for the control band (stat1k-12) left 128
+tracks, and ten more (stat1k-13) 51, with the datapath band's worst cut at
+66%, as in release 1.6.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - u_stat
-     - Datapath band / channel (um)
-     - Global route overflow after repair (tracks)
-     - Tightest spot
-     - Setup at slow on global routes
-   * - stat1k-1
-     - north-east
-     - 302.38 / 75.58
-     - 3,205 (39 edges short of physical tracks)
-     - 130%, die margin east of u_stat
-     - -0.001 ns
-   * - stat1k-2
-     - north-east
-     - 264.58 / 113.38
-     - 799
-     - 104%, over the north-east corner of u_coef_b
-     - -0.351 ns
-   * - stat1k-3
-     - north-east
-     - 226.78 / 151.18
-     - 310
-     - 101%, west spine end
-     - +0.254 ns
-   * - stat1k-4
-     - middle
-     - 264.58 / 113.38
-     - 121
-     - 104%, west spine end
-     - +0.202 ns
-   * - stat1k-5
-     - middle, spine 60 um east
-     - 264.58 / 113.38
-     - 308
-     - 105%, west spine end
-     - +0.153 ns
-
-On stat1k-4's placement the worst cuts are 725 nets in the datapath band
-(x = 1,300 um, 850 tracks, 85%), 333 in the channel (x = 700 um, 364
-tracks, 91%, with Metal5 over the memory not counted), 571 and 479 in the
-north-west and north-east regions (473.58 um, 1,521 tracks, 38% and 31%),
-and 318 and 123 nets across the west and east spine ends (51% and 20%).
-The west spine end carries the most nets between the bands, as in release
-1.6, and the remaining overflow lies there. Widening it by moving the spine
-60 um east (stat1k-5) drew more cells into it and raised the overflow, so
-the spine stays centred.
-
-Release 1.6 began detailed routing with 82 gcell edges over the adjusted
-capacity. That capacity is the physical track count less the router's
-reductions (Metal2 65%, Metal3 50%, Metal4 and Metal5 15%), which keep room
-for pin access and vias in dense rows; an edge over it with physical tracks
-left is not a short. The derivative starts detailed routing from stat1k-4's
-global route, in which every edge over the adjusted capacity keeps free
-physical tracks (runs/stat1k.rst lists them), and detailed routing must end
-with no violation.
+The 43 edges left over the adjusted capacity are gcells at the memory's
+north-east corner (x 1,454 to 1,469 um, y 698 to 806 um) and under
+u_coef_a's south-east corner (x 778 to 799 um, y 820 to 914 um), each one
+or two tracks over. The adjusted capacity is the physical track count less
+the router's reductions (Metal2 65%, Metal3 50%, Metal4 and Metal5 15%),
+which keep room for the pin access and vias of standard cells; a gcell
+that a memory partly covers keeps only the tracks beside it, and the router
+reports every one of these edges with physical tracks left. We start
+detailed routing from there, and it must end with no violation.
+runs/stat1k.rst gives the edges with the tracks left at each.
 
 Placement density
 ~~~~~~~~~~~~~~~~~
 
-The global placement density stays 0.62, and the write-back region under
-the coefficient banks is kept. The datapath band of 264.58 um holds
-559,174 um2 of rows clear of the halos, where release 1.6's band held
-412,099 um2 of cells, so about a sixth of those cells move into the spine
-ends and the corner regions. On stat1k-4's placement every part came out
-between 57% and 62%:
+The global placement density stays 0.62. The datapath band of 188.98 um
+holds 399,398 um2 of rows clear of the halos, where release 1.6's band held
+412,099 um2 of cells, so part of the datapath moves up beside the memory,
+as the FIR did beside the spine ends in release 1.6. On stat1k-13's
+placement every part came out between 56% and 62%:
 
 .. list-table::
    :header-rows: 1
@@ -2263,54 +2223,61 @@ between 57% and 62%:
      - Rows clear of macros and halos (um2)
      - Cells (um2)
      - Density
-   * - Datapath band with the write-back region
-     - 559,174
-     - 320,316
-     - 57.3%
-   * - West and east spine ends
-     - 39,657 and 39,631
-     - 22,970 and 23,836
-     - 57.9% and 60.1%
-   * - North-west and north-east regions
-     - 305,213 each
-     - 186,776 and 187,475
-     - 61.2% and 61.4%
-   * - Channel under u_stat
-     - 93,480
-     - 56,065
-     - 60.0%
+   * - Datapath band
+     - 399,398
+     - 245,147
+     - 61.4%
+   * - Regions west and east of the memory
+     - 365,329 and 365,511
+     - 208,019 and 206,827
+     - 56.9% and 56.6%
+   * - Control band over the memory
+     - 142,503
+     - 86,120
+     - 60.4%
+   * - North gap
+     - 71,066
+     - 42,248
+     - 59.4%
+   * - South gap
+     - 82,215
+     - 48,004
+     - 58.4%
+
+The write-back region, 60 um under each coefficient bank, is closed to
+every other cell as before.
 
 Pins
 ~~~~
 
 The pins keep release 1.1's edges, layers, sizes and order, mapped as in
-release 1.6: side pins onto the datapath band between its halos, south pins
-between the snapshot buffers, and north pins onto a stretch of 627.20 um
-(release 1.6's north gap) that ends at the west edge of u_stat, x = 53.92
-to 681.12 um. make release-1.7-pins writes the result to
-eco/release-1.7.pins, and make checks holds the final layout to it.
+release 1.6: side pins onto the datapath band between its halos, north pins
+between the north corner memories (now the coefficient banks, x = 801.28
+to 1,345.44 um), and south pins between the snapshot buffers. make
+release-1.7-pins writes the result to eco/release-1.7.pins, and make checks
+holds the final layout to it.
 
 Power grid
 ~~~~~~~~~~
 
 The grid keeps release 1.6's straps: 2.2 um on TopMetal1 and TopMetal2 at
 75.6 um, Metal1 rails, and horizontal Metal5 straps of 1.8 um at 9 um over
-every memory, joined to the memories' Metal4 supply pins and to TopMetal1. The
-1,035.72 um core takes 27 TopMetal2 straps, 13 on one net and 14 on the
+every memory, joined to the memories' Metal4 supply pins and to TopMetal1.
+The 1,035.72 um core takes 27 TopMetal2 straps, 13 on one net and 14 on the
 other, each 2,113.44 um long. At 60 mW, 50 mA at 1.2 V, spread evenly and
 fed at both strap ends only, the worst net's 13 straps carry 3.85 mA each
 over 0.0145 ohm/sq x 2,113.44 / 2.2 = 13.9 ohm, which drops I R / 8 =
 6.7 mV at the middle, with about 0.4 mV in the vias and lower straps, so
-7.1 mV or 0.59% under the block's own 1.5%. The tall memory is fed by 37
-of its own Metal5 straps, each 784 um long across it and joined to the
-vertical TopMetal1 straps above. At the workload's rate of one block end in
-about 1,200 cycles it takes about 0.5 million words a second in writes, and
-its datasheet's 118.1 uW/MHz typical gives about 0.25 mW, against about
-0.15 mW for four 256 x 64 banks written once each (72.56 uW/MHz); its
-typical leakage is 0.79 uW. Sign-off's power run gives the figure with the
-memory's own Liberty. Sign-off feeds
-every TopMetal2 pin shape along its length, which gave 2.31 mV on release
-1.6; with 7% less core and about the same current, we expect about 2.4 mV.
+7.1 mV or 0.59% under the block's own 1.5%. The memory in the middle of the
+core is fed by 37 of its own Metal5 straps, each 784 um long across it and
+joined to the ten vertical TopMetal1 straps above it. At the workload's
+rate of one block end in about 1,200 cycles it takes about 0.5 million
+words a second in writes, and its datasheet's 118.1 uW/MHz typical gives
+about 0.25 mW, against about 0.15 mW for four 256 x 64 banks written once
+each (72.56 uW/MHz); its typical leakage is 0.79 uW. Sign-off's power run
+gives the figure with the memory's own Liberty. Sign-off feeds every
+TopMetal2 pin shape along its length, which gave 2.31 mV on release 1.6;
+with 7% less core and about the same current, we expect about 2.4 mV.
 
 Clock trees
 ~~~~~~~~~~~
@@ -2323,8 +2290,8 @@ so the tree has three fewer memory clock pins and three fewer gated
 groups.
 
 - clk_core: insertion about release 1.6's 2.048 ns, skew under 0.35 ns.
-  The memory's clock pin lies in the middle of its south edge (x about
-  1,067 um, y 714 um), near the read register and the bridge.
+  The memory's clock pin lies in the middle of its north edge (x about
+  1,067 um, y 703 um), near the read register and the bridge.
 - clk_scan: 2.5 ns or less at slow on the routed layout (release 1.6:
   2.411 ns).
 - Memory write pins: +0.1 ns or more of hold at fast (release 1.6:
@@ -2335,18 +2302,20 @@ groups.
 - Clock power: about release 1.6's 10.97 mW less three memory clock pins
   and three read gates; about 10.8 mW.
 
+Run stat1k-14 came to clk_core 1.904 ns (skew 0.339 ns), clk_cfg 1.779 ns,
+clk_scan 2.235 ns at slow (make checks), 10.70 mW in the clock network and
+55.06 mW in all on the workload.
+
 Spares
 ~~~~~~
 
-Spares keep their 190 um grid, 11 columns on this core (2,113.44 / 190),
-and two rows over the 473.58 um above the spine. The datapath band of
-264.58 um would take one row by the same rule; it holds most of the cells,
-so it takes at least two, as every other outline's datapath band has. A
-grid point that falls on u_stat or its halo moves down to the middle of the
-channel under it, and points that land on one spot are taken once: 39
-groups and 507 cells, 5,732 um2 (28 groups and 0.46% with one datapath
-row, under the 0.5% floor). The share stays near release 1.6's 0.57% of the
-standard-cell area.
+Spares keep their 190 um grid: 11 columns on this core (2,113.44 / 190),
+two rows in the datapath band and three over the 566.98 um from the
+datapath band to the north row. The datapath band of 188.98 um would take
+one row by the same rule; it holds most of the cells, so it takes at least
+two, as every other outline's datapath band does. A grid point that falls
+on the memory or its halo takes no group: 45 groups and 585 cells,
+6,613 um2.
 
 Checks
 ~~~~~~
