@@ -12,17 +12,23 @@ The block comes as three products with the same function and ports: the
 (release 1.4, clk_core 6.666 ns), with the same outline and pin positions,
 and the compact derivative of the 150 MHz grade (release 1.6, clk_core
 6.666 ns), on a smaller outline with the same pins on the same edges in the
-same order at positions of its own. All need clk_cfg at half the clk_core
-rate. A chip takes release 1.2 or 1.4 into the same floorplan; release 1.6
-needs its own footprint. Their timing views and the figures below differ.
+same order at positions of its own. A fourth, the statistics-memory
+derivative (release 1.7, clk_core 6.666 ns), holds the statistics in one
+1024 x 64 memory instead of four 256 x 64 banks, five memories in all, on a
+smaller outline again; it is signed off on its working build and not yet
+released, so its figures below come from run stat1k-14. All need clk_cfg at
+half the clk_core rate. A chip takes release 1.2 or 1.4 into the same
+floorplan; releases 1.6 and 1.7 each need their own footprint. Their timing
+views and the figures below differ.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of release 1.2 into
 ``build/views/``, ``make grade-150`` those of the 150 MHz grade into
-``build/grade-150/views/``, and ``make compact`` those of release 1.6 into
-``build/compact/views/``, from each final layout. None of them is
+``build/grade-150/views/``, ``make compact`` those of release 1.6 into
+``build/compact/views/``, and ``make stat1k`` those of release 1.7 into
+``build/stat1k/views/``, from each final layout. None of them is
 committed, and each is rebuilt from the repository.
 
 .. list-table::
@@ -33,13 +39,15 @@ committed, and each is rebuilt from the repository.
      - Contents
    * - Layout
      - delaware_tsc.gds
-     - Final layout with the kit's layouts of the eight SRAM macros merged in
-       (seven 256x64, one 256x48)
+     - Final layout with the kit's layouts of the SRAM macros merged in
+       (seven 256x64 and one 256x48; in release 1.7 one 1024x64, three
+       256x64 and one 256x48)
    * - Abstract
      - delaware_tsc.lef
-     - CLASS BLOCK, 2,479.68 x 1,239.84 um (releases 1.2 and 1.4) or
-       2,230.08 x 1,115.10 um (release 1.6), 253 signal pins and the VDD and
-       VSS pins, obstructions as below
+     - CLASS BLOCK, 2,479.68 x 1,239.84 um (releases 1.2 and 1.4),
+       2,230.08 x 1,115.10 um (release 1.6) or 2,147.04 x 1,073.52 um
+       (release 1.7), 253 signal pins and the VDD and VSS pins, obstructions
+       as below
    * - Netlist
      - delaware_tsc.v
      - Routed netlist without fill cells
@@ -58,7 +66,7 @@ committed, and each is rebuilt from the repository.
 
 The abstract obstructs Metal1 to Metal5 over the whole block. On TopMetal1 it
 obstructs only the supply straps that run north to south (65 in releases 1.2
-and 1.4, 58 in release 1.6), and on TopMetal2
+and 1.4, 58 in release 1.6, 56 in release 1.7), and on TopMetal2
 only the VDD and VSS pins lie, so the chip can route across the block on both
 top layers between the straps. Signal pins sit on Metal3 on the west and east
 edges and on Metal2 on the north and south edges.
@@ -93,13 +101,21 @@ Placement and pins
   the west edge, clk_cfg at x 811.68 um on the north edge and clk_scan at
   x 636.48 um on the south edge. eco/release-1.6.pins lists every pin, and
   make checks holds the layout to it.
+- Release 1.7 maps the pins in the same way onto its own floorplan: the
+  west pins lie between y 168.00 and 336.42 um, the east pins between
+  y 199.50 and 247.38 um, the north pins between x 811.68 and 1,335.36 um
+  (between the coefficient banks in the north corners) and the south pins
+  between x 623.52 and 1,335.36 um. clk_core stands at y 336.42 um on the
+  west edge, clk_cfg at x 811.68 um on the north edge and clk_scan at
+  x 634.08 um on the south edge. eco/release-1.7.pins lists every pin.
 
 Supplies
 --------
 
 - The supply pins are the TopMetal2 straps of each rail, VDD and VSS, 2.2
-  um wide at a pitch of 75.6 um: 16 of each in releases 1.2 and 1.4, and
-  14 of VDD and 15 of VSS in release 1.6. The chip grid must land on every one of
+  um wide at a pitch of 75.6 um: 16 of each in releases 1.2 and 1.4,
+  14 of VDD and 15 of VSS in release 1.6, and 14 of each in release 1.7.
+  The chip grid must land on every one of
   them. TopMetal1 straps of the same width and pitch run north to south below
   them, Metal1 rails feed the rows, and Metal5 straps cross each macro's
   Metal4 supply pins.
@@ -110,14 +126,15 @@ Supplies
   1.59 mV (0.13%) on the worst rail at 59.5 mW on the workload in release
   1.2, and at 1.44 mV (0.12%) at 55.4 mW in the 150 MHz grade, fed at all 16
   straps of each rail. Run release-1.6 measured release 1.6 at 2.31 mV (0.19%)
-  on VSS at 56.6 mW, fed at all its straps.
+  on VSS at 56.6 mW, fed at all its straps, and run stat1k-14 release 1.7
+  at 1.98 mV (0.17%) on VDD at 55.1 mW.
 
 Clocks
 ------
 
 - clk_cfg must be clk_core divided by two from the same generator, with rising
   edges aligned at the block's pins: 7.5 and 15.0 ns in release 1.2, 6.666
-  and 13.332 ns in the 150 MHz grade and release 1.6. Every path between the two domains is
+  and 13.332 ns in the 150 MHz grade and releases 1.6 and 1.7. Every path between the two domains is
   timed for one clk_core period, with no synchronizer, so the timing models
   carry none of them and the chip's timing never sees them.
 - Skew between the two pins comes out of those paths: a late clk_cfg costs
@@ -137,23 +154,28 @@ Clocks
        - Release 1.2, clk_cfg early / late by up to
        - 150 MHz grade, clk_cfg early / late by up to
        - Release 1.6, clk_cfg early / late by up to
+       - Release 1.7 (run stat1k-14), clk_cfg early / late by up to
      * - Slow (1.08 V, 125 C)
        - 0.812 / 0.739 ns
        - 0.992 / 0.770 ns
        - 1.009 / 0.657 ns
+       - 1.021 / 0.682 ns
      * - Typical (1.20 V, 25 C)
        - 0.447 / 0.490 ns
        - 0.562 / 0.498 ns
        - 0.580 / 0.449 ns
+       - 0.554 / 0.448 ns
      * - Fast (1.32 V, -40 C, memories at -55 C)
        - 0.257 / 0.338 ns
        - 0.331 / 0.312 ns
        - 0.337 / 0.301 ns
+       - 0.294 / 0.298 ns
 
   The chip must keep the clk_cfg pin within 0.257 ns early and 0.338 ns late
   of the clk_core pin for release 1.2, within 0.331 ns early and 0.312 ns
-  late for the 150 MHz grade, and within 0.337 ns early and 0.301 ns late
-  for release 1.6, at every corner of its own trees. The crossing slacks in
+  late for the 150 MHz grade, within 0.337 ns early and 0.301 ns late
+  for release 1.6, and within 0.294 ns early and 0.298 ns late for release
+  1.7, at every corner of its own trees. The crossing slacks in
   the last table below come from the flow's own extraction: they read the
   worst crossing holds within 0.018 ns of sign-off's at fast and up to
   0.052 ns higher at slow, so the figures above are the ones to hold to.
@@ -168,7 +190,7 @@ Resets and test
   is synchronized inside the block. Each must stay low for at least four
   cycles of its domain's clock with the clock running: 30 ns for rst_core_n
   and 60 ns for rst_cfg_n in release 1.2, 26.7 and 53.3 ns in the 150 MHz
-  grade and release 1.6. What each reset does alone is given in the
+  grade and releases 1.6 and 1.7. What each reset does alone is given in the
   interface note, section Resets.
 - The timing models carry each reset as a setup check against its own clock,
   from the bound of one clk_core period on assertion inside the block, and
@@ -180,8 +202,59 @@ Resets and test
 - In test, scan_mode selects clk_scan in both trees, bypasses the reset
   synchronizers and disables every macro. scan_en shifts the eight chains,
   six on the clk_core tree and two on the clk_cfg tree. They hold 1,058 or
-  1,059 flops and 148 and 149 flops in release 1.2, and 1,060 or 1,061 flops
-  and 148 and 149 flops in releases 1.4 and 1.6.
+  1,059 flops and 148 and 149 flops in release 1.2, 1,060 or 1,061 flops
+  and 148 and 149 flops in releases 1.4 and 1.6, and 1,022 flops and 148
+  and 149 flops in release 1.7.
+
+Memories
+--------
+
+The memories are the kit's single-port SRAMs with bit masks and BIST ports.
+Inside the block each one's BIST ports are tied inactive (A_BIST_EN low),
+A_DLY is tied high as the datasheet recommends, every bit mask is open,
+and A_MEN is held low while scan_mode is 1. A chip's memory test reaches
+them only through the AXI windows (Delaware-TSC interface note, section
+Memory windows): the coefficient banks can be written and read there, the
+statistics and snapshot memories only read, since the core alone writes
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Words x bits
+     - Releases 1.2 to 1.6
+     - Release 1.7
+   * - u_coef.u_coef_a.u_macro, u_coef.u_coef_b.u_macro
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 256 x 64 each
+     - in the spine, facing south
+     - north-west and north-east corners, facing south
+   * - u_stats.u_stat0 to u_stat3 .u_macro
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 256 x 64 each
+     - two in the spine facing north, two in the north corners facing south
+     - replaced by u_stats.u_stat.u_macro
+   * - u_stats.u_stat.u_macro
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 1024 x 64, word {channel, block}
+     - not present
+     - the spine, in the middle of the block, facing north
+   * - u_snapshot.u_snap_raw.u_macro
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 256 x 48
+     - south-west corner, facing north
+     - the same
+   * - u_snapshot.u_snap_cor.u_macro
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 256 x 64
+     - south-east corner, facing north
+     - the same
+
+Release 1.7 thus carries five memory instances where the others carry
+eight, and its statistics memory reads in two clk_core cycles, since its
+clock-to-output (7.35 ns at the slow corner) exceeds the period.
 
 Port timing
 -----------

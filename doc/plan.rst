@@ -2263,12 +2263,12 @@ Power grid
 The grid keeps release 1.6's straps: 2.2 um on TopMetal1 and TopMetal2 at
 75.6 um, Metal1 rails, and horizontal Metal5 straps of 1.8 um at 9 um over
 every memory, joined to the memories' Metal4 supply pins and to TopMetal1.
-The 1,035.72 um core takes 27 TopMetal2 straps, 13 on one net and 14 on the
-other, each 2,113.44 um long. At 60 mW, 50 mA at 1.2 V, spread evenly and
-fed at both strap ends only, the worst net's 13 straps carry 3.85 mA each
-over 0.0145 ohm/sq x 2,113.44 / 2.2 = 13.9 ohm, which drops I R / 8 =
-6.7 mV at the middle, with about 0.4 mV in the vias and lower straps, so
-7.1 mV or 0.59% under the block's own 1.5%. The memory in the middle of the
+The 1,035.72 um core takes 28 TopMetal2 straps, 14 on each net, each
+2,113.44 um long (run stat1k-14's DEF), and 56 TopMetal1 straps. At 60 mW,
+50 mA at 1.2 V, spread evenly and fed at both strap ends only, each strap
+carries 3.57 mA over 0.0145 ohm/sq x 2,113.44 / 2.2 = 13.9 ohm, which drops
+I R / 8 = 6.2 mV at the middle, with about 0.4 mV in the vias and lower
+straps, so 6.6 mV or 0.55% under the block's own 1.5%. The memory in the middle of the
 core is fed by 37 of its own Metal5 straps, each 784 um long across it and
 joined to the ten vertical TopMetal1 straps above it. At the workload's
 rate of one block end in about 1,200 cycles it takes about 0.5 million
@@ -2277,7 +2277,8 @@ about 0.25 mW, against about 0.15 mW for four 256 x 64 banks written once
 each (72.56 uW/MHz); its typical leakage is 0.79 uW. Sign-off's power run
 gives the figure with the memory's own Liberty. Sign-off feeds every
 TopMetal2 pin shape along its length, which gave 2.31 mV on release 1.6;
-with 7% less core and about the same current, we expect about 2.4 mV.
+with 7% less core and about the same current, we expect about 2.4 mV. Run
+stat1k-14 measured 1.98 mV (0.17%) on VDD at 55.06 mW.
 
 Clock trees
 ~~~~~~~~~~~
