@@ -87,8 +87,10 @@ foreach inst $macros {
         }
     }
 }
-if {[llength $macros] != 8} {
-    lappend failures "found [llength $macros] macros, not 8"
+# The stat1k outline has one statistics memory in place of four banks.
+set macro_count [expr {$flow_outline eq "stat1k" ? 5 : 8}]
+if {[llength $macros] != $macro_count} {
+    lappend failures "found [llength $macros] macros, not $macro_count"
 }
 
 # SUPPLY CONNECTIONS
