@@ -726,7 +726,8 @@ signoff: check-release-1.4-patch signoff-grade
 	$(MAKE) --no-print-directory GRADE=150 signoff-grade check-release-1.4
 	$(MAKE) --no-print-directory GRADE=compact signoff-grade check-release-1.6
 	$(MAKE) --no-print-directory GRADE=stat1k signoff-grade
-	$(MAKE) --no-print-directory prove-gates check-bad-proof prove-stat-read check-bad-stat-read
+	$(MAKE) --no-print-directory prove-gates check-bad-proof
+	$(MAKE) --no-print-directory -j 6 GRADE=stat1k prove-stat-read check-bad-stat-read
 signoff-grade: release-1.1 release-1.2 eco-synth picture
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks path-classes check-bad-inputs check-bad-paths check-bad-bench masks check-bad-masks \

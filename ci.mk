@@ -21,7 +21,7 @@ ci:
 	-$(MAKE) --no-print-directory GRADE=stat1k ci-function && touch $(CI_RESULT)/function-stat1k
 	-$(MAKE) --no-print-directory GRADE=150 check-read-gates check-read-gate-reset check-bad-read-gates check-bad-read-gate-reset \
 	    && touch $(CI_RESULT)/read-gates
-	-$(MAKE) --no-print-directory GRADE=stat1k prove-stat-read check-bad-stat-read && touch $(CI_RESULT)/stat-read-proof
+	-$(MAKE) --no-print-directory -j 6 GRADE=stat1k prove-stat-read check-bad-stat-read && touch $(CI_RESULT)/stat-read-proof
 	-$(MAKE) --no-print-directory GRADE=150 ci-flow && touch $(CI_RESULT)/flow-150
 	-$(MAKE) --no-print-directory GRADE=150 equivalence && touch $(CI_RESULT)/equivalence-150
 	-$(MAKE) --no-print-directory GRADE=150 ci-early && touch $(CI_RESULT)/early-150

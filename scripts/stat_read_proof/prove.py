@@ -9,8 +9,11 @@ import time
 HERE = os.path.dirname(os.path.abspath(__file__))
 MODELS = os.path.join(os.path.dirname(HERE), "gate_proof")
 CHECKS = ["idle_after_read", "load_after_read", "load_only_after_read", "idle_before_load", "load_value",
-          "answer_after_load", "rdata_zero_without_answer"]
-COVERS = ["answer_given", "write_after_gap"]
+          "answer_after_load", "rdata_zero_without_answer", "write_sequence", "write_address", "write_word",
+          "write_only_at_block_end", "no_read_during_words", "write_stops_at_reset", "no_write_after_reset",
+          "blocks_count", "blocks_restart", "read_address", "read_grant_cycle", "read_answer_cycle",
+          "read_wait_limit", "read_answer_word", "write_request_refused", "answer_only_when_asked"]
+COVERS = ["answer_given", "write_after_gap", "answer_after_wait", "words_after_read"]
 
 
 def fail(message):
@@ -25,14 +28,16 @@ def main():
     parser.add_argument("--macro", required=True, help="the kit's Verilog model of the memory")
     parser.add_argument("--cycles", type=int, required=True, help="induction length or cover bound in clk_core cycles")
     parser.add_argument("--timeout", type=int, required=True)
-    parser.add_argument("--expect-fail", metavar="CHECK", help="the check that must fail")
+    parser.add_argument("--expect-fail", metavar="CHECK[,CHECK]", help="the checks that must all fail")
     parser.add_argument("--cover", action="store_true", help="reach every cover point instead of proving")
     arguments = parser.parse_args()
 
-    if arguments.expect_fail and arguments.cover:
+    expected = arguments.expect_fail.split(",") if arguments.expect_fail else []
+    if expected and arguments.cover:
         fail("a cover run has no check to fail")
-    if arguments.expect_fail and arguments.expect_fail not in CHECKS:
-        fail(f"no check named {arguments.expect_fail}")
+    for check in expected:
+        if check not in CHECKS:
+            fail(f"no check named {check}")
     for path in (arguments.macro, os.path.join(arguments.source, "rtl", "tsc_stats_1k.v")):
         if not os.path.isfile(path):
             fail(f"{path} is missing")
@@ -75,11 +80,11 @@ def main():
         done = re.findall(r"DONE \((\w+), rc=\d+\)", text)
         if done:
             status = done[-1]
-        failed = sorted(set(re.findall(r"basecase: .*Assert failed in stat_read_check: (\w+)", text)))
+        failed = sorted(set(re.findall(r"basecase: .*Assert failed in stat_read_check: (?:\w+\.)*(\w+)", text)))
         unknown = sorted(set(failed) - set(CHECKS))
         if unknown:
             fail(f"unlisted check {' '.join(unknown)} in {log}")
-        reached = sorted(set(re.findall(r"Reached cover statement .* at stat_read_check: (\w+)", text)))
+        reached = sorted(set(re.findall(r"Reached cover statement .* at stat_read_check: (?:\w+\.)*(\w+)", text)))
         shown = sorted(reached) == sorted(COVERS) if arguments.cover else "successful proof by k-induction" in text
         if status == "PASS" and (not shown or code != 0):
             status = "UNPARSED"
@@ -95,10 +100,11 @@ def main():
         summary.write(line + "\n")
     print(line)
 
-    if arguments.expect_fail:
-        if status != "FAIL" or arguments.expect_fail not in failed:
-            fail(f"expected {arguments.expect_fail} to fail, see {log}")
-        print(f"PASS the proof fails on {arguments.expect_fail}")
+    if expected:
+        missed = [check for check in expected if check not in failed]
+        if status != "FAIL" or missed:
+            fail(f"expected {' '.join(missed or expected)} to fail, see {log}")
+        print(f"PASS the proof fails on {' '.join(expected)}")
     elif arguments.cover:
         if status != "PASS":
             fail(f"cover run ended {status}, see {log}")
@@ -106,7 +112,7 @@ def main():
     else:
         if status != "PASS":
             fail(f"proof ended {status}, see {log}")
-        print("PASS the statistics read timing holds by induction")
+        print("PASS the statistics unit's checks hold by induction")
 
 
 if __name__ == "__main__":

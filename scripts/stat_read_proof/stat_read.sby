@@ -5,7 +5,9 @@ multiclock on
 timeout ${timeout}
 
 [engines]
-smtbmc yices
+# The base case goes on past a failed check, so that a bad input shows every
+# check that it breaks.
+smtbmc --keep-going yices
 
 [script]
 # UNIT WITH ITS MEMORY WRAPPER AND CLOCK GATES
@@ -25,7 +27,7 @@ expose w:read_clock w:read_data
 
 # CHECKS AROUND THE UNIT
 read_verilog -formal ${source}/rtl/tsc_reset_sync.v ${models}/sg13g2_mux2_1.v
-read_verilog -formal -sv stat_read_check.sv
+read_verilog -formal -sv stat_write_check.sv stat_read_check.sv
 prep -top stat_read_check
 flatten
 
@@ -35,3 +37,4 @@ setundef -anyseq
 
 [files]
 ${here}/stat_read_check.sv
+${here}/stat_write_check.sv

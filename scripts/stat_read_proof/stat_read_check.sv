@@ -76,6 +76,9 @@ module stat_read_check (
     wire        macro_men;
     wire        macro_wen;
     wire        macro_ren;
+    wire [9:0]  macro_addr;
+    wire [63:0] macro_din;
+    wire [63:0] macro_bm;
     wire        read_clock;
     wire [63:0] read_data;
 
@@ -101,6 +104,9 @@ module stat_read_check (
         .\u_stat.u_macro.A_MEN    (macro_men),
         .\u_stat.u_macro.A_WEN    (macro_wen),
         .\u_stat.u_macro.A_REN    (macro_ren),
+        .\u_stat.u_macro.A_ADDR   (macro_addr),
+        .\u_stat.u_macro.A_DIN    (macro_din),
+        .\u_stat.u_macro.A_BM     (macro_bm),
         .\u_stat.u_macro.A_DOUT   (macro_dout),
         .read_clock               (read_clock),
         .read_data                (read_data)
@@ -174,5 +180,33 @@ module stat_read_check (
             if (!clk && reads[1])
                 write_after_gap: cover (macro_men && macro_wen);
         end
+
+    // BLOCK-END WRITES, BLOCK COUNT AND ANSWERS
+    stat_write_check u_write_check (
+        .clk           (clk),
+        .settled       (edges == 2'd3),
+        .rst_core_n    (rst_core_n),
+        .core_rst_n    (core_rst_n),
+        .core_srst_n   (core_srst_n),
+        .blk_write     (blk_write),
+        .blk_excluded  (blk_excluded),
+        .blk_yy        (blk_yy),
+        .blk_yd        (blk_yd),
+        .mreq_valid    (mreq_valid),
+        .mreq_write    (mreq_write),
+        .mreq_sel      (mreq_sel),
+        .mreq_addr     (mreq_addr),
+        .stat_done     (stat_done),
+        .stat_err      (stat_err),
+        .stat_rdata    (stat_rdata),
+        .st_blocks     (st_blocks),
+        .macro_men     (macro_men),
+        .macro_wen     (macro_wen),
+        .macro_ren     (macro_ren),
+        .macro_addr    (macro_addr),
+        .macro_din     (macro_din),
+        .macro_bm      (macro_bm),
+        .macro_dout    (macro_dout)
+    );
 
 endmodule
