@@ -1954,10 +1954,11 @@ on blk_write, the estimator's register with an asynchronous reset. BLOCKS
 counts at edge 1 as before and reaches clk_cfg through its synchronizer
 later, and every window read passes the bridge after that, so a read that
 software issues after it sees BLOCKS = k + 1 always returns block k's new
-words. A core reset stops the sequence at the first edge at which its
-synchronous copy is low, one or two edges after rst_core_n falls. The
-channels written before that hold the new words and the others the old
-ones; a core reset asserted in the block end's own cycle can also stop the
+words. A core reset stops the sequence. Its synchronous copy falls at the second
+edge after rst_core_n falls; the word on the memory's pins in the cycle
+after that is still taken at the next edge, and the memory takes no write
+after that edge until the next block end. The channels written by then
+hold the new words and the others the old ones; a core reset asserted in the block end's own cycle can also stop the
 words from loading, or load sums that the reset has partly cleared. So
 block k's four words are not defined after a core reset asserted between
 its block end's cycle and the end of its sequence, and every other block's
@@ -1981,11 +1982,15 @@ loads exactly in the second cycle after a read and at no other time. The
 proof drives both core resets from one raw reset through the top's own
 synchronizers and the bridge's request register with the synchronous
 reset, leaves every other input and the memory's read data free in every
-step, and closes at three cycles (16 are run, so that the base case
-reaches answers and block-end writes). make check-bad-stat-read shows it
-failing on the unit with the read register loading one cycle early, and on
-the unit with a block-end word allowed in the cycle after a read. Both run
-in CI.
+step, and closes at three cycles. The same run proves, from this section
+and the interface's statistics sections, the write sequence (four writes in
+channel order at {channel, block} in their edges, the words' layout, no
+write elsewhere, no read while words remain, none after a core reset), the
+block count, and the grant, answer cycle, wait limit and answer word of a
+statistics request; those close at 13 cycles, and 16 are run, so that the
+base case reaches answers and block-end writes. make check-bad-stat-read
+shows it failing on 18 patched copies of the unit, each on the check named
+for it. Both run in CI.
 
 Read and write budgets
 ~~~~~~~~~~~~~~~~~~~~~~

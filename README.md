@@ -87,7 +87,13 @@ record, whose row only a release build with `--record` writes.
   0.25 mW for the statistics writes; the difference was not traced.
 - Release 1.7 keeps one more surviving mutant, the statistics grant's busy
   register inverted, which the simulator's one-cycle memory cannot show;
-  the read proof fails on it. Its global route leaves 43 gcell edges over
+  the read proof fails on it. The proof's first reset check, written from
+  the plan's sentence that the writes stop at the first edge that samples
+  the synchronous reset low, failed: the unit still takes the word that was
+  on the pins at that edge. The plan's sentence was corrected to what the
+  unit does (no write after that edge), which the proof holds; block k's
+  words are not defined after such a reset in either reading. Its global
+  route leaves 43 gcell edges over
   the router's adjusted capacity, all with physical tracks left
   (`runs/stat1k-14-over-capacity.txt`), and detailed routing ends clean.
 - The SRAM macros are black boxes in LVS and DRC (the kit's own layouts), and
@@ -150,7 +156,7 @@ rebuilds each of them, is in `doc/releases.rst`.
 | `make sim`, `make GRADE=150 sim` | Every testbench run on release 1.2's RTL or on `rtl/` |
 | `make GRADE=150 check-read-gates` | The testbench runs on `rtl/` with the read gate checker bound in |
 | `make prove-gates`, `make check-bad-proof` | The proof of the release-1.4 clock gates against release 1.2's RTL, and its bad input (not in CI) |
-| `make prove-stat-read`, `make check-bad-stat-read` | The proof of release 1.7's two-cycle statistics read, and its three bad inputs |
+| `make prove-stat-read`, `make check-bad-stat-read` | The proof of release 1.7's two-cycle statistics read, write sequence, block count and answer cycles, and its 18 bad inputs |
 | `make ci` | The test command: function checks of the 133.3 MHz, 150 MHz and release-1.7 RTL, the read gate checks, the statistics read proof, the flows of the 150 MHz grade and both derivatives through scan stitching with their checks and early sign-off, and the 150 MHz equivalence |
 
 `.ci/run` installs what the checks use and runs `make ci`.
