@@ -505,8 +505,8 @@ worked cycle by cycle and um by um.
    * - R9-5
      - The proof was not in CI and the new meetings have no directed test
      - medium
-     - make prove-stat-read and make check-bad-stat-read run in CI and in make signoff. The locked bench runs unchanged; its meet run reads one word across its write. No new bench case was written, since the bench is the locked release-1.5 bench; this stays an open item
-     - CI step stat-read-proof; make signoff
+     - make prove-stat-read and make check-bad-stat-read run in CI and in make signoff. The proof also checks, from the specification, the write sequence, the stop at a core reset, the block count and the answer cycle and wait limit of a request that meets a block end, each with a bad input. The locked bench runs unchanged; its meet run reads one word across its write. No new bench case was written, since the bench is the locked release-1.5 bench, so scan entry during the writes stays unchecked
+     - CI step stat-read-proof; make signoff; runs/stat1k.rst, section Proof of the statistics unit
    * - R9-6
      - The write-pin setup omitted the memory's own setup and took 700 um from the bridge; the read hold ignored the read gate's delay
      - low
