@@ -271,6 +271,10 @@ check-bad-over-capacity), all pass:
      - 34 in the report, 39 tracks, none short, at least 1 track left (runs/stat1k-14-over-capacity.txt)
      - 82 edges, none short
 
+stat1k-14's final DEF and netlist hash to e0e34a9587e7 and b873e4305eb4
+(sha256, first 12 digits); the checkout at commit d963c50 rebuilt both
+with the same hashes in build/stat1k.
+
 The clock pins of the statistics memory and of the coefficient banks set
 the clock trees' skew (0.339 ns between u_coef_a's clock pin and
 u_coef.lms_ready_tag[0]). The stat1k-14 layout is in stat1k-14.png.
