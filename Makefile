@@ -731,13 +731,13 @@ signoff: check-release-1.4-patch signoff-grade
 signoff-grade: release-1.1 release-1.2 eco-synth picture
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks path-classes check-bad-inputs check-bad-paths check-bad-bench masks check-bad-masks \
-	    power-breakdown
+	    power-breakdown memory-power check-bad-memory-power
 else
 signoff: signoff-grade
 signoff-grade: final views picture congestion-map
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks path-classes check-bad-inputs check-bad-paths \
-	    power-breakdown check-bad-power estimate-check check-bad-estimate
+	    power-breakdown check-bad-power memory-power check-bad-memory-power estimate-check check-bad-estimate
 ifeq ($(GRADE),stat1k)
 	$(MAKE) --no-print-directory over-capacity check-bad-over-capacity
 endif

@@ -525,5 +525,5 @@ worked cycle by cycle and um by um.
    * - R9-9
      - Slips: three fewer memory clock pins, not four; write pin counts; the memory's power not derived; the spare grid's columns and a point on the spine; the gap above u_stat not in the bands table
      - low
-     - Corrected: 77 write pins against 300, about 0.25 mW of memory write power against 0.15 mW, 11 columns and at least two datapath rows (39 groups), the 3.74 um gap in the table. Grid points lie in the bands, never on the spine
-     - Plan; floorplan check on the final layout
+     - Corrected: 77 write pins against 300, the memory write power (first given as about 0.25 mW against 0.15 mW, which is about 4.5 times too high; now 0.056 mW against 0.032 mW from the Liberty's write energies), 11 columns and at least two datapath rows (39 groups), the 3.74 um gap in the table. Grid points lie in the bands, never on the spine
+     - Plan; floorplan check on the final layout; make memory-power on the release build (runs/release-1.7.rst)

@@ -2277,10 +2277,16 @@ straps, so 6.6 mV or 0.55% under the block's own 1.5%. The memory in the middle 
 core is fed by 37 of its own Metal5 straps, each 784 um long across it and
 joined to the ten vertical TopMetal1 straps above it. At the workload's
 rate of one block end in about 1,200 cycles it takes about 0.5 million
-words a second in writes, and its datasheet's 118.1 uW/MHz typical gives
-about 0.25 mW, against about 0.15 mW for four 256 x 64 banks written once
-each (72.56 uW/MHz); its typical leakage is 0.79 uW. Sign-off's power run
-gives the figure with the memory's own Liberty. Sign-off feeds every
+words a second in writes. Its Liberty puts 110.92 pJ on the clock pin for a
+write (118.11 pJ with the read enable high as well, which the unit never
+does) and 91.83 pJ for a read, at typical, so the writes draw about
+0.056 mW, against about 0.032 mW for four 256 x 64 banks written once each
+(63.44 pJ a write); the bench's statistics reads, about a million a second,
+add 0.09 mW. Its typical leakage is 0.79 uW. The first issue of this
+section gave 0.25 and 0.15 mW for the writes, about 4.5 times too high. Sign-off's
+power run gives the memory a figure from its own Liberty, and make
+memory-power sets the accesses counted from the enables' activity beside
+it (runs/release-1.7.rst, section Power). Sign-off feeds every
 TopMetal2 pin shape along its length, which gave 2.31 mV on release 1.6;
 with 7% less core and about the same current, we expect about 2.4 mV. Run
 stat1k-14 measured 1.98 mV (0.17%) on VDD at 55.06 mW.

@@ -92,3 +92,61 @@ $(POWER_BAD)/total.pass: $(REPORTS)/power_breakdown.rst $(POWER_INPUTS)
 	grep -q '^FAIL groups add up to [0-9.]* mW, which differs from report.json power_mw [0-9.]* mW by -0.0100 mW$$' \
 	    $(POWER_BAD)/total.log
 	touch $@
+
+# MEMORY ACCESS POWER
+# The memories' access energy on the workload counted from their enables'
+# activity, beside the independent product of the enables' duties, and the
+# block's power with the difference (scripts/memory_access_power.py).
+MEMORY_POWER_INPUTS := $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/power/instances.tsv \
+    $(SIGNOFF_OUT)/activity/activity.tcl scripts/memory_access_power.py
+
+# $(call memory_power,SIGNOFF,REPORT,LOG)
+memory_power = $(PYTHON_EXE) scripts/memory_access_power.py --signoff $(1) --out $(2).txt --json $(2).json > $(3) 2>&1
+
+.PHONY: memory-power check-bad-memory-power
+memory-power: $(REPORTS)/memory_power.txt
+check-bad-memory-power: $(POWER_BAD)/memory_write_arc.pass $(POWER_BAD)/memory_overlap.pass
+
+$(REPORTS)/memory_power.txt: $(MEMORY_POWER_INPUTS)
+	@mkdir -p $(@D) $(LOGS)
+	rm -f $@ $(REPORTS)/memory_power.json
+	$(call memory_power,$(SIGNOFF_OUT),$(REPORTS)/memory_power,$(LOGS)/memory_power.log) \
+	    || { cat $(LOGS)/memory_power.log; exit 1; }
+	cat $(LOGS)/memory_power.log
+
+# The memories' Liberty copies with the condition of A_CLK's write energy
+# turned into that of a write enable without a memory enable, so that no
+# write energy is found
+$(POWER_BAD)/memory_write_arc.pass: $(REPORTS)/memory_power.txt $(MEMORY_POWER_INPUTS)
+	@mkdir -p $(@D)
+	rm -f $@
+	$(call power_case,memory_write_arc)
+	for lib in $(SIGNOFF_OUT)/power/*.lib; do \
+	    sed 's/"A_MEN  *& *A_WEN  *& *!A_REN"/"!A_MEN \& A_WEN \& !A_REN"/' $$lib \
+	        > $(POWER_BAD)/memory_write_arc/power/$$(basename $$lib); \
+	done
+	! cmp -s $(firstword $(wildcard $(SIGNOFF_OUT)/power/*.lib)) \
+	    $(POWER_BAD)/memory_write_arc/power/$(notdir $(firstword $(wildcard $(SIGNOFF_OUT)/power/*.lib)))
+	if $(call memory_power,$(POWER_BAD)/memory_write_arc,$(POWER_BAD)/memory_write_arc_report,$(POWER_BAD)/memory_write_arc.log); then \
+	    echo "memory power passed the case memory_write_arc"; exit 1; \
+	fi
+	grep -q '^FAIL RM_IHPSG13_1P_[0-9x]*_c2_bm_bist: no A_CLK energy for A_MEN & A_WEN & !A_REN$$' \
+	    $(POWER_BAD)/memory_write_arc.log
+	touch $@
+
+# The activity file with the first memory's A_MEN duty raised to 0.5, as if
+# writes and reads overlapped
+$(POWER_BAD)/memory_overlap.pass: $(REPORTS)/memory_power.txt $(MEMORY_POWER_INPUTS)
+	@mkdir -p $(@D)
+	rm -f $@
+	$(call power_case,memory_overlap)
+	for lib in $(SIGNOFF_OUT)/power/*.lib; do ln -s $(abspath $$lib) $(POWER_BAD)/memory_overlap/power/; done
+	rm $(POWER_BAD)/memory_overlap/activity/activity.tcl
+	awk '!done && /^set "::so::activity\(.*u_macro\.A_MEN\)"/ { sub(/ [^ ]*}$$/, " 0.5}"); done = 1 } { print }' \
+	    $(SIGNOFF_OUT)/activity/activity.tcl > $(POWER_BAD)/memory_overlap/activity/activity.tcl
+	! cmp -s $(SIGNOFF_OUT)/activity/activity.tcl $(POWER_BAD)/memory_overlap/activity/activity.tcl
+	if $(call memory_power,$(POWER_BAD)/memory_overlap,$(POWER_BAD)/memory_overlap_report,$(POWER_BAD)/memory_overlap.log); then \
+	    echo "memory power passed the case memory_overlap"; exit 1; \
+	fi
+	grep -q "^FAIL .*u_macro: A_MEN's duty 0.500000 is not that of A_WEN plus A_REN" $(POWER_BAD)/memory_overlap.log
+	touch $@
