@@ -321,9 +321,15 @@ release-1.6-pins:
 # RELEASE 1.7
 # The statistics-memory derivative is built by a fourth make in its own
 # folder, with its pins placed by the floorplan as the compact derivative's.
-.PHONY: stat1k release-1.7-pins
+# Its DEF and netlist must match the release build's hashes in
+# eco/release-1.7.sha256.
+.PHONY: stat1k release-1.7-pins check-release-1.7
 stat1k:
-	$(MAKE) --no-print-directory GRADE=stat1k all
+	$(MAKE) --no-print-directory GRADE=stat1k all check-release-1.7
+
+check-release-1.7:
+	$(MAKE) --no-print-directory GRADE=stat1k final
+	cd $(STAT1K_BUILD)/final && sha256sum --check $(CURDIR)/eco/release-1.7.sha256
 
 release-1.7-pins:
 	$(MAKE) --no-print-directory GRADE=stat1k floorplan
@@ -715,8 +721,9 @@ include ci.mk
 # signs off the 150 MHz grade, release 1.4, in its own build folder and holds
 # it to its hashes, builds and signs off the compact derivative, release 1.6,
 # in its own, then the statistics-memory derivative, release 1.7, in its own,
-# and last proves release 1.4's gated units against release 1.2's RTL and the
-# derivative's statistics read sequence.
+# each derivative held to its hashes, and last proves release 1.4's gated
+# units against release 1.2's RTL and the derivative's statistics read
+# sequence.
 # SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-grade
@@ -725,7 +732,7 @@ signoff: check-release-1.4-patch signoff-grade
 	$(MAKE) --no-print-directory release-1.3
 	$(MAKE) --no-print-directory GRADE=150 signoff-grade check-release-1.4
 	$(MAKE) --no-print-directory GRADE=compact signoff-grade check-release-1.6
-	$(MAKE) --no-print-directory GRADE=stat1k signoff-grade
+	$(MAKE) --no-print-directory GRADE=stat1k signoff-grade check-release-1.7
 	$(MAKE) --no-print-directory prove-gates check-bad-proof
 	$(MAKE) --no-print-directory -j 6 GRADE=stat1k prove-stat-read check-bad-stat-read
 signoff-grade: release-1.1 release-1.2 eco-synth picture
