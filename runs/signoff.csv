@@ -41,3 +41,18 @@ delaware_tsc_compact,setup_slack_ns,0.442312
 delaware_tsc_compact,synth_cells,49159
 delaware_tsc_compact,timed_endpoints,31018
 delaware_tsc_compact,wire_length_um,3.9222e+06
+delaware_tsc_stat1k,bench_msps,600
+delaware_tsc_stat1k,cell_area_um2,891482
+delaware_tsc_stat1k,core_area_um2,2.18893e+06
+delaware_tsc_stat1k,die_area_um2,2.30489e+06
+delaware_tsc_stat1k,excepted_endpoints,5462
+delaware_tsc_stat1k,exceptions,11
+delaware_tsc_stat1k,hold_slack_ns,0.093126
+delaware_tsc_stat1k,max_delays_ns,26.666
+delaware_tsc_stat1k,multicycles,3
+delaware_tsc_stat1k,period_ns,6.666
+delaware_tsc_stat1k,power_mw,55.0586
+delaware_tsc_stat1k,setup_slack_ns,0.481
+delaware_tsc_stat1k,synth_cells,49639
+delaware_tsc_stat1k,timed_endpoints,29863
+delaware_tsc_stat1k,wire_length_um,2.97632e+06
