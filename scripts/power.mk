@@ -103,6 +103,11 @@ MEMORY_POWER_INPUTS := $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/power/instances
 # $(call memory_power,SIGNOFF,REPORT,LOG)
 memory_power = $(PYTHON_EXE) scripts/memory_access_power.py --signoff $(1) --out $(2).txt --json $(2).json > $(3) 2>&1
 
+# $(call memory_power_rejects,CASE)
+memory_power_rejects = if $(call memory_power,$(POWER_BAD)/$(1),$(POWER_BAD)/$(1)_report,$(POWER_BAD)/$(1).log); then \
+        echo "memory power passed the case $(1)"; exit 1; \
+    fi
+
 .PHONY: memory-power check-bad-memory-power
 memory-power: $(REPORTS)/memory_power.txt
 check-bad-memory-power: $(POWER_BAD)/memory_write_arc.pass $(POWER_BAD)/memory_overlap.pass
@@ -127,9 +132,7 @@ $(POWER_BAD)/memory_write_arc.pass: $(REPORTS)/memory_power.txt $(MEMORY_POWER_I
 	done
 	! cmp -s $(firstword $(wildcard $(SIGNOFF_OUT)/power/*.lib)) \
 	    $(POWER_BAD)/memory_write_arc/power/$(notdir $(firstword $(wildcard $(SIGNOFF_OUT)/power/*.lib)))
-	if $(call memory_power,$(POWER_BAD)/memory_write_arc,$(POWER_BAD)/memory_write_arc_report,$(POWER_BAD)/memory_write_arc.log); then \
-	    echo "memory power passed the case memory_write_arc"; exit 1; \
-	fi
+	$(call memory_power_rejects,memory_write_arc)
 	grep -q '^FAIL RM_IHPSG13_1P_[0-9x]*_c2_bm_bist: no A_CLK energy for A_MEN & A_WEN & !A_REN$$' \
 	    $(POWER_BAD)/memory_write_arc.log
 	touch $@
@@ -145,8 +148,6 @@ $(POWER_BAD)/memory_overlap.pass: $(REPORTS)/memory_power.txt $(MEMORY_POWER_INP
 	awk '!done && /^set "::so::activity\(.*u_macro\.A_MEN\)"/ { sub(/ [^ ]*}$$/, " 0.5}"); done = 1 } { print }' \
 	    $(SIGNOFF_OUT)/activity/activity.tcl > $(POWER_BAD)/memory_overlap/activity/activity.tcl
 	! cmp -s $(SIGNOFF_OUT)/activity/activity.tcl $(POWER_BAD)/memory_overlap/activity/activity.tcl
-	if $(call memory_power,$(POWER_BAD)/memory_overlap,$(POWER_BAD)/memory_overlap_report,$(POWER_BAD)/memory_overlap.log); then \
-	    echo "memory power passed the case memory_overlap"; exit 1; \
-	fi
+	$(call memory_power_rejects,memory_overlap)
 	grep -q "^FAIL .*u_macro: A_MEN's duty 0.500000 is not that of A_WEN plus A_REN" $(POWER_BAD)/memory_overlap.log
 	touch $@
