@@ -7,7 +7,7 @@ copy per scope input. These notes give what the chip level needs to place,
 feed, clock and time a copy. Ports and registers are described in the
 Delaware-TSC interface note, section Ports.
 
-The block comes as three products with the same function and ports: the
+The block comes as four products with the same function and ports: the
 133.3 MHz product (release 1.2, clk_core 7.5 ns) and the 150 MHz grade
 (release 1.4, clk_core 6.666 ns), with the same outline and pin positions,
 and the compact derivative of the 150 MHz grade (release 1.6, clk_core
@@ -15,8 +15,8 @@ and the compact derivative of the 150 MHz grade (release 1.6, clk_core
 same order at positions of its own. A fourth, the statistics-memory
 derivative (release 1.7, clk_core 6.666 ns), holds the statistics in one
 1024 x 64 memory instead of four 256 x 64 banks, five memories in all, on a
-smaller outline again; it is signed off on its working build and not yet
-released, so its figures below come from run stat1k-14. All need clk_cfg at
+smaller outline again; its figures below come from run release-1.7, the
+release build, whose layout is run stat1k-14's. All need clk_cfg at
 half the clk_core rate. A chip takes release 1.2 or 1.4 into the same
 floorplan; releases 1.6 and 1.7 each need their own footprint. Their timing
 views and the figures below differ.
@@ -126,7 +126,7 @@ Supplies
   1.59 mV (0.13%) on the worst rail at 59.5 mW on the workload in release
   1.2, and at 1.44 mV (0.12%) at 55.4 mW in the 150 MHz grade, fed at all 16
   straps of each rail. Run release-1.6 measured release 1.6 at 2.31 mV (0.19%)
-  on VSS at 56.6 mW, fed at all its straps, and run stat1k-14 release 1.7
+  on VSS at 56.6 mW, fed at all its straps, and run release-1.7 release 1.7
   at 1.98 mV (0.17%) on VDD at 55.1 mW.
 
 Clocks
@@ -154,7 +154,7 @@ Clocks
        - Release 1.2, clk_cfg early / late by up to
        - 150 MHz grade, clk_cfg early / late by up to
        - Release 1.6, clk_cfg early / late by up to
-       - Release 1.7 (run stat1k-14), clk_cfg early / late by up to
+       - Release 1.7 (run release-1.7), clk_cfg early / late by up to
      * - Slow (1.08 V, 125 C)
        - 0.812 / 0.739 ns
        - 0.992 / 0.770 ns

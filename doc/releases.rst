@@ -1,11 +1,13 @@
 Releases
 ========
 
-Delaware-TSC ships as three products with the same function: the 133.3 MHz
+Delaware-TSC ships as four products with the same function: the 133.3 MHz
 product (release 1.2) and the 150 MHz grade (release 1.4), with the same
-outline and pins, and the compact derivative of the 150 MHz grade (release
+outline and pins, the compact derivative of the 150 MHz grade (release
 1.6), on a smaller outline with the same pins on the same edges in the same
-order. Each
+order, and the statistics-memory derivative (release 1.7), which holds the
+statistics in one 1024 x 64 memory on a smaller outline again, with the
+same pins on the same edges in the same order. Each
 release below was built and signed off from a clean checkout of the commit
 it names. The repository keeps every earlier layout buildable: make recovers
 the older sources from the checkout with the patches in eco/ and rebuilds
@@ -62,6 +64,12 @@ each released layout to the DEF and netlist hashes of its release build.
      - The 150 MHz grade laid out again on a 2.487 mm2 outline at 65.4% starting utilization
      - runs/release-1.6.rst
      - make compact
+   * - 1.7
+     - 5331ddc
+     - 150 MHz statistics memory, shipped
+     - One 1024 x 64 statistics memory in place of four 256 x 64 banks, five macros on a 2.305 mm2 outline at 65.4% starting utilization
+     - runs/release-1.7.rst
+     - make stat1k
 
 Release 1.0
 -----------
@@ -208,3 +216,45 @@ make compact builds it from rtl/ in build/compact with the grade's settings
 and FLOW_OUTLINE=compact, writes its views into build/compact/views, and
 holds its DEF and netlist to eco/release-1.6.sha256. Releases 1.2 and 1.4
 rebuild to their own hashes with the same flow files.
+
+Release 1.7
+-----------
+
+Release 1.7 is the statistics-memory derivative of release 1.6: the four
+256 x 64 statistics banks are replaced by one RM_IHPSG13_1P_1024x64_c2_bm_bist
+with the word address {channel, block}, so the block carries five memories
+(614,338 um2) in place of eight (723,114 um2), on a 2:1 outline of 2,147.04 x
+1,073.52 um (2,304,890 um2, 7.3% less than release 1.6's) at 65.4% starting
+utilization (plan, section Statistics memory derivative). Its RTL is the
+files of design_stat1k.json: rtl/tsc_stats_1k.v, which defines the
+statistics unit with release 1.6's ports for one memory, and the wrapper
+rtl/tsc_sram_1024x64.v, in place of rtl/tsc_stats.v; every other file and
+the bench are those of releases 1.4 to 1.6, and the bench runs unchanged on
+it. Its own sign-off limits (signoff/delaware_tsc_stat1k.limits.toml) hold
+the die to 2.36 mm2.
+
+The memory's clock-to-output (7.35 ns at slow) exceeds the 6.666 ns period,
+so a statistics read takes two cycles: the memory takes no access in the
+cycle after a read, its one read register loads exactly at the second edge,
+and constraints/func.sdc gives that path alone a setup multiplier of 2 and
+a hold multiplier of 1. make prove-stat-read proves the read sequence by
+k-induction, and from the plan and the interface the block end's four
+writes, one a cycle, the block count and the answer of every statistics
+request. The port behaves as in release 1.6 except where a statistics read
+meets the four writes of a block end: it then returns the word as the
+interface's section Statistics memory of release 1.7 states, and waits at
+most four clk_core cycles.
+
+The floorplan is the third of three arrangements laid out (runs
+stat1k-1 to stat1k-14, runs/stat1k.rst): the coefficient banks in the north
+corners facing south, the 1024 x 64 memory alone as a centred spine facing
+north, a datapath band of 188.98 um and a control band of 190.54 um. The
+pins keep release 1.1's edges, layers and order at positions the floorplan
+derives (eco/release-1.7.pins). The derivative draws 55.06 mW on the
+workload by sign-off's figure, and 55.26 mW with the memories' accesses
+counted from their enables (make memory-power).
+
+make stat1k builds it in build/stat1k with the 150 MHz grade's settings and
+FLOW_OUTLINE=stat1k, writes its views into build/stat1k/views, and holds its
+DEF and netlist to eco/release-1.7.sha256. Releases 1.2, 1.4 and 1.6 rebuild
+to their own hashes with the same flow files.

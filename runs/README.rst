@@ -388,3 +388,93 @@ unless the record says otherwise. Areas are standard cells without the macros.
      - 0
      - 927,383 (69.8%), 2.58% hold-fix
      - release-1.6.rst
+   * - stat1k-1
+     - GDS, statistics memory in the north-east corner, coefficient banks as the spine
+     - +0.057 (flow)
+     - 0.00
+     - -
+     - 3,205 tracks on 1,160 gcell edges, 39 short of tracks
+     - 0 (router)
+     - -
+     - stat1k.rst
+   * - stat1k-4
+     - Global route, memory in the middle of the north edge
+     - +0.202 (global routes)
+     - -
+     - -
+     - 121 tracks on 108 gcell edges, none short
+     - -
+     - -
+     - stat1k.rst
+   * - stat1k-7
+     - GDS and whole sign-off, 40 um passage through the spine; electrical and record failed
+     - +0.312
+     - 0.00
+     - +0.107 at fast
+     - 1,542 tracks on 482 gcell edges, none short
+     - 0
+     - 912,928 (69.8%)
+     - stat1k.rst
+   * - stat1k-11
+     - Global route, coefficient banks in the north corners, memory alone as the spine
+     - +0.476 (global routes)
+     - -
+     - -
+     - 1,074 tracks on 707 gcell edges, none short
+     - -
+     - -
+     - stat1k.rst
+   * - stat1k-13
+     - Global route, control band 190.54 um; chosen
+     - +0.435 (global routes)
+     - -
+     - -
+     - 51 tracks on 43 gcell edges, none short
+     - -
+     - -
+     - stat1k.rst
+   * - stat1k-14
+     - GDS and whole sign-off of stat1k-13 in the checkout; only record failed; own checks pass
+     - +0.481
+     - 0.00
+     - +0.093 at fast
+     - 51 tracks on 43 gcell edges, none short
+     - 0
+     - 891,482 (68.8%), 1.82% hold-fix
+     - stat1k.rst
+   * - release-1.7 (133.3 MHz)
+     - Clean-checkout make signoff and --release; release 1.1 and the release-1.2 ECO rebuilt with their hashes
+     - +0.643
+     - 0.00
+     - +0.093 at fast
+     - none short of tracks
+     - 0
+     - 914,439 (55.7%)
+     - release-1.7.rst
+   * - release-1.7 (150 MHz)
+     - Clean-checkout make signoff and --release; releases 1.3 and 1.4 rebuilt with their hashes; gate proof by k-induction
+     - +0.502
+     - 0.00
+     - +0.056 at fast
+     - 10 gcell edges at the first global route
+     - 0
+     - 919,467 (55.9%)
+     - release-1.7.rst
+   * - release-1.7 (compact)
+     - Clean-checkout make signoff and --release of release 1.6, rebuilt with its hashes
+     - +0.442
+     - 0.00
+     - +0.057 at fast
+     - 82 gcell edges over the adjusted capacity at the route stage's global route, none short of tracks
+     - 0
+     - 927,383 (69.8%), 2.58% hold-fix
+     - release-1.7.rst
+   * - release-1.7 (statistics memory)
+     - Clean-checkout make signoff and --release of the derivative, stat1k-14's flow; DEF and netlist hashes recorded; statistics read proof by k-induction
+     - +0.481
+     - 0.00
+     - +0.093 at fast
+     - 51 tracks on 43 gcell edges over the adjusted capacity, none short of tracks
+     - 0
+     - 891,482 (68.8%), 1.82% hold-fix
+     - release-1.7.rst

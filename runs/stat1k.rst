@@ -311,6 +311,6 @@ What was not run
   was judged at the global route, and the flow stops a route stage whose
   setup on global routes is under -0.1 ns (stat1k-2, -6, -8, -9, -10).
 - No sign-off of stat1k-1.
-- The release build of the derivative (a clean-checkout make signoff with
-  --record, then --release) has not been run; the figures above are those
-  of the working build.
+- The figures above are those of the working build. The release build of
+  commit 5331ddc (runs/release-1.7.rst) rebuilt stat1k-14's DEF and netlist
+  with the same hashes and repeats its sign-off figures.

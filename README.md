@@ -8,40 +8,40 @@ with its neighbours and adjusts the skew coefficients once per block of 1,024
 cycles. Coefficients, statistics and two snapshot buffers sit in eight SRAM
 macros behind an AXI4-Lite port on clk_cfg (`doc/interface.rst`; the plan,
 which is the specification, is `doc/plan.rst`). The block is built on IHP
-SG13G2 as one flat level, as three products with the same function and the
+SG13G2 as one flat level, as four products with the same function and the
 same pins on the same edges in the same order: two on a 2,479.68 x 1,239.84 um
-die with the same pin positions, and a compact derivative of the 150 MHz
-grade on a 2,230.08 x 1,115.10 um die. A fourth, the statistics-memory
-derivative, holds the statistics in one 1024 x 64 SRAM in place of four, five
-macros in all, on a 2,147.04 x 1,073.52 um die; it is signed off on its
-working build but not yet released:
+die with the same pin positions, a compact derivative of the 150 MHz grade
+on a 2,230.08 x 1,115.10 um die, and the statistics-memory derivative, which
+holds the statistics in one 1024 x 64 SRAM in place of four, five macros in
+all, on a 2,147.04 x 1,073.52 um die:
 
 | Product | clk_core | Throughput | Layout | Sign-off configuration |
 |---|---|---|---|---|
 | 133.3 MHz, release 1.2 | 7.5 ns | 533 MS/s | release 1.1 with a metal-only ECO, 58,067 placed cells | `signoff/delaware_tsc.toml` |
 | 150 MHz, release 1.4 | 6.666 ns | 600 MS/s | its own, from `rtl/`, 59,307 placed cells | `signoff/delaware_tsc_150.toml` |
 | 150 MHz compact, release 1.6 | 6.666 ns | 600 MS/s | its own, from `rtl/`, 2.487 mm2 at 65.4% starting utilization, 59,663 placed cells | `signoff/delaware_tsc_compact.toml` |
-| Statistics memory, release 1.7 (working build) | 6.666 ns | 600 MS/s | its own, from `design_stat1k.json`, 2.305 mm2 at 65.4% starting utilization, 57,411 placed cells | `signoff/delaware_tsc_stat1k.toml` |
+| Statistics memory, release 1.7 | 6.666 ns | 600 MS/s | its own, from `design_stat1k.json`, 2.305 mm2 at 65.4% starting utilization, 57,411 placed cells | `signoff/delaware_tsc_stat1k.toml` |
 
 ![Release 1.4's placement with the eight SRAM macros labelled](doc/layout.png)
 
 ![Release 1.6, the compact derivative, with the same macros](runs/release-1.6.png)
 
-The first picture is release 1.4, the second release 1.6. All
-three products are signed off. Every figure below comes from run release-1.6
-(record in `runs/release-1.6.rst`), the release build of commit 87d0e15 from
-a clean checkout, which gave SIGNOFF PASS in all three configurations, with
-and without `--release`, rebuilt every earlier layout to its hashes, and
-proved the clock gates of release 1.4 against release 1.2's RTL. Releases
-1.2 and 1.4 rebuilt with the hashes of their release builds, so their
-figures are those of run release-1.5, which the release-1.6 reports repeat.
-The statistics-memory column comes from run stat1k-14 (`runs/stat1k.rst`),
-the working build's whole sign-off, which passed every check but the
-record, whose row only a release build with `--record` writes.
+![Release 1.7, the statistics-memory derivative, with five macros](runs/stat1k-14.png)
+
+The pictures are releases 1.4, 1.6 and 1.7 (run stat1k-14, whose picture
+the release build drew byte for byte). All four products are signed
+off. Every figure below comes from run release-1.7 (record in
+`runs/release-1.7.rst`), the release build of commit 5331ddc from a clean
+checkout, which gave SIGNOFF PASS in all four configurations, with
+`--record` and with `--release`, rebuilt every earlier layout to its
+hashes, proved the clock gates of release 1.4 against release 1.2's RTL and
+proved the derivative's statistics read sequence. Releases 1.2, 1.4 and 1.6
+rebuilt with the hashes of their release builds, so their figures are those
+of runs release-1.5 and release-1.6, which the release-1.7 reports repeat.
 
 ## Targets and results
 
-| Target | Specification | 133.3 MHz (release 1.2) | 150 MHz (release 1.4) | 150 MHz compact (release 1.6) | Statistics memory (release 1.7, run stat1k-14) |
+| Target | Specification | 133.3 MHz (release 1.2) | 150 MHz (release 1.4) | 150 MHz compact (release 1.6) | Statistics memory (release 1.7) |
 |---|---|---|---|---|---|
 | Throughput on the workload run | at least 533 MS/s, 600 MS/s for the 150 MHz grade | 533 MS/s | 600 MS/s | 600 MS/s | 600 MS/s |
 | Port-to-port latency | at most 14 cycles, equal in every lane | 13 cycles in all four lanes | 13 cycles in all four lanes | 13 cycles in all four lanes | 13 cycles in all four lanes |
@@ -63,31 +63,32 @@ record, whose row only a release build with `--record` writes.
 | DRC, LVS | clean, no waiver | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass |
 | Power on the workload run | at most 60.0 mW for releases 1.4, 1.6 and 1.7 | 59.5 mW | 55.4 mW | 56.6 mW | 55.1 mW |
 | Coverage, lines and branches | at least 90% | 99.8%, 99.2% | 99.8%, 99.2% | 99.8%, 99.2% | 99.8%, 99.2% |
-| Mutants caught, all and control logic | at least 85% and 70% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 93.3%, 100% |
+| Mutants caught, all and control logic | at least 85% and 70% | 96.7%, 100% | 100%, 100% | 96.7%, 100% | 96.7%, 100% |
 | Mutants of the release-1.2 change (sign-off faults) | every one caught | 5 of 5 | 5 of 5 | 5 of 5 | 5 of 5 |
 | Metal-only change (sign-off frozen, against release 1.1) | same cells in the same places, tree, pins, outline, ports and grid | 0 cells added, removed, resized or moved; 10 nets rerouted | not applicable | not applicable | not applicable |
 | Masks changed (make masks) | metal and via layers only, grid unchanged | Metal2, Via1, Via2, Metal3 | not applicable | not applicable | not applicable |
 
 ## Open
 
-- Release 1.7 is signed off on its working build only (run stat1k-14): its
-  release build, a clean-checkout `make signoff` with `--record` and then
-  `--release` on each of the four configurations, has not been run, so it
-  has no row in `runs/signoff.csv`, no hashes in `eco/`, no port tables in
-  `doc/integration_ports.rst` and no entry in `doc/releases.rst` yet.
+- Sign-off's power run gives each memory about a hundredth of its access
+  energy on the workload, a figure of the size of the enables' duties
+  multiplied as if independent. `make memory-power` counts the accesses
+  from the enables instead: they add 0.204 mW to release 1.7 (55.26 mW),
+  0.139 mW to releases 1.4 and 1.6 and 0.123 mW to release 1.2, each still
+  under its power limit (`runs/release-1.7.rst`, section Power). The
+  figures in the table are the sign-off's.
 - In release 1.7 a statistics read that meets a block end's four writes
   returns the old word in the block end's own cycle and waits up to four
   clk_core cycles after it, where release 1.6 waited one cycle and returned
   the new word (`doc/interface.rst`, section Statistics memory of release
-  1.7). The locked bench has no directed case for a core reset or scan
-  entry during the writes; the read proof and the bench's read across a
-  write cover the sequence. The memory's datasheet states no cycle time and
-  its Liberty no minimum period, and sign-off's power run gives the five
-  memories 0.011 mW where the datasheet's access energy would give about
-  0.25 mW for the statistics writes; the difference was not traced.
-- Release 1.7 keeps one more surviving mutant, the statistics grant's busy
-  register inverted, which the simulator's one-cycle memory cannot show;
-  the read proof fails on it. The proof's first reset check, written from
+  1.7). The locked bench has no directed case for a core reset, a cfg
+  reset or scan entry during the writes, and the read proof covers the
+  core reset only; the proof and the bench's read across a write cover the
+  sequence. The memory's datasheet states no cycle time and its Liberty no
+  minimum period.
+- Release 1.7's surviving mutant is the statistics grant's busy register
+  inverted, which the simulator's one-cycle memory cannot show; the read
+  proof fails on it. The proof's first reset check, written from
   the plan's sentence that the writes stop at the first edge that samples
   the synchronous reset low, failed: the unit still takes the word that was
   on the pins at that edge. The plan's sentence was corrected to what the
@@ -108,8 +109,11 @@ record, whose row only a release build with `--record` writes.
   releases, with their operands compared; the multipliers rest on
   simulation. A read lost in the first cycle of a core reset changes no
   output that release 1.2 shows, so only the read gate checker catches it.
-- One mutant survives, bit 1 of the lane-2 h2 pre-add, which no input
-  reaches at TAPS = 5. Three branches are not reached by the bench: the port
+- One mutant survives in releases 1.2 and 1.6, bit 1 of the lane-2 h2
+  pre-add, which no input reaches at TAPS = 5. In the same release build
+  the sign-off proved it equivalent in the runs of releases 1.4 and 1.7, so
+  its proof does not end the same way in every run, and release 1.4 caught
+  30 of 30 there. Three branches are not reached by the bench: the port
   state machine's default arm (no state code leads there), the bridge's
   drain after a cfg reset in the cycle between the core's answer and the
   release of the request, and the negative saturation of a block's y*d sum.
@@ -151,8 +155,9 @@ rebuilds each of them, is in `doc/releases.rst`.
 | `make` | Releases 1.1, 1.2 (final layout and views in `build/final/`, `build/views/`), 1.3, 1.4 (`build/grade-150/`) and 1.6 (`build/compact/`), each held to its hashes, and release 1.7 (`build/stat1k/`) |
 | `make signoff` | Everything above, a whole sign-off run on each product, the own checks on all four layouts with their bad inputs, and both proofs |
 | `make compact` | Release 1.6 alone, with its views in `build/compact/views/`, held to its hashes |
-| `make stat1k` | Release 1.7 alone, with its views in `build/stat1k/views/` |
+| `make stat1k` | Release 1.7 alone, with its views in `build/stat1k/views/`, held to its hashes |
 | `make checks`, `make GRADE=150 checks`, `make GRADE=compact checks`, `make GRADE=stat1k checks` | The own checks alone on one product's final layout |
+| `make memory-power`, `make check-bad-memory-power` (with `GRADE=`) | The memories' access power counted from their enables on one product's sign-off run, beside sign-off's figure, and its two bad inputs |
 | `make sim`, `make GRADE=150 sim` | Every testbench run on release 1.2's RTL or on `rtl/` |
 | `make GRADE=150 check-read-gates` | The testbench runs on `rtl/` with the read gate checker bound in |
 | `make prove-gates`, `make check-bad-proof` | The proof of the release-1.4 clock gates against release 1.2's RTL, and its bad input (not in CI) |
