@@ -143,7 +143,7 @@ $(POWER_BAD)/memory_overlap.pass: $(REPORTS)/memory_power.txt $(MEMORY_POWER_INP
 	@mkdir -p $(@D)
 	rm -f $@
 	$(call power_case,memory_overlap)
-	for lib in $(SIGNOFF_OUT)/power/*.lib; do ln -s $(abspath $$lib) $(POWER_BAD)/memory_overlap/power/; done
+	for lib in $(SIGNOFF_OUT)/power/*.lib; do ln -s $(abspath $(SIGNOFF_OUT))/power/$$(basename $$lib) $(POWER_BAD)/memory_overlap/power/; done
 	rm $(POWER_BAD)/memory_overlap/activity/activity.tcl
 	awk '!done && /^set "::so::activity\(.*u_macro\.A_MEN\)"/ { sub(/ [^ ]*}$$/, " 0.5}"); done = 1 } { print }' \
 	    $(SIGNOFF_OUT)/activity/activity.tcl > $(POWER_BAD)/memory_overlap/activity/activity.tcl
