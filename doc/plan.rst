@@ -265,19 +265,32 @@ The estimator reads y and d of one channel per valid cycle, after stage 12.
   reads cycles n + 1 and n + 2 whether or not they belong to the next block.
 - LMS: when the block is not excluded and lms_en was set in the settings
   committed for the block (lms_en and lms_shift are read at its first cycle), for each channel
-  G_c = A_yy[c] - A_yy[(c + 3) mod 4] and step_c = sat_16(G_c >> lms_shift).
-  The write-back reads the tagged word, takes its tau, and writes
+  G_c = A_yy[c] - A_yy[(c + 3) mod 4], and the step is G_c / 2^lms_shift
+  rounded so that the four steps sum to exactly zero (below). The
+  write-back reads the tagged word, takes its tau, and writes
   tau' = sat_16(tau + step_c) in an even zone or sat_16(tau - step_c) in an
   odd zone, with sigma' = (tau' * tau') >> 17, leaving gain and offset as read.
   The four channels are written back, then commit together.
+- Step rounding: q_c = G_c >> lms_shift and r_c = G_c - q_c * 2^lms_shift,
+  so 0 <= r_c < 2^lms_shift. Because the G_c sum to zero, the q_c sum to -k
+  with k between 0 and 3. The k channels with the largest r_c take
+  q_c + 1 and the others q_c; among equal remainders the lower channel
+  number comes first. step_c = sat_17(q_c or q_c + 1), a 17-bit value. The
+  clamp changes no tau', because a step beyond the 17-bit range saturates
+  tau' in either zone anyway.
 
 G_c compares the correlation of channel c with its right neighbour against its
 correlation with its left neighbour. For a tone at digital frequency w,
 E[y_c y_(c+1)] is proportional to cos(w (1 + t_(c+1) - t_c)) for residual skews
 t, so G_c is proportional to sin(w) (2 t_c - t_(c+1) - t_(c-1)), positive for a
-channel that is late against its neighbours anywhere inside a zone. The sum of
-G_c over c is zero, so the update cannot drift the common delay of the four
-channels. The LMS works on corrected samples only.
+channel that is late against its neighbours anywhere inside a zone. G_c sees
+only differences between channels, so nothing pulls the common delay of the
+four channels back once it moves. The steps therefore sum to exactly zero,
+and the sum of the four taus stays as written for as long as no tau'
+saturates. Each step is G_c / 2^lms_shift rounded down or up, so no channel
+is favoured. Rounding every step down would move the common delay by up to
+three units a block, and rounding each to nearest would still add up to a
+random walk. The LMS works on corrected samples only.
 
 Because each channel is sampled at positions that change from group to group,
 the 2w terms of the products no longer cancel exactly inside a block, and each
