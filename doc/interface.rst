@@ -534,10 +534,11 @@ domain's clock.
 - rst_core_n alone: the datapath, the estimator and the coefficient controller
   restart. An outstanding memory-window request ends with SLVERR and new ones
   are answered SLVERR until the core reset flag falls. After release the core
-  takes the applied settings (reset values if clk_cfg is in reset at that
-  time), loads the selected set from the active bank and commits it, then
-  sets core_ready and accepts samples, within 32 clk_core cycles. Register
-  accesses are served throughout. The block counter restarts at 0.
+  takes the applied settings (reset values, and temperature bin 0 until the
+  cfg reset ends, if clk_cfg is in reset at that time), loads the selected set
+  from the active bank and commits it, then sets core_ready and accepts
+  samples, within 32 clk_core cycles. Register accesses are served
+  throughout. The block counter restarts at 0.
 - rst_cfg_n alone: the AXI port accepts nothing, the staging and applied
   registers and the coefficient holding register return to their reset value
   0, and the core ignores apply events
@@ -555,7 +556,9 @@ after rst_core_n rises, so a read whose address handshake is at the third edge
 after the fall sees it set, and one at the fifth edge after the rise sees it
 clear. The core's STATUS fields (core_ready, pending, zone,
 bank, temp, snap_done) and BLOCKS read 0 once it is set. Between the fall of
-rst_core_n and that edge their value is not defined.
+rst_core_n and that edge their value is not defined. From the second clk_cfg
+edge after rst_core_n rises they can show the restarted core while core_reset
+still reads 1.
 
 .. list-table::
    :header-rows: 1
@@ -590,7 +593,8 @@ rst_core_n and that edge their value is not defined.
 "Held" means that awready, wready and arready stay 0 until the reset
 synchronizer releases and the bridge is empty. A transfer whose response is
 waiting when rst_cfg_n falls is dropped: bvalid or rvalid returns to 0 without
-a handshake.
+a handshake. An APPLY cut by rst_cfg_n, or answered in the two clk_cfg cycles
+before it falls, may or may not take effect.
 
 After scan
 ~~~~~~~~~~
@@ -601,4 +605,7 @@ each clock, before the block is used again. Until then the port's outputs
 carry chain data, and a master must neither accept a response nor present a
 request. Afterwards the port behaves as
 after power-up: ID reads 0x545343nn, BLOCKS reads 0 until the first block is
-written, and a write to either returns SLVERR and changes nothing.
+written, and a write to either returns SLVERR and changes nothing. The
+memories' words are not defined after scan, because the registers on the macro
+pins still hold chain data when the clocks restart, until both resets have
+acted.
