@@ -204,7 +204,10 @@ to a read-only window does (table Register responses).
      - SNAP
      - RW
      - 0
-     - Write bit 0 = 1 requests a capture; read 0 busy, 1 done
+     - Write bit 0 = 1 requests a capture; read 0 busy, 1 done. From the first
+       read whose address handshake follows a request's write response, SNAP
+       reads busy until a capture has ended or a core reset clears it, and
+       STATUS.snap_done reads 0 for that time
    * - 0x0018
      - STATUS
      - RO, W1C
@@ -270,7 +273,9 @@ STATUS fields:
      - The synchronized core reset is asserted
    * - 2
      - pending
-     - A change is loaded or loading and waits for a boundary
+     - A change is loaded or loading and waits for a boundary. A read whose
+       address handshake follows an APPLY's write response reads 0 only when
+       the settings applied by then are committed
    * - 4:3
      - zone
      - Committed zone
@@ -282,7 +287,8 @@ STATUS fields:
      - Committed temperature bin
    * - 10
      - stat_sat
-     - Sticky: a statistics field was saturated. Write 1 to clear
+     - Sticky: a statistics field was saturated. Write 1 to clear. A saturated
+       block and a write of 1 to bit 10 in the same clk_cfg cycle leave it set
    * - 11
      - snap_done
      - The last capture has finished (same as SNAP bit 1)
