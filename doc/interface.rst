@@ -401,12 +401,14 @@ the domain that a cfg reset leaves set, and the words already carry the event.
    * - 31:0
      - sum of y_c * d_c over the block, shifted right by 6, saturated to 32 bits
 
-A raw snapshot word is adc_data of one captured input cycle. A corrected
-snapshot word holds cor_data of the same input cycle in bits 55:0 and zero in
-bits 63:56. Both captures start at the first boundary (a block start or an
-idle boundary) after the request reaches the core and take the next 256 valid
-input cycles, word 0 first. Invalid cycles in between are skipped. A request
-made while a capture is busy is ignored.
+A raw snapshot word is adc_data of one captured input cycle in bits 47:0,
+with bits 63:48 zero. A corrected snapshot word holds cor_data of the same
+input cycle in bits 55:0 and zero in bits 63:56. A capture starts at the first
+boundary (a block start or an idle boundary) that stage 1 samples at least 4
+clk_core cycles after the SNAP write's response. A boundary sampled sooner
+after the response may start it or leave it to the next. Both buffers then
+take the next 256 valid input cycles, word 0 first. Invalid cycles in between
+are skipped. A request made while a capture is busy is ignored.
 
 Memory window responses
 ~~~~~~~~~~~~~~~~~~~~~~~
