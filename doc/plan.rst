@@ -208,9 +208,10 @@ or before n. What a boundary commits, in order of precedence:
    the committed selection.
 
 A difference between the applied taps, lms_en or lms_shift and the committed
-ones is a pending change too, so it can start an idle boundary. Two commits
-are at least 16 cycles apart, so a commit that falls less than 16 cycles after
-the previous one waits for the next boundary.
+ones is a pending change too, so it can start an idle boundary. An LMS update
+is not a pending change. It neither sets STATUS.pending nor starts an idle
+boundary. Two commits are at least 16 cycles apart, so a commit that falls
+less than 16 cycles after the previous one waits for the next boundary.
 
 The core keeps its own copy of the settings (zone, bank, taps, lms_en,
 lms_shift), taken at each apply event and after its own reset, and its own
