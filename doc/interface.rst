@@ -207,7 +207,8 @@ to a read-only window does (table Register responses).
      - Write bit 0 = 1 requests a capture; read 0 busy, 1 done. From the first
        read whose address handshake follows a request's write response, SNAP
        reads busy until a capture has ended or a core reset clears it, and
-       STATUS.snap_done reads 0 for that time
+       STATUS.snap_done reads 0 for that time. SNAP leaves busy 12 to 30
+       clk_core cycles after the last captured cycle enters stage 1
    * - 0x0018
      - STATUS
      - RO, W1C
@@ -293,6 +294,8 @@ STATUS fields:
      - snap_done
      - The last capture has finished (same as SNAP bit 1)
 
+STATUS, SNAP and BLOCKS follow the core's state within 10 clk_core cycles.
+
 Register responses
 ~~~~~~~~~~~~~~~~~~
 
@@ -374,8 +377,9 @@ with gain in bits 15:0. Its address is {zone[1:0], temp_bin[3:0], channel[1:0]}.
 
 A statistics word of channel c, at address (block number mod 256). Block k
 is the k-th block counted from 0 after the core reset, so BLOCKS reads k + 1
-once its four words are written. STATUS.stat_sat is set when a block's words
-carry the saturated flag in any channel.
+once its four words are written. The words are written 8 to 64 clk_core
+cycles after the block's last sample. STATUS.stat_sat is set when a block's
+words carry the saturated flag in any channel.
 
 STATUS.stat_sat is a clk_cfg register and takes that domain's reset. A block
 whose words are written while the synchronized cfg reset is asserted, or while
@@ -442,7 +446,9 @@ Requests that meet
 Each macro serves one access per clk_core cycle. When several requests want one
 macro in one cycle, the order is fixed: the loader's reads, then the estimator's
 or the capture's writes, then the LMS write-back, then AXI. AXI never blocks
-the datapath or the estimator; it waits.
+the datapath or the estimator; it waits. However long it waits behind the
+loader's reads or any other request, every transfer is answered within 1,200
+clk_core cycles of its address handshake.
 
 .. list-table::
    :header-rows: 1
@@ -454,7 +460,7 @@ the datapath or the estimator; it waits.
    * - Loader read of a set and a pending LMS write-back to the same set
      - The loader waits until the write-back has landed, then reads the new word
    * - LMS write-back and AXI write to the same bank after a bank swap
-     - The AXI write waits until every pending write-back to that bank has landed; the AXI word is written last and stays. A write-back is pending from the last sample of its block. When that block makes no LMS step (it is excluded), writes to its bank are held for 64 clk_core cycles after its last sample and then served
+     - The AXI write waits until every pending write-back to that bank has landed; the AXI word is written last and stays. A write-back is pending from the last sample of its block and lands 12 to 150 clk_core cycles after it. When that block makes no LMS step (it is excluded), writes to its bank are held for 64 clk_core cycles after its last sample and then served. An AXI write that waits in either case is answered within 64 + 24 clk_core cycles of the block's last sample
    * - LMS write-back to one bank and AXI write to the other bank
      - The AXI write is served as if no write-back were pending
    * - LMS write-back read-modify-write
@@ -463,7 +469,7 @@ the datapath or the estimator; it waits.
      - The write goes first; the read returns the new word. Release 1.7
        differs; see Statistics memory of release 1.7
    * - Capture write and AXI read of a snapshot word
-     - The write goes first; a read during a capture waits up to 256 cycles and returns what is stored at its turn
+     - The write goes first; a read during a capture waits up to 256 cycles and returns what is stored at its turn. It is answered within 256 + 16 clk_core cycles of its address handshake
    * - AXI write and AXI read presented in the same clk_cfg cycle
      - The write is served first, then the read
    * - Apply event and temperature bin change in one cycle
@@ -477,7 +483,7 @@ the datapath or the estimator; it waits.
    * - Bridge request waiting when the synchronized cfg reset rises
      - Cancelled in the core, nothing written; a response that arrives is discarded
    * - AXI access in the first cycle after rst_cfg_n rises
-     - Held (awready, wready and arready low) until the reset synchronizer releases and the bridge is empty, then served normally
+     - Held (awready, wready and arready low) until the reset synchronizer releases and the bridge is empty, then served normally. The hold ends less than 200 clk_core cycles after rst_cfg_n rises
 
 Statistics memory of release 1.7
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
