@@ -705,6 +705,7 @@ include scripts/power.mk
 include scripts/estimate.mk
 include scripts/gate_proof.mk
 include scripts/stat_read_proof.mk
+include scripts/reset_fanin.mk
 
 # MASK LIST
 # The GDS of release 1.2 against that of release 1.1, layer by layer
