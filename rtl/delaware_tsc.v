@@ -312,7 +312,6 @@ module delaware_tsc #(
         .TAP_BITS (TAP_BITS)
     ) u_coef (
         .clk                 (core_clk),
-        .core_rst_n          (core_rst_n),
         .core_srst_n         (core_srst_n),
         .scan_mode           (scan_mode),
         .scan_en             (scan_en),
@@ -488,7 +487,6 @@ module delaware_tsc #(
 
     tsc_stats u_stats (
         .clk           (core_clk),
-        .core_rst_n    (core_rst_n),
         .core_srst_n   (core_srst_n),
         .scan_mode     (scan_mode),
         .scan_en       (scan_en),
@@ -511,7 +509,6 @@ module delaware_tsc #(
 
     tsc_snapshot u_snapshot (
         .clk                 (core_clk),
-        .core_rst_n          (core_rst_n),
         .core_srst_n         (core_srst_n),
         .scan_mode           (scan_mode),
         .scan_en             (scan_en),

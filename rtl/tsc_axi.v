@@ -165,15 +165,74 @@ module tsc_axi #(
 
     wire [1:0] access_resp = win_forward | reg_access | low_half_write ? RESP_OKAY : RESP_SLVERR;
 
-    // A write to ID or BLOCKS is answered with SLVERR and changes nothing
+    // A write to ID or BLOCKS is answered with SLVERR and changes nothing,
+    // and so is a write to SNAP while the core is in reset.
     wire read_only_write = reg_write & ((reg_index == REG_ID) | (reg_index == REG_BLOCKS));
+    wire snap_refused = reg_write & (reg_index == REG_SNAP) & cfg_sees_core_reset;
+    wire reg_refused = read_only_write | snap_refused;
+
+    wire [1:0] window_resp = bridge_done & ~bridge_err ? RESP_OKAY : RESP_SLVERR;
+    wire       window_end = bridge_done | cfg_sees_core_reset;
+
+    // Transfer state and the access registers take the cfg reset
+    // synchronously, because the applied settings and the bridge request
+    // load from them. The port's ready, valid and response registers keep
+    // the asynchronous reset, so the port is quiet from the fall of rst_cfg_n.
+    always @(posedge clk_cfg) begin
+        if (!cfg_srst_n) begin
+            state        <= STATE_IDLE;
+            access_write <= 1'b0;
+            access_addr  <= 14'd0;
+            access_wdata <= 32'd0;
+        end else begin
+            case (state)
+                STATE_IDLE: begin
+                    if (take_write) begin
+                        access_write <= 1'b1;
+                        access_addr  <= s_axi_awaddr;
+                        access_wdata <= s_axi_wdata;
+                        state        <= STATE_WRITE;
+                    end else if (take_read) begin
+                        access_write <= 1'b0;
+                        access_addr  <= s_axi_araddr;
+                        state        <= STATE_READ;
+                    end
+                end
+
+                STATE_WRITE: begin
+                    state <= win_forward ? STATE_WAIT : STATE_BRESP;
+                end
+
+                STATE_READ: begin
+                    state <= win_forward ? STATE_WAIT : STATE_RRESP;
+                end
+
+                STATE_WAIT: begin
+                    if (window_end)
+                        state <= access_write ? STATE_BRESP : STATE_RRESP;
+                end
+
+                STATE_BRESP: begin
+                    if (s_axi_bready)
+                        state <= STATE_IDLE;
+                end
+
+                STATE_RRESP: begin
+                    if (s_axi_rready)
+                        state <= STATE_IDLE;
+                end
+
+                default: begin
+                    state <= STATE_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // PORT HANDSHAKE AND RESPONSES
 
     always @(posedge clk_cfg or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
-            state         <= STATE_IDLE;
-            access_write  <= 1'b0;
-            access_addr   <= 14'd0;
-            access_wdata  <= 32'd0;
             s_axi_awready <= 1'b0;
             s_axi_wready  <= 1'b0;
             s_axi_arready <= 1'b0;
@@ -188,73 +247,52 @@ module tsc_axi #(
                     if (take_write) begin
                         s_axi_awready <= 1'b1;
                         s_axi_wready  <= 1'b1;
-                        access_write  <= 1'b1;
-                        access_addr   <= s_axi_awaddr;
-                        access_wdata  <= s_axi_wdata;
-                        state         <= STATE_WRITE;
                     end else if (take_read) begin
                         s_axi_arready <= 1'b1;
-                        access_write  <= 1'b0;
-                        access_addr   <= s_axi_araddr;
-                        state         <= STATE_READ;
                     end
                 end
 
                 STATE_WRITE: begin
                     s_axi_awready <= 1'b0;
                     s_axi_wready  <= 1'b0;
-                    if (win_forward) begin
-                        state <= STATE_WAIT;
-                    end else begin
+                    if (!win_forward) begin
                         s_axi_bvalid <= 1'b1;
-                        s_axi_bresp  <= read_only_write ? RESP_SLVERR : access_resp;
-                        state        <= STATE_BRESP;
+                        s_axi_bresp  <= reg_refused ? RESP_SLVERR : access_resp;
                     end
                 end
 
                 STATE_READ: begin
                     s_axi_arready <= 1'b0;
-                    if (win_forward) begin
-                        state <= STATE_WAIT;
-                    end else begin
+                    if (!win_forward) begin
                         s_axi_rvalid <= 1'b1;
                         s_axi_rresp  <= access_resp;
                         s_axi_rdata  <= reg_access ? reg_rdata : 32'd0;
-                        state        <= STATE_RRESP;
                     end
                 end
 
                 STATE_WAIT: begin
-                    if (bridge_done | cfg_sees_core_reset) begin
-                        if (access_write) begin
-                            s_axi_bvalid <= 1'b1;
-                            s_axi_bresp  <= bridge_done & ~bridge_err ? RESP_OKAY : RESP_SLVERR;
-                            state        <= STATE_BRESP;
-                        end else begin
-                            s_axi_rvalid <= 1'b1;
-                            s_axi_rresp  <= bridge_done & ~bridge_err ? RESP_OKAY : RESP_SLVERR;
-                            s_axi_rdata  <= bridge_done & ~bridge_err ? bridge_rdata : 32'd0;
-                            state        <= STATE_RRESP;
-                        end
+                    if (window_end & access_write) begin
+                        s_axi_bvalid <= 1'b1;
+                        s_axi_bresp  <= window_resp;
+                    end
+                    if (window_end & ~access_write) begin
+                        s_axi_rvalid <= 1'b1;
+                        s_axi_rresp  <= window_resp;
+                        s_axi_rdata  <= bridge_done & ~bridge_err ? bridge_rdata : 32'd0;
                     end
                 end
 
                 STATE_BRESP: begin
-                    if (s_axi_bready) begin
+                    if (s_axi_bready)
                         s_axi_bvalid <= 1'b0;
-                        state        <= STATE_IDLE;
-                    end
                 end
 
                 STATE_RRESP: begin
-                    if (s_axi_rready) begin
+                    if (s_axi_rready)
                         s_axi_rvalid <= 1'b0;
-                        state        <= STATE_IDLE;
-                    end
                 end
 
                 default: begin
-                    state <= STATE_IDLE;
                 end
             endcase
         end
@@ -266,13 +304,13 @@ module tsc_axi #(
 
     tsc_clock_gate u_regfile_gate (
         .clk         (clk_cfg),
-        .enable      (reg_write | low_half_write),
+        .enable      (reg_write | low_half_write | ~cfg_srst_n),
         .test_enable (scan_en),
         .gated_clk   (regfile_clk)
     );
 
-    always @(posedge regfile_clk or negedge cfg_rst_n) begin
-        if (!cfg_rst_n) begin
+    always @(posedge regfile_clk) begin
+        if (!cfg_srst_n) begin
             ctrl_stage  <= 9'd0;
             tap_stage   <= {TAP_BITS{1'b0}};
             low_half    <= 32'd0;
@@ -310,7 +348,7 @@ module tsc_axi #(
                 cfg_taps         <= tap_stage;
                 cfg_apply_toggle <= ~cfg_apply_toggle;
             end
-            if (reg_write & (reg_index == REG_SNAP) & access_wdata[0]) begin
+            if (reg_write & (reg_index == REG_SNAP) & access_wdata[0] & ~cfg_sees_core_reset) begin
                 cfg_snap_toggle <= ~cfg_snap_toggle;
             end
             cfg_temp_bin <= temp_bin;

@@ -18,7 +18,7 @@ module tsc_bridge (
     output     [31:0] cfg_rdata,
     output            cfg_idle,
 
-    output reg        mreq_valid,
+    output            mreq_valid,
     output reg        mreq_write,
     output reg [2:0]  mreq_sel,
     output reg [7:0]  mreq_addr,
@@ -95,30 +95,39 @@ module tsc_bridge (
     // The reset state waits for the request to fall, so that a request left
     // over from before a core reset is never served.
     reg [1:0] core_state;
+    reg       core_request;
 
     wire cancel = ~request | core_sees_cfg_reset;
 
+    // A cancelled request leaves the units at once, so none can take a write
+    // that the bridge will not answer.
+    assign mreq_valid = core_request & ~cancel;
+
+    // An answer given before a core reset is held until the request falls,
+    // so a write that reached the pin registers is answered OKAY.
     always @(posedge clk_core) begin
         if (!core_srst_n) begin
-            core_state <= CORE_DRAIN;
-            mreq_valid <= 1'b0;
-            core_ack   <= 1'b0;
-            core_err   <= 1'b0;
-            core_rdata <= 32'd0;
+            core_state   <= CORE_DRAIN;
+            core_request <= 1'b0;
+            core_ack     <= core_ack & ~cancel;
+            if (~core_ack | cancel) begin
+                core_err   <= 1'b0;
+                core_rdata <= 32'd0;
+            end
         end else begin
             case (core_state)
                 CORE_IDLE: begin
                     if (~cancel) begin
-                        mreq_valid <= 1'b1;
+                        core_request <= 1'b1;
                         core_state <= CORE_BUSY;
                     end
                 end
                 CORE_BUSY: begin
                     if (cancel) begin
-                        mreq_valid <= 1'b0;
+                        core_request <= 1'b0;
                         core_state <= CORE_DRAIN;
                     end else if (mrsp_done) begin
-                        mreq_valid <= 1'b0;
+                        core_request <= 1'b0;
                         core_ack   <= 1'b1;
                         core_err   <= mrsp_err;
                         core_rdata <= request_high ? mrsp_rdata[63:32] : mrsp_rdata[31:0];
@@ -132,6 +141,9 @@ module tsc_bridge (
                     end
                 end
                 default: begin
+                    if (cancel) begin
+                        core_ack <= 1'b0;
+                    end
                     if (~request) begin
                         core_state <= CORE_IDLE;
                     end

@@ -3,7 +3,6 @@ module tsc_coef #(
     parameter TAP_BITS = 32
 ) (
     input             clk,
-    input             core_rst_n,
     input             core_srst_n,
     input             scan_mode,
     input             scan_en,
@@ -36,7 +35,7 @@ module tsc_coef #(
 
     // LMS UPDATE
     input             lms_valid,
-    input      [63:0] lms_step,
+    input      [67:0] lms_step,
     input      [6:0]  lms_tag,
 
     // MEMORY WINDOW REQUESTS
@@ -73,8 +72,8 @@ module tsc_coef #(
     wire take_settings = settings_fresh | apply_event;
 
     // While the cfg reset is seen, the reset values are copied instead.
-    always @(posedge clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always @(posedge clk) begin
+        if (!core_srst_n) begin
             settings_fresh <= 1'b1;
             apply_seen <= 1'b0;
             core_zone <= 2'd0;
@@ -111,7 +110,7 @@ module tsc_coef #(
 
     reg        wb_busy;
     reg [6:0]  wb_tag;
-    reg [63:0] wb_step;
+    reg [67:0] wb_step;
     reg [1:0]  wb_channel;
     reg [3:0]  wb_phase;
 
@@ -146,8 +145,8 @@ module tsc_coef #(
     wire load_complete = load_live & (load_filled == 4'hf) & (load_sel == target_sel);
 
     // The macro answers two edges after the address register is loaded.
-    always @(posedge clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always @(posedge clk) begin
+        if (!core_srst_n) begin
             load_sel <= 7'd0;
             load_live <= 1'b0;
             load_issued <= 3'd0;
@@ -311,10 +310,11 @@ module tsc_coef #(
 
     wire [47:0] wb_data = wb_bank ? coef_b_q[47:0] : coef_a_q[47:0];
     wire [15:0] wb_old_tau = wb_data[47:32];
-    wire [15:0] wb_step_now = wb_step[15:0];
-    wire [16:0] wb_sum = wb_tag[4] ? ({wb_old_tau[15], wb_old_tau} - {wb_step_now[15], wb_step_now})
-                                   : ({wb_old_tau[15], wb_old_tau} + {wb_step_now[15], wb_step_now});
-    wire [15:0] wb_new_tau = (wb_sum[16] == wb_sum[15]) ? wb_sum[15:0] : {wb_sum[16], {15{~wb_sum[16]}}};
+    wire [16:0] wb_step_now = wb_step[16:0];
+    wire [17:0] wb_sum = wb_tag[4] ? ({{2{wb_old_tau[15]}}, wb_old_tau} - {wb_step_now[16], wb_step_now})
+                                   : ({{2{wb_old_tau[15]}}, wb_old_tau} + {wb_step_now[16], wb_step_now});
+    wire        wb_sum_fits = (wb_sum[17:15] == {3{wb_sum[17]}});
+    wire [15:0] wb_new_tau = wb_sum_fits ? wb_sum[15:0] : {wb_sum[17], {15{~wb_sum[17]}}};
     wire [15:0] wb_new_magnitude = wb_new_tau[15] ? (16'd0 - wb_new_tau) : wb_new_tau;
     wire [15:0] wb_new_sigma = {1'b0, wb_product[31:17]};
     wire [63:0] wb_word = {wb_new_sigma, wb_tau, wb_low};
@@ -324,11 +324,11 @@ module tsc_coef #(
     wire        wb_write = wb_busy & (wb_phase == 4'd9);
     wire        wb_last = wb_write & (wb_channel == 2'd3);
 
-    always @(posedge clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always @(posedge clk) begin
+        if (!core_srst_n) begin
             wb_busy <= 1'b0;
             wb_tag <= 7'd0;
-            wb_step <= 64'd0;
+            wb_step <= 68'd0;
             wb_channel <= 2'd0;
             wb_phase <= 4'd0;
             wb_tau <= 16'd0;
@@ -367,7 +367,7 @@ module tsc_coef #(
                     wb_phase <= wb_phase + 4'd1;
                 end
                 4'd9: begin
-                    wb_step <= {16'd0, wb_step[63:16]};
+                    wb_step <= {17'd0, wb_step[67:17]};
                     wb_channel <= wb_channel + 2'd1;
                     wb_phase <= 4'd0;
                     if (wb_channel == 2'd3)
@@ -385,13 +385,13 @@ module tsc_coef #(
 
     tsc_clock_gate u_lms_pair_gate (
         .clk         (clk),
-        .enable      (wb_write),
+        .enable      (wb_write | ~core_srst_n),
         .test_enable (scan_en),
         .gated_clk   (lms_pair_clock)
     );
 
-    always @(posedge lms_pair_clock or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always @(posedge lms_pair_clock) begin
+        if (!core_srst_n) begin
             lms_tau <= 64'd0;
             lms_sigma <= 64'd0;
             lms_ready_tag <= 7'd0;
@@ -407,7 +407,6 @@ module tsc_coef #(
     reg        axi_busy;
     reg        axi_wait_low;
     reg        axi_bank;
-    reg        axi_is_write;
     reg        axi_track1;
     reg        axi_track2;
     reg        axi_track3;
@@ -423,27 +422,25 @@ module tsc_coef #(
     wire axi_grant = axi_request & ~axi_forbidden & ~axi_held & ~axi_bank_taken;
     wire axi_reject = axi_request & axi_forbidden;
     wire axi_answer = axi_track3 & mreq_valid;
+    wire axi_written = axi_grant & mreq_write;
 
     // A request that mreq_valid leaves is dropped, and its answer with it.
-    always @(posedge clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always @(posedge clk) begin
+        if (!core_srst_n) begin
             axi_busy <= 1'b0;
             axi_wait_low <= 1'b0;
             axi_bank <= 1'b0;
-            axi_is_write <= 1'b0;
             axi_track1 <= 1'b0;
             axi_track2 <= 1'b0;
             axi_track3 <= 1'b0;
             axi_refused <= 1'b0;
         end else begin
-            axi_track1 <= axi_grant;
+            axi_track1 <= axi_grant & ~mreq_write;
             axi_track2 <= axi_track1 & mreq_valid;
             axi_track3 <= axi_track2 & mreq_valid;
             axi_refused <= axi_reject;
-            if (axi_grant) begin
+            if (axi_grant)
                 axi_bank <= axi_request_bank;
-                axi_is_write <= mreq_write;
-            end
             if (!mreq_valid)
                 axi_wait_low <= 1'b0;
             else if (coef_done)
@@ -455,9 +452,11 @@ module tsc_coef #(
         end
     end
 
-    assign coef_done = axi_answer | (axi_refused & mreq_valid);
+    // A write is answered at the edge that takes it into the pin registers,
+    // so a core reset after that edge cannot part the word from its answer.
+    assign coef_done = axi_answer | axi_written | (axi_refused & mreq_valid);
     assign coef_err = axi_refused & mreq_valid;
-    assign coef_rdata = (axi_bank ? coef_b_q : coef_a_q) & {64{axi_answer & ~axi_is_write}};
+    assign coef_rdata = (axi_bank ? coef_b_q : coef_a_q) & {64{axi_answer}};
 
     // BANK PORT REGISTERS
 
@@ -553,8 +552,8 @@ module tsc_coef #(
     assign sample_enable = core_ready;
 
     // Cycles in core reset count as idle, so the first set commits at once.
-    always @(posedge clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always @(posedge clk) begin
+        if (!core_srst_n) begin
             core_ready <= 1'b0;
             committed_valid <= 1'b0;
             block_position <= 10'd0;
@@ -597,8 +596,8 @@ module tsc_coef #(
     // a step that the estimator drops releases them after 63 cycles.
     wire block_end = enter_valid & (block_position == 10'd1023);
 
-    always @(posedge clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always @(posedge clk) begin
+        if (!core_srst_n) begin
             wb_expected <= 1'b0;
             wb_expected_bank <= 1'b0;
             wb_expected_age <= 6'd0;
@@ -619,7 +618,7 @@ module tsc_coef #(
 
     tsc_clock_gate u_commit_gate (
         .clk         (clk),
-        .enable      (commit_now),
+        .enable      (commit_now | ~core_srst_n),
         .test_enable (scan_en),
         .gated_clk   (commit_clock)
     );
@@ -645,8 +644,8 @@ module tsc_coef #(
         end
     endgenerate
 
-    always @(posedge commit_clock or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always @(posedge commit_clock) begin
+        if (!core_srst_n) begin
             set_gain <= 64'd0;
             set_offset <= 64'd0;
             set_tau_eff <= 64'd0;

@@ -1,7 +1,6 @@
 // Snapshot capture of 256 raw and corrected input cycles into the two snapshot banks.
 module tsc_snapshot (
     input             clk,
-    input             core_rst_n,
     input             core_srst_n,
     input             scan_mode,
     input             scan_en,
@@ -63,8 +62,8 @@ module tsc_snapshot (
     // first boundary bit at stage 12 after the raw start. An older boundary
     // still in the pipeline can only be an idle one, with no valid cycle
     // before the raw start, so both captures hold the same cycles.
-    always @(posedge clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always @(posedge clk) begin
+        if (!core_srst_n) begin
             snap_fresh <= 1'b1;
             snap_seen <= 1'b0;
             armed <= 1'b0;
@@ -104,27 +103,27 @@ module tsc_snapshot (
 
     tsc_clock_gate u_raw_count_gate (
         .clk         (clk),
-        .enable      (raw_write),
+        .enable      (raw_write | ~core_srst_n),
         .test_enable (scan_en),
         .gated_clk   (raw_count_clock)
     );
 
     tsc_clock_gate u_corrected_count_gate (
         .clk         (clk),
-        .enable      (corrected_write),
+        .enable      (corrected_write | ~core_srst_n),
         .test_enable (scan_en),
         .gated_clk   (corrected_count_clock)
     );
 
-    always @(posedge raw_count_clock or negedge core_rst_n) begin
-        if (!core_rst_n)
+    always @(posedge raw_count_clock) begin
+        if (!core_srst_n)
             raw_count <= 8'd0;
         else
             raw_count <= raw_count + 8'd1;
     end
 
-    always @(posedge corrected_count_clock or negedge core_rst_n) begin
-        if (!core_rst_n)
+    always @(posedge corrected_count_clock) begin
+        if (!core_srst_n)
             corrected_count <= 8'd0;
         else
             corrected_count <= corrected_count + 8'd1;
@@ -149,8 +148,8 @@ module tsc_snapshot (
     wire raw_read = axi_grant & ~axi_request_bank;
     wire corrected_read = axi_grant & axi_request_bank;
 
-    always @(posedge clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always @(posedge clk) begin
+        if (!core_srst_n) begin
             axi_busy <= 1'b0;
             axi_wait_low <= 1'b0;
             axi_bank <= 1'b0;

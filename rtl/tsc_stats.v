@@ -1,7 +1,6 @@
 // Statistics words of each block and the four statistics banks.
 module tsc_stats (
     input              clk,
-    input              core_rst_n,
     input              core_srst_n,
     input              scan_mode,
     input              scan_en,
@@ -87,8 +86,8 @@ module tsc_stats (
     wire       axi_reject = axi_request & mreq_write;
     wire       axi_answer = axi_track3 & mreq_valid;
 
-    always @(posedge clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always @(posedge clk) begin
+        if (!core_srst_n) begin
             axi_busy <= 1'b0;
             axi_wait_low <= 1'b0;
             axi_bank <= 2'd0;

@@ -5,7 +5,6 @@
 // a read that meets no block end are those of tsc_stats.v.
 module tsc_stats (
     input              clk,
-    input              core_rst_n,
     input              core_srst_n,
     input              scan_mode,
     input              scan_en,
@@ -111,8 +110,8 @@ module tsc_stats (
         end
     end
 
-    always @(posedge clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always @(posedge clk) begin
+        if (!core_srst_n) begin
             axi_track1 <= 1'b0;
             axi_track2 <= 1'b0;
             axi_track3 <= 1'b0;
