@@ -114,8 +114,8 @@ Second review
    * - R2-3
      - Asynchronous assertion of rst_core_n moves a macro's address or data inside its hold window and can corrupt a stored word
      - high
-     - Registers that drive macro pins take a copy of the core reset that is synchronized in assertion too, as a synchronous reset
-     - test=core_reset (bank contents after reset)
+     - Registers that drive macro pins take a copy of the core reset that is synchronized in assertion too, as a synchronous reset, and so does every register whose output reaches them through logic; on the clk_cfg side the applied settings, the apply toggle, the bridge request and the registers they load from take the cfg reset synchronously. A window write is answered at the edge that takes it into the pin registers, and the bridge holds the answer through a core reset (plan, section Resets)
+     - test=core_reset (bank contents after reset, and a reset at each of the first six cycles after a high half's address handshake, to the shadow and to the active bank); make check-reset-fanin on each product's synthesized netlist
    * - R2-4
      - Settings applied while the converter is stopped never commit, because a boundary needs 1,024 valid cycles
      - medium

@@ -310,6 +310,8 @@ Register responses
      - OKAY; the register takes the write
    * - Write to SNAP
      - OKAY; bit 0 = 1 requests a capture
+   * - Write to SNAP while STATUS.core_reset reads 1
+     - SLVERR; no capture is requested
    * - Write to APPLY
      - OKAY; the applied settings take CTRL, TAP_A and TAP_B
    * - Write to STATUS
@@ -432,13 +434,15 @@ Memory window responses
      - SLVERR, nothing written
    * - Write to a statistics or snapshot window
      - SLVERR, nothing written
-   * - Any window access while the core is in reset, or outstanding when the core reset rises
+   * - Any window access while the core is in reset, or outstanding and not yet answered by the core when the core reset flag rises
      - SLVERR, reads zero, nothing written (a low-half write leaves the holding register unchanged)
-   * - A response from the core in the same clk_cfg cycle as the core reset flag rises
-     - The response is returned as it is
+   * - A window access that the core answered before its reset took effect
+     - The answer is returned as it is, also once the core reset flag has risen
 
 The shadow bank is the bank that is neither committed nor the target of a
-pending change.
+pending change. The core answers a high-half write at the clock edge that
+takes it into the bank's pin registers, so a write answered OKAY has been
+written and a write answered SLVERR has not, also when a core reset cuts it.
 
 Requests that meet
 ------------------
@@ -540,14 +544,21 @@ Resets
 ------
 
 Each domain's reset is asserted asynchronously and released through a
-two-flop synchronizer. The macro address, data and enable registers take the
-core reset synchronously, so a macro pin never changes between clock edges.
+two-flop synchronizer. The macro address, data and enable registers, and every
+register whose output reaches them through logic, take the core reset
+synchronously, so a macro pin never changes between clock edges. In the same
+way the applied settings, the apply toggle and the bridge request, and every
+register they load from, take the cfg reset synchronously, so the core sees an
+APPLY whole or not at all.
 The clocks must run while a reset is low, for at least four cycles of the
 domain's clock.
 
 - rst_core_n alone: the datapath, the estimator and the coefficient controller
-  restart. An outstanding memory-window request ends with SLVERR and new ones
-  are answered SLVERR until the core reset flag falls. After release the core
+  restart. An outstanding memory-window request that the core has not
+  answered ends with SLVERR, and new ones are answered SLVERR until the core
+  reset flag falls. A capture in progress ends and a capture request that has
+  not started is cancelled, so SNAP reads 0 after the release until a new
+  request. After release the core
   takes the applied settings (reset values, and temperature bin 0 until the
   cfg reset ends, if clk_cfg is in reset at that time), loads the selected set
   from the active bank and commits it, then sets core_ready and accepts
@@ -597,6 +608,10 @@ still reads 1.
      - OKAY, taken
      - Not accepted
      - Held, then OKAY, taken; the registers read their reset value 0 before it
+   * - Write to SNAP
+     - SLVERR, no capture requested, while core_reset reads 1
+     - Not accepted
+     - Held, then OKAY, a capture requested by bit 0
    * - Window access
      - SLVERR, reads zero, nothing written, while core_reset reads 1. An access
        taken after core_reset clears is served as usual

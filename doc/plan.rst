@@ -362,7 +362,26 @@ synchronously, so a reset of one domain never changes a crossing signal between
 clock edges. The flip-flops that drive macro address, data and enable pins also
 take the core reset synchronously, from a copy of rst_core_n that is
 synchronized in assertion as well as release, so a reset never moves a macro
-pin inside its hold window. interface.rst states what each reset alone does.
+pin inside its hold window. So does every flip-flop whose output reaches those
+pin registers through logic: the coefficient, statistics and snapshot units
+whole, the bridge's core side, the estimator's block-end and sum registers,
+and the valid and boundary bits of stages 1 and 12. On the clk_cfg side the
+port's transfer state, its access and staging registers, the applied
+settings, the apply toggle and the bridge request take the cfg reset
+synchronously, and only the port's ready, valid and response registers take
+it asynchronously, so the port is quiet from the fall of rst_cfg_n. The
+datapath's other control bits and the output port registers keep the
+asynchronous reset, since no memory pin or crossing register loads from them.
+A flip-flop that samples one of those while the reset acts has the next cycle
+to settle before a pin register reads it. make check-reset-fanin holds each
+product's synthesized netlist to this rule.
+
+A window write is answered at the clock edge that takes it into the bank's pin
+registers, and the bridge holds that answer through a core reset until the
+request falls, so no write is answered SLVERR and written. A request that the
+bridge cancels (the request falls, or the core sees the cfg reset) leaves the
+units in the same cycle, so none can take a write that the bridge no longer
+presents. The interface, section Resets, states what each reset alone does.
 
 Scan and clock gating
 ---------------------
@@ -1894,8 +1913,8 @@ release 1.6. What changes:
   sequence, the write block and write data registers, and the two read
   sequence registers, which have no reset. So a memory pin changes only at
   a clock edge, as section Resets of the interface requires, also while the
-  asynchronous core reset is asserted. The answer registers keep their
-  asynchronous reset. Note that the grant also needs the bridge's request to
+  asynchronous core reset is asserted. The answer registers take the core
+  reset synchronously too. Note that the grant also needs the bridge's request to
   fall with the same synchronous reset: a request held through a core reset
   would otherwise be granted in every cycle of it, with reads back to back.
 
