@@ -305,7 +305,7 @@ module delaware_tsc #(
     wire [4:0]  set_lms_shift;
 
     wire        lms_valid;
-    wire [63:0] lms_step;
+    wire [67:0] lms_step;
     wire [6:0]  lms_tag;
 
     tsc_coef #(

@@ -24,7 +24,7 @@ module tsc_estimator (
 
     // LMS UPDATE
     output reg         lms_valid,
-    output reg [63:0]  lms_step,
+    output reg [67:0]  lms_step,   // 17 bits a channel
     output reg [6:0]   lms_tag
 );
 
@@ -317,16 +317,69 @@ module tsc_estimator (
         end
     end
 
-    wire signed [40:0] shifted0 = gradient0 >>> gradient_shift;
-    wire signed [40:0] shifted1 = gradient1 >>> gradient_shift;
-    wire signed [40:0] shifted2 = gradient2 >>> gradient_shift;
-    wire signed [40:0] shifted3 = gradient3 >>> gradient_shift;
-    wire [63:0] step;
+    // STEP ROUNDING
 
-    assign step[15:0] = (shifted0[40:15] == {26{shifted0[40]}}) ? shifted0[15:0] : {shifted0[40], {15{~shifted0[40]}}};
-    assign step[31:16] = (shifted1[40:15] == {26{shifted1[40]}}) ? shifted1[15:0] : {shifted1[40], {15{~shifted1[40]}}};
-    assign step[47:32] = (shifted2[40:15] == {26{shifted2[40]}}) ? shifted2[15:0] : {shifted2[40], {15{~shifted2[40]}}};
-    assign step[63:48] = (shifted3[40:15] == {26{shifted3[40]}}) ? shifted3[15:0] : {shifted3[40], {15{~shifted3[40]}}};
+    // Because the gradients sum to zero, the quotients sum to -k with k in
+    // 0..3, and the k channels with the largest remainders round up. The
+    // remainders are compared on masked gradient bits, in parallel with the shift.
+    wire signed [40:0] quotient0 = gradient0 >>> gradient_shift;
+    wire signed [40:0] quotient1 = gradient1 >>> gradient_shift;
+    wire signed [40:0] quotient2 = gradient2 >>> gradient_shift;
+    wire signed [40:0] quotient3 = gradient3 >>> gradient_shift;
+
+    wire [30:0] remainder_mask = ~({31{1'b1}} << gradient_shift);
+    wire [30:0] remainder0 = gradient0[30:0] & remainder_mask;
+    wire [30:0] remainder1 = gradient1[30:0] & remainder_mask;
+    wire [30:0] remainder2 = gradient2[30:0] & remainder_mask;
+    wire [30:0] remainder3 = gradient3[30:0] & remainder_mask;
+
+    wire [1:0] quotient_sum = quotient0[1:0] + quotient1[1:0] + quotient2[1:0] + quotient3[1:0];
+    wire [1:0] round_up_count = 2'd0 - quotient_sum;
+
+    // rank, lower channel first on a tie
+    wire first01 = remainder0 >= remainder1;
+    wire first02 = remainder0 >= remainder2;
+    wire first03 = remainder0 >= remainder3;
+    wire first12 = remainder1 >= remainder2;
+    wire first13 = remainder1 >= remainder3;
+    wire first23 = remainder2 >= remainder3;
+
+    wire [1:0] rank0 = {1'b0, ~first01} + {1'b0, ~first02} + {1'b0, ~first03};
+    wire [1:0] rank1 = {1'b0, first01} + {1'b0, ~first12} + {1'b0, ~first13};
+    wire [1:0] rank2 = {1'b0, first02} + {1'b0, first12} + {1'b0, ~first23};
+    wire [1:0] rank3 = {1'b0, first03} + {1'b0, first13} + {1'b0, first23};
+
+    wire [3:0] round_up;
+
+    assign round_up[0] = rank0 < round_up_count;
+    assign round_up[1] = rank1 < round_up_count;
+    assign round_up[2] = rank2 < round_up_count;
+    assign round_up[3] = rank3 < round_up_count;
+
+    // Rounding up changes a step only where q lies inside the 17-bit range and
+    // below its top. A 17-bit increment therefore serves, and the range check
+    // runs in parallel with it.
+    wire in_range0 = quotient0[40:16] == {25{quotient0[40]}};
+    wire in_range1 = quotient1[40:16] == {25{quotient1[40]}};
+    wire in_range2 = quotient2[40:16] == {25{quotient2[40]}};
+    wire in_range3 = quotient3[40:16] == {25{quotient3[40]}};
+
+    wire [16:0] step_down0 = in_range0 ? quotient0[16:0] : {quotient0[40], {16{~quotient0[40]}}};
+    wire [16:0] step_down1 = in_range1 ? quotient1[16:0] : {quotient1[40], {16{~quotient1[40]}}};
+    wire [16:0] step_down2 = in_range2 ? quotient2[16:0] : {quotient2[40], {16{~quotient2[40]}}};
+    wire [16:0] step_down3 = in_range3 ? quotient3[16:0] : {quotient3[40], {16{~quotient3[40]}}};
+
+    wire raise0 = round_up[0] & in_range0 & (quotient0[16:0] != 17'h0ffff);
+    wire raise1 = round_up[1] & in_range1 & (quotient1[16:0] != 17'h0ffff);
+    wire raise2 = round_up[2] & in_range2 & (quotient2[16:0] != 17'h0ffff);
+    wire raise3 = round_up[3] & in_range3 & (quotient3[16:0] != 17'h0ffff);
+
+    wire [67:0] step;
+
+    assign step[16:0] = raise0 ? quotient0[16:0] + 17'd1 : step_down0;
+    assign step[33:17] = raise1 ? quotient1[16:0] + 17'd1 : step_down1;
+    assign step[50:34] = raise2 ? quotient2[16:0] + 17'd1 : step_down2;
+    assign step[67:51] = raise3 ? quotient3[16:0] + 17'd1 : step_down3;
 
     always @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n)
@@ -344,7 +397,7 @@ module tsc_estimator (
 
     always @(posedge step_clock or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            lms_step <= 64'd0;
+            lms_step <= 68'd0;
             lms_tag <= 7'd0;
         end else if (gradient_valid) begin
             lms_step <= step;
