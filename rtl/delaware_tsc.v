@@ -366,6 +366,7 @@ module delaware_tsc #(
     tsc_trim u_trim (
         .clk           (core_clk),
         .core_rst_n    (core_rst_n),
+        .core_srst_n   (core_srst_n),
         .scan_en       (scan_en),
         .sample_enable (sample_enable),
         .adc_valid     (adc_valid),
@@ -439,6 +440,7 @@ module delaware_tsc #(
     tsc_corrector u_corrector (
         .clk             (core_clk),
         .core_rst_n      (core_rst_n),
+        .core_srst_n     (core_srst_n),
         .scan_en         (scan_en),
         .d_valid         (d_valid),
         .d_boundary      (d_boundary),
@@ -468,6 +470,7 @@ module delaware_tsc #(
     tsc_estimator u_estimator (
         .clk           (core_clk),
         .core_rst_n    (core_rst_n),
+        .core_srst_n   (core_srst_n),
         .scan_en       (scan_en),
         .y_valid       (y_valid),
         .y_boundary    (y_boundary),

@@ -2,6 +2,7 @@
 module tsc_corrector (
     input             clk,
     input             core_rst_n,
+    input             core_srst_n,
     input             scan_en,
     input             d_valid,
     input             d_boundary,
@@ -29,8 +30,10 @@ module tsc_corrector (
     reg s11_boundary;
     reg s11_last;
 
-    always @(posedge clk or negedge core_rst_n)
-        if (!core_rst_n) begin
+    // These reset on an edge because y_valid and y_boundary reach the corrected
+    // snapshot's pins.
+    always @(posedge clk)
+        if (!core_srst_n) begin
             s10_valid <= 1'b0;
             s10_boundary <= 1'b0;
             s10_last <= 1'b0;
@@ -40,7 +43,6 @@ module tsc_corrector (
             y_valid <= 1'b0;
             y_boundary <= 1'b0;
             y_last <= 1'b0;
-            cor_valid <= 1'b0;
         end else begin
             s10_valid <= d_valid;
             s10_boundary <= d_boundary;
@@ -51,7 +53,6 @@ module tsc_corrector (
             y_valid <= s11_valid;
             y_boundary <= s11_boundary;
             y_last <= s11_last;
-            cor_valid <= y_valid;
         end
 
     // SKEW REGISTERS
@@ -133,8 +134,14 @@ module tsc_corrector (
         y_data <= y_next;
 
     // STAGE 13: OUTPUT PORT
-    // cor_data takes the core reset as well, so it reads zero while cor_valid
-    // is held low by a reset, before any clock edge.
+    // The port registers keep the asynchronous reset, so the output reads zero
+    // from the start of a reset, before any clock edge.
+    always @(posedge clk or negedge core_rst_n)
+        if (!core_rst_n)
+            cor_valid <= 1'b0;
+        else
+            cor_valid <= y_valid;
+
     always @(posedge clk or negedge core_rst_n)
         if (!core_rst_n)
             cor_data <= 56'd0;

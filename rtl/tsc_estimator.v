@@ -2,6 +2,7 @@
 module tsc_estimator (
     input              clk,
     input              core_rst_n,
+    input              core_srst_n,
     input              scan_en,
 
     // STAGE 12
@@ -189,7 +190,9 @@ module tsc_estimator (
     wire [159:0] full_yy;
 
     // The first sample of a block clears all four sets, which also discards
-    // a block cut short by an idle boundary.
+    // a block cut short by an idle boundary. The sums reset on a clock edge,
+    // with their gate opened for it, because they reach the statistics
+    // memories' data pins.
     wire [39:0] product_yy_wide = {{12{product_yy[27]}}, product_yy};
     wire [43:0] product_yd_wide = {{12{product_yd[31]}}, product_yd};
 
@@ -199,7 +202,7 @@ module tsc_estimator (
             reg  [39:0] sum_yy;
             reg  [43:0] sum_yd;
             wire        mine = (product_channel == set);
-            wire        enable = product_valid & (product_first | mine);
+            wire        enable = (product_valid & (product_first | mine)) | ~core_srst_n;
             wire        add = mine & product_counted;
             wire        sum_clock;
 
@@ -210,8 +213,8 @@ module tsc_estimator (
                 .gated_clk   (sum_clock)
             );
 
-            always @(posedge sum_clock or negedge core_rst_n) begin
-                if (!core_rst_n) begin
+            always @(posedge sum_clock) begin
+                if (!core_srst_n) begin
                     sum_yy <= 40'd0;
                     sum_yd <= 44'd0;
                 end else begin
@@ -237,8 +240,10 @@ module tsc_estimator (
     reg [4:0] block_lms_shift;
 
     // The set of a block is sampled at its boundary and kept from its first product on.
-    always @(posedge clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    // This block resets on a clock edge because blk_write and excluded reach
+    // the statistics memories' pins.
+    always @(posedge clk) begin
+        if (!core_srst_n) begin
             excluded <= 1'b0;
             blk_write <= 1'b0;
             next_tag <= 7'd0;

@@ -2,6 +2,7 @@
 module tsc_trim (
     input             clk,
     input             core_rst_n,
+    input             core_srst_n,
     input             scan_en,
     input             sample_enable,
     input             adc_valid,
@@ -19,8 +20,9 @@ module tsc_trim (
 );
 
     // STAGE 1: PORT REGISTERS
-    always @(posedge clk or negedge core_rst_n)
-        if (!core_rst_n)
+    // s1_valid resets on an edge because it reaches the raw snapshot's pins.
+    always @(posedge clk)
+        if (!core_srst_n)
             s1_valid <= 1'b0;
         else
             s1_valid <= adc_valid & sample_enable;
