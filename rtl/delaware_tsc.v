@@ -305,7 +305,7 @@ module delaware_tsc #(
     wire [4:0]  set_lms_shift;
 
     wire        lms_valid;
-    wire [63:0] lms_step;
+    wire [67:0] lms_step;
     wire [6:0]  lms_tag;
 
     tsc_coef #(
@@ -365,6 +365,7 @@ module delaware_tsc #(
     tsc_trim u_trim (
         .clk           (core_clk),
         .core_rst_n    (core_rst_n),
+        .core_srst_n   (core_srst_n),
         .scan_en       (scan_en),
         .sample_enable (sample_enable),
         .adc_valid     (adc_valid),
@@ -438,6 +439,7 @@ module delaware_tsc #(
     tsc_corrector u_corrector (
         .clk             (core_clk),
         .core_rst_n      (core_rst_n),
+        .core_srst_n     (core_srst_n),
         .scan_en         (scan_en),
         .d_valid         (d_valid),
         .d_boundary      (d_boundary),
@@ -467,6 +469,7 @@ module delaware_tsc #(
     tsc_estimator u_estimator (
         .clk           (core_clk),
         .core_rst_n    (core_rst_n),
+        .core_srst_n   (core_srst_n),
         .scan_en       (scan_en),
         .y_valid       (y_valid),
         .y_boundary    (y_boundary),
