@@ -72,6 +72,29 @@ package tsc_ref_pkg;
     return sat((u * s16(word[15:0]) + 8192) >>> 14, 16);
   endfunction
 
+  // LMS steps of a block, floors raised by largest remainder until they sum to zero
+  function automatic void round_lms_steps(input longint gradient [4], input int shift, output longint step [4]);
+    longint quotient [4];
+    longint remainder [4];
+    logic   raised [4];
+    longint short_by;
+    int     best;
+    short_by = 0;
+    for (int c = 0; c < 4; c++) begin
+      quotient[c] = gradient[c] >>> shift;
+      remainder[c] = gradient[c] - (quotient[c] <<< shift);
+      raised[c] = 1'b0;
+      short_by -= quotient[c];
+    end
+    for (int n = 0; n < short_by; n++) begin
+      best = -1;
+      for (int c = 0; c < 4; c++)
+        if (!raised[c] && (best < 0 || remainder[c] > remainder[best])) best = c;
+      raised[best] = 1'b1;
+    end
+    for (int c = 0; c < 4; c++) step[c] = sat(quotient[c] + longint'(raised[c]), 17);
+  endfunction
+
   function automatic logic [15:0] sigma_of(input logic [15:0] tau);
     longint t;
     t = s16(tau);

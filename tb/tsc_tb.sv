@@ -580,7 +580,8 @@ module tsc_tb;
     logic near;
     logic [63:0] old_word;
     logic [63:0] new_word;
-    longint step;
+    longint gradient [4];
+    longint step [4];
     longint tau;
     logic [15:0] tau_new;
     set = set_r[n & RMASK];
@@ -600,14 +601,15 @@ module tsc_tb;
     end
     est_blocks++;
     if (est_excl || !set.s.lms_en) return;
+    for (int c = 0; c < 4; c++) gradient[c] = sum_yy[c] - sum_yy[(c + 3) % 4];
+    round_lms_steps(gradient, int'(set.s.lms_shift), step);
     for (int c = 0; c < 4; c++) begin
       addr = coef_addr(set.s.zone, set.s.temp, c);
       old_word = bank_mem[set.s.bank][addr];
-      step = sat((sum_yy[c] - sum_yy[(c + 3) % 4]) >>> set.s.lms_shift, 16);
-      if (step == 32767) steps_up[c]++;
-      if (step == -32768) steps_down[c]++;
+      if (step[c] == 65535) steps_up[c]++;
+      if (step[c] == -65536) steps_down[c]++;
       tau = s16(old_word[47:32]);
-      tau_new = 16'(sat(set.s.zone[0] ? tau - step : tau + step, 16));
+      tau_new = 16'(sat(set.s.zone[0] ? tau - step[c] : tau + step[c], 16));
       new_word = {sigma_of(tau_new), tau_new, old_word[31:0]};
       if (!bank_known[set.s.bank][addr]) setup_error("write-back to an unknown coefficient word");
       if (near || reset_near(n, 30, LAND_MAX)) begin
