@@ -126,6 +126,7 @@ module tsc_tb;
   real         tone_phase [2] = '{0.0, 0.0};
   real         tone_clip = 2047.0;
   real         signal_dc = 0.0;
+  real         noise_rms = 0.0;           // Gaussian, in LSB, added to each lane before rounding
   real         lane_gain [4] = '{1.0, 1.0, 1.0, 1.0};
   real         lane_off [4] = '{0.0, 0.0, 0.0, 0.0};
   real         lane_skew [4] = '{0.0, 0.0, 0.0, 0.0};
@@ -136,6 +137,14 @@ module tsc_tb;
     rng = rng ^ (rng >> 17);
     rng = rng ^ (rng << 5);
     return rng;
+  endfunction
+
+  function automatic real gaussian();
+    real u1;
+    real u2;
+    u1 = (real'(random32()) + 1.0) / 4294967296.0;
+    u2 = real'(random32()) / 4294967296.0;
+    return $sqrt(-2.0 * $ln(u1)) * $cos(6.283185307179586 * u2);
   endfunction
 
   function automatic logic stim_valid_next();
@@ -178,6 +187,7 @@ module tsc_tb;
       if (value > tone_clip) value = tone_clip;
       if (value < -tone_clip) value = -tone_clip;
       value = lane_off[k] + lane_gain[k] * value;
+      if (noise_rms > 0.0) value += noise_rms * gaussian();
       code = longint'($rtoi($floor(value + 0.5)));
       data[12 * k +: 12] = 12'(sat(code, 12));
     end
@@ -3177,6 +3187,68 @@ module tsc_tb;
   endtask
 
   // RUN 8: TONE LOCKED TO 3/16 FS
+  logic tau_saturated = 1'b0;         // a tau read since the stream started was saturated
+
+  // Sum of the four taus of a set, read through its window. Two passes that agree hold the words of one
+  // write-back, which writes the four in about 40 cycles, shorter than a pass and its repeat.
+  task automatic check_tau_sum(input logic bank, input int zone, input int temp, input longint programmed);
+    logic [31:0] high;
+    logic [63:0] first;
+    logic [63:0] taus;
+    longint tau [4];
+    longint sum;
+    int passes;
+    passes = 0;
+    do begin
+      first = taus;
+      for (int c = 0; c < 4; c++) begin
+        reg_read(win_addr(W_COEF_A + bank, coef_addr(2'(zone), 4'(temp), c), 1), high);
+        taus[16 * c +: 16] = high[15:0];
+      end
+      passes++;
+    end while ((passes < 2 || taus !== first) && passes < 3);
+    if (taus !== first) setup_error("the taus changed during three passes of reads");
+    sum = 0;
+    for (int c = 0; c < 4; c++) begin
+      tau[c] = s16(taus[16 * c +: 16]);
+      if (tau[c] == 32767 || tau[c] == -32768) tau_saturated = 1'b1;
+      sum += tau[c];
+    end
+    $display("TAUSUM %s after %0d blocks: %0d %0d %0d %0d sum %0d", test_name, est_blocks, tau[0], tau[1], tau[2], tau[3],
+             sum);
+    if (!tau_saturated && sum != programmed)
+      fail($sformatf("taus of bank %0d zone %0d bin %0d after %0d blocks: sum expected %0d, got %0d", bank, zone, temp,
+                     est_blocks, programmed, sum));
+  endtask
+
+  // The taus are read in the middle of each block, away from the write-back after its end
+  task automatic stream_tau_sums(input int blocks, input logic bank, input int zone, input int temp,
+                                 input longint programmed);
+    int shown;
+    int read_at;
+    tau_saturated = 1'b0;
+    gen_count = 0;
+    gap_left = 0;
+    stream_left = 1024 * blocks;
+    valid_mode = 1;
+    shown = est_blocks;
+    read_at = -1000;
+    while (stream_left != 0) begin
+      wait_core(1);
+      if (est_blocks != shown) begin
+        shown = est_blocks;
+        print_taus(test_name);
+      end
+      if (block_pos_now() >= 500 && block_pos_now() < 600 && cycle > read_at + 600) begin
+        read_at = cycle;
+        check_tau_sum(bank, zone, temp, programmed);
+      end
+    end
+    valid_mode = 0;
+    wait_core(LAND_MAX + 100);
+    check_tau_sum(bank, zone, temp, programmed);
+  endtask
+
   task automatic test_tone316();
     logic [63:0] taps;
     real w;
@@ -3186,11 +3258,27 @@ module tsc_tb;
     lane_skew = '{0.040, -0.030, 0.020, -0.030};
     tone_setup(1500.0, 3.0 / 16.0, 0.0, 0.0);
     bring_up_set(1, 0, 1, 21, taps, 0, 0, 0, 0);
-    stream_valid_cycles(1, 40 * 1024, 1'b1);
-    wait_core(LAND_MAX + 100);
+    stream_tau_sums(40, 1'b1, 0, 1, 0);
     check_set(1'b1, 0, 1);
     w = 6.283185307179586 * 3.0 / 16.0;
     check_convergence("tone316", 1'b1, 0, 1, w, 1.0, w, 0.0, 0.2, taps);
+
+    // COMMON DELAY UNDER TWO TONES
+    // Unit gains, zero offsets and taus, the 5-tap differentiator and 0.5 LSB of noise
+    reset_all(0);
+    lane_skew = '{0.0236, -0.0236, 0.0118, -0.0118};
+    tone_setup(900.0, 0.0613, 700.0, 0.1171);
+    lane_gain = '{1.0, 1.0, 1.0, 1.0};
+    lane_off = '{0.0, 0.0, 0.0, 0.0};
+    noise_rms = 0.5;
+    taps = {32'h0, 16'(-1365), 16'(10923)};
+    for (int c = 0; c < 4; c++) coef_write(1'b1, coef_addr(0, 0, c), coef_word(16384, 0, 0));
+    write_settings(0, 1, 1, 20, taps);
+    wait_core(140);
+    check_status(32'h7FF);
+    for (int c = 0; c < 4; c++) coef_write(1'b0, coef_addr(0, 0, c), coef_word(16384, 0, 0));
+    stream_tau_sums(12, 1'b1, 0, 0, 0);
+    check_set(1'b1, 0, 0);
   endtask
 
   // RUN 2, CONTINUED: COMMIT WHILE ADC_VALID IS LOW
