@@ -2215,6 +2215,126 @@ module tsc_tb;
     if (flag_edge_reads[0] == 0 || flag_edge_reads[1] == 0 || flag_edge_reads[2] == 0)
       setup_error($sformatf("STATUS reads at the set and clear edges of the core reset flag: %0d %0d %0d", flag_edge_reads[0],
                             flag_edge_reads[1], flag_edge_reads[2]));
+
+    // WINDOW WRITES CUT BY A CORE RESET
+    // First to the shadow bank, then to the same word with its bank committed
+    word = coef_addr(0, 0, 1);
+    if (!coef_write_allowed(1'b1)) setup_error("bank B is not the shadow bank for the cut window writes");
+    coef_write(1'b1, word, coef_word(16100, -24, 333));
+    for (int offset = 0; offset < 6; offset++) cut_window_write(1'b1, word, offset);
+    program_set(1'b1, 0, 0, 3, 250, -250, 125, -125);
+    write_settings(0, 1, 0, 0, taps);
+    wait_core(140);
+    check_status(32'h7FF);
+    for (int offset = 0; offset < 6; offset++) cut_window_write(1'b1, word, offset);
+
+    // CAPTURE REQUESTS AROUND A CORE RESET
+    stream_start(1);
+    wait_core(CTL_LAG + 300);
+    for (int release_after = 4; release_after <= 20; release_after += 8) snap_in_core_reset(release_after);
+
+    // Request with the core running
+    while (block_pos_now() < 200 || block_pos_now() > 600) wait_core(1);
+    reg_write(A_SNAP, 32'h1);
+    wait_snap_done(cycle + 3 * 1024);
+    for (int w = 0; w < 256; w += 15) snap_check(w);
+    stream_stop_at_block_end();
+    wait_core(EST_LAG + 20);
+    stats_check_all(0, est_blocks);
+    reg_expect(A_BLOCKS, 32'(est_blocks), 32'hFFFF);
+  endtask
+
+  // RUN 3, CONTINUED: WINDOW WRITE CUT BY A CORE RESET
+  // rst_core_n falls in the clk_core cycle that starts offset cycles after the edge of the high half's address
+  // handshake, stays low for 8 cycles, and the word is read back once the core is ready
+  task automatic cut_window_write(input logic bank, input logic [7:0] addr, input int offset);
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] word;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [1:0] resp;
+    logic done;
+    logic shadow;
+    string want;
+    int ticks;
+    while (dq_count != 0) wait_core(1);
+    shadow = coef_write_allowed(bank);
+    old_word = bank_mem[bank][addr];
+    new_word = old_word ^ (64'h0101_0101_0101_0101 * 64'(offset + 1));
+    coef_half(bank, addr, 0, new_word[31:0], OKAY);
+    fork
+      axi_write(win_addr(W_COEF_A + bank, addr, 1), new_word[63:32], resp, done);
+      begin
+        ticks = 0;
+        do begin
+          @(negedge clk_core);
+          ticks++;
+        end while (!(clk_cfg === 1'b1 && s_axi_awvalid && s_axi_awready === 1'b1) && ticks < 200);
+        if (ticks >= 200) setup_error("the high half was not taken");
+        @(posedge clk_cfg);
+        repeat (offset) @(posedge clk_core);
+        core_rst_req_n = 1'b0;
+        wait_core(8);
+        core_rst_req_n = 1'b1;
+      end
+    join
+    wait_core(READY_MAX + 20);
+    check_status(32'h7FF);
+    reg_read(win_addr(W_COEF_A + bank, addr, 0), low);
+    reg_read(win_addr(W_COEF_A + bank, addr, 1), high);
+    word = {high, low};
+    axi_checks++;
+    $display("INFO high half to the %s bank %0d addr %h, core reset %0d cycles after its handshake: %b, word %h",
+             shadow ? "shadow" : "active", bank, addr, offset, resp, word);
+    want = shadow ? "SLVERR with the old word or OKAY with the new one" : "SLVERR with the old word";
+    if (!(done && ((resp === SLVERR && word === old_word) || (shadow && resp === OKAY && word === new_word))))
+      fail($sformatf("%s bank %0d addr %h, reset %0d cycles after the high half: expected %s, got %b with %h (old %h, new %h)",
+                     shadow ? "shadow" : "active", bank, addr, offset, want, resp, word, old_word, new_word));
+
+    // Go on with the word as read, which the core has loaded if its bank is committed
+    if (!$isunknown(word)) begin
+      bank_set(bank, addr, word);
+      if (ctl.committed.s.bank == bank) load_committed(ctl.committed.s);
+    end
+  endtask
+
+  // RUN 3, CONTINUED: CAPTURE REQUEST DURING A CORE RESET
+  task automatic snap_in_core_reset(input int release_after);
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic done;
+    logic capture_seen;
+    int start;
+    int reads;
+    core_rst_req_n = 1'b0;
+    wait_core(6);
+    start = cycle;
+    data = '0;
+    while (data[1:0] !== 2'b10 && cycle < start + 200) reg_read(A_STATUS, data);
+    if (data[1:0] !== 2'b10) fail($sformatf("STATUS reads %h with rst_core_n low, core_reset alone expected", data));
+    axi_write(A_SNAP, 32'h1, resp, done);
+    axi_checks++;
+    if (!done || resp !== SLVERR)
+      fail($sformatf("SNAP = 1 written while STATUS.core_reset reads 1: expected SLVERR, got %b", resp));
+    wait_core(release_after);
+    core_rst_req_n = 1'b1;
+    start = cycle;
+    reads = 0;
+    capture_seen = 1'b0;
+    while (cycle < start + 6000 && !capture_seen) begin
+      axi_read(A_SNAP, data, resp, done);
+      reads++;
+      axi_checks++;
+      if (!done || resp !== OKAY || data[1:0] !== 2'b00) begin
+        fail($sformatf("SNAP read %0d cycles after the core reset: expected OKAY and 0 with no capture requested, got %b %h",
+                       cycle - start, resp, data));
+        capture_seen = 1'b1;
+        for (int w = 0; w < 256; w++) snap_known[w] = 1'b0;
+      end
+    end
+    $display("INFO SNAP written %0d cycles before the release of rst_core_n: %b, then read %0d times in %0d cycles",
+             release_after, resp, reads, cycle - start);
   endtask
 
   // RUN 3, CONTINUED: CORE RESET DURING BACK-TO-BACK TRANSFERS
