@@ -126,6 +126,7 @@ module tsc_tb;
   real         tone_phase [2] = '{0.0, 0.0};
   real         tone_clip = 2047.0;
   real         signal_dc = 0.0;
+  real         noise_rms = 0.0;           // Gaussian, in LSB, added to each lane before rounding
   real         lane_gain [4] = '{1.0, 1.0, 1.0, 1.0};
   real         lane_off [4] = '{0.0, 0.0, 0.0, 0.0};
   real         lane_skew [4] = '{0.0, 0.0, 0.0, 0.0};
@@ -136,6 +137,14 @@ module tsc_tb;
     rng = rng ^ (rng >> 17);
     rng = rng ^ (rng << 5);
     return rng;
+  endfunction
+
+  function automatic real gaussian();
+    real u1;
+    real u2;
+    u1 = (real'(random32()) + 1.0) / 4294967296.0;
+    u2 = real'(random32()) / 4294967296.0;
+    return $sqrt(-2.0 * $ln(u1)) * $cos(6.283185307179586 * u2);
   endfunction
 
   function automatic logic stim_valid_next();
@@ -178,6 +187,7 @@ module tsc_tb;
       if (value > tone_clip) value = tone_clip;
       if (value < -tone_clip) value = -tone_clip;
       value = lane_off[k] + lane_gain[k] * value;
+      if (noise_rms > 0.0) value += noise_rms * gaussian();
       code = longint'($rtoi($floor(value + 0.5)));
       data[12 * k +: 12] = 12'(sat(code, 12));
     end
@@ -580,7 +590,8 @@ module tsc_tb;
     logic near;
     logic [63:0] old_word;
     logic [63:0] new_word;
-    longint step;
+    longint gradient [4];
+    longint step [4];
     longint tau;
     logic [15:0] tau_new;
     set = set_r[n & RMASK];
@@ -600,14 +611,15 @@ module tsc_tb;
     end
     est_blocks++;
     if (est_excl || !set.s.lms_en) return;
+    for (int c = 0; c < 4; c++) gradient[c] = sum_yy[c] - sum_yy[(c + 3) % 4];
+    round_lms_steps(gradient, int'(set.s.lms_shift), step);
     for (int c = 0; c < 4; c++) begin
       addr = coef_addr(set.s.zone, set.s.temp, c);
       old_word = bank_mem[set.s.bank][addr];
-      step = sat((sum_yy[c] - sum_yy[(c + 3) % 4]) >>> set.s.lms_shift, 16);
-      if (step == 32767) steps_up[c]++;
-      if (step == -32768) steps_down[c]++;
+      if (step[c] == 65535) steps_up[c]++;
+      if (step[c] == -65536) steps_down[c]++;
       tau = s16(old_word[47:32]);
-      tau_new = 16'(sat(set.s.zone[0] ? tau - step : tau + step, 16));
+      tau_new = 16'(sat(set.s.zone[0] ? tau - step[c] : tau + step[c], 16));
       new_word = {sigma_of(tau_new), tau_new, old_word[31:0]};
       if (!bank_known[set.s.bank][addr]) setup_error("write-back to an unknown coefficient word");
       if (near || reset_near(n, 30, LAND_MAX)) begin
@@ -2203,6 +2215,126 @@ module tsc_tb;
     if (flag_edge_reads[0] == 0 || flag_edge_reads[1] == 0 || flag_edge_reads[2] == 0)
       setup_error($sformatf("STATUS reads at the set and clear edges of the core reset flag: %0d %0d %0d", flag_edge_reads[0],
                             flag_edge_reads[1], flag_edge_reads[2]));
+
+    // WINDOW WRITES CUT BY A CORE RESET
+    // First to the shadow bank, then to the same word with its bank committed
+    word = coef_addr(0, 0, 1);
+    if (!coef_write_allowed(1'b1)) setup_error("bank B is not the shadow bank for the cut window writes");
+    coef_write(1'b1, word, coef_word(16100, -24, 333));
+    for (int offset = 0; offset < 6; offset++) cut_window_write(1'b1, word, offset);
+    program_set(1'b1, 0, 0, 3, 250, -250, 125, -125);
+    write_settings(0, 1, 0, 0, taps);
+    wait_core(140);
+    check_status(32'h7FF);
+    for (int offset = 0; offset < 6; offset++) cut_window_write(1'b1, word, offset);
+
+    // CAPTURE REQUESTS AROUND A CORE RESET
+    stream_start(1);
+    wait_core(CTL_LAG + 300);
+    for (int release_after = 4; release_after <= 20; release_after += 8) snap_in_core_reset(release_after);
+
+    // Request with the core running
+    while (block_pos_now() < 200 || block_pos_now() > 600) wait_core(1);
+    reg_write(A_SNAP, 32'h1);
+    wait_snap_done(cycle + 3 * 1024);
+    for (int w = 0; w < 256; w += 15) snap_check(w);
+    stream_stop_at_block_end();
+    wait_core(EST_LAG + 20);
+    stats_check_all(0, est_blocks);
+    reg_expect(A_BLOCKS, 32'(est_blocks), 32'hFFFF);
+  endtask
+
+  // RUN 3, CONTINUED: WINDOW WRITE CUT BY A CORE RESET
+  // rst_core_n falls in the clk_core cycle that starts offset cycles after the edge of the high half's address
+  // handshake, stays low for 8 cycles, and the word is read back once the core is ready
+  task automatic cut_window_write(input logic bank, input logic [7:0] addr, input int offset);
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] word;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [1:0] resp;
+    logic done;
+    logic shadow;
+    string want;
+    int ticks;
+    while (dq_count != 0) wait_core(1);
+    shadow = coef_write_allowed(bank);
+    old_word = bank_mem[bank][addr];
+    new_word = old_word ^ (64'h0101_0101_0101_0101 * 64'(offset + 1));
+    coef_half(bank, addr, 0, new_word[31:0], OKAY);
+    fork
+      axi_write(win_addr(W_COEF_A + bank, addr, 1), new_word[63:32], resp, done);
+      begin
+        ticks = 0;
+        do begin
+          @(negedge clk_core);
+          ticks++;
+        end while (!(clk_cfg === 1'b1 && s_axi_awvalid && s_axi_awready === 1'b1) && ticks < 200);
+        if (ticks >= 200) setup_error("the high half was not taken");
+        @(posedge clk_cfg);
+        repeat (offset) @(posedge clk_core);
+        core_rst_req_n = 1'b0;
+        wait_core(8);
+        core_rst_req_n = 1'b1;
+      end
+    join
+    wait_core(READY_MAX + 20);
+    check_status(32'h7FF);
+    reg_read(win_addr(W_COEF_A + bank, addr, 0), low);
+    reg_read(win_addr(W_COEF_A + bank, addr, 1), high);
+    word = {high, low};
+    axi_checks++;
+    $display("INFO high half to the %s bank %0d addr %h, core reset %0d cycles after its handshake: %b, word %h",
+             shadow ? "shadow" : "active", bank, addr, offset, resp, word);
+    want = shadow ? "SLVERR with the old word or OKAY with the new one" : "SLVERR with the old word";
+    if (!(done && ((resp === SLVERR && word === old_word) || (shadow && resp === OKAY && word === new_word))))
+      fail($sformatf("%s bank %0d addr %h, reset %0d cycles after the high half: expected %s, got %b with %h (old %h, new %h)",
+                     shadow ? "shadow" : "active", bank, addr, offset, want, resp, word, old_word, new_word));
+
+    // Go on with the word as read, which the core has loaded if its bank is committed
+    if (!$isunknown(word)) begin
+      bank_set(bank, addr, word);
+      if (ctl.committed.s.bank == bank) load_committed(ctl.committed.s);
+    end
+  endtask
+
+  // RUN 3, CONTINUED: CAPTURE REQUEST DURING A CORE RESET
+  task automatic snap_in_core_reset(input int release_after);
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic done;
+    logic capture_seen;
+    int start;
+    int reads;
+    core_rst_req_n = 1'b0;
+    wait_core(6);
+    start = cycle;
+    data = '0;
+    while (data[1:0] !== 2'b10 && cycle < start + 200) reg_read(A_STATUS, data);
+    if (data[1:0] !== 2'b10) fail($sformatf("STATUS reads %h with rst_core_n low, core_reset alone expected", data));
+    axi_write(A_SNAP, 32'h1, resp, done);
+    axi_checks++;
+    if (!done || resp !== SLVERR)
+      fail($sformatf("SNAP = 1 written while STATUS.core_reset reads 1: expected SLVERR, got %b", resp));
+    wait_core(release_after);
+    core_rst_req_n = 1'b1;
+    start = cycle;
+    reads = 0;
+    capture_seen = 1'b0;
+    while (cycle < start + 6000 && !capture_seen) begin
+      axi_read(A_SNAP, data, resp, done);
+      reads++;
+      axi_checks++;
+      if (!done || resp !== OKAY || data[1:0] !== 2'b00) begin
+        fail($sformatf("SNAP read %0d cycles after the core reset: expected OKAY and 0 with no capture requested, got %b %h",
+                       cycle - start, resp, data));
+        capture_seen = 1'b1;
+        for (int w = 0; w < 256; w++) snap_known[w] = 1'b0;
+      end
+    end
+    $display("INFO SNAP written %0d cycles before the release of rst_core_n: %b, then read %0d times in %0d cycles",
+             release_after, resp, reads, cycle - start);
   endtask
 
   // RUN 3, CONTINUED: CORE RESET DURING BACK-TO-BACK TRANSFERS
@@ -3175,6 +3307,68 @@ module tsc_tb;
   endtask
 
   // RUN 8: TONE LOCKED TO 3/16 FS
+  logic tau_saturated = 1'b0;         // a tau read since the stream started was saturated
+
+  // Sum of the four taus of a set, read through its window. Two passes that agree hold the words of one
+  // write-back, which writes the four in about 40 cycles, shorter than a pass and its repeat.
+  task automatic check_tau_sum(input logic bank, input int zone, input int temp, input longint programmed);
+    logic [31:0] high;
+    logic [63:0] first;
+    logic [63:0] taus;
+    longint tau [4];
+    longint sum;
+    int passes;
+    passes = 0;
+    do begin
+      first = taus;
+      for (int c = 0; c < 4; c++) begin
+        reg_read(win_addr(W_COEF_A + bank, coef_addr(2'(zone), 4'(temp), c), 1), high);
+        taus[16 * c +: 16] = high[15:0];
+      end
+      passes++;
+    end while ((passes < 2 || taus !== first) && passes < 3);
+    if (taus !== first) setup_error("the taus changed during three passes of reads");
+    sum = 0;
+    for (int c = 0; c < 4; c++) begin
+      tau[c] = s16(taus[16 * c +: 16]);
+      if (tau[c] == 32767 || tau[c] == -32768) tau_saturated = 1'b1;
+      sum += tau[c];
+    end
+    $display("TAUSUM %s after %0d blocks: %0d %0d %0d %0d sum %0d", test_name, est_blocks, tau[0], tau[1], tau[2], tau[3],
+             sum);
+    if (!tau_saturated && sum != programmed)
+      fail($sformatf("taus of bank %0d zone %0d bin %0d after %0d blocks: sum expected %0d, got %0d", bank, zone, temp,
+                     est_blocks, programmed, sum));
+  endtask
+
+  // The taus are read in the middle of each block, away from the write-back after its end
+  task automatic stream_tau_sums(input int blocks, input logic bank, input int zone, input int temp,
+                                 input longint programmed);
+    int shown;
+    int read_at;
+    tau_saturated = 1'b0;
+    gen_count = 0;
+    gap_left = 0;
+    stream_left = 1024 * blocks;
+    valid_mode = 1;
+    shown = est_blocks;
+    read_at = -1000;
+    while (stream_left != 0) begin
+      wait_core(1);
+      if (est_blocks != shown) begin
+        shown = est_blocks;
+        print_taus(test_name);
+      end
+      if (block_pos_now() >= 500 && block_pos_now() < 600 && cycle > read_at + 600) begin
+        read_at = cycle;
+        check_tau_sum(bank, zone, temp, programmed);
+      end
+    end
+    valid_mode = 0;
+    wait_core(LAND_MAX + 100);
+    check_tau_sum(bank, zone, temp, programmed);
+  endtask
+
   task automatic test_tone316();
     logic [63:0] taps;
     real w;
@@ -3184,11 +3378,27 @@ module tsc_tb;
     lane_skew = '{0.040, -0.030, 0.020, -0.030};
     tone_setup(1500.0, 3.0 / 16.0, 0.0, 0.0);
     bring_up_set(1, 0, 1, 21, taps, 0, 0, 0, 0);
-    stream_valid_cycles(1, 40 * 1024, 1'b1);
-    wait_core(LAND_MAX + 100);
+    stream_tau_sums(40, 1'b1, 0, 1, 0);
     check_set(1'b1, 0, 1);
     w = 6.283185307179586 * 3.0 / 16.0;
     check_convergence("tone316", 1'b1, 0, 1, w, 1.0, w, 0.0, 0.2, taps);
+
+    // COMMON DELAY UNDER TWO TONES
+    // Unit gains, zero offsets and taus, the 5-tap differentiator and 0.5 LSB of noise
+    reset_all(0);
+    lane_skew = '{0.0236, -0.0236, 0.0118, -0.0118};
+    tone_setup(900.0, 0.0613, 700.0, 0.1171);
+    lane_gain = '{1.0, 1.0, 1.0, 1.0};
+    lane_off = '{0.0, 0.0, 0.0, 0.0};
+    noise_rms = 0.5;
+    taps = {32'h0, 16'(-1365), 16'(10923)};
+    for (int c = 0; c < 4; c++) coef_write(1'b1, coef_addr(0, 0, c), coef_word(16384, 0, 0));
+    write_settings(0, 1, 1, 20, taps);
+    wait_core(140);
+    check_status(32'h7FF);
+    for (int c = 0; c < 4; c++) coef_write(1'b0, coef_addr(0, 0, c), coef_word(16384, 0, 0));
+    stream_tau_sums(12, 1'b1, 0, 0, 0);
+    check_set(1'b1, 0, 0);
   endtask
 
   // RUN 2, CONTINUED: COMMIT WHILE ADC_VALID IS LOW
