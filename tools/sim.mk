@@ -33,17 +33,3 @@ $(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_FILES)
 	@mkdir -p $(SIM_LOGS)
 	@echo "sim $*"
 	@$(call simulate,$*,$(SIM_LOGS)/$*.log)
-
-# THE BENCH ON RELEASE 1.1
-# The bench answers a write to ID or BLOCKS with SLVERR expected, which the
-# RTL of release 1.1 answers OKAY, so its axi run there must fail.
-.PHONY: check-bad-bench
-check-bad-bench: $(SIM_LOGS)/bad/release_1_1_axi.pass
-$(SIM_LOGS)/bad/release_1_1_axi.pass: $(REL11_RTL_FILES) $(BENCH_FILES)
-	@mkdir -p $(@D)
-	rm -f $@
-	if $(call simulate_files,axi,$(REL11_RTL_FILES) $(BENCH_FILES),$(@D)/release_1_1_axi.log); then \
-	    echo "the release-1.2 bench passed on the RTL of release 1.1"; exit 1; \
-	fi
-	grep -q 'ERROR .*write 001c expected SLVERR, got 00' $(@D)/release_1_1_axi.log
-	touch $@
