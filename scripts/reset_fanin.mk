@@ -8,7 +8,7 @@
 # stage in front of the crossing registers, on a path that only scan uses.
 RESET_FANIN_REGISTERS := u_axi.cfg_zone u_axi.cfg_bank u_axi.cfg_lms_en u_axi.cfg_lms_shift u_axi.cfg_taps \
     u_axi.cfg_apply_toggle u_bridge.request u_bridge.request_write u_bridge.request_sel u_bridge.request_addr \
-    u_bridge.request_high u_bridge.request_wdata u_bridge.mreq_valid u_bridge.mreq_write u_bridge.mreq_sel \
+    u_bridge.request_high u_bridge.request_wdata u_bridge.core_request u_bridge.mreq_write u_bridge.mreq_sel \
     u_bridge.mreq_addr u_bridge.mreq_wdata
 RESET_FANIN_LIBERTY := $(STDCELL_LIB_SLOW) $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/$(master)_slow_1p08V_125C.lib)
 RESET_FANIN_LOG := $(LOGS)/reset_fanin.log
