@@ -6,16 +6,15 @@ DESIGN_TOP := delaware_tsc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_150.json"))["files"]))')
 STAT1K_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_stat1k.json"))["files"]))')
 
-# SPEED GRADES
-# GRADE=133, the default, is the 133.3 MHz product: release 1.1 built from its
-# recovered sources, with the release-1.2 ECO on it, in build/. GRADE=150 is
-# the 150 MHz grade, release 1.4, built from rtl/ in build/grade-150 (make
-# grade-150). Release 1.3, the grade's first layout, is rebuilt from its own
-# recovered sources (make release-1.3). GRADE=compact is the grade's compact
-# derivative, release 1.6, built from rtl/ in build/compact (make compact).
-# GRADE=stat1k is the statistics-memory derivative, release 1.7: the compact
-# derivative with one 1024 x 64 statistics memory, built from the files of
-# design_stat1k.json in build/stat1k (make stat1k).
+# PRODUCTS
+# GRADE=133, the default, is the 133.3 MHz product, built from its RTL
+# (rtl/ without the 150 MHz grade's clock gates, recovered below) in build/.
+# GRADE=150 is the 150 MHz grade, built from rtl/ in build/grade-150 (make
+# grade-150). GRADE=compact is the grade's compact derivative, built from
+# rtl/ in build/compact (make compact). GRADE=stat1k is the
+# statistics-memory derivative: the compact derivative with one 1024 x 64
+# statistics memory, built from the files of design_stat1k.json in
+# build/stat1k (make stat1k).
 # The constraints take the clock period from CORE_PERIOD_NS, and the layout
 # scripts their grade's settings from FLOW_GRADE and their outline from
 # FLOW_OUTLINE.
@@ -66,16 +65,15 @@ MACRO_VIEW_COPIES := $(foreach master,$(MACRO_MASTERS),$(foreach corner,slow_1p0
 STAGE_OPEN := $(SETTINGS) $(MACRO_VIEW_COPIES) tools/extraction.tcl flow/open_stage.tcl constraints/flow.sdc constraints/func.sdc
 NETLIST := $(SYNTH)/$(DESIGN_TOP).v
 
-.PHONY: all synth floorplan place cts repair route eco base release-1.1 check-base eco-synth eco-spares final views \
+.PHONY: all grade-133 synth floorplan place cts repair route eco final views \
     ci-flow equivalence picture check-floorplan early clean FORCE
 .DEFAULT_GOAL := all
 
-# At 133.3 MHz, release 1.2 is a metal-only ECO on the layout of release 1.1,
-# which the stages below build from the recovered release-1.1 sources; make
-# also rebuilds release 1.3 and builds the 150 MHz grade. At 150 MHz the
-# stages build the grade from rtl/ and end in its final layout.
+# The stages below build the product of GRADE and end in its final layout;
+# at 133.3 MHz make also builds the other three products.
 ifeq ($(GRADE),133)
-all: release-1.1 release-1.2 release-1.3 grade-150 compact stat1k
+all: grade-133 grade-150 compact stat1k
+grade-133: final views picture congestion-map
 else
 all: final views picture congestion-map
 endif
@@ -110,13 +108,11 @@ $(MACRO_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	grep -q 'max_capacitance : 0.064' $@.new
 	mv $@.new $@
 
-# RELEASE 1.2 AND 1.1 SOURCES
-# rtl/ holds release 1.4 and tb/ the bench of release 1.5, which runs on
-# both RTLs. Release 1.2's RTL is recovered in build/release-1.2/src,
-# the folder that design.json names for the 133.3 MHz sign-off, by taking
-# eco/release-1.4-rtl.patch back out of a copy of rtl/. Release 1.1's
-# sources are recovered from those and tb/ by taking eco/release-1.2.patch
-# back out in turn.
+# RTL OF THE 133.3 MHZ PRODUCT
+# rtl/ holds the 150 MHz grade. The 133.3 MHz product's RTL is rtl/ without
+# the grade's clock gates: it is recovered in build/release-1.2/src, the
+# folder that design.json names, by taking eco/release-1.4-rtl.patch back
+# out of a copy of rtl/.
 REL12_SRC := build/release-1.2/src
 REL12_PATCH := eco/release-1.4-rtl.patch
 REL12_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -133,21 +129,31 @@ $(REL12_RTL_FILES) &: $(REL12_PATCH) $(RTL_FILES)
 	cp --parents $(RTL_FILES) $(REL12_SRC)/
 	patch --quiet --no-backup-if-mismatch --reverse --fuzz=0 -p1 -d $(REL12_SRC) < $(REL12_PATCH)
 
-REL11_SRC := $(BUILD)/release-1.1/src
-RELEASE_PATCH := eco/release-1.2.patch
+# The patch is written from git by make release-1.4-rtl-patch, from commit
+# REL12_COMMIT, whose rtl/ holds the 133.3 MHz RTL, to the checkout. It must
+# be written again whenever rtl/ changes, and the 133.3 MHz RTL needs a new
+# commit of its own when a change reaches it too. make signoff checks that
+# the patch is the one git writes and that it gives back that commit's rtl/.
+REL12_COMMIT := 6484dd1
+REL12_PATCH_CHECK := build/release-1.2/patch-check
+
+.PHONY: release-1.4-rtl-patch check-release-1.4-rtl-patch
+release-1.4-rtl-patch:
+	bash scripts/release_patch.sh $(REL12_COMMIT) $(RTL_FILES) > $(REL12_PATCH).new
+	mv $(REL12_PATCH).new $(REL12_PATCH)
+
+check-release-1.4-rtl-patch: $(REL12_RTL_FILES)
+	rm -rf $(REL12_PATCH_CHECK)
+	mkdir -p $(REL12_PATCH_CHECK)/commit
+	bash scripts/release_patch.sh $(REL12_COMMIT) $(RTL_FILES) > $(REL12_PATCH_CHECK)/release-1.4-rtl.patch
+	if ! cmp -s $(REL12_PATCH) $(REL12_PATCH_CHECK)/release-1.4-rtl.patch; then \
+	    echo "FAIL $(REL12_PATCH) differs from the patch written from the checkout (make release-1.4-rtl-patch)"; exit 1; \
+	fi
+	git archive $(REL12_COMMIT) -- $(RTL_FILES) | tar -x -C $(REL12_PATCH_CHECK)/commit
+	diff -r $(REL12_PATCH_CHECK)/commit/rtl $(REL12_SRC)/rtl
+	@echo "PASS $(REL12_PATCH) is the checkout's and recovers the rtl/ of commit $(REL12_COMMIT)"
+
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-REL11_RTL_FILES := $(addprefix $(REL11_SRC)/,$(RTL_FILES))
-REL11_BENCH_FILES := $(addprefix $(REL11_SRC)/,$(BENCH_FILES))
-
-.PHONY: release-1.1-sources
-release-1.1-sources: $(REL11_RTL_FILES) $(REL11_BENCH_FILES)
-
-$(REL11_RTL_FILES) $(REL11_BENCH_FILES) &: $(RELEASE_PATCH) $(REL12_RTL_FILES) $(BENCH_FILES)
-	rm -rf $(REL11_SRC)
-	mkdir -p $(REL11_SRC)
-	cd $(REL12_SRC) && cp --parents $(RTL_FILES) $(CURDIR)/$(REL11_SRC)/
-	cp --parents $(BENCH_FILES) $(REL11_SRC)/
-	patch --quiet --no-backup-if-mismatch --reverse -p1 -d $(REL11_SRC) < $(RELEASE_PATCH)
 
 # RTL OF THE GRADE
 # The RTL that each grade's sign-off configuration names: release 1.2's at
@@ -162,13 +168,7 @@ GRADE_RTL_FILES := $(RTL_FILES)
 endif
 
 # SYNTHESIS
-# At 133.3 MHz the layout is release 1.1's, which release 1.2 changes on metal
-# alone; the 150 MHz grade is built from rtl/.
-ifeq ($(GRADE),133)
-SYNTH_RTL_FILES := $(REL11_RTL_FILES)
-else
 SYNTH_RTL_FILES := $(GRADE_RTL_FILES)
-endif
 
 $(STAMPS)/synth: $(SYNTH_RTL_FILES) $(MACRO_VIEW_COPIES) constraints/func.sdc design.json $(FLOW_TOOL_INPUTS) FORCE
 	$(call stamp)
@@ -260,196 +260,36 @@ $(PNR)/11_eco_shift.odb $(PNR)/11_eco_shift.def &: $(STAMPS)/eco_shift | $(PNR)/
 	SCRATCH_DIR=$(PNR)/eco STAGE=eco_shift STAGE_SDC=constraints/shift.sdc CLOCK_TREE_BUILT=1 \
 	    $(call layout,flow/eco.tcl,$(LOGS)/11_eco_shift.log)
 
-# RELEASE 1.1 DATABASE
-# The layout that release 1.2 changes on metal alone. Its DEF and netlist
-# must equal those of release 1.1 (commit 8e81b5b), whose hashes are kept in
-# eco/release-1.1.sha256.
 CORNERS := slow typ fast
-BASE := $(BUILD)/base
-BASE_SPEF := $(foreach corner,$(CORNERS),$(BASE)/$(DESIGN_TOP)_$(corner).spef)
-base: $(BASE)/$(DESIGN_TOP).def $(BASE)/$(DESIGN_TOP).v
-release-1.1: $(BASE)/$(DESIGN_TOP).gds check-base
 
-$(STAMPS)/base: $(PNR)/11_eco_shift.def $(CLOSURE_OPEN) flow/closure_procs.tcl flow/finish.tcl FORCE
-	$(call stamp)
-$(BASE)/$(DESIGN_TOP).odb $(BASE)/$(DESIGN_TOP).def $(BASE)/$(DESIGN_TOP).v $(BASE_SPEF) &: $(STAMPS)/base | $(PNR)/11_eco_shift.odb
-	IN_DB=$(PNR)/11_eco_shift.odb FINAL_DIR=$(BASE) REPORT_DIR=$(REPORTS)/base CLOCK_TREE_BUILT=1 \
-	    $(call layout,flow/finish.tcl,$(LOGS)/12_base.log)
-
-$(STAMPS)/base_gds: $(BASE)/$(DESIGN_TOP).def flow/merge_gds.py $(FLOW_TOOL_INPUTS) FORCE
-	$(call stamp)
-$(BASE)/$(DESIGN_TOP).gds: $(STAMPS)/base_gds
-	$(call stream_gds,$(BASE)/$(DESIGN_TOP).def,$@,$(LOGS)/base_gds.log)
-
-check-base: $(BASE)/$(DESIGN_TOP).def $(BASE)/$(DESIGN_TOP).v
-	cd $(BASE) && sha256sum --check $(CURDIR)/eco/release-1.1.sha256
-
-# RELEASE 1.2 AND THE 150 MHZ GRADE
-# Release 1.2 must rebuild with the DEF and netlist of its release build
-# (commit dbb46c3), whose hashes are kept in eco/release-1.2.sha256, and both
-# rebuilt GDS files must carry the masks listed for their release in
-# eco/release-1.1.masks and eco/release-1.2.masks. The grade, release 1.4, is
-# built from rtl/ by a second make in its own folder.
-.PHONY: release-1.2 check-release-1.2 grade-150
-release-1.2: final views check-release-1.2
-
-check-release-1.2: $(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).v
-	cd $(FINAL) && sha256sum --check $(CURDIR)/eco/release-1.2.sha256
-	$(MAKE) --no-print-directory check-masks-rebuilt
-
+# OTHER PRODUCTS
+# Each is built by a make of its own in its own folder. The derivatives'
+# pins are placed by the floorplan; eco/release-1.6.pins and
+# eco/release-1.7.pins are written from their floorplans by make
+# release-1.6-pins and make release-1.7-pins and committed, and make checks
+# holds each final layout to its table.
+.PHONY: grade-150 compact stat1k release-1.6-pins release-1.7-pins
 grade-150:
-	$(MAKE) --no-print-directory GRADE=150 all check-release-1.4
+	$(MAKE) --no-print-directory GRADE=150 all
 
-# RELEASE 1.6
-# The compact derivative is built from rtl/ by a third make in its own folder.
-# Its pins are placed by the floorplan; eco/release-1.6.pins is written from
-# the compact floorplan by make release-1.6-pins and committed, and make
-# checks holds the final layout to it. Its DEF and netlist must match the
-# release build's hashes in eco/release-1.6.sha256.
-.PHONY: compact release-1.6-pins check-release-1.6
 compact:
-	$(MAKE) --no-print-directory GRADE=compact all check-release-1.6
+	$(MAKE) --no-print-directory GRADE=compact all
 
-check-release-1.6:
-	$(MAKE) --no-print-directory GRADE=compact final
-	cd $(COMPACT_BUILD)/final && sha256sum --check $(CURDIR)/eco/release-1.6.sha256
+stat1k:
+	$(MAKE) --no-print-directory GRADE=stat1k all
 
 release-1.6-pins:
 	$(MAKE) --no-print-directory GRADE=compact floorplan
 	python3 scripts/pin_table.py $(COMPACT_BUILD)/pnr/1_floorplan.def --release 1.6 --write eco/release-1.6.pins
 
-# RELEASE 1.7
-# The statistics-memory derivative is built by a fourth make in its own
-# folder, with its pins placed by the floorplan as the compact derivative's.
-# Its DEF and netlist must match the release build's hashes in
-# eco/release-1.7.sha256.
-.PHONY: stat1k release-1.7-pins check-release-1.7
-stat1k:
-	$(MAKE) --no-print-directory GRADE=stat1k all check-release-1.7
-
-check-release-1.7:
-	$(MAKE) --no-print-directory GRADE=stat1k final
-	cd $(STAT1K_BUILD)/final && sha256sum --check $(CURDIR)/eco/release-1.7.sha256
-
 release-1.7-pins:
 	$(MAKE) --no-print-directory GRADE=stat1k floorplan
 	python3 scripts/pin_table.py $(STAT1K_BUILD)/pnr/1_floorplan.def --release 1.7 --write eco/release-1.7.pins
 
-# Release 1.4 is the grade's layout: its DEF and netlist must match the
-# release build's hashes in eco/release-1.4.sha256.
-.PHONY: check-release-1.4
-check-release-1.4: $(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).v
-	cd $(FINAL) && sha256sum --check $(CURDIR)/eco/release-1.4.sha256
-
-# RELEASE 1.3
-# The 150 MHz grade as commit e16825c built it. Its sources are the files
-# under REL13_PATHS of that commit, recovered in build/release-1.3/src by
-# taking eco/release-1.4.patch back out of a copy of the checkout's files.
-# The recovered make builds the layout in build/release-1.3/build, and its DEF
-# and netlist must match the release build's hashes in eco/release-1.3.sha256
-# and its GDS the masks in eco/release-1.3.masks.
-REL13_COMMIT := e16825c
-REL13_PATHS := Makefile ci.mk design.json design_150.json constraints flow rtl tb tools scripts \
-    eco/release-1.1.pins eco/release-1.2.patch
-REL13_PATCH := eco/release-1.4.patch
-REL13 := $(BUILD)/release-1.3
-REL13_SRC := $(REL13)/src
-REL13_FINAL := $(REL13)/build/grade-150/final
-REL13_GDS := $(REL13_FINAL)/$(DESIGN_TOP).gds
-
-.PHONY: release-1.3 release-1.3-sources release-1.3-layout check-release-1.3
-release-1.3: check-release-1.3
-
-# The recovery fails when a file differs from its hash in the patch's list.
-# Its result replaces src only when a file changed, so that the recovered
-# make never sees new dates alone.
-release-1.3-sources:
-	rm -rf $(REL13)/src.new
-	bash scripts/recover_release.sh $(REL13_PATCH) $(REL13)/src.new
-	if diff -r -q --exclude=build $(REL13)/src.new $(REL13_SRC) > /dev/null 2>&1; then \
-	    rm -rf $(REL13)/src.new; \
-	else \
-	    rm -rf $(REL13_SRC) && mv $(REL13)/src.new $(REL13_SRC); \
-	fi
-	mkdir -p $(REL13)/build
-	ln -sfn ../build $(REL13_SRC)/build
-
-# The build folder is given on the command line, so that a BUILD given to
-# this make cannot reach the recovered one.
-release-1.3-layout: release-1.3-sources
-	$(MAKE) -C $(REL13_SRC) --no-print-directory GRADE=150 BUILD=build/grade-150 final
-
-check-release-1.3: release-1.3-layout
-	cd $(REL13_FINAL) && sha256sum --check $(CURDIR)/eco/release-1.3.sha256
-	$(MAKE) --no-print-directory $(MASKS)/rebuilt/release-1.3.pass
-
-# RELEASE 1.4 PATCH
-# eco/release-1.4.patch is written from git and committed. It must be written
-# again whenever a file under REL13_PATHS changes, and a file that is new
-# must be added to git first. eco/release-1.4-rtl.patch covers the files of
-# design_150.json alone, since release 1.2's RTL is recovered from a copy of
-# those; the derivative's own RTL files are not in it. The check writes it again from the checkout,
-# then takes it out of a copy and compares that with the files of the commit.
-.PHONY: release-1.4-patch check-release-1.4-patch
-REL13_PATCH_CHECK := $(REL13)/patch-check
-
-release-1.4-patch:
-	bash scripts/release_patch.sh $(REL13_COMMIT) $(REL13_PATHS) > $(REL13_PATCH).new
-	mv $(REL13_PATCH).new $(REL13_PATCH)
-	bash scripts/release_patch.sh $(REL13_COMMIT) $(RTL_FILES) > $(REL12_PATCH).new
-	mv $(REL12_PATCH).new $(REL12_PATCH)
-
-check-release-1.4-patch:
-	rm -rf $(REL13_PATCH_CHECK)
-	mkdir -p $(REL13_PATCH_CHECK)/commit
-	bash scripts/release_patch.sh $(REL13_COMMIT) $(REL13_PATHS) > $(REL13_PATCH_CHECK)/release-1.4.patch
-	if ! cmp -s $(REL13_PATCH) $(REL13_PATCH_CHECK)/release-1.4.patch; then \
-	    diff -u $(REL13_PATCH) $(REL13_PATCH_CHECK)/release-1.4.patch | head -n 40 || true; \
-	    echo "FAIL $(REL13_PATCH) differs from the patch written from the checkout (make release-1.4-patch)"; exit 1; \
-	fi
-	bash scripts/recover_release.sh $(REL13_PATCH) $(REL13_PATCH_CHECK)/src
-	git archive $(REL13_COMMIT) -- $(REL13_PATHS) | tar -x -C $(REL13_PATCH_CHECK)/commit
-	diff -r $(REL13_PATCH_CHECK)/commit $(REL13_PATCH_CHECK)/src
-	bash scripts/release_patch.sh $(REL13_COMMIT) $(RTL_FILES) > $(REL13_PATCH_CHECK)/release-1.4-rtl.patch
-	cmp $(REL12_PATCH) $(REL13_PATCH_CHECK)/release-1.4-rtl.patch
-	$(MAKE) --no-print-directory release-1.2-sources
-	diff -r $(REL13_PATCH_CHECK)/commit/rtl $(REL12_SRC)/rtl
-	@echo "PASS $(REL13_PATCH) and $(REL12_PATCH) are those of the checkout and recover commit $(REL13_COMMIT)"
-
-# RELEASE 1.2 SYNTHESIS
-# Synthesis of release 1.2's RTL, against which sign-off compares the ECO
-ECO := $(BUILD)/eco
-ECO_NETLIST := $(ECO)/synth/$(DESIGN_TOP).v
-eco-synth: $(ECO_NETLIST)
-
-$(STAMPS)/synth_eco: $(REL12_RTL_FILES) $(MACRO_VIEW_COPIES) constraints/func.sdc $(FLOW_TOOL_INPUTS) FORCE
-	$(call stamp)
-$(ECO_NETLIST): $(STAMPS)/synth_eco
-	@mkdir -p $(LOGS)
-	rm -rf $(ECO)/synth
-	$(call synthesize,$(ECO)/synth,$(REL12_RTL_FILES),$(LOGS)/synth_eco.log)
-
-# SPARES CONNECTED ON METAL
-# The patch's cells are spares of the release-1.1 layout. Only their pins,
-# the nets they touch and the routing change.
-eco-spares: $(PNR)/12_eco_spares.def
-
-$(STAMPS)/eco_spares: $(BASE)/$(DESIGN_TOP).def $(BASE_SPEF) $(CLOSURE_OPEN) flow/closure_procs.tcl flow/eco_spares.tcl FORCE
-	$(call stamp)
-$(PNR)/12_eco_spares.odb $(PNR)/12_eco_spares.def $(PNR)/12_eco_spares_spares.txt &: $(STAMPS)/eco_spares | $(BASE)/$(DESIGN_TOP).odb
-	IN_DB=$(BASE)/$(DESIGN_TOP).odb BASE_SPEF_STEM=$(BASE)/$(DESIGN_TOP) OUT_DB=$(PNR)/12_eco_spares.odb \
-	OUT_DEF=$(PNR)/12_eco_spares.def REPORT_DIR=$(REPORTS) CLOCK_TREE_BUILT=1 \
-	    $(call layout,flow/eco_spares.tcl,$(LOGS)/12_eco_spares.log)
-
 # FINAL DATABASE
-# At 133.3 MHz, release 1.2: the ECO on release 1.1. At 150 MHz, the grade's
-# routed database after the hold ECOs.
+# The routed database after the hold ECOs
 FINAL_SPEF := $(foreach corner,$(CORNERS),$(FINAL)/$(DESIGN_TOP)_$(corner).spef)
-ifeq ($(GRADE),133)
-FINAL_FROM := $(PNR)/12_eco_spares
-else
 FINAL_FROM := $(PNR)/11_eco_shift
-endif
 
 $(STAMPS)/final: $(FINAL_FROM).def $(CLOSURE_OPEN) flow/closure_procs.tcl flow/finish.tcl FORCE
 	$(call stamp)
@@ -522,18 +362,15 @@ PORT_INPUTS := scripts/port_figures.tcl constraints/func.sdc $(SETTINGS) flow/cl
 PORT_FIGURES := $(foreach corner,$(CORNERS),$(PORTS)/model_$(corner).txt $(PORTS)/flat_$(corner).txt)
 PORT_TABLE := $(PORTS)/integration_ports.rst
 ifeq ($(GRADE),133)
-PORT_TITLE := 133.3 MHz, release 1.2
-PORT_SYNTH_STAMP := $(STAMPS)/synth_eco
+PORT_TITLE := 133.3 MHz, release 1.8
 else ifeq ($(GRADE),150)
-PORT_TITLE := 150 MHz grade, release 1.4
-PORT_SYNTH_STAMP := $(STAMPS)/synth
+PORT_TITLE := 150 MHz grade, release 1.8
 else ifeq ($(GRADE),compact)
-PORT_TITLE := compact derivative of the 150 MHz grade, release 1.6
-PORT_SYNTH_STAMP := $(STAMPS)/synth
+PORT_TITLE := compact derivative of the 150 MHz grade, release 1.8
 else
-PORT_TITLE := statistics-memory derivative, release 1.7
-PORT_SYNTH_STAMP := $(STAMPS)/synth
+PORT_TITLE := statistics-memory derivative, release 1.8
 endif
+PORT_SYNTH_STAMP := $(STAMPS)/synth
 
 .PHONY: port-table integration-ports check-bad-ports
 # The synthesis stamp holds the hashes of the RTL that the layout was built
@@ -614,8 +451,7 @@ $(BUILD)/ci/floorplan.pass: $(STAMPS)/check_place
 	touch $@
 
 # EQUIVALENCE
-# The stitched netlist against the RTL it was synthesized from: at 133.3 MHz
-# that of release 1.1, whose layout the stages build.
+# The stitched netlist against the RTL it was synthesized from
 $(STAMPS)/equivalence: $(PNR)/5_stitch.v $(NETLIST) $(SYNTH_RTL_FILES) $(FLOW_TOOL_INPUTS) FORCE
 	$(call stamp)
 $(BUILD)/equivalence/pass: $(STAMPS)/equivalence
@@ -635,16 +471,6 @@ $(BUILD)/picture/$(DESIGN_TOP).png: $(STAMPS)/picture
 	@mkdir -p $(@D) $(LOGS)
 	DEF=$(FINAL)/$(DESIGN_TOP).def IMAGE=$@ IMAGE_WIDTH=1600 SHOW_ROUTING=1 QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -exit -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
-
-# The area of the release-1.2 ECO, with the nets it routed, the spares it
-# connected and the write response flop highlighted
-.PHONY: eco-picture
-eco-picture: $(BUILD)/picture/eco_area.png
-$(BUILD)/picture/eco_area.png: $(FINAL)/$(DESIGN_TOP).def $(PNR)/12_eco_spares_spares.txt scripts/eco_picture.tcl $(SETTINGS)
-	@mkdir -p $(@D) $(LOGS)
-	DEF=$(FINAL)/$(DESIGN_TOP).def ECO_NETS=$(REPORTS)/eco_spares_nets.txt ECO_SPARES=$(PNR)/12_eco_spares_spares.txt \
-	ECO_FLOP='u_axi.s_axi_bresp\[1\]$$_DFFE_PN0P_' IMAGE=$@ IMAGE_WIDTH=1400 QT_QPA_PLATFORM=offscreen \
-	    openroad -gui -exit -no_splash scripts/eco_picture.tcl 2>&1 | tee $(LOGS)/eco_picture.log
 
 # CONGESTION MAP
 # The gcells over capacity in the route stage's first global route, over the
@@ -687,7 +513,7 @@ doc/layout.png: $(STAMPS)/picture
 	    openroad -gui -exit -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/picture_doc.log
 
 clean:
-	rm -rf $(BUILD)/release-1.1 $(REL13) $(BUILD)/synth $(BUILD)/pnr $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BASE) $(ECO) \
+	rm -rf $(BUILD)/release-1.2 $(BUILD)/synth $(BUILD)/pnr $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports \
 	    $(BUILD)/ci $(BUILD)/equivalence $(BUILD)/picture $(BUILD)/ports $(BUILD)/checks $(MACRO_VIEWS) $(FINAL)
 
 FORCE:
@@ -707,46 +533,34 @@ include scripts/gate_proof.mk
 include scripts/stat_read_proof.mk
 include scripts/reset_fanin.mk
 
-# MASK LIST
-# The GDS of release 1.2 against that of release 1.1, layer by layer
-BASE_GDS := $(BASE)/$(DESIGN_TOP).gds
-FINAL_GDS := $(FINAL)/$(DESIGN_TOP).gds
-include scripts/masks.mk
 include ci.mk
 
 # SIGN-OFF
-# One whole run of the sign-off command on the grade's final layout, then the
-# project's own checks of what it does not measure. At 133.3 MHz, make
-# signoff first holds eco/release-1.4.patch to the checkout, signs off
-# release 1.2, rebuilds release 1.3 and holds it to its hashes and masks, then
-# signs off the 150 MHz grade, release 1.4, in its own build folder and holds
-# it to its hashes, builds and signs off the compact derivative, release 1.6,
-# in its own, then the statistics-memory derivative, release 1.7, in its own,
-# each derivative held to its hashes, and last proves release 1.4's gated
-# units against release 1.2's RTL and the derivative's statistics read
-# sequence.
+# One whole run of the sign-off command on the product's final layout, then
+# the project's own checks of what it does not measure. At 133.3 MHz, make
+# signoff signs off the 133.3 MHz product, then the 150 MHz grade, the
+# compact derivative and the statistics-memory derivative, each in its own
+# build folder, and last proves the 150 MHz grade's gated units against the
+# 133.3 MHz RTL and the derivative's statistics read sequence.
 # SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-grade
-ifeq ($(GRADE),133)
-signoff: check-release-1.4-patch signoff-grade
-	$(MAKE) --no-print-directory release-1.3
-	$(MAKE) --no-print-directory GRADE=150 signoff-grade check-release-1.4
-	$(MAKE) --no-print-directory GRADE=compact signoff-grade check-release-1.6
-	$(MAKE) --no-print-directory GRADE=stat1k signoff-grade check-release-1.7
-	$(MAKE) --no-print-directory prove-gates check-bad-proof
-	$(MAKE) --no-print-directory -j 6 GRADE=stat1k prove-stat-read check-bad-stat-read
-signoff-grade: release-1.1 release-1.2 eco-synth picture
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory checks path-classes check-bad-inputs check-bad-paths check-bad-bench masks check-bad-masks \
-	    power-breakdown memory-power check-bad-memory-power
-else
-signoff: signoff-grade
 signoff-grade: final views picture congestion-map
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks path-classes check-bad-inputs check-bad-paths \
-	    power-breakdown check-bad-power memory-power check-bad-memory-power estimate-check check-bad-estimate
+	    power-breakdown check-bad-power memory-power check-bad-memory-power estimate-check check-bad-estimate \
+	    check-reset-fanin check-bad-reset-fanin
 ifeq ($(GRADE),stat1k)
 	$(MAKE) --no-print-directory over-capacity check-bad-over-capacity
 endif
+
+ifeq ($(GRADE),133)
+signoff: check-release-1.4-rtl-patch signoff-grade
+	$(MAKE) --no-print-directory GRADE=150 signoff-grade
+	$(MAKE) --no-print-directory GRADE=compact signoff-grade
+	$(MAKE) --no-print-directory GRADE=stat1k signoff-grade
+	$(MAKE) --no-print-directory prove-gates check-bad-proof
+	$(MAKE) --no-print-directory -j 6 GRADE=stat1k prove-stat-read check-bad-stat-read
+else
+signoff: signoff-grade
 endif

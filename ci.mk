@@ -1,13 +1,15 @@
 # CONTINUOUS INTEGRATION
 # The function checks run on the 133.3 MHz, 150 MHz and statistics-memory
 # RTL, the read gate checker with every bench run and its bad inputs, the
-# statistics read proof with its bad inputs, and the flows of the 150 MHz
+# statistics read proof with its bad inputs, the reset fan-in check on the
+# synthesized netlists of the 133.3 MHz product, the 150 MHz grade and the
+# statistics-memory derivative with its bad input, and the flows of the 150 MHz
 # grade, the compact derivative and the statistics-memory derivative run
 # through scan stitching with their checks and early sign-off, the grade's
 # with equivalence too.
 # Each step writes a pass file; the summary line counts them, so a step that
 # stops the run is counted as failed.
-CI_STEPS := function-133 function-150 function-stat1k read-gates stat-read-proof flow-150 equivalence-150 early-150 \
+CI_STEPS := function-133 function-150 function-stat1k read-gates stat-read-proof reset-fanin flow-150 equivalence-150 early-150 \
     flow-compact early-compact flow-stat1k early-stat1k
 CI_RESULT := build/ci-result
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -22,6 +24,9 @@ ci:
 	-$(MAKE) --no-print-directory GRADE=150 check-read-gates check-read-gate-reset check-bad-read-gates check-bad-read-gate-reset \
 	    && touch $(CI_RESULT)/read-gates
 	-$(MAKE) --no-print-directory -j 6 GRADE=stat1k prove-stat-read check-bad-stat-read && touch $(CI_RESULT)/stat-read-proof
+	-$(MAKE) --no-print-directory GRADE=150 check-bad-reset-fanin check-reset-fanin \
+	    && $(MAKE) --no-print-directory GRADE=133 check-reset-fanin \
+	    && $(MAKE) --no-print-directory GRADE=stat1k check-reset-fanin && touch $(CI_RESULT)/reset-fanin
 	-$(MAKE) --no-print-directory GRADE=150 ci-flow && touch $(CI_RESULT)/flow-150
 	-$(MAKE) --no-print-directory GRADE=150 equivalence && touch $(CI_RESULT)/equivalence-150
 	-$(MAKE) --no-print-directory GRADE=150 ci-early && touch $(CI_RESULT)/early-150

@@ -39,12 +39,6 @@ check-bad-inputs: $(CHECKS)/bad/scan_shift.pass $(CHECKS)/bad/four_state.pass \
     $(CHECKS)/bad/clocks.pass $(CHECKS)/bad/crossings.pass $(CHECKS)/bad/crossings_parasitics.pass $(CHECKS)/bad/area.pass $(CHECKS)/bad/floorplan_spare.pass $(CHECKS)/bad/floorplan_unread.pass \
     $(CHECKS)/bad/pins.pass check-bad-ports
 
-# Reading connected spares without their list is a bad input only where an
-# ECO connected some, which the 150 MHz grade does not.
-ifeq ($(GRADE),133)
-check-bad-inputs: $(CHECKS)/bad/floorplan_undeclared.pass
-endif
-
 # The statistics memory off the middle of the spine is a bad input of the
 # statistics-memory derivative alone.
 ifeq ($(GRADE),stat1k)
@@ -148,16 +142,12 @@ $(CHECKS)/area_final.pass: $(FINAL_DEF) $(REPORTS)/floorplan.rpt scripts/check_a
 FLOORPLAN_CHECK_INPUTS := scripts/check_floorplan.tcl $(SETTINGS)
 check_floorplan = DEF=$(1) SPARES=placed openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(2)
 
-# The spares that the release-1.2 ECO connected are held to their own rules.
-# The 150 MHz grade connects none, and its list is empty.
-ifeq ($(GRADE),133)
-ECO_SPARES_USED := $(PNR)/12_eco_spares_spares.txt
-else
+# The spares that a metal-only change connects are held to their own
+# rules. No product connects any, and the list is empty.
 ECO_SPARES_USED := $(PNR)/no_spares_used.txt
 $(ECO_SPARES_USED):
 	@mkdir -p $(@D)
 	touch $@
-endif
 
 $(CHECKS)/floorplan_final.pass: $(FINAL_DEF) $(ECO_SPARES_USED) $(FLOORPLAN_CHECK_INPUTS)
 	@mkdir -p $(@D) $(CHECK_LOGS)
@@ -168,7 +158,7 @@ $(CHECKS)/floorplan_final.pass: $(FINAL_DEF) $(ECO_SPARES_USED) $(FLOORPLAN_CHEC
 
 # PIN POSITIONS
 # Every signal pin of the final layout must lie where its release's table
-# has it: release 1.1's in either grade, and the floorplan's own table in
+# has it: release 1.1's in the 133.3 MHz product and the 150 MHz grade, and the floorplan's own table in
 # each derivative, eco/release-1.6.pins in the compact one and
 # eco/release-1.7.pins in the statistics-memory one.
 ifeq ($(GRADE),compact)
@@ -271,16 +261,6 @@ $(CHECKS)/bad/floorplan_spare.pass: $(FINAL_DEF) $(ECO_SPARES_USED) tests/cases/
 	fi
 	grep -q 'FAIL spare group spare_.* unlike the others' $(CHECK_LOGS)/bad_floorplan_spare.log
 	grep -q '^check_floorplan: [0-9]* failures' $(CHECK_LOGS)/bad_floorplan_spare.log
-	touch $@
-
-# The final layout read without the list of spares that the ECO connected
-$(CHECKS)/bad/floorplan_undeclared.pass: $(FINAL_DEF) $(FLOORPLAN_CHECK_INPUTS)
-	@mkdir -p $(@D) $(CHECK_LOGS)
-	rm -f $@
-	if $(call check_floorplan,$(FINAL_DEF),$(CHECK_LOGS)/bad_floorplan_undeclared.log); then \
-	    echo "floorplan check passed connected spares that were not declared"; exit 1; \
-	fi
-	grep -q 'FAIL spare output spare_.* drives ' $(CHECK_LOGS)/bad_floorplan_undeclared.log
 	touch $@
 
 # The statistics memory, the whole spine, 60 um east of the middle

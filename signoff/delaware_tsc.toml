@@ -6,19 +6,12 @@ related_clocks = [["clk_core", "clk_cfg"]]
 [vars]
 build = "build"
 
-# Release 1.2 is a metal-only change of release 1.1: the design and its
-# synthesis are those of the changed RTL, the layout is release 1.1's with
-# spares connected.
+# The 133.3 MHz product is built from its own RTL on the outline, die and
+# pins of release 1.1
 [files]
-synth = "$build/eco/synth/delaware_tsc.v"
+synth = "$build/synth/delaware_tsc.v"
 def = "$build/final/delaware_tsc.def"
 gds = "$build/final/delaware_tsc.gds"
-
-[frozen]
-start = "$build/base/delaware_tsc.def"
-keep = ["base_layers", "clock_tree", "pins", "outline", "ports"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.2 changes release 1.1 on metal and via layers alone, with spare cells, and leaves the supply grid on the top metals as it is"
 
 [[mode]]
 name = "func"
