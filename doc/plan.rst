@@ -298,7 +298,7 @@ the 2w terms of the products no longer cancel exactly inside a block, and each
 block's G_c carries sampling noise of the order of the signal power times the
 square root of the sample count. The LMS therefore needs a large lms_shift and
 tens of blocks to settle. In the testbench's workload run, with two tones and
-lms_shift = 20, every channel ends within 73 units (2^-16 Ts) of its skew of
+lms_shift = 20, every channel ends within 161 units (2^-16 Ts) of its skew of
 about 1,549 units. With tones at 0.0931 and 0.1713 fs and a shift of 17 or 18,
 tau wandered by about 1,500 units from block to block.
 

@@ -45,7 +45,7 @@ $(CHECKS)/estimate.pass: $(ESTIMATE)/estimate.txt $(ESTIMATE_ROUTED) scripts/est
 # BAD INPUT
 # The fast corner's sign-off parasitics without the clock leaf net of
 # u_coef.set_sigma[0]
-ESTIMATE_DROPPED_PIN := u_coef.set_sigma[0]$$_DFFE_PN0P_/CLK
+ESTIMATE_DROPPED_PIN := u_coef.set_sigma[0]$$_SDFFE_PP0P_/CLK
 
 $(CHECKS)/bad/estimate_parasitics.pass: $(FINAL)/$(DESIGN_TOP).odb $(FAST_SIGNOFF_SPEF) tests/cases/spef_drop_clock_leaf.awk $(ESTIMATE_INPUTS)
 	@mkdir -p $(@D) $(CHECK_LOGS)

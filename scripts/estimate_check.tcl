@@ -76,7 +76,7 @@ set sinks [list \
     {u_trim.s1_data[28]$_DFF_P_/CLK}                    "west, next to the root buffer" \
     {u_corrector.cor_data[53]$_DFF_PN0_/CLK}            "east edge" \
     {u_bridge.mreq_wdata[59]$_DFFE_PP_/CLK}             "control band, latest plain branch" \
-    {u_coef.set_sigma[0]$_DFFE_PN0P_/CLK}               "commit gate" \
+    {u_coef.set_sigma[0]$_SDFFE_PP0P_/CLK}              "commit gate" \
     {u_coef.coef_a_din[0]$_SDFFE_PP0P_/CLK}             "coefficient write gate" \
     {u_coef.coef_b_q[44]$_DFF_P_/CLK}                   "coefficient read gate" \
     {*}$stat_sinks \
@@ -88,7 +88,7 @@ set sinks [list \
 # Setup at slow, hold at fast
 set paths [list \
     {u_coef.coef_b_q[44]$_DFF_P_/D}     max slow \
-    {u_coef.set_sigma[0]$_DFFE_PN0P_/D} max slow \
+    {u_coef.set_sigma[0]$_SDFFE_PP0P_/D} max slow \
     $stat_write_pin                     min fast \
     {u_fir.taps[27]$_DFF_P_/D}          min fast]
 
