@@ -208,7 +208,7 @@ bind tsc_coef read_gate_check #(.NAME("coef_a")) u_read_gate_check_a (
     .held      (coef_a_q),
     .used      ({wb_busy && wb_phase == 4'd3 && !wb_bank,
                  (|pending_enable) && !load_bank3,
-                 axi_answer && !axi_is_write && !axi_bank})
+                 axi_answer && !axi_bank})
 );
 
 bind tsc_coef read_gate_check #(.NAME("coef_b")) u_read_gate_check_b (
@@ -220,7 +220,7 @@ bind tsc_coef read_gate_check #(.NAME("coef_b")) u_read_gate_check_b (
     .held      (coef_b_q),
     .used      ({wb_busy && wb_phase == 4'd3 && wb_bank,
                  (|pending_enable) && load_bank3,
-                 axi_answer && !axi_is_write && axi_bank})
+                 axi_answer && axi_bank})
 );
 
 // SNAPSHOT BANKS
