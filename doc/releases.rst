@@ -2,16 +2,22 @@ Releases
 ========
 
 Delaware-TSC ships as four products with the same function: the 133.3 MHz
-product (release 1.2) and the 150 MHz grade (release 1.4), with the same
-outline and pins, the compact derivative of the 150 MHz grade (release
-1.6), on a smaller outline with the same pins on the same edges in the same
-order, and the statistics-memory derivative (release 1.7), which holds the
-statistics in one 1024 x 64 memory on a smaller outline again, with the
-same pins on the same edges in the same order. Each
-release below was built and signed off from a clean checkout of the commit
-it names. The repository keeps every earlier layout buildable: make recovers
-the older sources from the checkout with the patches in eco/ and rebuilds
-each released layout to the DEF and netlist hashes of its release build.
+product and the 150 MHz grade, with the same outline and pins, the compact
+derivative of the 150 MHz grade, on a smaller outline with the same pins on
+the same edges in the same order, and the statistics-memory derivative,
+which holds the statistics in one 1024 x 64 memory on a smaller outline
+again, with the same pins on the same edges in the same order. Release 1.8
+lays all four out again from the mended RTL. Each release below was built
+and signed off from a clean checkout of the commit it names.
+
+make and make signoff build release 1.8 alone. The layouts of releases 1.1
+to 1.7 are rebuilt to the DEF and netlist hashes of their release builds,
+and their GDS files to their mask lists, by make at commit 5bec218, whose
+checkout recovers the older sources with the patches in eco/. Those
+patches, hash and mask lists, the release-1.2 ECO's scripts
+(flow/eco_spares.tcl, scripts/eco_picture.tcl) and the mask comparison
+(scripts/masks.mk, scripts/compare_masks.py) stay in the tree for that
+purpose and are outside the build and CI.
 
 .. list-table::
    :header-rows: 1
@@ -33,43 +39,43 @@ each released layout to the DEF and netlist hashes of its release build.
      - 133.3 MHz
      - Allowance of 0.15 ns between the clock pins
      - runs/release-1.1.rst
-     - make release-1.1
+     - make release-1.1 at commit 5bec218
    * - 1.2
      - dbb46c3
      - 133.3 MHz, shipped
      - Writes to ID and BLOCKS return SLVERR, as a metal-only ECO
      - runs/release-1.2.rst
-     - make release-1.2
+     - make release-1.2 at commit 5bec218
    * - 1.3
      - e16825c
      - 150 MHz
      - The 150 MHz grade's first layout
      - runs/release-1.3.rst
-     - make release-1.3
+     - make release-1.3 at commit 5bec218
    * - 1.4
      - f51e4b1
      - 150 MHz, shipped
      - Re-laid out for power with 17 more clock gates
      - runs/release-1.4.rst
-     - make grade-150
+     - make grade-150 at commit 5bec218
    * - 1.5
      - efe1963
      - both
      - Bench cases, specification of the port's corner cases, proof of the release-1.4 clock gates
      - runs/release-1.5.rst
-     - make, make signoff
+     - make signoff at commit 5bec218
    * - 1.6
      - 87d0e15
      - 150 MHz compact, shipped
      - The 150 MHz grade laid out again on a 2.487 mm2 outline at 65.4% starting utilization
      - runs/release-1.6.rst
-     - make compact
+     - make compact at commit 5bec218
    * - 1.7
      - 5331ddc
      - 150 MHz statistics memory, shipped
      - One 1024 x 64 statistics memory in place of four 256 x 64 banks, five macros on a 2.305 mm2 outline at 65.4% starting utilization
      - runs/release-1.7.rst
-     - make stat1k
+     - make stat1k at commit 5bec218
 
 Release 1.0
 -----------

@@ -58,10 +58,11 @@ module stat_read_check (
 
     // INPUTS
     // mreq_valid is a flop of the bridge that the synchronous core reset
-    // clears, so it is modelled low in every cycle after one with
-    // core_srst_n low. A request held through a core reset would otherwise
-    // be granted in every cycle of it, with reads back to back. The other
-    // inputs and the memory read data are free in every step.
+    // clears, gated by the request's cancel, so it is modelled low in every
+    // cycle after one with core_srst_n low and free otherwise. A request
+    // held through a core reset would otherwise be granted in every cycle of
+    // it, with reads back to back. The other inputs and the memory read data
+    // are free in every step.
     reg mreq_valid;
 
     always @(posedge clk)
@@ -84,7 +85,6 @@ module stat_read_check (
 
     tsc_stats u_stats (
         .clk                      (clk),
-        .core_rst_n               (core_rst_n),
         .core_srst_n              (core_srst_n),
         .scan_mode                (1'b0),
         .scan_en                  (1'b0),
