@@ -379,9 +379,9 @@ product's synthesized netlist to this rule.
 A window write is answered at the clock edge that takes it into the bank's pin
 registers, and the bridge holds that answer through a core reset until the
 request falls, so no write is answered SLVERR and written. A request that the
-bridge cancels (the request falls, or the core sees the cfg reset) leaves the
-units in the same cycle, so none can take a write that the bridge no longer
-presents. The interface, section Resets, states what each reset alone does.
+cfg reset cancels leaves the units in the cycle in which the core sees that
+reset, so none can take a write that the bridge no longer presents. The
+request itself falls only once the core has answered it or is in reset. The interface, section Resets, states what each reset alone does.
 
 Scan and clock gating
 ---------------------

@@ -99,9 +99,10 @@ module tsc_bridge (
 
     wire cancel = ~request | core_sees_cfg_reset;
 
-    // A cancelled request leaves the units at once, so none can take a write
-    // that the bridge will not answer.
-    assign mreq_valid = core_request & ~cancel;
+    // A request cancelled by the cfg reset leaves the units at once, so none
+    // can take a write that the bridge will not answer. The request itself
+    // falls only once the core has answered or is in reset.
+    assign mreq_valid = core_request & ~core_sees_cfg_reset;
 
     // An answer given before a core reset is held until the request falls,
     // so a write that reached the pin registers is answered OKAY.
