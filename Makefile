@@ -134,7 +134,7 @@ $(REL12_RTL_FILES) &: $(REL12_PATCH) $(RTL_FILES)
 # be written again whenever rtl/ changes, and the 133.3 MHz RTL needs a new
 # commit of its own when a change reaches it too. make signoff checks that
 # the patch is the one git writes and that it gives back that commit's rtl/.
-REL12_COMMIT := 6484dd1
+REL12_COMMIT := 8ef3716
 REL12_PATCH_CHECK := build/release-1.2/patch-check
 
 .PHONY: release-1.4-rtl-patch check-release-1.4-rtl-patch

@@ -492,6 +492,7 @@ module delaware_tsc #(
         .clk           (core_clk),
         .core_srst_n   (core_srst_n),
         .scan_mode     (scan_mode),
+        .scan_en       (scan_en),
         .blk_write     (blk_write),
         .blk_excluded  (blk_excluded),
         .blk_yy        (blk_yy),

@@ -229,10 +229,32 @@ module tsc_coef #(
         .dout      (coef_b_dout)
     );
 
-    always @(posedge clk) begin
+    // A bank output changes only after a read, so its read register loads
+    // in the cycle after the read and holds otherwise.
+    reg  coef_a_read_done;    // read data on the bank output
+    reg  coef_b_read_done;
+    wire coef_a_read_clock;
+    wire coef_b_read_clock;
+
+    tsc_clock_gate u_coef_a_read_gate (
+        .clk         (clk),
+        .enable      (coef_a_read_done),
+        .test_enable (scan_en),
+        .gated_clk   (coef_a_read_clock)
+    );
+
+    tsc_clock_gate u_coef_b_read_gate (
+        .clk         (clk),
+        .enable      (coef_b_read_done),
+        .test_enable (scan_en),
+        .gated_clk   (coef_b_read_clock)
+    );
+
+    always @(posedge coef_a_read_clock)
         coef_a_q <= coef_a_dout;
+
+    always @(posedge coef_b_read_clock)
         coef_b_q <= coef_b_dout;
-    end
 
     // PENDING SET
 
@@ -359,7 +381,16 @@ module tsc_coef #(
     end
 
     // Collect the four new pairs; they commit together after the last write.
-    always @(posedge clk) begin
+    wire lms_pair_clock;
+
+    tsc_clock_gate u_lms_pair_gate (
+        .clk         (clk),
+        .enable      (wb_write | ~core_srst_n),
+        .test_enable (scan_en),
+        .gated_clk   (lms_pair_clock)
+    );
+
+    always @(posedge lms_pair_clock) begin
         if (!core_srst_n) begin
             lms_tau <= 64'd0;
             lms_sigma <= 64'd0;
@@ -439,34 +470,67 @@ module tsc_coef #(
     wire [63:0] write_data_a = (wb_write & ~wb_bank) ? wb_word : mreq_wdata;
     wire [63:0] write_data_b = (wb_write & wb_bank) ? wb_word : mreq_wdata;
 
+    wire coef_a_write_clock;
+    wire coef_b_write_clock;
+
     always @(posedge clk) begin
         if (!core_srst_n) begin
             coef_a_men <= 1'b0;
             coef_a_wen <= 1'b0;
             coef_a_ren <= 1'b0;
             coef_a_addr <= 8'd0;
-            coef_a_din <= 64'd0;
             coef_b_men <= 1'b0;
             coef_b_wen <= 1'b0;
             coef_b_ren <= 1'b0;
             coef_b_addr <= 8'd0;
-            coef_b_din <= 64'd0;
         end else begin
             coef_a_men <= access_a;
             coef_a_wen <= write_a;
             coef_a_ren <= access_a & ~write_a;
             if (access_a)
                 coef_a_addr <= addr_a;
-            if (write_a)
-                coef_a_din <= write_data_a;
             coef_b_men <= access_b;
             coef_b_wen <= write_b;
             coef_b_ren <= access_b & ~write_b;
             if (access_b)
                 coef_b_addr <= addr_b;
-            if (write_b)
-                coef_b_din <= write_data_b;
         end
+    end
+
+    // No reset, so that a read in the first cycle of a core reset still
+    // reaches its read register.
+    always @(posedge clk) begin
+        coef_a_read_done <= coef_a_ren;
+        coef_b_read_done <= coef_b_ren;
+    end
+
+    // Write data loads only for a write or in the core reset.
+    tsc_clock_gate u_coef_a_write_gate (
+        .clk         (clk),
+        .enable      (write_a | ~core_srst_n),
+        .test_enable (scan_en),
+        .gated_clk   (coef_a_write_clock)
+    );
+
+    tsc_clock_gate u_coef_b_write_gate (
+        .clk         (clk),
+        .enable      (write_b | ~core_srst_n),
+        .test_enable (scan_en),
+        .gated_clk   (coef_b_write_clock)
+    );
+
+    always @(posedge coef_a_write_clock) begin
+        if (!core_srst_n)
+            coef_a_din <= 64'd0;
+        else if (write_a)
+            coef_a_din <= write_data_a;
+    end
+
+    always @(posedge coef_b_write_clock) begin
+        if (!core_srst_n)
+            coef_b_din <= 64'd0;
+        else if (write_b)
+            coef_b_din <= write_data_b;
     end
 
     // BLOCK POSITION AND BOUNDARIES

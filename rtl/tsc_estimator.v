@@ -286,25 +286,39 @@ module tsc_estimator (
     wire signed [40:0] sum2 = {full_yy[119], full_yy[119:80]};
     wire signed [40:0] sum3 = {full_yy[159], full_yy[159:120]};
 
+    wire gradient_clock;
+    wire step_clock;
+
     always @(posedge clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+        if (!core_rst_n)
             gradient_valid <= 1'b0;
+        else
+            gradient_valid <= blk_write & ~excluded & block_lms_en;
+    end
+
+    // The gradients load at a block end, the step when a gradient is valid.
+    tsc_clock_gate u_gradient_gate (
+        .clk         (clk),
+        .enable      (blk_write),
+        .test_enable (scan_en),
+        .gated_clk   (gradient_clock)
+    );
+
+    always @(posedge gradient_clock or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             gradient_shift <= 5'd0;
             gradient_tag <= 7'd0;
             gradient0 <= 41'sd0;
             gradient1 <= 41'sd0;
             gradient2 <= 41'sd0;
             gradient3 <= 41'sd0;
-        end else begin
-            gradient_valid <= blk_write & ~excluded & block_lms_en;
-            if (blk_write) begin
-                gradient_shift <= block_lms_shift;
-                gradient_tag <= block_tag;
-                gradient0 <= sum0 - sum3;
-                gradient1 <= sum1 - sum0;
-                gradient2 <= sum2 - sum1;
-                gradient3 <= sum3 - sum2;
-            end
+        end else if (blk_write) begin
+            gradient_shift <= block_lms_shift;
+            gradient_tag <= block_tag;
+            gradient0 <= sum0 - sum3;
+            gradient1 <= sum1 - sum0;
+            gradient2 <= sum2 - sum1;
+            gradient3 <= sum3 - sum2;
         end
     end
 
@@ -373,16 +387,26 @@ module tsc_estimator (
     assign step[67:51] = raise3 ? quotient3[16:0] + 17'd1 : step_down3;
 
     always @(posedge clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+        if (!core_rst_n)
             lms_valid <= 1'b0;
+        else
+            lms_valid <= gradient_valid;
+    end
+
+    tsc_clock_gate u_step_gate (
+        .clk         (clk),
+        .enable      (gradient_valid),
+        .test_enable (scan_en),
+        .gated_clk   (step_clock)
+    );
+
+    always @(posedge step_clock or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             lms_step <= 68'd0;
             lms_tag <= 7'd0;
-        end else begin
-            lms_valid <= gradient_valid;
-            if (gradient_valid) begin
-                lms_step <= step;
-                lms_tag <= gradient_tag;
-            end
+        end else if (gradient_valid) begin
+            lms_step <= step;
+            lms_tag <= gradient_tag;
         end
     end
 

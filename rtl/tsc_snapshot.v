@@ -192,6 +192,12 @@ module tsc_snapshot (
 
     wire [47:0] raw_dout;
     wire [63:0] corrected_dout;
+    reg         raw_read_done;          // read data on the bank output
+    reg         corrected_read_done;
+    wire        raw_write_clock;
+    wire        corrected_write_clock;
+    wire        raw_read_clock;
+    wire        corrected_read_clock;
 
     always @(posedge clk) begin
         if (!core_srst_n) begin
@@ -199,12 +205,10 @@ module tsc_snapshot (
             raw_wen <= 1'b0;
             raw_ren <= 1'b0;
             raw_addr <= 8'd0;
-            raw_din <= 48'd0;
             corrected_men <= 1'b0;
             corrected_wen <= 1'b0;
             corrected_ren <= 1'b0;
             corrected_addr <= 8'd0;
-            corrected_din <= 64'd0;
         end else begin
             raw_men <= raw_write | raw_read;
             raw_wen <= raw_write;
@@ -213,8 +217,6 @@ module tsc_snapshot (
                 raw_addr <= raw_count;
             else if (raw_read)
                 raw_addr <= mreq_addr;
-            if (raw_write)
-                raw_din <= s1_data;
             corrected_men <= corrected_write | corrected_read;
             corrected_wen <= corrected_write;
             corrected_ren <= corrected_read;
@@ -222,9 +224,44 @@ module tsc_snapshot (
                 corrected_addr <= corrected_count;
             else if (corrected_read)
                 corrected_addr <= mreq_addr;
-            if (corrected_write)
-                corrected_din <= {8'd0, y_data};
         end
+    end
+
+    // No reset, so that a read in the first cycle of a core reset still
+    // reaches its read register.
+    always @(posedge clk) begin
+        raw_read_done <= raw_ren;
+        corrected_read_done <= corrected_ren;
+    end
+
+    // BANK DATA CLOCKS
+
+    tsc_clock_gate u_raw_write_gate (
+        .clk         (clk),
+        .enable      (raw_write | ~core_srst_n),
+        .test_enable (scan_en),
+        .gated_clk   (raw_write_clock)
+    );
+
+    tsc_clock_gate u_corrected_write_gate (
+        .clk         (clk),
+        .enable      (corrected_write | ~core_srst_n),
+        .test_enable (scan_en),
+        .gated_clk   (corrected_write_clock)
+    );
+
+    always @(posedge raw_write_clock) begin
+        if (!core_srst_n)
+            raw_din <= 48'd0;
+        else if (raw_write)
+            raw_din <= s1_data;
+    end
+
+    always @(posedge corrected_write_clock) begin
+        if (!core_srst_n)
+            corrected_din <= 64'd0;
+        else if (corrected_write)
+            corrected_din <= {8'd0, y_data};
     end
 
     tsc_sram_256x48 u_snap_raw (
@@ -249,10 +286,27 @@ module tsc_snapshot (
         .dout      (corrected_dout)
     );
 
-    always @(posedge clk) begin
+    // A bank output changes only after a read, so its read register loads
+    // in the cycle after the read and holds otherwise.
+    tsc_clock_gate u_raw_read_gate (
+        .clk         (clk),
+        .enable      (raw_read_done),
+        .test_enable (scan_en),
+        .gated_clk   (raw_read_clock)
+    );
+
+    tsc_clock_gate u_corrected_read_gate (
+        .clk         (clk),
+        .enable      (corrected_read_done),
+        .test_enable (scan_en),
+        .gated_clk   (corrected_read_clock)
+    );
+
+    always @(posedge raw_read_clock)
         raw_q <= raw_dout;
+
+    always @(posedge corrected_read_clock)
         corrected_q <= corrected_dout;
-    end
 
     assign snap_done_pulse = axi_answer | (axi_refused & mreq_valid);
     assign snap_err = axi_refused & mreq_valid;

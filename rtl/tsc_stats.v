@@ -3,6 +3,7 @@ module tsc_stats (
     input              clk,
     input              core_srst_n,
     input              scan_mode,
+    input              scan_en,
 
     // BLOCK END
     input              blk_write,
@@ -44,9 +45,22 @@ module tsc_stats (
         end
     endgenerate
 
+    // BLOCK-END CLOCK
+
+    // Block count, status and bank write data load only at a block end or
+    // in the core reset.
+    wire block_clock;
+
+    tsc_clock_gate u_block_gate (
+        .clk         (clk),
+        .enable      (blk_write | ~core_srst_n),
+        .test_enable (scan_en),
+        .gated_clk   (block_clock)
+    );
+
     // BLOCK COUNT
 
-    always @(posedge clk) begin
+    always @(posedge block_clock) begin
         if (!core_srst_n) begin
             st_blocks <= 16'd0;
             st_sat_toggle <= 1'b0;
@@ -106,9 +120,20 @@ module tsc_stats (
     reg  [3:0]   bank_ren;
     reg  [31:0]  bank_addr;
     reg  [255:0] bank_din;
-    reg  [255:0] bank_q;
+    wire [255:0] bank_q;
     wire [255:0] bank_dout;
     wire [3:0]   bank_read = {4{axi_grant}} & (4'd1 << axi_request_bank);
+
+    reg  [3:0]   bank_read_done;    // read data on the bank output
+    wire         address_clock;
+    wire [3:0]   read_clock;
+
+    tsc_clock_gate u_address_gate (
+        .clk         (clk),
+        .enable      (blk_write | axi_grant | ~core_srst_n),
+        .test_enable (scan_en),
+        .gated_clk   (address_clock)
+    );
 
     // Every bank is written in the same cycle, at the block number.
     always @(posedge clk) begin
@@ -116,19 +141,32 @@ module tsc_stats (
             bank_men <= 4'd0;
             bank_wen <= 4'd0;
             bank_ren <= 4'd0;
-            bank_addr <= 32'd0;
-            bank_din <= 256'd0;
         end else begin
             bank_men <= {4{blk_write}} | bank_read;
             bank_wen <= {4{blk_write}};
             bank_ren <= bank_read;
-            if (blk_write)
-                bank_addr <= {4{st_blocks[7:0]}};
-            else if (axi_grant)
-                bank_addr <= {4{mreq_addr}};
-            if (blk_write)
-                bank_din <= {word[3], word[2], word[1], word[0]};
         end
+    end
+
+    // No reset, so that a read in the first cycle of a core reset still
+    // reaches its read register.
+    always @(posedge clk)
+        bank_read_done <= bank_ren;
+
+    always @(posedge address_clock) begin
+        if (!core_srst_n)
+            bank_addr <= 32'd0;
+        else if (blk_write)
+            bank_addr <= {4{st_blocks[7:0]}};
+        else if (axi_grant)
+            bank_addr <= {4{mreq_addr}};
+    end
+
+    always @(posedge block_clock) begin
+        if (!core_srst_n)
+            bank_din <= 256'd0;
+        else if (blk_write)
+            bank_din <= {word[3], word[2], word[1], word[0]};
     end
 
     tsc_sram_256x64 u_stat0 (
@@ -175,8 +213,26 @@ module tsc_stats (
         .dout      (bank_dout[255:192])
     );
 
-    always @(posedge clk)
-        bank_q <= bank_dout;
+    // A bank output changes only after a read, so each read register loads
+    // in the cycle after its bank's read and holds otherwise.
+    genvar bank;
+    generate
+        for (bank = 0; bank < 4; bank = bank + 1) begin : read_gates
+            tsc_clock_gate u_read_gate (
+                .clk         (clk),
+                .enable      (bank_read_done[bank]),
+                .test_enable (scan_en),
+                .gated_clk   (read_clock[bank])
+            );
+
+            reg [63:0] read_data;
+
+            always @(posedge read_clock[bank])
+                read_data <= bank_dout[64*bank+63:64*bank];
+
+            assign bank_q[64*bank+63:64*bank] = read_data;
+        end
+    endgenerate
 
     assign stat_done = axi_answer | (axi_refused & mreq_valid);
     assign stat_err = axi_refused & mreq_valid;
