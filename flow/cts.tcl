@@ -22,11 +22,11 @@ place_inst -name u_cfg_clock_mux.u_mux -location [list $x [expr {$core_ury - 2 *
 # SCAN CLOCK SPLIT
 # clk_scan is split once beside its south pin into one branch for each mux.
 # The cells are kept out of the tree builder's hands, and the branches are
-# matched below once both trees stand. On the compact outlines the port
-# drives the two branch buffers itself, which saves a stage of insertion.
+# matched below once both trees stand. Where scan_clock_direct is set the
+# port drives the two branch buffers itself, which saves a stage of insertion.
 lassign [port_centre clk_scan] x y
 set split_location [list $x [expr {[ord::dbu_to_microns [$core yMin]] + $scan_split_offset}]]
-if {$compact_flow} {
+if {$scan_clock_direct} {
     set scan_feed_cells {clk_scan_core_branch* clk_scan_cfg_branch*}
 } else {
     insert_buffer -net clk_scan -buffer_cell $clock_buffer -location $split_location \
@@ -46,7 +46,7 @@ set_dont_touch $scan_feed
 # The net from the port and the short trunk from the split to the branch
 # buffers are left out of the tree. Given them, the builder hangs a slow
 # two-level tree on one branch and leaves the other to be padded.
-if {$compact_flow} {
+if {$scan_clock_direct} {
     set_cts_config -skip_nets [list [get_full_name [get_nets -of_objects [get_pins clk_scan_core_branch*/A]]]]
 } else {
     set_cts_config -skip_nets [list clk_scan [get_full_name [get_nets clk_scan_trunk*]]]
@@ -128,11 +128,12 @@ proc delay_loads {loads measure name} {
 # CONFIGURATION TREE DELAY
 # clk_cfg arrives with clk_core at the pins, so the cfg tree is delayed until
 # the bridge's registers of both clocks see the same mean latency. The delay
-# stands after the cfg mux, except on the compact outlines, where it stands in
-# front of the mux on the clk_cfg side, so that clk_scan does not pass it.
+# stands after the cfg mux, except where scan_clock_direct is set, where it
+# stands in front of the mux on the clk_cfg side, so that clk_scan does not
+# pass it.
 set bridge_core [get_pins [all_registers -clock clk_core -clock_pins] -filter "full_name =~ u_bridge.*"]
 set bridge_cfg [get_pins [all_registers -clock clk_cfg -clock_pins] -filter "full_name =~ u_bridge.*"]
-if {$compact_flow} {
+if {$scan_clock_direct} {
     set cfg_root [get_pins u_cfg_clock_mux.u_mux/A0]
 } else {
     set cfg_root [get_pins -of_objects [get_nets -of_objects [get_pins u_cfg_clock_mux.u_mux/X]] -filter "direction == input"]
@@ -142,12 +143,12 @@ delay_loads $cfg_root {expr {[mean_arrival $::bridge_core clk_core slow] - [mean
 # SCAN BRANCH MATCHING
 # The earlier clk_scan branch is delayed in front of its mux. Where the cfg
 # tree's delay stands after its mux, both trees are matched, and the branches
-# are matched at the mux pins. On the compact outlines clk_scan passes the cfg
-# tree without that delay, so the branches are matched at the bridge's
-# registers of both domains, as the functional clocks are.
+# are matched at the mux pins. Where scan_clock_direct is set clk_scan passes
+# the cfg tree without that delay, so the branches are matched at the
+# bridge's registers of both domains, as the functional clocks are.
 set core_pin [get_pins u_core_clock_mux.u_mux/A1]
 set cfg_pin [get_pins u_cfg_clock_mux.u_mux/A1]
-if {$compact_flow} {
+if {$scan_clock_direct} {
     set core_early {expr {[mean_arrival $::bridge_cfg clk_scan slow] - [mean_arrival $::bridge_core clk_scan slow]}}
     set cfg_early {expr {[mean_arrival $::bridge_core clk_scan slow] - [mean_arrival $::bridge_cfg clk_scan slow]}}
 } else {

@@ -20,6 +20,10 @@ if {$flow_outline ne "release-1.1" && $flow_grade != 150} {
     error "the $flow_outline outline is laid out at the 150 MHz grade only"
 }
 set compact_flow [expr {$flow_outline in {compact stat1k}}]
+# clk_scan's branches hang from its port, and the cfg tree's delay stands in
+# front of the cfg mux, on the compact outlines and at the 150 MHz grade,
+# where the split buffer and that delay took clk_scan's insertion past 2.7 ns.
+set scan_clock_direct [expr {$compact_flow || $flow_grade == 150}]
 
 # PLATFORM
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
