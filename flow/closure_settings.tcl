@@ -38,6 +38,10 @@ set setup_margin 0.05
 set hold_margin 0.1
 set hold_buffer_prefix hold_fix_
 set eco_hold_margin 0.05
+# Sign-off extracts routed nets a little above the flow's own extraction: one
+# buffer of the 133.3 MHz layout came to 300.2 fF against its 300 fF limit
+# there. The ECO's repair of routed nets keeps this share of each limit.
+set eco_cap_margin 5
 # Release 1.4 kept +0.056 ns at the memory write pins at fast. The compact
 # outlines' ECO gives the memory clock pins this hold uncertainty in place
 # of the specification's 0.05 ns, so that their write pins are repaired to

@@ -23,7 +23,7 @@ global_route -start_incremental
 # A net that global routing put under a capacitance or slew limit can come
 # out over it once routed (one buffer's wire, 0.32 pF against 0.30, after the
 # crossing repairs), so the routed nets are repaired for those limits first.
-repair_design
+repair_design -cap_margin $eco_cap_margin
 repair_hold_named -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental
