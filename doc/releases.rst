@@ -76,6 +76,12 @@ purpose and are outside the build and CI.
      - One 1024 x 64 statistics memory in place of four 256 x 64 banks, five macros on a 2.305 mm2 outline at 65.4% starting utilization
      - runs/release-1.7.rst
      - make stat1k at commit 5bec218
+   * - 1.8
+     - 8822a91
+     - all four, shipped
+     - LMS steps that sum to zero, synchronous resets in front of the memory pins, settings and bridge, SNAP refused in a core reset; every product laid out again
+     - runs/release-1.8.rst
+     - make, make signoff
 
 Release 1.0
 -----------
@@ -264,3 +270,35 @@ make stat1k builds it in build/stat1k with the 150 MHz grade's settings and
 FLOW_OUTLINE=stat1k, writes its views into build/stat1k/views, and holds its
 DEF and netlist to eco/release-1.7.sha256. Releases 1.2, 1.4 and 1.6 rebuild
 to their own hashes with the same flow files.
+
+Release 1.8
+-----------
+
+Release 1.8 mends three faults of the RTL that every product shares and lays
+all four products out again from it (the record is runs/release-1.8.rst):
+
+- The four LMS steps of a block were each rounded towards minus infinity, so
+  they summed to 0 to -3 and moved the common delay of the four channels
+  until every tau saturated, in about half a second of running. Each step is
+  now G_c / 2^lms_shift rounded down or up by largest remainder, so the four
+  sum to exactly zero, and the steps are 17 bits wide (plan, section
+  Estimator).
+- A core reset that met a window write could write the word twice and answer
+  SLVERR, also to the active bank, and registers cleared by the asynchronous
+  resets between clock edges fed the memory pin registers, the applied
+  settings and the bridge request. Every register in front of those now
+  takes its domain's reset synchronously or has none, and the core answers a
+  window write at the edge that writes it (plan, section Resets; interface,
+  sections Memory window responses and Resets). make check-reset-fanin holds
+  each product's synthesized netlist to the rule.
+- A capture request written while STATUS.core_reset read 1 was answered OKAY
+  and dropped. It is now answered SLVERR (interface, section Register
+  responses).
+
+The bench gained the cases that show each fault (test=tone316 and
+test=core_reset). The 133.3 MHz product is no longer a metal-only change of
+release 1.1: its RTL is rtl/ without the 150 MHz grade's clock gates
+(eco/release-1.4-rtl.patch), laid out on release 1.1's outline with its pin
+positions. The 150 MHz grade keeps its outline and pins and now feeds
+clk_scan from its port, as the derivatives do (runs/mend.rst). The
+derivatives keep their outlines and pin tables.

@@ -478,3 +478,40 @@ unless the record says otherwise. Areas are standard cells without the macros.
      - 0
      - 891,482 (68.8%), 1.82% hold-fix
      - release-1.7.rst
+   * - mend-1
+     - GDS of all four products from the mended RTL; whole sign-off of the 150 MHz grade, only record failed; own clock check failed on three clock gates as crossing endpoints
+     - +0.390 (150 MHz)
+     - 0.00
+     - +0.079 at fast (sign-off)
+     - -
+     - 0
+     - 936,530 (56.4%, 150 MHz)
+     - mend.rst
+   * - mend-2
+     - GDS of all four with the bridge's cancel from the cfg reset alone; clk_scan insertion of the 150 MHz grade 2.763 ns, over 2.7 ns
+     - +0.308 (compact)
+     - 0.00
+     - +0.092 at fast (statistics memory)
+     - -
+     - -
+     - -
+     - mend.rst
+   * - mend-3
+     - GDS of the 150 MHz grade with clk_scan fed from its port; every clock check passes
+     - +0.445
+     - 0.00
+     - +0.072 at fast
+     - -
+     - -
+     - 937,872 (56%), 2.55% hold-fix
+     - mend.rst
+
+   * - mend-4
+     - First release build: the 133.3 MHz sign-off failed electrical on one pin at 300.2 fF; ECO repairs with 5% of each capacitance limit in hand; electrical and slack pass on all four
+     - +0.308 (compact)
+     - 0.00
+     - +0.070 at fast (150 MHz)
+     - -
+     - -
+     - -
+     - mend.rst

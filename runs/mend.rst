@@ -84,6 +84,48 @@ mend-3: the 150 MHz grade with clk_scan from its port
    Clock check shift slow on build/grade-150/final/delaware_tsc.def: pass
 
 Setup +0.445 / +1.568 / +2.191 ns and hold +0.261 / +0.163 / +0.072 ns at
-slow, typical and fast, 1,968 hold-fix cells (2.55%). The release build
-started from this commit. No whole sign-off was run on the mend-2 and mend-3
-layouts in the working build; the release build's runs stand for them.
+slow, typical and fast, 1,968 hold-fix cells (2.55%). The first release
+build started from this commit. No whole sign-off was run on the mend-2 and
+mend-3 layouts in the working build.
+
+mend-4: a capacitance limit missed by 0.2 fF
+--------------------------------------------
+
+The first release build's sign-off of the 133.3 MHz product failed one check:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+       fail capacitance/func/slow_1p08V_125C: 1 pins over; worst rebuffer2181/X 300.2 fF (at most 300)
+
+The flow's own extraction had the net under its limit. The ECO's repair of
+routed nets now keeps 5% of each capacitance limit in hand
+(flow/closure_settings.tcl, eco_cap_margin; commit 575a427), which resized
+that one cell in the 133.3 MHz layout (+2 um2) and one cell in the 150 MHz
+grade (+6 um2); the derivatives' cell areas came out as before. signoff --only electrical,slack passed on all
+four layouts of the working build (19 of 19 and 39 of 39 items each), and
+the release build was started again from that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - Setup slow / typ / fast (ns)
+     - Hold slow / typ / fast (ns)
+     - Hold-fix cells
+   * - 133.3 MHz
+     - +0.731 / +2.570 / +3.008
+     - +0.238 / +0.157 / +0.098
+     - 1,784 (2.40%)
+   * - 150 MHz
+     - +0.445 / +1.568 / +2.191
+     - +0.261 / +0.161 / +0.070
+     - 1,968 (2.55%)
+   * - Compact
+     - +0.308 / +1.548 / +2.132
+     - +0.246 / +0.187 / +0.110
+     - 2,290 (2.94%)
+   * - Statistics memory
+     - +0.441 / +1.780 / +2.205
+     - +0.236 / +0.139 / +0.092
+     - 1,393 (1.90%)
