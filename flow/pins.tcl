@@ -42,9 +42,10 @@ if {[dict size $release_pins] != $port_count} {
 }
 
 # RELEASE 1.1 POSITIONS
-# Pin placement follows the netlist, so the 150 MHz grade takes each signal
-# pin's layer, centre and size from the table of the release-1.1 layout.
-if {$flow_grade == 150 && $flow_outline eq "release-1.1"} {
+# Pin placement follows the netlist, so on the release-1.1 outline each
+# signal pin takes its layer, centre and size from the table of the
+# release-1.1 layout.
+if {$flow_outline eq "release-1.1"} {
     dict for {name pin} $release_pins {
         lassign $pin layer x y width height
         place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
@@ -129,23 +130,4 @@ if {$flow_grade == 150 && $flow_outline eq "release-1.1"} {
     if {$placed != $port_count} {
         error "placed $placed pins, the netlist has $port_count"
     }
-} else {
-    # EDGE STRETCHES
-    # Sample ports sit level with the datapath band, configuration ports in the
-    # north gap between the statistics banks, scan ports in the south gap.
-    set south_top [macro_edge [dict get $macros u_snap_raw] yMax]
-    set spine_bottom [macro_edge [dict get $macros u_coef_a] yMin]
-    set band_low [expr {$south_top + $macro_halo + $pin_edge_clearance}]
-    set band_high [expr {$spine_bottom - $macro_halo - $pin_edge_clearance}]
-    set north_low [expr {[macro_edge [dict get $macros u_stat2] xMax] + $pin_edge_clearance}]
-    set north_high [expr {[macro_edge [dict get $macros u_stat3] xMin] - $pin_edge_clearance}]
-    set south_low [expr {[macro_edge [dict get $macros u_snap_raw] xMax] + $pin_edge_clearance}]
-    set south_high [expr {[macro_edge [dict get $macros u_snap_cor] xMin] - $pin_edge_clearance}]
-
-    set_io_pin_constraint -pin_names [dict get $edge_ports west] -region left:$band_low-$band_high
-    set_io_pin_constraint -pin_names [dict get $edge_ports east] -region right:$band_low-$band_high
-    set_io_pin_constraint -pin_names [dict get $edge_ports north] -region top:$north_low-$north_high
-    set_io_pin_constraint -pin_names [dict get $edge_ports south] -region bottom:$south_low-$south_high
-
-    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 }

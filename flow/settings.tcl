@@ -96,10 +96,8 @@ set routing_top_layer Metal5
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # PINS
-# The 150 MHz grade places every signal pin where release 1.1 has it.
+# On release 1.1's outline every signal pin stands where release 1.1 has it.
 set release_pin_table eco/release-1.1.pins
-set pin_layer_horizontal Metal3
-set pin_layer_vertical Metal2
 set pin_edge_clearance 10.0
 # The compact outline maps release 1.1's pins from these stretches of its
 # edges (um): side pins over the datapath band between its halos, north pins
