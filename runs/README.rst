@@ -515,3 +515,12 @@ unless the record says otherwise. Areas are standard cells without the macros.
      - -
      - -
      - mend.rst
+   * - mend-5
+     - Second release build: 133.3 MHz sign-off PASS, own floorplan check failed on release 1.1's pin order; pins from release 1.1's table; pin, floorplan, area and clock checks pass
+     - +0.549 (133.3 MHz)
+     - 0.00
+     - +0.090 at fast
+     - -
+     - -
+     - 932,175 (56.3%), 2.51% hold-fix
+     - mend.rst

@@ -129,3 +129,25 @@ the release build was started again from that commit.
      - +0.441 / +1.780 / +2.205
      - +0.236 / +0.139 / +0.092
      - 1,393 (1.90%)
+
+mend-5: the 133.3 MHz product's pins
+------------------------------------
+
+With the capacitance margin the second release build signed off the
+133.3 MHz product (SIGNOFF PASS, 30 passed), and its own checks then stopped
+at the floorplan check:
+
+.. code-block:: text
+
+   FAIL pins of the west edge leave release 1.1's order at position 0: adc_data[10] where adc_data[1] stands
+   FAIL pins of the north edge leave release 1.1's order at position 1: rst_cfg_n where s_axi_wdata[10] stands
+
+At the 133.3 MHz grade the floorplan still let the pin placer order the pins
+within each edge's stretch, as it did when it made release 1.1's table, and
+the new netlist drew another order. Both products on release 1.1's outline
+now place every pin from eco/release-1.1.pins (commit 53969ed). In the
+working build the 133.3 MHz floorplan's pin table equals release 1.1's, and
+the pin, floorplan, area and clock checks pass on the final layout: setup
++0.549 / +2.422 / +3.008 ns and hold +0.246 / +0.149 / +0.090 ns at slow,
+typical and fast, 1,849 hold-fix cells (2.51%), 52.9% utilization at the
+floorplan. The third release build started from that commit.
