@@ -377,9 +377,9 @@ register as its low half. Every macro write is a whole word.
 A coefficient word is laid out as {sigma, tau, offset, gain}, 16 bits each,
 with gain in bits 15:0. Its address is {zone[1:0], temp_bin[3:0], channel[1:0]}.
 
-A statistics word of channel c, at address (block number mod 256). Block k
-is the k-th block counted from 0 after the core reset, so BLOCKS reads k + 1
-once its four words are written. The words are written 8 to 64 clk_core
+The statistics word of block k and channel c is in channel c's window at
+address (k mod 256). Block k is the k-th block counted from 0 after the core
+reset, so BLOCKS reads k + 1 once its four words are written. The words are written 8 to 64 clk_core
 cycles after the block's last sample. STATUS.stat_sat is set when a block's
 words carry the saturated flag in any channel.
 
