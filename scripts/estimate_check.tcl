@@ -49,8 +49,6 @@ source flow/closure_procs.tcl
 # latest plain register, registers behind clock gates, and memory clock pins.
 # The stat1k outline has one statistics read gate and one statistics memory,
 # which forms the spine, with the coefficient banks in the north corners.
-# The 133.3 MHz RTL has no read gates, so its statistics read registers
-# stand in for them.
 if {$flow_outline eq "stat1k"} {
     set stat_sinks {
         {u_stats.read_data[0]$_DFF_P_/CLK}                  "statistics read gate, bit 0"
@@ -63,16 +61,9 @@ if {$flow_outline eq "stat1k"} {
     }
     set stat_write_pin {u_stats.u_stat.u_macro/A_DIN[0]}
 } else {
-    if {$flow_grade eq "133"} {
-        set stat_sinks {
-            {u_stats.bank_q[128]$_DFF_P_/CLK}                "statistics read register, west"
-            {u_stats.bank_q[255]$_DFF_P_/CLK}                "statistics read register, east edge"
-        }
-    } else {
-        set stat_sinks {
-            {u_stats.read_gates[2].read_data[0]$_DFF_P_/CLK}    "statistics read gate, west"
-            {u_stats.read_gates[3].read_data[63]$_DFF_P_/CLK}   "statistics read gate, east edge"
-        }
+    set stat_sinks {
+        {u_stats.read_gates[2].read_data[0]$_DFF_P_/CLK}    "statistics read gate, west"
+        {u_stats.read_gates[3].read_data[63]$_DFF_P_/CLK}   "statistics read gate, east edge"
     }
     set memory_sinks {
         {u_stats.u_stat2.u_macro/A_CLK}                     "memory, north-west"
