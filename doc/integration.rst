@@ -8,27 +8,33 @@ feed, clock and time a copy. Ports and registers are described in the
 Delaware-TSC interface note, section Ports.
 
 The block comes as four products with the same function and ports: the
-133.3 MHz product (release 1.2, clk_core 7.5 ns) and the 150 MHz grade
-(release 1.4, clk_core 6.666 ns), with the same outline and pin positions,
-and the compact derivative of the 150 MHz grade (release 1.6, clk_core
-6.666 ns), on a smaller outline with the same pins on the same edges in the
-same order at positions of its own. A fourth, the statistics-memory
-derivative (release 1.7, clk_core 6.666 ns), holds the statistics in one
-1024 x 64 memory instead of four 256 x 64 banks, five memories in all, on a
-smaller outline again; its figures below come from run release-1.7, the
-release build, whose layout is run stat1k-14's. All need clk_cfg at
-half the clk_core rate. A chip takes release 1.2 or 1.4 into the same
-floorplan; releases 1.6 and 1.7 each need their own footprint. Their timing
-views and the figures below differ.
+133.3 MHz product (clk_core 7.5 ns) and the 150 MHz grade (clk_core
+6.666 ns), with the same outline and pin positions, and the compact
+derivative of the 150 MHz grade (clk_core 6.666 ns), on a smaller outline
+with the same pins on the same edges in the same order at positions of its
+own. A fourth, the statistics-memory derivative (clk_core 6.666 ns), holds
+the statistics in one 1024 x 64 memory instead of four 256 x 64 banks, five
+memories in all, on a smaller outline again. All need clk_cfg at half the
+clk_core rate. A chip takes the 133.3 MHz product or the 150 MHz grade into
+the same floorplan; the derivatives each need their own footprint. Their
+timing views and the figures below differ.
+
+Release 1.8 lays all four out again with the same outlines, pin tables,
+supply grids and clock budgets. The figures below were measured on the
+layouts of releases 1.2 (the 133.3 MHz product), 1.4 (the 150 MHz grade),
+1.6 (compact) and 1.7 (statistics memory), in the runs they name; release
+1.8's own measurements are in runs/release-1.8.rst, and
+doc/integration_ports.rst still holds the port tables of those earlier
+layouts.
 
 Views
 -----
 
-``make views`` writes the hand-off views of release 1.2 into
+``make views`` writes the hand-off views of the 133.3 MHz product into
 ``build/views/``, ``make grade-150`` those of the 150 MHz grade into
-``build/grade-150/views/``, ``make compact`` those of release 1.6 into
-``build/compact/views/``, and ``make stat1k`` those of release 1.7 into
-``build/stat1k/views/``, from each final layout. None of them is
+``build/grade-150/views/``, ``make compact`` those of the compact
+derivative into ``build/compact/views/``, and ``make stat1k`` those of the
+statistics-memory derivative into ``build/stat1k/views/``, from each final layout. None of them is
 committed, and each is rebuilt from the repository.
 
 .. list-table::
