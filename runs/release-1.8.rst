@@ -9,9 +9,9 @@ bridge request, and SNAP refused during a core reset, in all four products
 The release build is a clean clone of commit 6d68d2e in an empty build
 folder under /var/cache, running ``make signoff SIGNOFF_FLAGS=--record``.
 It had signed off the 133.3 MHz product and finished its own checks, and
-was running the 150 MHz grade's sign-off, when this record was written; the
-compact and statistics-memory derivatives and both proofs had not been
-reached, and no ``--release`` run was made. runs/signoff.csv is therefore
+signed off the 150 MHz grade, whose own checks were running, when this
+record was written; the compact and statistics-memory derivatives and both
+proofs had not been reached, and no ``--release`` run was made. runs/signoff.csv is therefore
 unchanged in the checkout. The same layouts were built in the working
 build, where the 133.3 MHz DEF and netlist are byte for byte those of the
 release build.
@@ -92,8 +92,24 @@ release 1.8 changes registers throughout the coefficient, statistics and
 snapshot units, which a metal-only change cannot carry. Its pins stand where
 release 1.1 has them (make checks: 253 pins as in eco/release-1.1.pins).
 
-The 150 MHz grade and the derivatives
--------------------------------------
+150 MHz grade
+-------------
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1852 s
+   SIGNOFF PASS delaware_tsc_150: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Setup +0.431 / +1.539 / +2.161 ns and hold +0.237 / +0.151 / +0.065 ns
+(func), +0.329 / +0.188 / +0.109 ns (shift) at slow, typical and fast;
+55.9 mW on the workload (clock 11.06 mW) against release 1.4's 55.4 mW and
+the 60.0 mW goal; IR drop 1.92 mV (0.16%); DRC 0, LVS pass; 60,748 placed
+cells; lines 99.7%, branches 98.8%; mutants 90% (27 of 30) and 95%; faults
+5 of 5. Its sign-off timing equals the working build's, whose layout is the
+same.
+
+The 150 MHz grade and the derivatives in the working build
+----------------------------------------------------------
 
 Their layouts in the working build passed ``signoff --only electrical,slack``
 (19 of 19 and 39 of 39 items each) after the capacitance margin of mend-4:

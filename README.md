@@ -31,17 +31,18 @@ out again (`doc/releases.rst`).
 
 ## Targets and results
 
-The 133.3 MHz column comes from run release-1.8, the release build of commit
-6d68d2e from a clean checkout (`runs/release-1.8.rst`), which signed the
-product off and passed its own checks. That build had not reached the other
-three products when this README was written. Their columns give the
-sign-off command's timing of the same layouts in the working build
-(`--only electrical,slack`, which passed) and the flow's own figures;
-"open" marks a figure that no run of the final layout has measured yet.
+The 133.3 MHz and 150 MHz columns come from run release-1.8, the release
+build of commit 6d68d2e from a clean checkout (`runs/release-1.8.rst`). It
+signed both products off and passed the 133.3 MHz product's own checks; the
+150 MHz grade's own checks and both derivatives had not finished when this
+README was written. The derivatives' columns give the sign-off command's
+timing of the same layouts in the working build (`--only
+electrical,slack`, which passed) and the flow's own figures; "open" marks a
+figure that no run of the final layout has measured yet.
 
 | Target | Specification | 133.3 MHz | 150 MHz | 150 MHz compact | Statistics memory |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 30 passed | open | open | open |
+| Sign-off | SIGNOFF PASS | PASS, 30 passed | PASS, 30 passed | open | open |
 | Throughput on the workload run | at least 533 MS/s, 600 MS/s for the 150 MHz grade | 533 MS/s | 600 MS/s in simulation (make GRADE=150 sim) | as 150 MHz | 600 MS/s in simulation |
 | Port-to-port latency | at most 14 cycles, equal in every lane | 13 cycles in all four lanes | 13 cycles in simulation | as 150 MHz | 13 cycles in simulation |
 | Setup slack, func, slow / typ / fast | at least 0 | +0.526 / +2.450 / +3.066 ns | +0.431 / +1.539 / +2.161 ns | +0.405 / +1.621 / +2.190 ns | +0.509 / +1.810 / +2.238 ns |
@@ -52,25 +53,25 @@ sign-off command's timing of the same layouts in the working build
 | Clock skew in each domain, macro clock pins included (make checks) | at most 0.6 ns | clk_core 0.376, clk_cfg 0.061 ns at slow | open | open | open |
 | Skew at the clk_core and clk_cfg crossings (make checks) | at most 0.6 ns | at most 0.117 ns over 426 register pairs | open | open | open |
 | Hold-fix cells | under 8% of cell area | 2.51% (1,849 cells, 23,429 um2) | 2.55% (flow) | 2.94% (flow) | 1.90% (flow) |
-| Static IR drop, worst rail | at most 3% | 1.70 mV (0.14%), the block's share | open | open | open |
+| Static IR drop, worst rail | at most 3% | 1.70 mV (0.14%), the block's share | 1.92 mV (0.16%), the block's share | open | open |
 | Outline | 2:1, long west to east, 3.04 to 3.10 mm2; compact at most 2.51 mm2, statistics memory at most 2.36 mm2 | 2,479.68 x 1,239.84 um, 3.074 mm2 | the same | 2,230.08 x 1,115.10 um, 2.487 mm2 | 2,147.04 x 1,073.52 um, 2.305 mm2 |
 | Signal pins (make checks) | the positions of release 1.1; for the derivatives its edges and order | all 253 where release 1.1 has them | placed from the same table | from `eco/release-1.6.pins` | from `eco/release-1.7.pins` |
 | Starting utilization (make checks) | 53%; at least 65% for the derivatives | 52.9% at the floorplan, 56.3% final | open | open | open |
 | Spare cells (make checks) | 0.5 to 1% of cell area | 676 cells in 52 groups, 0.82% | open | open | open |
-| Routing layers, DRC, LVS | signals on Metal1 to Metal5; clean, no waiver | pass; 0 markers, LVS pass | open | open | open |
-| Power on the workload run | at most 60.0 mW for the 150 MHz grade and the derivatives | 59.6 mW | open | open | open |
-| Coverage, lines and branches | at least 90% | 99.7%, 98.7% | open | open | open |
-| Mutants caught, all and control logic | at least 85% and 70% | 93.3%, 95% | open | open | open |
-| Sign-off faults of the SLVERR term | every one caught | 5 of 5 | open | open | open |
+| Routing layers, DRC, LVS | signals on Metal1 to Metal5; clean, no waiver | pass; 0 markers, LVS pass | pass; 0 markers, LVS pass | open | open |
+| Power on the workload run | at most 60.0 mW for the 150 MHz grade and the derivatives | 59.6 mW | 55.9 mW | open | open |
+| Coverage, lines and branches | at least 90% | 99.7%, 98.7% | 99.7%, 98.8% | open | open |
+| Mutants caught, all and control logic | at least 85% and 70% | 93.3%, 95% | 90%, 95% | open | open |
+| Sign-off faults of the SLVERR term | every one caught | 5 of 5 | 5 of 5 | open | open |
 | Reset fan-in (make check-reset-fanin) | no asynchronously reset register in front of a memory pin register, an applied setting, the apply toggle or the bridge request | 0 of 781 targets | 0 of 781 targets | as 150 MHz (the same RTL) | 0 of 752 targets |
 
 ## Open
 
 - The release build of release 1.8 (`make signoff SIGNOFF_FLAGS=--record`
-  from a clean checkout) has signed off the 133.3 MHz product only. The
-  150 MHz grade's, the compact derivative's and the statistics-memory
-  derivative's whole sign-off runs, their own checks, both proofs on the
-  final commit and the four `--release` runs have not finished, and
+  from a clean checkout) has signed off the 133.3 MHz product and the
+  150 MHz grade. The 150 MHz grade's own checks, the compact and
+  statistics-memory derivatives' sign-off runs and own checks, both proofs
+  on the final commit and the four `--release` runs have not finished, and
   runs/signoff.csv still holds release 1.7's figures.
 - Sign-off's power run gives each memory about a hundredth of its access
   energy on the workload, a figure of the size of the enables' duties
