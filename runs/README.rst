@@ -524,3 +524,21 @@ unless the record says otherwise. Areas are standard cells without the macros.
      - -
      - 932,175 (56.3%), 2.51% hold-fix
      - mend.rst
+   * - release-1.8 (133.3 MHz)
+     - Clean-checkout make signoff --record of commit 6d68d2e: SIGNOFF PASS, 30 passed; own checks pass
+     - +0.526
+     - 0.00
+     - +0.087 at fast
+     - -
+     - 0
+     - 932,213 (56.3%), 2.51% hold-fix
+     - release-1.8.rst
+   * - release-1.8 (150 MHz)
+     - The same build: SIGNOFF PASS, 30 passed; own checks, the derivatives and --release not finished at this record
+     - +0.431
+     - 0.00
+     - +0.065 at fast
+     - -
+     - 0
+     - -
+     - release-1.8.rst
