@@ -3708,14 +3708,17 @@ module tsc_tb;
     apply_ctrl(1, 1, taps2, 20);
     b += 1024;
 
-    // Statistics write and AXI read of the same word, at four phases of the read against the write. A gap
-    // of one cycle in the middle moves the later block ends to the other clk_cfg phase.
-    for (int k = 0; k < 8; k++) begin
+    // Statistics write and AXI read of the same word, with the reads started at 16 consecutive clk_core
+    // offsets from the block end. The reads follow each other at a fixed pitch of under 16 cycles, so at
+    // some offsets a read is up when the block end's words start to be written, or reaches the statistics
+    // unit while they are written. A gap of one cycle in the middle moves the later block ends to the other
+    // clk_cfg phase.
+    for (int k = 0; k < 16; k++) begin
       wait_until(b + 500);
-      if (k == 4) gap_left = 1;
+      if (k == 8) gap_left = 1;
       wait_until(b + 880);
       b = cycle + 1024 - block_pos_now();
-      stats_read_across(k % 4, k % 2, b - 24 + 2 * (k % 4));
+      stats_read_across(k % 4, (k / 4) % 2, b - 24 + k);
     end
 
     // A bank swap arrives while a temperature change is loading
