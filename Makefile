@@ -559,6 +559,17 @@ endif
 ifeq ($(GRADE),stat1k)
 	$(MAKE) --no-print-directory over-capacity check-bad-over-capacity
 endif
+	$(MAKE) --no-print-directory check-release-1.8
+
+# Release 1.8's layouts are held to the DEF and netlist of its release build
+# (runs/release-1.8.rst), one hash file for each product, written by make
+# release-1.8-hashes from the build folder of that run.
+RELEASE_18_HASHES := eco/release-1.8-$(GRADE).sha256
+.PHONY: release-1.8-hashes check-release-1.8
+release-1.8-hashes: $(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).v
+	cd $(FINAL) && sha256sum $(DESIGN_TOP).def $(DESIGN_TOP).v > $(CURDIR)/$(RELEASE_18_HASHES)
+check-release-1.8: $(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).v
+	cd $(FINAL) && sha256sum --check --strict $(CURDIR)/$(RELEASE_18_HASHES)
 
 ifeq ($(GRADE),133)
 signoff: check-release-1.4-rtl-patch signoff-grade
