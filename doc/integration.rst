@@ -20,12 +20,9 @@ the same floorplan; the derivatives each need their own footprint. Their
 timing views and the figures below differ.
 
 Release 1.8 lays all four out again with the same outlines, pin tables,
-supply grids and clock budgets. The figures below were measured on the
-layouts of releases 1.2 (the 133.3 MHz product), 1.4 (the 150 MHz grade),
-1.6 (compact) and 1.7 (statistics memory), in the runs they name; release
-1.8's own measurements are in runs/release-1.8.rst, and
-doc/integration_ports.rst still holds the port tables of those earlier
-layouts.
+supply grids and clock budgets. The figures below were measured on release
+1.8's layouts in run release-1.8, the release build (runs/release-1.8.rst),
+unless a sentence names an earlier run.
 
 Views
 -----
@@ -46,13 +43,13 @@ committed, and each is rebuilt from the repository.
    * - Layout
      - delaware_tsc.gds
      - Final layout with the kit's layouts of the SRAM macros merged in
-       (seven 256x64 and one 256x48; in release 1.7 one 1024x64, three
-       256x64 and one 256x48)
+       (seven 256x64 and one 256x48; in the statistics-memory derivative
+       one 1024x64, three 256x64 and one 256x48)
    * - Abstract
      - delaware_tsc.lef
-     - CLASS BLOCK, 2,479.68 x 1,239.84 um (releases 1.2 and 1.4),
-       2,230.08 x 1,115.10 um (release 1.6) or 2,147.04 x 1,073.52 um
-       (release 1.7), 253 signal pins and the VDD and VSS pins, obstructions
+     - CLASS BLOCK, 2,479.68 x 1,239.84 um (133.3 MHz product and 150 MHz
+       grade), 2,230.08 x 1,115.10 um (compact) or 2,147.04 x 1,073.52 um
+       (statistics memory), 253 signal pins and the VDD and VSS pins, obstructions
        as below
    * - Netlist
      - delaware_tsc.v
@@ -71,8 +68,9 @@ committed, and each is rebuilt from the repository.
        derives both clock periods
 
 The abstract obstructs Metal1 to Metal5 over the whole block. On TopMetal1 it
-obstructs only the supply straps that run north to south (65 in releases 1.2
-and 1.4, 58 in release 1.6, 56 in release 1.7), and on TopMetal2
+obstructs only the supply straps that run north to south (65 in the 133.3 MHz
+product and the 150 MHz grade, 58 in the compact derivative, 56 in the
+statistics-memory derivative), and on TopMetal2
 only the VDD and VSS pins lie, so the chip can route across the block on both
 top layers between the straps. Signal pins sit on Metal3 on the west and east
 edges and on Metal2 on the north and south edges.
@@ -95,9 +93,10 @@ Placement and pins
   edge, level with the datapath band and the ends of the macro spine. The AXI
   port, temp_bin, clk_cfg and rst_cfg_n sit on the north edge between the two
   north corner macros, and the scan ports and clk_scan in the south gap.
-- Every signal pin of the 150 MHz grade has the layer, centre and size that
-  it has in release 1.1 and 1.2 (eco/release-1.1.pins, held by make checks).
-- Release 1.6 keeps every pin's edge, layer and size and release 1.1's order
+- Every signal pin of the 133.3 MHz product and the 150 MHz grade has the
+  layer, centre and size that it has in release 1.1 (eco/release-1.1.pins,
+  held by make checks).
+- The compact derivative (release 1.6 onwards) keeps every pin's edge, layer and size and release 1.1's order
   along each edge. Each centre is mapped linearly from release 1.1's stretch
   of its edge to the same stretch of the compact floorplan and put on a
   track (Delaware-TSC plan, section Compact derivative): the west pins lie
@@ -107,7 +106,8 @@ Placement and pins
   the west edge, clk_cfg at x 811.68 um on the north edge and clk_scan at
   x 636.48 um on the south edge. eco/release-1.6.pins lists every pin, and
   make checks holds the layout to it.
-- Release 1.7 maps the pins in the same way onto its own floorplan: the
+- The statistics-memory derivative (release 1.7 onwards) maps the pins in
+  the same way onto its own floorplan: the
   west pins lie between y 168.00 and 336.42 um, the east pins between
   y 199.50 and 247.38 um, the north pins between x 811.68 and 1,335.36 um
   (between the coefficient banks in the north corners) and the south pins
@@ -119,8 +119,9 @@ Supplies
 --------
 
 - The supply pins are the TopMetal2 straps of each rail, VDD and VSS, 2.2
-  um wide at a pitch of 75.6 um: 16 of each in releases 1.2 and 1.4,
-  14 of VDD and 15 of VSS in release 1.6, and 14 of each in release 1.7.
+  um wide at a pitch of 75.6 um: 16 of each in the 133.3 MHz product and the 150 MHz
+  grade, 14 of VDD and 15 of VSS in the compact derivative, and 14 of each in
+  the statistics-memory derivative (the abstracts of run release-1.8).
   The chip grid must land on every one of
   them. TopMetal1 straps of the same width and pitch run north to south below
   them, Metal1 rails feed the rows, and Metal5 straps cross each macro's
@@ -128,19 +129,19 @@ Supplies
 - The specification allows 3% static IR drop on each rail, shared between the
   chip grid and the block. The Delaware-TSC plan (section Budgets) gives the
   block 1.5%, so the chip grid must hold its own drop to the straps within the
-  other 1.5% (18 mV at 1.2 V). Run release-1.4 measured the block at
-  1.59 mV (0.13%) on the worst rail at 59.5 mW on the workload in release
-  1.2, and at 1.44 mV (0.12%) at 55.4 mW in the 150 MHz grade, fed at all 16
-  straps of each rail. Run release-1.6 measured release 1.6 at 2.31 mV (0.19%)
-  on VSS at 56.6 mW, fed at all its straps, and run release-1.7 release 1.7
-  at 1.98 mV (0.17%) on VDD at 55.1 mW.
+  other 1.5% (18 mV at 1.2 V). Run release-1.8 measured the worst
+  rail, VDD in each product, fed at all its straps: 1.70 mV (0.14%) at
+  59.6 mW on the workload in the 133.3 MHz product, 1.92 mV (0.16%) at
+  55.9 mW in the 150 MHz grade, 2.32 mV (0.19%) at 56.5 mW in the compact
+  derivative and 2.17 mV (0.18%) at 54.6 mW in the statistics-memory
+  derivative.
 
 Clocks
 ------
 
 - clk_cfg must be clk_core divided by two from the same generator, with rising
-  edges aligned at the block's pins: 7.5 and 15.0 ns in release 1.2, 6.666
-  and 13.332 ns in the 150 MHz grade and releases 1.6 and 1.7. Every path between the two domains is
+  edges aligned at the block's pins: 7.5 and 15.0 ns in the 133.3 MHz
+  product, 6.666 and 13.332 ns in the 150 MHz grade and both derivatives. Every path between the two domains is
   timed for one clk_core period, with no synchronizer, so the timing models
   carry none of them and the chip's timing never sees them.
 - Skew between the two pins comes out of those paths: a late clk_cfg costs
@@ -149,7 +150,7 @@ Clocks
   late against clk_core, with the specification's 0.05 ns hold uncertainty and
   5% derates still applied.
 - The crossing check of make checks times the routed block with sign-off's
-  parasitics and the clk_cfg pin moved. In runs release-1.4 and release-1.6
+  parasitics and the clk_cfg pin moved. In run release-1.8
   every crossing path of each product met setup and hold at -0.15 and
   +0.15 ns at all three corners, and the largest skew each takes is:
 
@@ -157,34 +158,36 @@ Clocks
      :header-rows: 1
 
      * - Corner
-       - Release 1.2, clk_cfg early / late by up to
+       - 133.3 MHz, clk_cfg early / late by up to
        - 150 MHz grade, clk_cfg early / late by up to
-       - Release 1.6, clk_cfg early / late by up to
-       - Release 1.7 (run release-1.7), clk_cfg early / late by up to
+       - Compact, clk_cfg early / late by up to
+       - Statistics memory, clk_cfg early / late by up to
      * - Slow (1.08 V, 125 C)
-       - 0.812 / 0.739 ns
-       - 0.992 / 0.770 ns
-       - 1.009 / 0.657 ns
-       - 1.021 / 0.682 ns
+       - 0.913 / 0.729 ns
+       - 1.099 / 0.638 ns
+       - 1.185 / 0.757 ns
+       - 1.072 / 0.608 ns
      * - Typical (1.20 V, 25 C)
-       - 0.447 / 0.490 ns
-       - 0.562 / 0.498 ns
-       - 0.580 / 0.449 ns
-       - 0.554 / 0.448 ns
+       - 0.507 / 0.460 ns
+       - 0.604 / 0.418 ns
+       - 0.645 / 0.506 ns
+       - 0.596 / 0.421 ns
      * - Fast (1.32 V, -40 C, memories at -55 C)
-       - 0.257 / 0.338 ns
-       - 0.331 / 0.312 ns
-       - 0.337 / 0.301 ns
-       - 0.294 / 0.298 ns
+       - 0.296 / 0.305 ns
+       - 0.357 / 0.271 ns
+       - 0.376 / 0.339 ns
+       - 0.348 / 0.287 ns
 
-  The chip must keep the clk_cfg pin within 0.257 ns early and 0.338 ns late
-  of the clk_core pin for release 1.2, within 0.331 ns early and 0.312 ns
-  late for the 150 MHz grade, within 0.337 ns early and 0.301 ns late
-  for release 1.6, and within 0.294 ns early and 0.298 ns late for release
-  1.7, at every corner of its own trees. The crossing slacks in
-  the last table below come from the flow's own extraction: they read the
-  worst crossing holds within 0.018 ns of sign-off's at fast and up to
-  0.052 ns higher at slow, so the figures above are the ones to hold to.
+  The chip must keep the clk_cfg pin within 0.296 ns early and 0.305 ns late
+  of the clk_core pin for the 133.3 MHz product, within 0.357 ns early and
+  0.271 ns late for the 150 MHz grade, within 0.376 ns early and 0.339 ns
+  late for the compact derivative, and within 0.348 ns early and 0.287 ns
+  late for the statistics-memory derivative, at every corner of its own
+  trees. The crossing slacks in the last table below come from the flow's
+  own extraction. On the layouts of releases 1.2 to 1.7 they read the worst
+  crossing holds within 0.018 ns of sign-off's at fast and up to 0.052 ns
+  higher at slow; that comparison was not made again on release 1.8, so the
+  figures above are the ones to hold to.
 - The insertion delay from each clock pin to its sinks is in the tables below.
   The chip balances its trees to the pins with these figures.
 - clk_scan feeds both trees through the scan clock muxes when scan_mode is 1.
@@ -195,8 +198,8 @@ Resets and test
 - rst_core_n and rst_cfg_n are asynchronous and active low, and their release
   is synchronized inside the block. Each must stay low for at least four
   cycles of its domain's clock with the clock running: 30 ns for rst_core_n
-  and 60 ns for rst_cfg_n in release 1.2, 26.7 and 53.3 ns in the 150 MHz
-  grade and releases 1.6 and 1.7. What each reset does alone is given in the
+  and 60 ns for rst_cfg_n in the 133.3 MHz product, 26.7 and 53.3 ns in the
+  150 MHz grade and both derivatives. What each reset does alone is given in the
   interface note, section Resets.
 - The timing models carry each reset as a setup check against its own clock,
   from the bound of one clk_core period on assertion inside the block, and
@@ -207,10 +210,11 @@ Resets and test
   value on scan_in reaches no register, and scan_out stays at 0.
 - In test, scan_mode selects clk_scan in both trees, bypasses the reset
   synchronizers and disables every macro. scan_en shifts the eight chains,
-  six on the clk_core tree and two on the clk_cfg tree. They hold 1,058 or
-  1,059 flops and 148 and 149 flops in release 1.2, 1,060 or 1,061 flops
-  and 148 and 149 flops in releases 1.4 and 1.6, and 1,022 flops and 148
-  and 149 flops in release 1.7.
+  six on the clk_core tree and two on the clk_cfg tree. In run release-1.8 the
+  clk_core chains hold 1,060 flops each in the 133.3 MHz product, 1,061 or
+  1,062 in the 150 MHz grade and the compact derivative, and 1,023 or 1,024
+  in the statistics-memory derivative; the clk_cfg chains hold 148 and 149
+  flops in every product.
 
 Memories
 --------
