@@ -77,7 +77,7 @@ purpose and are outside the build and CI.
      - runs/release-1.7.rst
      - make stat1k at commit 5bec218
    * - 1.8
-     - 8822a91
+     - b527a36
      - all four, shipped
      - LMS steps that sum to zero, synchronous resets in front of the memory pins, settings and bridge, SNAP refused in a core reset; every product laid out again
      - runs/release-1.8.rst
@@ -302,3 +302,13 @@ release 1.1: its RTL is rtl/ without the 150 MHz grade's clock gates
 positions. The 150 MHz grade keeps its outline and pins and now feeds
 clk_scan from its port, as the derivatives do (runs/mend.rst). The
 derivatives keep their outlines and pin tables.
+
+The release build was a clean checkout of commit 6d68d2e running make
+signoff; it was interrupted in the compact derivative's sign-off, and the
+same clone finished it at commit 2b60209, which changes only documents
+and pictures. Commit b527a36 adds a bench case (the meet run's statistics
+reads from 16 offsets), the layouts' hashes (eco/release-1.8-<product>.sha256,
+checked by make check-release-1.8 at the end of each product's make
+signoff) and the recorded figures; its layouts are byte for byte those of
+the release build, and the four ``signoff run --release`` runs were made
+at it.

@@ -534,11 +534,29 @@ unless the record says otherwise. Areas are standard cells without the macros.
      - 932,213 (56.3%), 2.51% hold-fix
      - release-1.8.rst
    * - release-1.8 (150 MHz)
-     - The same build: SIGNOFF PASS, 30 passed; own checks, the derivatives and --release not finished at this record
+     - The same build: SIGNOFF PASS, 30 passed; own checks pass
      - +0.431
      - 0.00
      - +0.065 at fast
      - -
      - 0
+     - 937,894 (56.5%), 2.55% hold-fix
+     - release-1.8.rst
+   * - release-1.8 (compact)
+     - The same build, finished at commit 2b60209: SIGNOFF PASS, 30 passed; own checks pass
+     - +0.405
+     - 0.00
+     - +0.035 at fast (shift)
      - -
+     - 0
+     - 937,751 (70.2%), 2.94% hold-fix
+     - release-1.8.rst
+   * - release-1.8 (statistics memory)
+     - The same build: SIGNOFF PASS, 30 passed; own checks and both proofs pass
+     - +0.509
+     - 0.00
+     - +0.108 at fast
+     - -
+     - 0
+     - 904,901 (69.4%), 1.90% hold-fix
      - release-1.8.rst
